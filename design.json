@@ -97,7 +97,8 @@
       "+test=table",
       "+test=trigger",
       "+test=apb",
-      "+test=events"
+      "+test=events",
+      "+test=unsync_open"
     ]
   },
   "spec": "doc/plan.rst",

@@ -274,8 +274,12 @@ frame type), ended by ``EOAF_GOOD``. It is seen at its EOAF lane. An address fra
      - next state and counts
      - verdict
    * - OPEN
-     - ``UNSYNC`` or ``IDLE``
+     - ``IDLE``
      - ``OPENING`` by ``d``; table entry read
+     - none
+   * - OPEN
+     - ``UNSYNC``
+     - ``OPENING`` by both; table entry read
      - none
    * - OPEN
      - ``OPENING`` by ``~d``
@@ -339,8 +343,10 @@ frame type), ended by ``EOAF_GOOD``. It is seen at its EOAF lane. An address fra
      - none
 
 Everything not in the table changes nothing and gives no verdict. In ``UNSYNC`` no rule
-gives a verdict and only OPEN (to ``OPENING``, by both if the other direction's OPEN
-crosses it), BREAK and HARD_RESET change the state. The tracker enters ``UNSYNC`` at
+gives a verdict and only OPEN, BREAK and HARD_RESET change the state. An OPEN seen in
+``UNSYNC`` leads to ``OPENING`` by both, because a crossing OPEN from the other end may
+have been lost with the dwords that caused ``UNSYNC``, and that end may then lose the
+arbitration and accept. The tracker enters ``UNSYNC`` at
 reset, at every marked pair (after any FIFO flush), and at BREAK and HARD_RESET. On
 entry it writes back an open entry and clears its counts, flags and handshake states,
 because dwords may have been lost, or the two ends may still be finishing a BREAK

@@ -1744,7 +1744,23 @@ module haarbank_lpc_tb;
     send_prim(0, PRIM_OPEN_REJECT);
     send_prim(0, PRIM_RRDY);
 
+    // An OPEN, a BREAK and the other direction's OPEN in one cycle. The second
+    // OPEN is seen in UNSYNC and is not recorded; i answers it.
+    for (int round = 0; round < 6; round++) begin
+      go_idle();
+      source[0].to_lane(1);
+      source[0].open_frame(b, a);
+      source[0].prim(PRIM_BREAK);
+      source[1].idle(1 + round % 3);
+      source[1].open_frame(a, b);
+      both_even();
+      settle();
+      send_prim(0, PRIM_OPEN_ACCEPT);
+      close_connection();
+    end
+
     // a connection after it is checked again
+    go_idle();
     sas_connection(0, 1, 2);
     stop_traffic();
     pop_all();
@@ -1755,6 +1771,58 @@ module haarbank_lpc_tb;
     for (int n = 0; n < 4; n++)
       if (model.lane_verdicts[n] < 3)
         fail($sformatf("only %0d verdicts in lane %0d", model.lane_verdicts[n], n));
+  endtask
+
+  // An OPEN seen in UNSYNC opens by both. After a flush t's OPEN may have
+  // crossed a lost OPEN from i, so t's own accept is legal, and so is a
+  // repeated OPEN from t. The RRDY shows that the state did leave UNSYNC.
+  task automatic test_unsync_open();
+    logic [63:0] a;
+    logic [63:0] b;
+    int          verdicts_before[16];
+    int          connections_before;
+    int          rejects_before;
+    int          breaks_before;
+    a = random_address();
+    b = random_address();
+    go_idle();
+    verdicts_before = model.verdict_count;
+    connections_before = model.tracker.connections;
+    rejects_before = model.tracker.rejects;
+    breaks_before = model.tracker.breaks;
+
+    // t loses the crossing and accepts
+    reset_rx(0, 60);
+    wait_marks();
+    send_open(1, b, a);
+    send_prim(1, PRIM_OPEN_ACCEPT);
+    send_prim(1, PRIM_RRDY);
+    send_prim(0, PRIM_BREAK);
+
+    // t repeats its OPEN, i rejects
+    reset_rx(0, 60);
+    wait_marks();
+    send_open(1, b, a);
+    send_open(1, b, a);
+    send_prim(0, PRIM_RRDY);
+    send_prim(0, PRIM_OPEN_REJECT);
+
+    stop_traffic();
+    pop_all();
+    check_counters_quiet();
+
+    // expected from the SAS rule table
+    for (int t = 1; t < 16; t++) begin
+      int want;
+      want = verdicts_before[t] + (t == EVENT_UNEXPECTED ? 1 : 0);
+      if (model.verdict_count[t] != want)
+        fail($sformatf("%0d verdicts of type %0d, expected %0d", model.verdict_count[t], t, want));
+    end
+    if (model.tracker.connections != connections_before + 1 || model.tracker.rejects != rejects_before + 1
+        || model.tracker.breaks != breaks_before + 1)
+      fail($sformatf("connections %0d, rejects %0d, breaks %0d added, expected one each",
+                     model.tracker.connections - connections_before, model.tracker.rejects - rejects_before,
+                     model.tracker.breaks - breaks_before));
   endtask
 
   // 256 and 257 outstanding frames, saturating credit, ACK bursts. Every frame
@@ -1821,6 +1889,25 @@ module haarbank_lpc_tb;
       settle();
       send_prim(0, PRIM_ACK, model.tracker.outstanding[1]);
     end
+
+    // A NAK from t in the cycle of i's EOF retires a record that is still
+    // queued for the memory. A NAK that lands a cycle early is UNPAIRED.
+    send_prim(1, PRIM_RRDY, 16);
+    for (int round = 0; round < 16; round++) begin
+      source[0].ssp_frame(FRAME_DATA, 3);
+      source[1].idle(3 + round % 5);
+      source[1].prim(PRIM_NAK);
+      both_even();
+      settle();
+      send_prim(1, PRIM_ACK, model.tracker.outstanding[0]);
+    end
+
+    // EOFs two a cycle outrun the record queue. Only ACKs retire them, since
+    // a NAK record after such a run need not be exact.
+    source[0].prim(PRIM_SAS_EOF, 12);
+    both_even();
+    settle();
+    send_prim(1, PRIM_ACK, model.tracker.outstanding[0]);
     close_connection();
     wait_core(300);
     stop_traffic();
@@ -1965,6 +2052,51 @@ module haarbank_lpc_tb;
     send_prim(1, PRIM_OPEN_REJECT);
     send_open(0, a[3], b[3]);
     send_prim(1, PRIM_OPEN_REJECT);
+
+    // An accept and a whole frame that arrive before the table read returns
+    // still count for the entry, as the next DISPLACED record shows.
+    for (int round = 0; round < 4; round++) begin
+      source[0].idle(2);
+      source[0].open_frame(b[0], a[0]);
+      source[0].ssp_frame(FRAME_DATA, 1);
+      source[1].idle(10 + round);
+      source[1].prim(PRIM_OPEN_ACCEPT);
+      source[1].prim(PRIM_RRDY);
+      both_even();
+      settle();
+      send_prim(1, PRIM_ACK, model.tracker.outstanding[0]);
+      close_connection();
+      if (model.tracker.state != LINK_IDLE) begin
+        send_prim(0, PRIM_BREAK);
+        go_idle();
+      end
+      connect(0, a[1 + round % 3], b[1 + round % 3]);
+      close_connection();
+    end
+
+    // connections that end in each lane, long after their read
+    for (int lane = 0; lane < 4; lane++) begin
+      connect(0, a[lane % 2], b[lane % 2]);
+      ssp_exchange(0, 1, 0);
+      send_prim(lane / 2, PRIM_BREAK, 1, lane % 2);
+      go_idle();
+    end
+    connect(0, a[2], b[2]);
+    close_connection();
+
+    // Recorded short OPENs after a long address frame. The dwords they lack
+    // hash as zero, not as the earlier frame's.
+    for (int words = 1; words <= 2; words++) begin
+      upper = short_open_upper(words == 1 ? 64'd0 : b[3], words, index, model.tracker.table_tag[index]);
+      go_idle();
+      source[0].identify_frame();
+      source[0].idle(2);
+      source[0].open_frame(words == 1 ? 64'd0 : b[3], 0, OPEN_SSP_BYTE0, 0, words, -1, upper);
+      both_even();
+      settle();
+      send_prim(1, PRIM_OPEN_ACCEPT);
+      close_connection();
+    end
 
     // other pairs land in their own entries and find them again
     for (int n = 0; n < 6; n++) begin
@@ -2381,6 +2513,22 @@ module haarbank_lpc_tb;
       fail($sformatf("queue overflow dropped %0d of %0d records, expected %0d", values[16] - expected_drops,
                      model.records_made - made, model.records_made - made - 512));
     expected_drops = values[16];
+
+    // With the queue full, verdicts on every lane are dropped and counted,
+    // and the verdict counters pass 1024.
+    made = model.records_made;
+    for (int n = 0; n < 420; n++) begin
+      source[0].prim(PRIM_ACK, 2);
+      source[1].prim(PRIM_RRDY, 2);
+    end
+    both_even();
+    settle();
+    wait_core(40);
+    snapshot(values);
+    if (values[16] - expected_drops != model.records_made - made)
+      fail($sformatf("a full queue dropped %0d of %0d records", values[16] - expected_drops,
+                     model.records_made - made));
+    expected_drops = values[16];
     reg_read(REG_STATUS, data);
     if (!data[3])
       fail("STATUS shows an empty queue when full");
@@ -2533,6 +2681,7 @@ module haarbank_lpc_tb;
       "trigger":    test_trigger();
       "apb":        test_apb();
       "events":     test_events();
+      "unsync_open": test_unsync_open();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

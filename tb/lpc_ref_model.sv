@@ -466,9 +466,11 @@ package lpc_ref_model;
       else if (code == CODE_SOAF || code == CODE_SOAF_CUT)
         frame_interlocked[d] = 0;
 
+      // An OPEN in UNSYNC opens by both, since a crossing OPEN from the other
+      // end may have been lost, and that end may lose and accept.
       if (state == LINK_UNSYNC) begin
         if (lane.open) begin
-          state = opening_by(d);
+          state = LINK_OPENING_BOTH;
           open_entry(lane, cycle);
         end else if (code == CODE_BREAK || code == CODE_HARD_RESET)
           enter_unsync();
