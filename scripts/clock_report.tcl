@@ -1,5 +1,5 @@
 # Clock insertion delay and skew at the slow corner, against the specification's limits.
-# Usage: CHECK_ODB=build/flow/4_cts.odb [MODE=func_hi] openroad -no_init -exit scripts/clock_report.tcl
+# Usage: CHECK_ODB=build/flow/4_cts.odb [CHECK_SPEF=file.spef] [MODE=func_hi] openroad -no_init -exit scripts/clock_report.tcl
 # Prints one line per figure and exits 1 if any misses its limit.
 
 set ::env(BUILD) [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
@@ -14,19 +14,47 @@ foreach lib $::env(SRAM_LIBS) {
 read_db $::env(CHECK_ODB)
 file mkdir $build/logs
 
-set_wire_parasitics
-estimate_parasitics -placement
+# extracted parasitics of a routed database when given, else placement estimates
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    if {![file readable $::env(CHECK_SPEF)]} {
+        puts "FAIL  parasitics $::env(CHECK_SPEF) cannot be read"
+        exit 1
+    }
+    read_spef $::env(CHECK_SPEF)
+    puts "parasitics from $::env(CHECK_SPEF)"
+
+    # A SPEF of another database leaves drivers without parasitics, and their nets
+    # would time as bare pins, so any such driver fails the report.
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set annotation [sta::redirect_string_end]
+    puts -nonewline $annotation
+    set unannotated 0
+    foreach {line count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated} $annotation] {
+        incr unannotated $count
+    }
+    if {$unannotated} { set spef_misses $unannotated }
+} else {
+    set_wire_parasitics
+    estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_mode_sdc $mode
 set_propagated_clock [all_clocks]
 
-# insertion and skew limits (ns)
+# insertion and skew limits (ns); pclk has no insertion limit, and its skew is held
+# to the rx clocks' figure
 set limits {
     clk_core {3.5 0.6}
     rxclk_i  {3.0 0.5}
     rxclk_t  {3.0 0.5}
+    pclk     {{} 0.5}
 }
 set failures 0
+if {[info exists spef_misses]} {
+    puts "FAIL  parasitics: $spef_misses drivers not or partly annotated by the SPEF"
+    incr failures
+}
 
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -39,7 +67,12 @@ proc figure {verdict clock name value limit where} {
     if {$verdict eq "FAIL"} { incr ::failures }
 }
 
+# no limit: the figure alone
 proc check {clock name value limit where} {
+    if {$limit eq ""} {
+        figure "" $clock $name $value "" $where
+        return
+    }
     figure [expr {$value <= $limit ? "PASS" : "FAIL"}] $clock $name $value $limit $where
 }
 

@@ -1,5 +1,8 @@
-include = "signoff/haarbank_lpc.limits.toml"
+include = ["signoff/haarbank_lpc.limits.toml", "signoff/coverage.toml", "signoff/power.toml", "signoff/crossings.toml"]
 design = "design.json"
+
+# a flat block of 75,000 cells: every tool gets four times its usual time
+patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"

@@ -1,0 +1,1 @@
+# coverage exclusions, each with the reason no input reaches the code
