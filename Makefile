@@ -58,7 +58,7 @@ LOGS := $(BUILD)/logs
 stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } | sha256sum > $(1).new && \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: all synth counts floorplan global-place place cts clock-report test-clock-report grt route finish check-floorplan test-check-floorplan clean FORCE
+.PHONY: all synth counts floorplan global-place place scan cts eco power-sources clock-report test-clock-report grt route check-floorplan test-check-floorplan clean FORCE
 all: place
 
 # run-time copies of the SRAM views
@@ -130,9 +130,17 @@ PLACED_ODB := $(if $(filter global,$(PLACED)),$(BUILD)/3_global_place.odb,$(BUIL
 check-floorplan: $(PLACED_ODB)
 	CHECK_ODB=$(PLACED_ODB) BUILD=$(BUILD) $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
+# 3b: scan chains stitched by location, one clock tree per chain
+$(BUILD)/3_scan.inputs: FORCE $(BUILD)/3_place.odb
+	@$(call stamp,$@,flow/common.tcl flow/scan.tcl $(SDC_DIR)/*.sdc $(BUILD)/3_place.odb,$(THREADS))
+$(BUILD)/3_scan.odb $(BUILD)/scan_chains.txt &: $(BUILD)/3_scan.inputs
+	BUILD=$(BUILD) $(OPENROAD) -log $(LOGS)/3_scan.log flow/scan.tcl
+
+scan: $(BUILD)/3_scan.odb
+
 # 4: clock trees, the SDC read again with propagated clocks, setup and hold repair
-$(BUILD)/4_cts.inputs: FORCE $(BUILD)/3_place.odb
-	@$(call stamp,$@,flow/common.tcl flow/cts.tcl $(SDC_DIR)/*.sdc $(BUILD)/3_place.odb,$(THREADS))
+$(BUILD)/4_cts.inputs: FORCE $(BUILD)/3_scan.odb
+	@$(call stamp,$@,flow/common.tcl flow/cts.tcl $(SDC_DIR)/*.sdc $(BUILD)/3_scan.odb,$(THREADS))
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs
 	BUILD=$(BUILD) $(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
 
@@ -157,9 +165,33 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.inputs
 
 grt: $(BUILD)/5_1_grt.odb
 
-route finish:
-	@echo "make $@: this stage is not written yet" >&2
-	@exit 1
+# 5.2: detailed route on met1 to met4, antenna rounds, routed checks
+$(BUILD)/5_2_route.inputs: FORCE $(BUILD)/5_1_grt.odb
+	@$(call stamp,$@,flow/common.tcl flow/route.tcl $(SDC_DIR)/*.sdc $(BUILD)/5_1_grt.odb,$(THREADS))
+$(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.inputs
+	BUILD=$(BUILD) $(OPENROAD) -log $(LOGS)/5_2_route.log flow/route.tcl
+
+route: $(BUILD)/5_2_route.odb
+
+# 5.3: timing ECO on the routed database with extracted parasitics
+$(BUILD)/5_3_eco.inputs: FORCE $(BUILD)/5_2_route.odb
+	@$(call stamp,$@,flow/common.tcl flow/eco.tcl $(SDC_DIR)/*.sdc $(BUILD)/5_2_route.odb,$(THREADS))
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs
+	BUILD=$(BUILD) ECO_MODE=$(FLOW_MODE) ECO_INPUT=$(BUILD)/5_2_route.odb ECO_OUTPUT=$@ \
+	  $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
+
+eco: $(BUILD)/5_3_eco.odb
+
+# 6 and 7: fill, final database, GDS and hand-off views, from the ECO's database
+ROUTED_ODB := $(BUILD)/5_3_eco.odb
+include flow/finish.mk
+
+# the project's own checks beside sign-off
+include scripts/checks.mk
+
+# sign-off's supply feed points, at the met5 strap ends of the floorplan
+power-sources: $(BUILD)/2_floorplan.odb
+	CHECK_ODB=$< OUTPUT=signoff/power.toml $(OPENROAD) -log $(LOGS)/power_sources.log scripts/power_sources.tcl
 
 clean:
 	rm -rf $(BUILD)

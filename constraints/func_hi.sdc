@@ -44,6 +44,11 @@ set outside [at_mean_arrival clk_core]
 set_output_delay {*}$outside -max 5.1 [get_ports cap_*]
 set_output_delay {*}$outside -min 0.0 [get_ports cap_*]
 
+# south: scan outputs carry the chains' last bits, which the tester reads in
+# scan_shift only; in this mode they are no interface
+set_output_delay {*}$outside -max 0.0 [get_ports scan_out*]
+set_false_path -to [get_ports scan_out*]
+
 # north: APB
 set outside [at_mean_arrival pclk]
 set_input_delay {*}$outside -max 9.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]

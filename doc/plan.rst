@@ -268,19 +268,24 @@ inside the die.
 Outline at 45% utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The outline was fixed at RTL freeze from the placed design of that RTL (run
+``place-4``). Utilization counts standard cells, taps and macros over the core area.
+
 ==================================== ===================
 item                                 area
 ==================================== ===================
 4 x 512 x 32 macros (683.1 x 416.54) 1.138 mm2
 2 x 256 x 32 macros (479.78 x 397.5) 0.381 mm2
-standard cells, estimate             0.45 mm2
-total                                1.97 mm2
-core at 45%                          4.38 mm2
-core at 1.5:1                        2,563 x 1,709 um
+standard cells and taps, placed      0.681 mm2
+total                                2.201 mm2
+core at 45%                          4.890 mm2
+core, 1.51:1                         2,717 x 1,792.6 um
+die (core 10 um inside)              2,737 x 1,812.6 um, 4.961 mm2
 ==================================== ===================
 
-The standard-cell figure is replaced by the placed design's at RTL freeze, which fixes
-the outline.
+The die height keeps the macros' top edges 1.1 um above a multiple of the 6.9 um
+routing grid, as in the first outline. The placed design then fills 45.3% of the core.
+The clock trees, repair buffers and antenna diodes come on top of this figure.
 
 Placement
 ~~~~~~~~~

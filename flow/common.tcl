@@ -45,7 +45,7 @@ set clock_layers met3-met4
 
 # Read a mode's SDC and fail on any object query that matched nothing, so that a
 # renamed instance in the RTL stops the flow instead of dropping an exception.
-proc read_mode_sdc {mode} {
+proc read_mode_sdc {mode {free_scan_en 1}} {
     set sdc $::env(SDC_DIR)/$mode.sdc
     set messages $::build/logs/sdc_$mode.txt
     sta::redirect_file_begin $messages
@@ -60,10 +60,27 @@ proc read_mode_sdc {mode} {
     if {[llength $misses]} {
         error "$sdc: [llength $misses] constraint queries matched nothing"
     }
+
+    # The flow leaves scan_en free, so that its tree is buffered and the shift paths
+    # get hold repair. Every sign-off mode holds it by case analysis, so its own
+    # arrival is never a timing path. Each scan input is then timed to its chain's clock.
+    if {$free_scan_en && $mode ne "scan_shift"} {
+        unset_case_analysis [get_ports scan_en]
+        set_false_path -from [get_ports scan_en]
+        set chain 0
+        foreach clock {clk_core clk_core clk_core clk_core rxclk_i rxclk_t pclk clk_hi clk_lo} {
+            set outside [at_mean_arrival $clock]
+            set port [get_ports [format {scan_in[%d]} $chain]]
+            set_input_delay {*}$outside -max 2.0 $port
+            set_input_delay {*}$outside -min 0.0 $port
+            incr chain
+        }
+    }
 }
 
 # An endpoint without a constraint, a register clock pin without a clock, a
-# combinational loop or a bad generated clock stops the flow. The forwarded clock's
+# combinational loop or a bad generated clock stops the flow. Scan enable pins count
+# as constrained while the flow leaves scan_en free. The forwarded clock's
 # port carries a generated clock and no data, so it is no endpoint; a clock pin
 # tied to a constant (an SRAM's unused port) needs no clock.
 proc listed_names {report} {
@@ -85,6 +102,7 @@ proc check_constrained {} {
     foreach name [listed_names $report] {
         set port [get_ports -quiet $name]
         if {$port ne "" && [sta::is_clock_src [sta::get_port_pin $port]]} continue
+        if {[string match */SCE $name] && [sta::pin_sim_logic_value [sta::get_port_pin [get_ports scan_en]]] ni {0 1}} continue
         lappend problems "unconstrained endpoint $name"
     }
 
@@ -198,7 +216,7 @@ proc place_sram_drivers {} {
             lassign [lindex [lsort -integer -stride 2 -index 0 $edges] 1] x y
             set name [string map {/ _ . _ \[ _ \] _} [$inst getName]_[[$iterm getMTerm] getName]]
             insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] \
-                -location [list [um $x] [um $y]] -buffer_name sram_driver_$name -net_name sram_driver_$name
+                -location [list [um $x] [um $y]] -buffer_name sram_driver_$name -net_name sram_address_$name
             incr sram_drivers
         }
     }

@@ -15,8 +15,8 @@ set db [ord::get_db]
 
 # outline: 1.5:1, core 10 um inside the die; the height puts the core's top edge
 # 1.1 um above a multiple of the 6.9 um routing grid (see macro rows below)
-set die_width 2580
-set die_height 1716
+set die_width 2737
+set die_height 1812.6
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 10 10 [expr {$die_width - 10}] [expr {$die_height - 10}]]

@@ -12,6 +12,18 @@ set_dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 step_done {setup}
 
+# insert_buffer gives a buffer and its net the same name when both are asked for with
+# one base name, and a netlist cannot hold a wire and an instance of one name
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "nets renamed apart from their instances: $renamed"
+
 # Most of met1 and met2 is left to pin access. The router already counts the met4
 # straps as obstructions, so met4 keeps nearly all of its tracks.
 set_global_routing_layer_adjustment met1 0.45
@@ -57,17 +69,42 @@ proc report_routed_slack {stage} {
 estimate_parasitics -global_routing
 report_routed_slack {global route}
 report_checks -path_delay max -sort_by_slack -group_path_count 3 -fields {slew cap fanout} -digits 3 \
-    > $build/reports/5_1_setup.rpt
+    > $build/reports/5_1_setup_before_repair.rpt
 step_done {timing}
 
-# antennas
+# Repair on the routed parasitics. Placement-based estimates missed long detours in
+# the tracker's rings by over a nanosecond, so slew, setup and hold are repaired
+# again here, and the moved cells routed incrementally.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -max_passes 10 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt -allow_congestion
+step_done {repair on global routes}
+
+estimate_parasitics -global_routing
+report_routed_slack {after repair}
+report_checks -path_delay max -sort_by_slack -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+    > $build/reports/5_1_setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+    > $build/reports/5_1_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_1_electrical.rpt
+step_done {timing after repair}
+
+# Antennas. The SRAM views carry an antenna gate area on their inputs, so nets into
+# the macros are repaired here as well.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_antennas -report_file $build/reports/5_1_antennas.rpt
 step_done {repair_antennas}
 
+# Diodes end the router's incremental session, so timing after them waits for
+# the extracted layout.
 check_placement -verbose
-estimate_parasitics -global_routing
-report_routed_slack {after antenna repair}
 step_done {checks}
 
+global_connect
+check_supply_pins
 write_db $build/5_1_grt.odb

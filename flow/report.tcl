@@ -4,7 +4,7 @@ source flow/common.tcl
 
 set mode $::env(MODE)
 load_checkpoint $build/3_place.odb
-read_mode_sdc $mode
+read_mode_sdc $mode 0
 set_wire_parasitics
 estimate_parasitics -placement
 

@@ -83,7 +83,7 @@ file delete $cell_report.full
 
 flatten
 opt_clean -purge
-splitnets -ports
+splitnets
 insbuf -buf sky130_fd_sc_hd__buf_4 A X
 check -assert -mapped
 tee -q -o [file rootname $netlist].stat stat -liberty $liberty
