@@ -58,7 +58,7 @@ LOGS := $(BUILD)/logs
 stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } | sha256sum > $(1).new && \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: all synth counts floorplan global-place place scan cts eco power-sources clock-report test-clock-report grt route check-floorplan test-check-floorplan clean FORCE
+.PHONY: all synth counts floorplan global-place global-scan place scan cts eco power-sources clock-report test-clock-report grt route check-floorplan test-check-floorplan clean FORCE
 all: place
 
 # run-time copies of the SRAM views
@@ -110,6 +110,17 @@ $(BUILD)/3_global_place.odb: $(BUILD)/3_place.inputs
 	BUILD=$(BUILD) PLACE_GLOBAL_ONLY=1 $(OPENROAD) -log $(LOGS)/3_global_place.log flow/place.tcl
 
 global-place: $(BUILD)/3_global_place.odb
+
+# CI's chains: the scan stage on the first global placement, in a folder of its own
+GLOBAL_SCAN := $(BUILD)/global_scan
+$(GLOBAL_SCAN)/3_scan.inputs: FORCE $(BUILD)/3_global_place.odb
+	@$(call stamp,$@,flow/common.tcl flow/scan.tcl flow/ci_scan.tcl $(SDC_DIR)/*.sdc $(BUILD)/3_global_place.odb,$(THREADS))
+$(GLOBAL_SCAN)/3_scan.odb: $(GLOBAL_SCAN)/3_scan.inputs
+	@mkdir -p $(GLOBAL_SCAN)/logs
+	cp $(BUILD)/3_global_place.odb $(GLOBAL_SCAN)/3_place.odb
+	BUILD=$(GLOBAL_SCAN) $(OPENROAD) -log $(GLOBAL_SCAN)/logs/3_scan.log flow/ci_scan.tcl
+
+global-scan: $(GLOBAL_SCAN)/3_scan.odb
 
 # timing of each functional mode on the placed design, and a picture of it
 PLACE_REPORTS := $(REPORT_MODES:%=$(BUILD)/reports/3_place_%.txt)

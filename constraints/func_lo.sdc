@@ -49,6 +49,15 @@ set_output_delay {*}$outside -min 0.0 [get_ports cap_*]
 set_output_delay {*}$outside -max 0.0 [get_ports scan_out*]
 set_false_path -to [get_ports scan_out*]
 
+# scan inputs feed each chain's first flop, timed to that chain's clock
+set chain 0
+foreach clock {clk_core clk_core clk_core clk_core rxclk_i rxclk_t pclk clk_hi clk_lo} {
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max 2.0 [get_ports [format {scan_in[%d]} $chain]]
+    set_input_delay {*}$outside -min 0.0 [get_ports [format {scan_in[%d]} $chain]]
+    incr chain
+}
+
 # north: APB
 set outside [at_mean_arrival pclk]
 set_input_delay {*}$outside -max 9.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]

@@ -44,7 +44,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+if {$mode ne "scan_shift"} { unset_case_analysis [get_ports scan_mode] }
 repair_design -slew_margin 10 -cap_margin 10
+if {$mode ne "scan_shift"} { set_case_analysis 0 [get_ports scan_mode] }
 if {$mode ne "scan_shift"} {
     repair_timing -setup -setup_margin 0.05 -max_passes 10
 }
@@ -88,12 +90,12 @@ foreach inst $changed {
 }
 puts "nets rerouted: $touched"
 global_route -end_incremental -allow_congestion
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+detailed_route \
     -output_drc $build/reports/eco_${mode}_drc.rpt -or_seed 1 -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    detailed_route \
         -output_drc $build/reports/eco_${mode}_drc.rpt -or_seed 1 -verbose 1
     incr rounds
 }

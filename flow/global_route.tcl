@@ -75,8 +75,13 @@ step_done {timing}
 # Repair on the routed parasitics. Placement-based estimates missed long detours in
 # the tracker's rings by over a nanosecond, so slew, setup and hold are repaired
 # again here, and the moved cells routed incrementally.
+# Nets that scan_mode holds constant in this mode still toggle in scan_shift, and
+# sign-off judges their slew in every mode, so repair_design sees them with scan_mode
+# free.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0.1 -max_passes 10 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

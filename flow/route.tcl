@@ -18,7 +18,7 @@ if {![grt::have_routes]} {
 
 # detailed route
 file mkdir $build/reports
-set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 \
+set route_args [list \
     -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 5 \
     -or_seed 1 -verbose 1]
 detailed_route {*}$route_args

@@ -124,7 +124,7 @@ proc fix_chain_end {order} {
     set last [expr {[llength $order] - 1}]
     for {set i $last} {$i >= 0} {incr i -1} {
         set inst [lindex $order $i]
-        if {[chain_end_allowed $inst] && [[$inst findITerm CLK] ne "NULL"]} {
+        if {[chain_end_allowed $inst] && [$inst findITerm CLK] ne "NULL"} {
             set order [lreplace $order $i $i]
             return [linsert $order end $inst]
         }

@@ -85,3 +85,9 @@ output_ns = [0.0, 10.0]
 name = "apb_*"
 modes = ["scan_shift"]
 output_ns = [0.0, 10.0]
+
+# functional modes: scan inputs reach only the chains' first flops, held by the tester
+[[timing.port]]
+name = "scan_in*"
+modes = ["func_hi", "func_lo"]
+input_ns = [0.0, 2.0]
