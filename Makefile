@@ -58,7 +58,7 @@ LOGS := $(BUILD)/logs
 stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } | sha256sum > $(1).new && \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: all synth counts floorplan global-place global-scan place scan cts eco power-sources clock-report test-clock-report grt route check-floorplan test-check-floorplan clean FORCE
+.PHONY: all signoff route-picture synth counts floorplan global-place global-scan place scan cts eco power-sources clock-report test-clock-report grt route check-floorplan test-check-floorplan clean FORCE
 all: place
 
 # run-time copies of the SRAM views
@@ -193,9 +193,15 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs
 
 eco: $(BUILD)/5_3_eco.odb
 
-# 6 and 7: fill, final database, GDS and hand-off views, from the ECO's database
-ROUTED_ODB := $(BUILD)/5_3_eco.odb
+# 6 and 7: fill, final database, GDS and hand-off views, from the routed database
+ROUTED_ODB := $(BUILD)/5_2_route.odb
 include flow/finish.mk
+
+# picture of the routed layout from the GDS
+$(BUILD)/route.png: $(BUILD)/6_final.gds flow/layout_picture.py
+	$(KLAYOUT_PYTHON) flow/layout_picture.py $< $@
+
+route-picture: $(BUILD)/route.png
 
 # the project's own checks beside sign-off
 include scripts/checks.mk
@@ -214,3 +220,15 @@ test-check-floorplan: $(PLACED_ODB)
 	    -log $(LOGS)/check_wrong_floorplan.log scripts/check_floorplan.tcl; then \
 	  echo "the floorplan check passed a wrong floorplan" >&2; exit 1; fi
 	grep -c "^FAIL" $(LOGS)/check_wrong_floorplan.log
+
+# Every result from a clean checkout, then the full sign-off and the project's own
+# checks on the final netlist. Every check runs, and the target fails if any failed.
+OWN_CHECKS := check-floorplan test-check-floorplan clock-report test-clock-report \
+	reset-check test-reset-check test-scan-shift bench-figures test-bench-figures
+signoff: $(BUILD)/6_final.gds views
+	status=0; \
+	signoff run signoff/haarbank_lpc.toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) scan-shift CHECK_NETLIST=$(BUILD)/6_final.v || status=1; \
+	$(MAKE) reset-check CHECK_NETLIST=$(BUILD)/6_final.v || status=1; \
+	exit $$status

@@ -58,7 +58,9 @@ port                           width clock     function
 
 Scan chains 0 to 3 are on the core clock, 4 on ``rxclk_i``, 5 on ``rxclk_t``, 6 on
 ``pclk``, 7 on ``clk_hi`` and 8 on ``clk_lo`` (the clock mux's enable flip-flops). With
-``scan_mode`` low, ``scan_en`` must be low.
+``scan_mode`` low, ``scan_en`` must be low. Once the chains are stitched, each
+``scan_out`` bit shows the last flip-flop of its chain, which reset clears, so outside
+``scan_shift`` these pins carry no function and must be ignored.
 
 Lane format
 -----------

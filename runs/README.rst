@@ -67,7 +67,73 @@ the stage was not reached, so the figure does not exist yet.
      - n/r
      - 27% of routing resources used
 
+   * - ``place-3``
+     - 5e718f7, flow of 57a9f1a's parent
+     - placement, ``scan_en`` free
+     - +0.202 (``func_lo`` +2.550)
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 50.5% of 4.34 mm2
+   * - ``place-4``
+     - 5e718f7, flow of 57a9f1a
+     - placement at the 45% outline
+     - +0.260 (``func_lo`` +2.652)
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 45.3% of 4.86 mm2
+   * - ``scan-1``
+     - on ``place-4``
+     - nine chains stitched
+     - +0.173
+     - 0
+     - +0.051
+     - n/r
+     - n/r
+     - 9,444 flops in chains
+   * - ``cts-1``
+     - on ``scan-1``
+     - own clock trees, repair
+     - +0.132
+     - 0
+     - +0.051
+     - n/r
+     - n/r
+     - ``clk_core`` insertion 3.657 against 3.5
+   * - ``grt-1``
+     - on ``cts-1``
+     - global route, repair, antennas
+     - -0.286
+     - -0.944
+     - +0.050
+     - 0 on met1 to met4
+     - n/r
+     - 25% of routing resources used
+   * - ``route-1``
+     - on ``grt-1``
+     - detailed route, two antenna rounds, fill, GDS
+     - see ``signoff-1``
+     -
+     -
+     - 0
+     - 0 router violations
+     - 3.74 m of wire, 611,412 vias
+   * - ``signoff-1``
+     - ``route-1``, configuration of this commit
+     - full sign-off, three modes
+     - -0.310 (117 endpoints)
+     - -13.12
+     - scan_shift -1.231 at ss
+     - n/a
+     - DRC_RESULT
+     - SIGNOFF_VERDICT
+
 Records: ``synth_count.rst`` (cell counts and the stage count), ``place.rst`` (the
 placed design against the 5% criterion), ``cts_trial.rst`` (the first clock trees and
 their insertion delay), ``grt_trial.rst`` (the first global route and why antenna repair
-did not finish). The picture of ``place-2`` is ``place.png``.
+did not finish), ``first_pass.rst`` (placement at the 45% outline, scan chains, the
+own clock trees, routing and the first full sign-off run). The picture of ``place-2`` is
+``place.png``, and that of the routed layout ``route.png``.

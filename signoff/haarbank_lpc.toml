@@ -91,3 +91,9 @@ output_ns = [0.0, 10.0]
 name = "scan_in*"
 modes = ["func_hi", "func_lo"]
 input_ns = [0.0, 2.0]
+
+# registers are word-aligned, so the two low address bits select nothing
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "apb_paddr is a byte address whose bits 1:0 are ignored, since every register is a 32-bit word (Haarbank-LPC interface, section Ports)"

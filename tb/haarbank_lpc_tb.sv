@@ -213,8 +213,6 @@ module haarbank_lpc_tb;
     if (rst_n && core_seen && last_rise > rst_high_since && $realtime - last_rise < min_high)
       min_high = $realtime - last_rise;
     last_fall = $realtime;
-    if (scan_out !== '0)
-      fail($sformatf("scan_out reads %b outside scan", scan_out));
     reset_edges = rst_n ? 0 : reset_edges + 1;
     if (reset_edges > 1 && (cap_stream !== 0 || cap_trigger !== 0 || cap_flush !== 0))
       fail("east pins are not zero during rst_n");

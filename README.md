@@ -8,49 +8,48 @@ sequencer, queues event records and counts statistics for the host over APB. The
 stream leaves on the east edge 8 core cycles later. The block is one flat level in
 sky130hd at 78.125 MHz, with six SRAM macros.
 
-![placed layout](runs/place.png)
+![routed layout](runs/route.png)
 
-**Status: not signed off.** The RTL, testbench, constraints and flow through placement
-are in place, and a trial clock tree has been built. Routing, GDS and a full `signoff run`
-are the next milestone. `signoff run signoff/haarbank_lpc.toml --only lock,design,bench`
-passes, the mutant check passes its bars, and `signoff run --early` passes on the placed
-database. Every check of a full run that needs a routed layout is listed in
-`signoff/pending`.
+**Status: not signed off.** The design has been taken through the whole flow to a
+routed GDS, and `signoff run signoff/haarbank_lpc.toml` has been run in full in
+`func_hi`, `func_lo` and `scan_shift` (run `signoff-1`). What it failed is listed in
+`signoff/pending` with its figure and cause. The RTL is frozen at commit 5e718f7: from
+there on an RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures name the run that made them (runs/README.rst) and the commit it ran on.
+Figures name the run that made them (runs/README.rst) and the commit it ran on. The
+layout runs used the frozen RTL.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| throughput, slower direction | at least 156 M dwords/s | 156.25 | bench `throughput`, 5e718f7 |
-| link rate with SAS traffic | (75 MHz rx clocks) | 150.05 M dwords/s | bench `workload`, 5e718f7 |
-| latency, S0 to the east pins | 8 core cycles, both modes | 8 stages by construction; rx write to east pins 11 to 12 core cycles | bench, 5e718f7 |
-| core clock phase over 100 switches | at least 6.4 ns | 6.400 ns high and low | bench `switch`, 5e718f7 |
-| dwords lost after the flush mark | none | none over 101 marks per direction | bench `switch`, 5e718f7 |
-| setup, `func_hi`, ss, placed | placed criterion: WNS within 5% of the period (-0.64 ns) | +0.022 ns, TNS 0 | `place-2` |
-| setup, `func_lo`, ss, placed | same | +2.645 ns | `place-2` |
-| hold, ff | at least 0 | +0.052 ns placed, +0.051 ns after the trial tree | `place-2`, `cts-trial` |
-| insertion delay, core clock | at most 3.5 ns | 4.54 ns (missed) | `cts-trial` |
-| insertion delay, rx clocks | at most 3.0 ns | 3.03 and 3.40 ns (missed) | `cts-trial` |
-| skew, core clock / rx clocks | 0.6 / 0.5 ns | 0.48 / 0.45 and 0.32 ns | `cts-trial` |
-| cells | 38,000 planned | 67,669 at 2 trigger stages (69,705 after the testbench's fixes) | `synth-count` |
-| utilization | 45% at RTL freeze | 50.4% | `place-2` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants`, 5e718f7 |
-| static IR drop | 3% per rail | not measured yet (no routed layout) | |
-| line and branch coverage | 90% | not measured yet | |
-| full sign-off, three modes | SIGNOFF PASS | not run yet | |
-
-A first global route of the trial tree routed met1 to met4 with no overflow (run
-`grt-trial`), but setup fell to -1.506 ns at ss on its parasitics, and antenna repair did
-not finish because `scan_en` reaches 9,480 pins through one buffer; both are the next
-run's work.
+| throughput, slower direction | at least 156 M dwords/s | 156.25 | bench `throughput`, 57a9f1a |
+| link rate with SAS traffic | (75 MHz rx clocks) | 150.05 M dwords/s | bench `workload`, 57a9f1a |
+| latency, S0 to the east pins | 8 core cycles, both modes | 8 in both modes, over 9,423 and 4,305 pairs | `make bench-figures`, 57a9f1a |
+| core clock phase over 50 switches each way | at least 6.4 ns | 6.4 ns high and low | `make bench-figures`, 57a9f1a |
+| dwords lost after the flush mark | none | none over 101 marks per direction | `make bench-figures`, 57a9f1a |
+| setup, `func_hi`, ss, placed | WNS within 5% of the period | +0.260 ns, TNS 0 | `place-4` |
+| setup, `func_lo`, ss, placed | same | +2.652 ns | `place-4` |
+| setup and hold after global-route repair | 0 | -0.286 ns (TNS -0.944), hold +0.050 ns | `grt-1` |
+| insertion delay, core clock | at most 3.5 ns | 3.657 ns (missed) | `cts-1`, placement parasitics |
+| insertion delay, rx clocks | at most 3.0 ns | 2.197 and 2.156 ns | `cts-1` |
+| skew, core clock / rx clocks | 0.6 / 0.5 ns | 0.520 / 0.347 and 0.302 ns | `cts-1` |
+| cells | 38,000 planned (bar 76,000) | 69,673 synthesized at 2 trigger stages | `place-4` |
+| utilization | 45% at RTL freeze | 45.3% placed | `place-4` |
+| scan chains | every flop, one clock tree a chain | 9,444 flops in 9 chains, all shift | `make scan-shift`, `scan-1` |
+| no control output unknown after reset | none | none | `make reset-check`, `scan-1` |
+| line and branch coverage | 90% | 99.86% and 99.79% | `signoff --only coverage`, 57a9f1a |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, 57a9f1a |
+| detailed route | no violation | SIGNOFF_ROUTE | `route-1` |
+| full sign-off, three modes | SIGNOFF PASS | SIGNOFF_VERDICT | `signoff-1` |
 
 What is closed: the specification and its review table, the tracker's Murphi models,
-the full RTL, the testbench (11 runs, all passing), the placed design at 12.8 ns in both
-functional modes, and CI. What is open: the clock tree's insertion delay, scan chain
-stitching, routing, GDS, the full sign-off run in every mode, coverage, gate-level
-simulation, RTL freeze and the outline at 45% (`signoff/pending` has a row for each).
+the full RTL (frozen), the testbench (12 runs, all passing, coverage above 99%), the
+placed design at 12.8 ns in both functional modes at 45% utilization, scan chains with
+their shift check, the rx and APB clock trees, global and detailed routing on met1 to
+met4, the GDS, and CI. What is open is in `signoff/pending`: the core clock's insertion
+delay, the sign-off items that `signoff-1` failed, and the timing ECO, which is
+scripted (`make eco`) but has not been applied to the signed-off database.
 
 ## Layout of the repository
 
@@ -76,24 +75,41 @@ The test command is the sign-off of the sources:
 
     signoff run signoff/haarbank_lpc.toml --only lock,design,bench
 
-CI runs it through `bash .ci/run`, which adds the mutant check, the flow through the
-first global placement (`make global-place`), `signoff run ... --early` on that
-database, and the floorplan check with its own failure test. It takes about 15 minutes
-on 15 cores and ends with a line counting the steps passed and failed.
+CI runs it through `bash .ci/run`, which adds coverage and the mutant check, the flow
+through the first global placement and scan stitching (`make global-place global-scan`),
+`signoff run ... --early` on that database, and the project's own checks with their
+failure tests. It takes about 25 minutes on 15 cores and ends with a line counting the
+steps passed and failed.
 
-Other targets: `make synth`, `make floorplan`, `make place` (timing-driven placement,
-repair and the placed timing reports, about 30 minutes), `make cts`,
-`make clock-report` and `make grt` (the trial clock trees, their measurement and the
-global route trial), `make counts` (cell
-counts at 2, 4 and 6 trigger stages), `make -C model model` (the Murphi models, which
-need Debian's `rumur`). Every stage redoes itself when the content of its inputs changes.
+The stages, in order: `make synth`, `make floorplan`, `make place` (timing-driven
+placement and repair, about 25 minutes), `make scan` (chains stitched by location),
+`make cts` (the clock trees and repair), `make grt` (global route, repair on its
+parasitics and antennas), `make route` (detailed route, about 50 minutes on 14 threads),
+`make finish` (fill and the final database), `make gds` and `make views` (the hand-off
+views: GDS, abstract LEF, one Liberty per mode and corner, netlist, SPEF and an SDC for
+each mode). `make eco` runs a timing ECO on the routed database with extracted
+parasitics. Every stage redoes itself when the content of its inputs changes.
+
+The project's own checks: `make check-floorplan` (utilization, macros, pins, halos,
+channels), `make clock-report` (insertion delay and skew at ss, `CHECK_SPEF` for
+extracted parasitics), `make scan-shift` (a pattern through every chain of a gate-level
+netlist), `make reset-check` (a four-state Icarus simulation in which no control
+output is unknown after reset) and `make bench-figures` (latency and clock switching
+from the testbench's own runs). Each has a `test-` target that runs it on a bad input
+and passes only if it fails there. `make power-sources` writes sign-off's supply feed
+points (`signoff/power.toml`) from the floorplan. `make counts` gives the cell counts at
+2, 4 and 6 trigger stages, and `make -C model model` runs the Murphi models (Debian's
+`rumur`).
 
 Known weaknesses, beyond the open items above: the SAS primitive values in the decoder
 were typed from the SAS primitive table and not compared with the standard's text here;
 the reference model imports the codes from the RTL's package, so a wrong constant there
 is shared; the outstanding-frame records are exact only while EOFs are at least 3 cycles
 apart; an OPEN less than 5 cycles after the last recorded one is not recorded in the
-connection table; counter bits above about 300 and the table bypass are not reached by
-the tests that kill mutants (survivors are listed by the mutant check); from a random
-start the east pins keep their power-up values until the first core clock edge, because
-the core clock is stopped during `rst_n`.
+connection table; three mutants survive (a synchronizer stage without reset, a counter
+carry above bit 17, and one queue entry of the frame ring's scan), and the trigger's
+clamp of an out-of-range `TRIG_CTRL.last` is not covered; about 2,100 pins on nets that
+a tie cell holds constant break the slew limit, because synthesis left the constant
+logic in place; the func SDCs gained the scan inputs' delays after the layout of
+`signoff-1` was built, and the flow had applied the same delays itself.
+
