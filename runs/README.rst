@@ -128,8 +128,8 @@ the stage was not reached, so the figure does not exist yet.
      - -13.12
      - scan_shift -1.231 at ss
      - n/a
-     - DRC_RESULT
-     - SIGNOFF_VERDICT
+     - 0 (DRC and LVS clean)
+     - FAIL on stale pending rows; open: slack, clocks, electrical
 
 Records: ``synth_count.rst`` (cell counts and the stage count), ``place.rst`` (the
 placed design against the 5% criterion), ``cts_trial.rst`` (the first clock trees and

@@ -132,13 +132,24 @@ three corners. Its verdict and the checks that failed:
 
 .. code-block:: text
 
-   VERDICT_LINES
+   PASS  bench        19 of 19 items passed, 63 s
+   OPEN  electrical   9 of 28 items passed, 372 s
+   OPEN  slack        62 of 72 items passed, 377 s
+   OPEN  gatesim      12 of 24 items passed, 423 s
+   OPEN  clocks       41 of 45 items passed, 654 s
+   FAIL  lvs          11 of 12 items passed, 1488 s
+   FAIL  drc          3 of 4 items passed, 2685 s
+   SIGNOFF FAIL haarbank_lpc (not signed off): 10 passed; failed: equiv, rtl, crossings, placement,
+     macros, grid, routing, antenna, drc, lvs, corners, parasitics; open: gatesim, structure, power,
+     ir, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
 
 Most checks passed outright: lock, design, size, bench, coverage, mutants, equivalence
 with the synthesized netlist, RTL against the final netlist, crossings, grid, macros,
 placement, routing (no marker, open or short), antennas, parasitics, corners,
-constrained, exceptions, sdc and LVS. Several of them failed only on the old pending
-rows, which listed them as not yet run. What remains:
+constrained, exceptions, sdc, LVS and DRC (the SRAMs as the kit's black boxes, density
+not checked). Each check in the FAIL list failed only on its old pending row, which
+had listed it as not yet run, so the pending list now holds only what is open. The run
+took 45 minutes, most of it DRC. What remains:
 
 * ``slack``: setup in ``func_hi`` at ss is -0.310 ns on 117 endpoints (TNS -13.1),
   the tracker's ring scan pointer to its result vector, which global routing had
@@ -155,7 +166,10 @@ rows, which listed them as not yet run. What remains:
   the testbench still required ``scan_out`` to read zero, which stitched chains no
   longer do. The check was taken out of the testbench (the interface description now
   says the pins carry no function outside ``scan_shift``), and the three checks ran
-  again as ``signoff-1b``: RERUN_LINE
+  again as ``signoff-1b`` (``--only gatesim,power,ir,structure``). All four passed:
+  every run from three random starts and all ones on both netlists, 98.0 mW in the
+  ``workload`` run (an estimate, since the SRAMs have typical views only) and 0.27%
+  (4.8 mV) of static drop with the supplies fed at the met5 strap ends.
 * ``structure``: ``apb_paddr[1:0]`` are unread. The interface says they are ignored,
   so they are now allowed with that reason, and ``signoff-1b`` passed the check.
 

@@ -40,8 +40,15 @@ layout runs used the frozen RTL.
 | no control output unknown after reset | none | none | `make reset-check`, `scan-1` |
 | line and branch coverage | 90% | 99.86% and 99.79% | `signoff --only coverage`, 57a9f1a |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, 57a9f1a |
-| detailed route | no violation | SIGNOFF_ROUTE | `route-1` |
-| full sign-off, three modes | SIGNOFF PASS | SIGNOFF_VERDICT | `signoff-1` |
+| detailed route | no violation | 0 router violations, 0 antennas; sign-off's routing check passes | `route-1`, `signoff-1` |
+| setup, `func_hi`, ss, extracted | 0 | -0.310 ns on 117 endpoints (missed) | `signoff-1` |
+| hold, `scan_shift` | 0 | -1.231 ns at ss on 226 crossing inputs (missed) | `signoff-1` |
+| insertion delay and skew, core clock, routed | 3.5 / 0.6 ns | 3.869 / 0.794 ns (missed) | `make clock-report` with sign-off's ss SPEF, `route-1` |
+| power, `workload` | (estimate, typical SRAM views) | 98.0 mW | `signoff-1b` |
+| static IR drop | 3% per rail | 0.27% (4.8 mV) | `signoff-1b` |
+| LVS | clean | clean (SRAMs as black boxes) | `signoff-1` |
+| DRC | clean | clean (SRAMs as black boxes, density not checked) | `signoff-1` |
+| full sign-off, three modes | SIGNOFF PASS | not passed: slack, clocks and electrical open (the other failures were stale pending rows) | `signoff-1`, `signoff-1b` |
 
 What is closed: the specification and its review table, the tracker's Murphi models,
 the full RTL (frozen), the testbench (12 runs, all passing, coverage above 99%), the
