@@ -157,9 +157,13 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs
 
 cts: $(BUILD)/4_cts.odb
 
-# insertion delay and skew per clock at the slow corner, against the specification's limits
-clock-report: $(BUILD)/4_cts.odb
-	CHECK_ODB=$(BUILD)/4_cts.odb BUILD=$(BUILD) $(OPENROAD) -log $(LOGS)/clock_report.log scripts/clock_report.tcl
+# insertion delay and skew per clock at the slow corner, against the specification's limits:
+# on the tree stage's database with placement estimates, or on another database with its
+# extracted parasitics (CLOCK_ODB, CLOCK_SPEF), as the signoff target does on the final one
+CLOCK_ODB ?= $(BUILD)/4_cts.odb
+CLOCK_SPEF ?=
+clock-report: $(CLOCK_ODB)
+	CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) BUILD=$(BUILD) $(OPENROAD) -log $(LOGS)/clock_report.log scripts/clock_report.tcl
 
 # the clock report must fail on a database without trees
 test-clock-report: $(BUILD)/3_place.odb
@@ -202,7 +206,9 @@ ECO_PASSES ?= 3
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.03
 ECO_MAX_PASSES ?= 50
-ECO_SETTINGS = $(ECO_MODES) / $(ECO_SETUP_MODES) / $(ECO_PASSES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_PASSES)
+# the first session levels the clock trees' leaves on sign-off's parasitics (ECO_BALANCE=0: not)
+ECO_BALANCE ?= 1
+ECO_SETTINGS = $(ECO_MODES) / $(ECO_SETUP_MODES) / $(ECO_PASSES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_PASSES) $(ECO_BALANCE)
 
 $(ECO_PRE)/6_final.inputs: FORCE $(BUILD)/5_2_route.odb
 	@$(call stamp,$@,flow/common.tcl flow/finish.tcl $(BUILD)/5_2_route.odb,)
@@ -233,6 +239,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs
 	  for mode in $(ECO_MODES); do \
 	    round=$$((round + 1)); output=$(BUILD)/eco/$${round}_$$mode.odb; \
 	    ECO_STEP=repair ECO_LABEL=$$pass.$$round ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	      ECO_BALANCE=$$([ $$round -eq 1 ] && echo $(ECO_BALANCE) || echo 0) \
 	      $(OPENROAD) -log $(LOGS)/5_3_eco_$${round}_$$mode.log flow/eco.tcl; \
 	    input=$$output; \
 	    changed=$$((changed + $$(awk -F'\t' -v label=$$pass.$$round '$$1 == label && $$3 == "cells" { print $$4 + $$5 }' $$ECO_REPORT))); \
@@ -253,9 +260,9 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs
 
 eco: $(BUILD)/5_3_eco.odb
 
-# 6 and 7: fill, final database, GDS and hand-off views, from the detailed route. The
-# ECO's database is taken instead with ROUTED_ODB=$(BUILD)/5_3_eco.odb.
-ROUTED_ODB ?= $(BUILD)/5_2_route.odb
+# 6 and 7: fill, final database, GDS and hand-off views, from the ECO's database. The
+# detailed route's is taken instead with ROUTED_ODB=$(BUILD)/5_2_route.odb.
+ROUTED_ODB ?= $(BUILD)/5_3_eco.odb
 include flow/finish.mk
 
 # picture of the routed layout from the GDS
@@ -285,11 +292,13 @@ test-check-floorplan: $(PLACED_ODB)
 
 # Every result from a clean checkout, then the full sign-off and the project's own
 # checks on the final netlist. Every check runs, and the target fails if any failed.
-OWN_CHECKS := check-floorplan test-check-floorplan clock-report test-clock-report \
+OWN_CHECKS := check-floorplan test-check-floorplan test-clock-report \
 	reset-check test-reset-check test-scan-shift bench-figures test-bench-figures
+SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
 signoff: $(BUILD)/6_final.gds views
 	status=0; \
 	signoff run signoff/haarbank_lpc.toml --record || status=1; \
+	$(MAKE) clock-report CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	$(MAKE) scan-shift CHECK_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) reset-check CHECK_NETLIST=$(BUILD)/6_final.v || status=1; \

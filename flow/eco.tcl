@@ -153,9 +153,12 @@ proc report_slack {stage} {
 # Setup repair removes no buffer: the incremental global route then merges the two nets'
 # routes, which stops at the same missing pins (GRT-0703).
 proc repair_on_estimates {args} {
+    return [repair_on_estimates_cmd repair_timing {*}$args]
+}
+proc repair_on_estimates_cmd {command args} {
     rename ::design_is_routed ::eco_design_is_routed
     proc ::design_is_routed {args} { return 0 }
-    set failed [catch {repair_timing {*}$args} result options]
+    set failed [catch {$command {*}$args} result options]
     rename ::design_is_routed {}
     rename ::eco_design_is_routed ::design_is_routed
     return -options $options $result
@@ -201,6 +204,142 @@ proc net_state {net} {
     lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
     set wire [$net getWire]
     return [list [lsort $pins] [expr {$wire eq "NULL" ? "" : [list [$wire length] [$wire count]]}]]
+}
+
+# Clock skew on sign-off's parasitics. The trees are levelled at the tree stage on placement
+# estimates, and routing moves their leaves apart: on route-2, sign-off's slow SPEF put rxclk_t's
+# ungated leaves 0.15 ns earlier than the tree stage had them and the FIFO's gated leaves
+# 0.06 ns later, 0.616 ns of register skew against the 0.5 ns limit. Here each clock's leaves
+# are timed on those parasitics, and every leaf whose registers come out earlier than the
+# latest register less the clock's target gets a clock buffer or delay cell in front of its
+# input, the one that lands it nearest the middle of the window without passing the latest
+# register. The targets leave 0.1 ns under the specification's skew limits for the wires
+# that the route step lays again. Leaves go one at a time, earliest first, timed in between.
+set skew_targets {clk_core 0.50 rxclk_i 0.40 rxclk_t 0.40 pclk 0.40}
+set skew_cells {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2}
+set skew_count 0
+
+# register clock pins of a clock, each with its active edge and its leaf (the driver pin of
+# its net); inserting in front of a leaf leaves the pins on their nets
+proc clock_sinks {clock} {
+    set macros [dict create]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} { dict set macros [$inst getName] 1 }
+    }
+    set sinks {}
+    foreach edge {rise fall} {
+        foreach pin [all_registers -${edge}_clock $clock -clock_pins -edge_triggered] {
+            if {[dict exists $macros [get_full_name [get_cells -of_objects $pin]]]} continue
+            set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+            if {$driver eq ""} continue
+            lappend sinks [list $pin $edge [get_full_name $driver]]
+        }
+    }
+    return $sinks
+}
+
+# leaves of a clock: driver pin name -> {min max count} of its registers' insertion delays,
+# each counted from its active edge at the source
+proc clock_leaves {clock sinks} {
+    set leaves [dict create]
+    foreach sink $sinks {
+        lassign $sink pin edge name
+        set time [expr {[get_property $pin arrival_max_$edge] - [sta::time_sta_ui [$clock time $edge]]}]
+        if {[dict exists $leaves $name]} {
+            lassign [dict get $leaves $name] low high count
+            dict set leaves $name [list [expr {min($low, $time)}] [expr {max($high, $time)}] [incr count]]
+        } else {
+            dict set leaves $name [list $time $time 1]
+        }
+    }
+    return $leaves
+}
+
+proc leaves_spread {leaves} {
+    set low 1e9
+    set high -1e9
+    dict for {name figures} $leaves {
+        lassign $figures min max
+        set low [expr {min($low, $min)}]
+        set high [expr {max($high, $max)}]
+    }
+    return [list $low $high]
+}
+
+proc estimate_sta_nets {nets} {
+    foreach net $nets { est::estimate_parasitic_net $net }
+}
+
+proc balance_clock_leaves {} {
+    set fh [open $::env(ECO_REPORT) a]
+    dict for {name target} $::skew_targets {
+        set clock [get_clocks $name]
+        set sinks [clock_sinks $clock]
+        set leaves [clock_leaves $clock $sinks]
+        lassign [leaves_spread $leaves] low latest
+        set before [expr {$latest - $low}]
+        set floor [expr {$latest - $target}]
+        set goal [expr {$latest - $target / 2.0}]
+        set added 0
+        set left {}
+        set done [dict create]
+        # the earliest leaf below the floor, timed again after each insertion
+        while 1 {
+            set early {}
+            dict for {leaf figures} $leaves {
+                if {[dict exists $done $leaf] || [lindex $figures 0] >= $floor} continue
+                if {$early eq "" || [lindex $figures 0] < [lindex $early 1]} { set early [list $leaf [lindex $figures 0]] }
+            }
+            if {$early eq ""} break
+            set leaf [lindex $early 0]
+            dict set done $leaf 1
+            lassign [dict get $leaves $leaf] min max
+            set inst [get_cells -of_objects [get_pins $leaf]]
+            set inputs [lmap pin [get_pins -of_objects $inst -filter "direction == input"] {
+                expr {[llength [get_property $pin clocks]] ? $pin : [continue]}
+            }]
+            if {[llength $inputs] != 1} {
+                puts "clock skew $name: leaf $leaf has [llength $inputs] clock inputs, left as it is"
+                lappend left $leaf
+                continue
+            }
+            set input [lindex $inputs 0]
+            set parent [get_nets -of_objects $input]
+            set tag [incr ::skew_count]
+            # the timer's instance comes back, and the names get a number appended
+            set instance [insert_buffer -buffer_cell sky130_fd_sc_hd__[lindex $::skew_cells 0] -load_pins [list $input] \
+                -buffer_name eco_skew_$tag -net_name eco_skew_net_$tag]
+            set buffer [$::block findInst [get_full_name $instance]]
+            set new_net [get_nets -of_objects [get_pins [$buffer getName]/X]]
+            # the leaf's own registers decide the cell; the rest are timed once it is chosen
+            set own [lmap sink $sinks { expr {[lindex $sink 2] eq $leaf ? $sink : [continue]} }]
+            set best {}
+            foreach cell $::skew_cells {
+                $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+                estimate_sta_nets [list $parent $new_net]
+                lassign [dict get [clock_leaves $clock $own] $leaf] new_min new_max
+                # within the window first, then nearest the goal
+                set outside [expr {max(0.0, $floor - $new_min) + max(0.0, $new_max - $latest)}]
+                set score [list $outside [expr {abs(($new_min + $new_max) / 2.0 - $goal)}]]
+                if {$best eq "" || [lindex $score 0] < [lindex $best 1 0] - 1e-6 ||
+                        (abs([lindex $score 0] - [lindex $best 1 0]) <= 1e-6 && [lindex $score 1] < [lindex $best 1 1])} {
+                    set best [list $cell $score $new_min $new_max]
+                }
+            }
+            lassign $best cell score new_min new_max
+            $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+            estimate_sta_nets [list $parent $new_net]
+            puts [format "clock skew %s: %s %.3f-%.3f ns, %s in front, now %.3f-%.3f ns" \
+                $name $leaf $min $max $cell $new_min $new_max]
+            incr added
+            set leaves [clock_leaves $clock $sinks]
+        }
+        lassign [leaves_spread $leaves] low high
+        puts [format "clock skew %s: %.3f ns before, %.3f ns after (target %.2f), %d cells added, %d leaves left" \
+            $name $before [expr {$high - $low}] $target $added [llength $left]]
+        puts $fh [join [list $::env(ECO_LABEL) $::mode skew $name [format %.4f $before] [format %.4f [expr {$high - $low}]] $added [llength $left]] \t]
+    }
+    close $fh
 }
 
 if {$step eq "repair"} {
@@ -251,6 +390,18 @@ if {$step eq "repair"} {
     set_global_routing_layer_adjustment met2 0.35
     set_global_routing_layer_adjustment met3-met4 0.1
     global_route -start_incremental
+    # leaves levelled on sign-off's parasitics, in the first session only, ahead of the
+    # repairs that follow the new arrivals
+    if {[info exists ::env(ECO_BALANCE)] && $::env(ECO_BALANCE)} {
+        balance_clock_leaves
+        report_slack skew
+        step_done {clock skew}
+    }
+    # slew and load limits, on the same estimates as the timing repair: antenna diodes that
+    # the route stage adds after its last electrical repair hang on long nets (route-2: 352
+    # pins over the slew limit)
+    repair_on_estimates_cmd repair_design -slew_margin 20 -cap_margin 20
+    step_done {repair_design}
     if {$mode in $::env(ECO_SETUP_MODES)} {
         repair_on_estimates -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
             -skip_buffer_removal -max_passes $::env(ECO_MAX_PASSES)
