@@ -397,6 +397,16 @@ registers come early against its siblings gets a weaker inverter, or an inverter
 buffer or delay cell in front of it for a gap over 0.3 ns. Nothing is ever made
 faster, so the latest register sets the insertion delay.
 
+Routing still moves the leaves. On route-2, sign-off's slow extraction put the ungated
+``rxclk_t`` leaves 0.15 ns earlier than the tree stage had them and the FIFO's gated
+leaves 0.06 ns later, which gave 0.616 ns of register skew against 0.5 ns. The ECO's
+first session therefore levels the leaves once more on sign-off's own parasitics. Every
+leaf whose registers come out earlier than the latest register less the clock's target
+gets a clock buffer or delay cell in front of its input, chosen by timing each candidate.
+The targets are 0.4 ns for the rx clocks and ``pclk`` and 0.5 ns for the core, so 0.1 ns
+is left for the nets that the ECO routes again. Like the tree stage, this only adds
+delay, so no insertion delay grows.
+
 A gate with its own subtree takes 1.1 to 1.6 ns from its clock pin to its registers,
 of which the gate itself is 0.5 ns, so the gates are fed from the upper levels through
 an inverter or a pair of their own. Each tapped net carries one extra inverter pin,

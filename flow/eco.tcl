@@ -342,6 +342,35 @@ proc balance_clock_leaves {} {
     close $fh
 }
 
+# SRAM data-out nets over 20 fF on sign-off's parasitics (the Liberty allows 27.6 fF) get a
+# new buffer beside the pin. On route-2 one receiver had been replaced by a repair's buffer
+# 27 um away, and the route to it ran along the macro's din pins (59 fF).
+proc restore_sram_receivers {} {
+    set scene [sta::find_scene slow]
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set pin_name [[$iterm getMTerm] getName]
+            if {![regexp {^dout[01]} $pin_name]} continue
+            set db_net [$iterm getNet]
+            if {$db_net eq "NULL" || [llength [$db_net getITerms]] + [llength [$db_net getBTerms]] < 2} continue
+            set net [get_nets -of_objects [get_pins [$inst getName]/$pin_name]]
+            set load [$net capacitance $scene max]
+            if {$load <= 20e-15} continue
+            set tag [string map {/ _ . _ \[ _ \] _} [$inst getName]_$pin_name]
+            set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_full_name $net] \
+                -location [sram_pin_site [$inst getBBox] [$iterm getBBox]] \
+                -buffer_name eco_sram_receiver_$tag -net_name eco_sram_data_$tag]
+            estimate_sta_nets [get_nets -of_objects [get_pins -of_objects $buffer]]
+            puts [format "SRAM receiver: %s/%s drove %.1f fF, new buffer %s" [$inst getName] $pin_name \
+                [expr {$load * 1e15}] [get_full_name $buffer]]
+            incr count
+        }
+    }
+    puts "SRAM receivers added: $count"
+}
+
 if {$step eq "repair"} {
     set mode $::env(ECO_MODE)
 
@@ -400,6 +429,7 @@ if {$step eq "repair"} {
     # slew and load limits, on the same estimates as the timing repair: antenna diodes that
     # the route stage adds after its last electrical repair hang on long nets (route-2: 352
     # pins over the slew limit)
+    restore_sram_receivers
     repair_on_estimates_cmd repair_design -slew_margin 20 -cap_margin 20
     step_done {repair_design}
     if {$mode in $::env(ECO_SETUP_MODES)} {
