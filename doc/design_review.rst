@@ -132,3 +132,28 @@ settled in the specification before the RTL was written.
      - low
      - Events of an open context are counted in the lane loop and added once, also in the write-back copy taken at a lane's end. An induction proof shows the module equal to the previous one.
      - ``table`` and ``workload``: connection and frame counts read back over APB
+   * - R21
+     - The ECO's leaf levelling timed each candidate cell with the leaf's parent net on a placement estimate, which on route-2 put the leaf inputs up to 0.14 ns earlier than sign-off's extraction, more than the 0.1 ns kept under the limit.
+     - medium
+     - Each candidate is judged by the delay it adds from the leaf's input to its registers, and the leaf's new figures are the extracted ones plus that delay. The ECO log prints the expected skew per clock.
+     - ``make clock-report`` on the final database with sign-off's ss SPEF, run by ``make signoff``, against the ECO log's expected figures
+   * - R22
+     - A ``clkbuf_1`` or ``clkbuf_2`` in front of a ``clkinv_16`` leaf gives up to 0.78 ns of slew at ss, and ``repair_design`` leaves clock nets alone.
+     - medium
+     - The candidates start at ``clkbuf_4``, and a candidate that leaves the leaf's input slower than 0.3 ns or than before is not taken.
+     - sign-off's electrical and clocks checks on the final database
+   * - R23
+     - A leaf whose own registers spread wider than the target less the smallest step could be pushed past the clock's latest register, so the insertion delay could grow. A leaf that also clocks an SRAM would move the SRAM's clock unmeasured.
+     - low
+     - No candidate may take a leaf past the latest register, leaves within 0.15 ns of it are left, and leaves that clock a macro are skipped.
+     - ``make clock-report`` on the final database (farthest register of each clock against the ECO log)
+   * - R24
+     - The plan put the trees' inner nets under a rule of twice the width and spacing, but the global route stage takes every non-default rule off (GRT-0183), so the routed trees have none.
+     - low
+     - The plan now says so. The wider rule is not in the layout and stays listed.
+     - a query of the clock nets' rules on the final database; not automated
+   * - R25
+     - Levelling moves each clock's mean arrival, which the port budgets and the hand-off views follow, and the shift-mode hold repair can put delay cells on paths that the functional modes time.
+     - low
+     - The ECO times every mode again after each repair, in a pass over all three modes until nothing changes, and the views are built from the ECO's database.
+     - sign-off's slack and clocks checks (port skew, port slack) on the final database, and ``make views``

@@ -434,9 +434,11 @@ latch closes on the next rising edge, so the delay is taken from a half period: 
 ``func_hi`` 6.4 ns less 2 ns of delay and 0.7 ns of clock to output leaves about
 3.7 ns.
 
-Nets between tree drivers (not the leaf nets, for pin access) are routed on met3 and
-met4 under a rule of twice the width and spacing, which halves their resistance and
-lowers their coupling.
+The tree stage puts the nets between tree drivers (not the leaf nets, for pin access)
+under a rule of twice the width and spacing on met3 and met4. The global router stops
+with GRT-0183 on a clock net that carries a non-default rule, so the global route stage
+takes the rule off again and the routed trees have the default width and spacing. The
+wider rule is therefore not in the layout, and the skew figures above are without it.
 
 Size
 ----

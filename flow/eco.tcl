@@ -209,48 +209,57 @@ proc net_state {net} {
 # Clock skew on sign-off's parasitics. The trees are levelled at the tree stage on placement
 # estimates, and routing moves their leaves apart: on route-2, sign-off's slow SPEF put rxclk_t's
 # ungated leaves 0.15 ns earlier than the tree stage had them and the FIFO's gated leaves
-# 0.06 ns later, 0.616 ns of register skew against the 0.5 ns limit. Here each clock's leaves
-# are timed on those parasitics, and every leaf whose registers come out earlier than the
-# latest register less the clock's target gets a clock buffer or delay cell in front of its
-# input, the one that lands it nearest the middle of the window without passing the latest
-# register. The targets leave 0.1 ns under the specification's skew limits for the wires
-# that the route step lays again. Leaves go one at a time, earliest first, timed in between.
+# 0.06 ns later, 0.616 ns of register skew against the 0.5 ns limit. Every leaf whose
+# registers come out earlier than the latest register less the clock's target gets a clock
+# buffer or delay cell in front of its input. The targets leave 0.1 ns under the
+# specification's limits for the wires that the route step lays again.
+#
+# The parent net loses its extracted parasitics once the cell is in, and its estimate came
+# out up to 0.14 ns early on route-2. So each candidate is judged by the delay that it adds
+# from the leaf's input to its registers, which does not depend on the parent net, and the
+# leaf's new arrivals are the extracted ones plus that delay. No candidate may take a leaf
+# past the latest register, and none may leave the leaf's input slower than 0.3 ns or than it
+# was. Leaves that also clock an SRAM are left alone.
 set skew_targets {clk_core 0.50 rxclk_i 0.40 rxclk_t 0.40 pclk 0.40}
-set skew_cells {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2}
+set skew_cells {clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2}
 set skew_count 0
 
 # register clock pins of a clock, each with its active edge and its leaf (the driver pin of
-# its net); inserting in front of a leaf leaves the pins on their nets
+# its net), and the leaves that clock a macro
 proc clock_sinks {clock} {
     set macros [dict create]
     foreach inst [$::block getInsts] {
         if {[[$inst getMaster] isBlock]} { dict set macros [$inst getName] 1 }
     }
     set sinks {}
+    set macro_leaves [dict create]
     foreach edge {rise fall} {
         foreach pin [all_registers -${edge}_clock $clock -clock_pins -edge_triggered] {
-            if {[dict exists $macros [get_full_name [get_cells -of_objects $pin]]]} continue
             set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
             if {$driver eq ""} continue
+            if {[dict exists $macros [get_full_name [get_cells -of_objects $pin]]]} {
+                dict set macro_leaves [get_full_name $driver] 1
+                continue
+            }
             lappend sinks [list $pin $edge [get_full_name $driver]]
         }
     }
-    return $sinks
+    return [list $sinks $macro_leaves]
 }
 
-# leaves of a clock: driver pin name -> {min max count} of its registers' insertion delays,
-# each counted from its active edge at the source
+# leaves of a clock: driver pin name -> {min max mean count} of its registers' insertion
+# delays, each counted from its active edge at the source
 proc clock_leaves {clock sinks} {
-    set leaves [dict create]
+    set times [dict create]
     foreach sink $sinks {
         lassign $sink pin edge name
-        set time [expr {[get_property $pin arrival_max_$edge] - [sta::time_sta_ui [$clock time $edge]]}]
-        if {[dict exists $leaves $name]} {
-            lassign [dict get $leaves $name] low high count
-            dict set leaves $name [list [expr {min($low, $time)}] [expr {max($high, $time)}] [incr count]]
-        } else {
-            dict set leaves $name [list $time $time 1]
-        }
+        dict lappend times $name [expr {[get_property $pin arrival_max_$edge] - [sta::time_sta_ui [$clock time $edge]]}]
+    }
+    set leaves [dict create]
+    dict for {name values} $times {
+        set sorted [lsort -real $values]
+        dict set leaves $name [list [lindex $sorted 0] [lindex $sorted end] \
+            [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
     }
     return $leaves
 }
@@ -270,74 +279,89 @@ proc estimate_sta_nets {nets} {
     foreach net $nets { est::estimate_parasitic_net $net }
 }
 
+proc pin_arrival {pin} {
+    return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+proc pin_slew {pin} {
+    return [get_property $pin slew_max]
+}
+
 proc balance_clock_leaves {} {
     set fh [open $::env(ECO_REPORT) a]
     dict for {name target} $::skew_targets {
         set clock [get_clocks $name]
-        set sinks [clock_sinks $clock]
+        lassign [clock_sinks $clock] sinks macro_leaves
         set leaves [clock_leaves $clock $sinks]
         lassign [leaves_spread $leaves] low latest
-        set before [expr {$latest - $low}]
         set floor [expr {$latest - $target}]
         set goal [expr {$latest - $target / 2.0}]
+        set order [lsort -real -index 1 [lmap {leaf figures} $leaves { list $leaf [lindex $figures 0] }]]
         set added 0
-        set left {}
-        set done [dict create]
-        # the earliest leaf below the floor, timed again after each insertion
-        while 1 {
-            set early {}
-            dict for {leaf figures} $leaves {
-                if {[dict exists $done $leaf] || [lindex $figures 0] >= $floor} continue
-                if {$early eq "" || [lindex $figures 0] < [lindex $early 1]} { set early [list $leaf [lindex $figures 0]] }
-            }
-            if {$early eq ""} break
-            set leaf [lindex $early 0]
-            dict set done $leaf 1
-            lassign [dict get $leaves $leaf] min max
+        set left 0
+
+        # every leaf's figures as extracted, moved by the delay added in front of it
+        set final $leaves
+        foreach entry $order {
+            set leaf [lindex $entry 0]
+            lassign [dict get $leaves $leaf] min max mean
+            if {$min >= $floor} continue
             set inst [get_cells -of_objects [get_pins $leaf]]
             set inputs [lmap pin [get_pins -of_objects $inst -filter "direction == input"] {
                 expr {[llength [get_property $pin clocks]] ? $pin : [continue]}
             }]
-            if {[llength $inputs] != 1} {
-                puts "clock skew $name: leaf $leaf has [llength $inputs] clock inputs, left as it is"
-                lappend left $leaf
+            if {[dict exists $macro_leaves $leaf] || [llength $inputs] != 1 || $latest - $max < 0.15} {
+                puts [format "clock skew %s: %s %.3f-%.3f ns left as it is" $name $leaf $min $max]
+                incr left
                 continue
             }
             set input [lindex $inputs 0]
             set parent [get_nets -of_objects $input]
-            set tag [incr ::skew_count]
+            set slew_before [pin_slew $input]
+            set own [lmap sink $sinks { expr {[lindex $sink 2] eq $leaf ? $sink : [continue]} }]
+            set through_before [expr {$mean - [pin_arrival $input]}]
+
             # the timer's instance comes back, and the names get a number appended
+            set tag [incr ::skew_count]
             set instance [insert_buffer -buffer_cell sky130_fd_sc_hd__[lindex $::skew_cells 0] -load_pins [list $input] \
                 -buffer_name eco_skew_$tag -net_name eco_skew_net_$tag]
             set buffer [$::block findInst [get_full_name $instance]]
+            set buffer_input [get_pins [$buffer getName]/A]
             set new_net [get_nets -of_objects [get_pins [$buffer getName]/X]]
-            # the leaf's own registers decide the cell; the rest are timed once it is chosen
-            set own [lmap sink $sinks { expr {[lindex $sink 2] eq $leaf ? $sink : [continue]} }]
             set best {}
             foreach cell $::skew_cells {
                 $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
                 estimate_sta_nets [list $parent $new_net]
-                lassign [dict get [clock_leaves $clock $own] $leaf] new_min new_max
-                # within the window first, then nearest the goal
-                set outside [expr {max(0.0, $floor - $new_min) + max(0.0, $new_max - $latest)}]
-                set score [list $outside [expr {abs(($new_min + $new_max) / 2.0 - $goal)}]]
-                if {$best eq "" || [lindex $score 0] < [lindex $best 1 0] - 1e-6 ||
-                        (abs([lindex $score 0] - [lindex $best 1 0]) <= 1e-6 && [lindex $score 1] < [lindex $best 1 1])} {
-                    set best [list $cell $score $new_min $new_max]
+                set step [expr {[lindex [dict get [clock_leaves $clock $own] $leaf] 2] - [pin_arrival $buffer_input] - $through_before}]
+                set slew [pin_slew $input]
+                if {$max + $step > $latest || $slew > max($slew_before, 0.3)} continue
+                set outside [expr {max(0.0, $floor - $min - $step)}]
+                set distance [expr {abs($mean + $step - $goal)}]
+                if {$best eq "" || $outside < [lindex $best 2] - 1e-6 ||
+                        (abs($outside - [lindex $best 2]) <= 1e-6 && $distance < [lindex $best 3])} {
+                    set best [list $cell $step $outside $distance]
                 }
             }
-            lassign $best cell score new_min new_max
+            # no candidate fits: the smallest, whose step the figures then show
+            if {$best eq ""} {
+                set cell [lindex $::skew_cells 0]
+                $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+                estimate_sta_nets [list $parent $new_net]
+                set step [expr {[lindex [dict get [clock_leaves $clock $own] $leaf] 2] - [pin_arrival $buffer_input] - $through_before}]
+                set best [list $cell $step]
+            }
+            lassign $best cell step
             $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
             estimate_sta_nets [list $parent $new_net]
-            puts [format "clock skew %s: %s %.3f-%.3f ns, %s in front, now %.3f-%.3f ns" \
-                $name $leaf $min $max $cell $new_min $new_max]
+            dict set final $leaf [list [expr {$min + $step}] [expr {$max + $step}] [expr {$mean + $step}] [llength $own]]
+            puts [format "clock skew %s: %s %.3f-%.3f ns, %s in front adds %.3f ns" $name $leaf $min $max $cell $step]
             incr added
-            set leaves [clock_leaves $clock $sinks]
         }
-        lassign [leaves_spread $leaves] low high
-        puts [format "clock skew %s: %.3f ns before, %.3f ns after (target %.2f), %d cells added, %d leaves left" \
-            $name $before [expr {$high - $low}] $target $added [llength $left]]
-        puts $fh [join [list $::env(ECO_LABEL) $::mode skew $name [format %.4f $before] [format %.4f [expr {$high - $low}]] $added [llength $left]] \t]
+        lassign [leaves_spread $final] new_low new_high
+        puts [format "clock skew %s: %.3f ns before (latest %.3f), %.3f ns expected after (latest %.3f), target %.2f, %d cells added, %d leaves left" \
+            $name [expr {$latest - $low}] $latest [expr {$new_high - $new_low}] $new_high $target $added $left]
+        puts $fh [join [list $::env(ECO_LABEL) $::mode skew $name [format %.4f [expr {$latest - $low}]] \
+            [format %.4f [expr {$new_high - $new_low}]] $added $left] \t]
     }
     close $fh
 }
