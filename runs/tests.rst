@@ -137,15 +137,125 @@ Results
      - 33 s, 367 s
      - 29 s, 338 s
 
+Counters past bit 17 and the last survivors
+-------------------------------------------
+
+``tests-3-base`` and ``tests-3`` took the RTL of 1ad70f3, which the context counting of
+the connection table had changed since ``tests-2``, first with the bench as committed
+and then with the ``counters`` run described here. Both ran ``signoff run --only
+bench,coverage,mutants -j 4`` on the shared machine at load averages of 3 to 10. The
+base run left three survivors:
+
+.. code-block:: text
+
+   note: survivor 5 (all): rtl/lpc_conn_table.sv:183: the value after 'ready_connections = ready_connections + 3'd1;' stuck at 1, in the logic of u_tracker.u_context.pending_connection_next
+   note: survivor 21 (all): rtl/lpc_stats.sv:93: 'carry && value[i]' stuck at 0, in the logic of u_stats.g_count[9].g_counter.next_value
+   note: survivor 110 (control): rtl/lpc_frame_ring.sv:171: 'push_taken[earlier] && push_slot[earlier] == ack_pointer_next' stuck at 0, in the logic of u_tracker.u_ring_i.push_nak
+
+The ``counters`` run catches mutant 21. With the rx clocks at the core's frequency and
+the link in ``IDLE``, ``i`` sends two ACKs and ``t`` two RRDYs every cycle for 131,172
+cycles, each an ``UNEXPECTED`` verdict. Counters 0, 1, 8, 9 and 16 then all pass 2^18,
+with the event queue full. The scoreboard stays on, and a snapshot at the end must match
+the model in every counter, with counter 16 equal to the records made less the 512 that
+the emptied queue took. The run simulates 1.69 ms in about 25 s, ten times the cycles of
+the longest bench run, and the bench already has its twelve runs. It is therefore listed
+as an extra bench in the sign-off configuration, which the coverage and mutant checks
+run and the bench check does not. A release does not count it, and there mutant 21
+stands as a survivor again (93.3%, above the bar). The mutant check's own run of mutant
+21:
+
+.. code-block:: text
+
+   BENCH FAIL at 1690570.316 ns: counter 9 is 200, below 2^18
+   BENCH FAIL at 1692410.316 ns: counter 9 is 200, expected 262344
+
+The run adds 208 s to the mutant check (394 s to 602 s) and about 3.5 minutes to CI. The
+extra bench is built on its own, and it runs for every mutant that the twelve runs
+leave, eight here, six of which are then proved equivalent. Turning the scoreboard off
+during the long phase did not make it faster, because the design's own simulation takes
+the time.
+
+No input of the block reaches mutant 5, and no test is written for it. The mutation sets
+``pending_connection`` when an accept arrives while the context is ``READY``. That bit
+is read only when a table read returns, and every read follows a recorded OPEN, which
+clears the bit. A queued write-back delays a read by at most one cycle, so the read
+returns within 5 cycles of its OPEN, before or in the cycle in which the next OPEN can
+be recorded, and that cycle takes the read before its lanes. Only initialization holds a
+read back for longer, and no lane reaches the tracker before the table is ready, because
+the FIFOs are read only with ``core_ready`` (the tracker's ``no_lanes_before_ready``
+assertion). We checked this in a scratch copy of ``lpc_conn_table`` with a second
+pending bit following the mutated logic. SymbiYosys proved by k-induction (depth 12,
+nine helper invariants) that a returning read always finds the two bits equal when the
+lane inputs are held at zero during initialization. Without that assumption, bounded
+model checking found a read that takes the mutated bit within 40 cycles of a shortened
+initialization. A simulation copy with the same second bit counted 92 accepts in
+``READY`` over the twelve bench runs, and no read that took the bit.
+
+Mutant 110 changes behaviour only where the interface does not define it. In the RTL as
+Yosys reads it, the mutation removes the whole match of a retirement against a push from
+an earlier lane of the same cycle (a frame ACKed or NAKed in the cycle of its EOF). The
+result is then written to its slot at once instead of travelling with the queued record.
+Because the scanner does not pass a slot whose record is queued, the early write matters
+only when the slot still holds the unscanned result of the lap before, which means that
+256 or more retired frames wait for the scanner. The interface keeps the number and
+order of ``NAK`` records exact only while fewer than 256 wait, so a test has no
+specified outcome to check. Legal traffic does not get there either. In a scratch case,
+each direction sent 255 frames of 9 dwords and the other side NAKed them two a cycle in
+both directions at once, and the two scanners shared the event slot. Eight frames from
+``i`` were then ACKed or NAKed in the cycle of their EOF. At most 191 (``i``) and 192
+(``t``) retired frames waited, and 190 at those eight retirements. With the mutation
+typed into both rings, that case and the ``frames``, ``tracker`` and ``workload`` runs
+passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - ``tests-3-base``
+     - ``tests-3``
+   * - bench
+     - 12 of 12 runs pass, 77 s
+     - 12 of 12 runs pass, 129 s
+   * - extra bench
+     - none
+     - ``counters`` passes, 25 s
+   * - lines covered
+     - 1484 of 1484
+     - 1484 of 1484
+   * - branches covered
+     - 482 of 482
+     - 482 of 482
+   * - mutants, all
+     - 28 of 30
+     - 29 of 30
+   * - mutants, control
+     - 19 of 20
+     - 19 of 20
+   * - survivors
+     - 5, 21, 110
+     - 5, 110
+   * - mutant check wall time
+     - 394 s
+     - 602 s
+   * - whole run, wall time
+     - 395 s
+     - 603 s
+
+An earlier try of ``tests-3`` took 640 s for the mutant check, and wall times on this
+machine move by some tens of seconds with its load. The bench and coverage checks run
+beside the mutant check, which sets the length of the whole run.
+
 Open
 ----
 
-Mutants 21 and 109 (110 in ``tests-2``) survive, for the reasons above. Mutant 22, a
-link unit's frame type register without reset, was proved equivalent in ``tests-1`` and
-stayed undecided in ``tests-2``. That register is reloaded at every SOF and SOAF before
-any lane reads it, so we expect no test to reach it. In ``scan_mode`` a sub-cycle rx
-reset clears the write side's drop count but not counters 10 and 11, because the core
+Mutants 5 and 110 survive, for the reasons in the section above, and mutant 21 survives
+at a release, where the extra bench does not count. Mutant 22, a link unit's frame type
+register without reset, was proved equivalent in ``tests-1`` and both ``tests-3`` runs
+and stayed undecided in ``tests-2``. That register is reloaded at every SOF and SOAF
+before any lane reads it, so we expect no test to reach it. In ``scan_mode`` a sub-cycle
+rx reset clears the write side's drop count but not counters 10 and 11, because the core
 never sees the reset. The interface does not cover that case, so ``apb`` clears the
-counts with full rx resets before it checks them. The ``trigger`` run now checks that
-a ``TRIG_CTRL.last`` above the top stage acts as the top stage, which the interface's
+counts with full rx resets before it checks them. The ``trigger`` run now checks that a
+``TRIG_CTRL.last`` above the top stage acts as the top stage, which the interface's
 register table does not yet state.

@@ -92,6 +92,14 @@ name = "scan_in*"
 modes = ["func_hi", "func_lo"]
 input_ns = [0.0, 2.0]
 
+# Counters past bit 17 need 131,072 cycles of two verdicts, ten times the longest bench
+# run, so this run stays out of the twelve and serves coverage and mutants only
+[[extra_bench]]
+top = "haarbank_lpc_tb"
+files = ["tb/lpc_tb_pkg.sv", "tb/lpc_ref_model.sv", "tb/haarbank_lpc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=counters"]
+
 # registers are word-aligned, so the two low address bits select nothing
 [[allow]]
 what = "unread_input"

@@ -2783,6 +2783,50 @@ module haarbank_lpc_tb;
     check_counters_quiet();
   endtask
 
+  // Counters past bit 17: two unexpected primitives a cycle each way in IDLE for
+  // 2^17 + 100 cycles carry counters 0, 1, 8, 9 and 16 into bit 18. The sources are
+  // topped up before they run dry, because an idle dword would leave a lane without
+  // a verdict.
+  localparam int LONG_CHUNK = 4096;
+
+  task automatic test_counters();
+    logic [31:0] values[COUNTERS];
+    int          made;
+    int          chunks;
+    longint      start_cycle;
+    go_idle();
+    pop_all();
+    records_may_drop = 1;
+    made = model.records_made;
+    start_cycle = core_cycle;
+
+    chunks = (1 << 18) / LONG_CHUNK;
+    for (int chunk = 0; chunk <= chunks; chunk++) begin
+      source[0].prim(PRIM_ACK, chunk < chunks ? LONG_CHUNK : 200);
+      source[1].prim(PRIM_RRDY, chunk < chunks ? LONG_CHUNK : 200);
+      while (source[1].words.size() > LONG_CHUNK / 4)
+        wait_core(64);
+
+      // every record of the phase is dropped once the queue is full
+      model.lane_events.delete();
+    end
+    settle();
+    wait_core(40);
+    note($sformatf("long phase: %0d cycles, %0d records made", core_cycle - start_cycle,
+                   model.records_made - made));
+
+    // the queue took the first 512 records and dropped the rest
+    snapshot(values);
+    if (values[16] != model.records_made - made - 512)
+      fail($sformatf("counter 16 is %0d after %0d records into an empty queue, expected %0d", values[16],
+                     model.records_made - made, model.records_made - made - 512));
+    expected_drops = values[16];
+    if (values[9] < (1 << 18))
+      fail($sformatf("counter 9 is %0d, below 2^18", values[9]));
+    stop_traffic();
+    check_counters_quiet();
+  endtask
+
   // run
 
   function automatic void print_figure(string name, real value);
@@ -2857,7 +2901,7 @@ module haarbank_lpc_tb;
     pclk_start = $urandom_range(0, 20000) / 1000.0;
     for (int d = 0; d < 2; d++)
       rx_start[d] = $urandom_range(0, 13000) / 1000.0;
-    if (test_name inside {"throughput", "frames", "table"})
+    if (test_name inside {"throughput", "frames", "table", "counters"})
       for (int d = 0; d < 2; d++) begin
         rx_half[d] = hi_half;
         rx_start[d] = hi_start + hi_half / 2 + $urandom_range(0, 6000) / 1000.0;
@@ -2866,6 +2910,8 @@ module haarbank_lpc_tb;
     limit_ns = 400000;
     if (test_name == "switch")
       limit_ns = 600000;
+    if (test_name == "counters")
+      limit_ns = 2000000;
     fork
       begin
         #(hi_start);
@@ -2934,6 +2980,7 @@ module haarbank_lpc_tb;
       "apb":        test_apb();
       "events":     test_events();
       "unsync_open": test_unsync_open();
+      "counters":   test_counters();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
