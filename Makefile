@@ -58,7 +58,7 @@ LOGS := $(BUILD)/logs
 stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } | sha256sum > $(1).new && \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: all signoff route-picture synth counts floorplan global-place global-scan place scan cts eco eco-parasitics power-sources clock-report test-clock-report grt route check-floorplan test-check-floorplan clean FORCE
+.PHONY: all signoff route-picture synth counts floorplan global-place global-scan place scan cts eco eco-round2 eco-parasitics power-sources clock-report test-clock-report grt route check-floorplan test-check-floorplan clean FORCE
 all: place
 
 # run-time copies of the SRAM views
@@ -210,11 +210,11 @@ ECO_MAX_PASSES ?= 50
 ECO_BALANCE ?= 1
 ECO_SETTINGS = $(ECO_MODES) / $(ECO_SETUP_MODES) / $(ECO_PASSES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_PASSES) $(ECO_BALANCE)
 
-$(ECO_PRE)/6_final.inputs: FORCE $(BUILD)/5_2_route.odb
-	@$(call stamp,$@,flow/common.tcl flow/finish.tcl $(BUILD)/5_2_route.odb,)
+$(ECO_PRE)/6_final.inputs: FORCE $(ECO_INPUT)
+	@$(call stamp,$@,flow/common.tcl flow/finish.tcl $(ECO_INPUT),)
 $(ECO_PRE)/6_final.odb: $(ECO_PRE)/6_final.inputs
 	@mkdir -p $(LOGS) $(ECO_PRE)/logs
-	BUILD=$(ECO_PRE) ROUTED_ODB=$(BUILD)/5_2_route.odb $(OPENROAD) -log $(LOGS)/5_3_eco_pre_finish.log flow/finish.tcl
+	BUILD=$(ECO_PRE) ROUTED_ODB=$(ECO_INPUT) $(OPENROAD) -log $(LOGS)/5_3_eco_pre_finish.log flow/finish.tcl
 
 $(ECO_PRE)/signoff.inputs: FORCE $(ECO_PRE)/6_final.odb
 	@$(call stamp,$@,$(ECO_PRE)/6_final.odb $(ECO_SIGNOFF) signoff/haarbank_lpc.limits.toml,)
@@ -260,8 +260,23 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs
 
 eco: $(BUILD)/5_3_eco.odb
 
-# 6 and 7: fill, final database, GDS and hand-off views, from the ECO's database. The
-# detailed route's is taken instead with ROUTED_ODB=$(BUILD)/5_2_route.odb.
+# 5.4: a second ECO round on the first one's database, with sign-off's parasitics of it.
+# The first round repairs on placement estimates for the nets it routes again, and
+# sign-off's extraction of eco-2 found some of those nets slower (setup -0.268 ns, 56 slew
+# pins); the second round sees them as routed. It runs as the same rules in a folder of
+# its own, without levelling the clock leaves again. Its database is not yet the default
+# (eco-3 left 9 slew pins on one net).
+ECO_ROUND2 := $(BUILD)/eco_round2
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb FORCE
+	$(MAKE) eco BUILD=$(ECO_ROUND2) ECO_INPUT=$(BUILD)/5_3_eco.odb \
+	  ECO_SPEF_DIR=$(ECO_ROUND2)/eco_pre/signoff/parasitics ECO_BALANCE=0
+	if ! cmp -s $(ECO_ROUND2)/5_3_eco.odb $@; then cp $(ECO_ROUND2)/5_3_eco.odb $@; fi
+
+eco-round2: $(BUILD)/5_4_eco.odb
+
+# 6 and 7: fill, final database, GDS and hand-off views, from the first ECO round's
+# database. The second round's is taken with ROUTED_ODB=$(BUILD)/5_4_eco.odb, the detailed
+# route's with ROUTED_ODB=$(BUILD)/5_2_route.odb.
 ROUTED_ODB ?= $(BUILD)/5_3_eco.odb
 include flow/finish.mk
 

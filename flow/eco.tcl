@@ -398,6 +398,18 @@ proc restore_sram_receivers {} {
 if {$step eq "repair"} {
     set mode $::env(ECO_MODE)
 
+    # A database that an earlier ECO round filled has full rows, and legalization with the
+    # other cells held fails (DPL-0036). Its filler and decap cells go; the route step puts
+    # them back.
+    set fillers 0
+    foreach inst [$block getInsts] {
+        if {[string match FILLER_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+            incr fillers
+        }
+    }
+    puts "filler and decap cells removed: $fillers"
+
     # sign-off's parasitics, read as sign-off reads them: before the SDC, whose port budgets
     # follow the clock arrivals, and again after it
     read_parasitics
