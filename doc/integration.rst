@@ -10,11 +10,11 @@ seen at the ports and registers is specified in the interface description (Haarb
 interface), and how the block is built in the plan (Haarbank-LPC plan). This document
 gives what the chip needs to place, power, clock, reset and test the block.
 
-Each figure below names its run. Most come from the routed layout ``route-1`` and its
-sign-off runs ``signoff-1`` and ``signoff-1b``, and were not yet taken again from
-``route-2`` and ``signoff-2``, the layout that this release candidate carries (its
-chains have the same lengths, and its power estimate is 95.2 mW). The list of what is
-not signed off is from ``signoff-2``.
+Each figure below names its run. The figures come from the final layout ``eco-2`` (the
+detailed route ``route-2`` followed by the timing ECO) and its sign-off run
+``signoff-3``. The release run ``release-1`` built the same layout again from a clean
+checkout, with the same figures, and the ones read from the hand-off views (clock
+latencies and port slack) come from its views.
 
 Outline and pins
 ----------------
@@ -33,37 +33,37 @@ macro rows, and the pins are placed inside it.
      - layer
      - pins
      - window (um along the edge)
-     - pins placed (um)
+     - pins placed (um, ``eco-2``)
    * - west
      - ``rx_i_data``, ``rx_i_k``, ``rx_i_cv``, ``rx_i_valid``
      - met3
      - 81
      - y 913.3 to 1,377.6
-     - y 1,065.2 to 1,282.8
+     - y 914.3 to 1,023.1
    * - west
      - ``rx_t_data``, ``rx_t_k``, ``rx_t_cv``, ``rx_t_valid``
      - met3
      - 81
      - y 448.9 to 913.3
-     - y 496.7 to 693.9
+     - y 537.5 to 740.2
    * - east
      - ``cap_stream``, ``cap_trigger``, ``cap_flush``, ``clk_core_o``
      - met3
      - 183
      - y 448.9 to 1,377.6
-     - y 627.3 to 1,265.1
+     - y 534.8 to 1,205.3
    * - north
      - the five clocks, the four resets and every ``apb_`` port
      - met2
      - 91
      - x 1,243.0 to 1,623.0
-     - x 1,539.4 to 1,622.2
+     - x 1,243.2 to 1,622.2
    * - south
      - ``scan_en``, ``scan_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - met2
      - 20
      - x 1,996.1 to 2,706.9
-     - x 1,996.6 to 2,246.0
+     - x 1,996.6 to 2,014.1
 
 The west windows lie between the two macro rows, the north window between the two
 halves of the event queue, and the south window east of the connection table. The
@@ -79,8 +79,8 @@ signal pin carries the antenna gate and diffusion areas of the cells on its port
 (the port buffer, and a diode where the router placed one), so that the chip's antenna
 check sees what a wire into the pin is connected to. The metal of the block's own side of
 the port net is not stated as a partial area. Every port has a buffer or an output
-driver right behind its pin, except ``apb_paddr[1:0]``, which are not read, and
-``scan_in[3]``, which goes straight to its chain's first flip-flop (``route-1``).
+driver right behind its pin, except ``apb_paddr[1:0]``, which are not read
+(``eco-2``).
 
 Supply
 ------
@@ -125,14 +125,14 @@ macro. The limit is 3% per rail.
      - value
      - run
    * - power, ``workload`` (estimate, typical SRAM views)
-     - 98.0 mW, of which 43.6 mW in the macros
-     - ``signoff-1b``
+     - 95.4 mW, of which 43.6 mW in the macros
+     - ``signoff-3``
    * - static drop, ``VPWR``
-     - 0.27% (4.8 mV)
-     - ``signoff-1b``
+     - 0.27% (4.9 mV)
+     - ``signoff-3``
    * - static drop, ``VGND``
-     - 0.27% (4.8 mV)
-     - ``signoff-1b``
+     - 0.27% (4.9 mV)
+     - ``signoff-3``
 
 These drops are the block's own, from its pins inward. The chip's grid adds its drop up
 to those pins, so the two must be budgeted together at the chip level.
@@ -185,8 +185,8 @@ port budgets of the east pins count from the mean clock arrival at our registers
 capture buffer must be balanced to that mean, not to ``clk_core_o``. The forwarded clock
 arrives slightly after the mean. The figures below are rising edges with the ports
 driven by a ``buf_4`` and ``clk_core_o`` loaded with 10 fF, taken from the headers of the
-hand-off SDCs of ``route-1`` (the first row from ``scan_shift``, where the shift clock
-takes the same path from the ``clk_hi`` pin).
+hand-off SDCs (the first row from ``scan_shift``, where the shift clock takes the same
+path from the ``clk_hi`` pin), as ``release-1`` built them.
 
 .. list-table::
    :header-rows: 1
@@ -195,20 +195,20 @@ takes the same path from the ``clk_hi`` pin).
      - ss_100C_1v60
      - ff_n40C_1v95
    * - ``clk_hi`` pin to ``clk_core_o`` pin
-     - 3.44 ns
-     - 1.31 ns
+     - 3.16 ns
+     - 1.21 ns
    * - ``clk_hi`` pin to the mux output
-     - 1.05 ns
-     - 0.38 ns
+     - 0.94 ns
+     - 0.34 ns
    * - mux output to ``clk_core_o`` pin
-     - 2.39 ns
-     - 0.93 ns
+     - 2.23 ns
+     - 0.88 ns
    * - mux output to the mean of the core registers
-     - 2.20 ns
-     - 0.85 ns
+     - 1.80 ns
+     - 0.72 ns
    * - ``clk_core_o`` after that mean
-     - 0.19 ns
-     - 0.08 ns
+     - 0.43 ns
+     - 0.16 ns
 
 A capture buffer clocked from ``clk_core_o`` therefore sees its clock at least this much
 later than our registers, plus its own tree. That adds to its setup margin and takes from
@@ -291,7 +291,7 @@ and the pins then take their test values. Whatever the core clock does while
 
    * - chain (``scan_in`` to ``scan_out`` bit)
      - clock tree
-     - flip-flops (``route-1``)
+     - flip-flops (``eco-2``)
    * - 0, 1, 2
      - ``clk_core``
      - 1,635 each
@@ -370,7 +370,7 @@ part of the period that the outside takes, and the minimum is 0 ns everywhere.
 In ``scan_shift`` every port is timed against the one shift clock. The hand-off SDCs
 carry these budgets as plain numbers, with the mean arrival of each clock at that corner
 folded in. Read alone with the hand-off netlist and SPEF in OpenSTA, they give this
-worst slack at the ports (``route-1``, in ns):
+worst slack at the ports (in ns, ``release-1``).
 
 .. list-table::
    :header-rows: 1
@@ -381,36 +381,35 @@ worst slack at the ports (``route-1``, in ns):
      - ``func_lo`` setup, ss
      - ``func_lo`` hold, ff
    * - ``rx_i`` in
-     - +4.755
-     - +0.217
-     - +11.745
-     - +0.217
+     - +4.757
+     - +0.322
+     - +11.747
+     - +0.322
    * - ``rx_t`` in
-     - +4.595
-     - +0.118
-     - +11.585
-     - +0.118
+     - +4.387
+     - +0.102
+     - +11.377
+     - +0.102
    * - ``apb`` in
-     - +1.985
-     - +0.200
-     - +1.635
-     - +0.200
+     - +1.501
+     - +0.178
+     - +1.151
+     - +0.178
    * - ``apb`` out
-     - +8.982
-     - +0.248
-     - +8.632
-     - +0.248
+     - +8.946
+     - +0.177
+     - +8.596
+     - +0.177
    * - ``cap`` out
-     - +3.953
-     - +0.173
-     - +11.303
-     - +0.173
+     - +4.647
+     - +0.243
+     - +11.997
+     - +0.243
 
-Sign-off's own figures differ from these by up to 0.13 ns at ss and 0.05 ns at ff. Its
-SDC names a reference register near the mean instead of a number, and the 5% OCV derate
-then applies to that register's clock path as well. In ``scan_shift`` the hold at
-``apb_prdata`` (-0.42 ns at ss) and at ``scan_out`` and ``scan_in`` is still negative,
-as listed below.
+Sign-off's own figures differed from these by up to 0.13 ns at ss and 0.05 ns at ff on
+``route-1``, and were not compared again. Its SDC names a reference register near the mean instead of a number, and
+the 5% OCV derate then applies to that register's clock path as well. In ``scan_shift``
+every port meets hold in ``signoff-3``, the closest being ``scan_in`` at +0.048 ns (ff).
 
 Memories
 --------
@@ -509,12 +508,13 @@ committed.
      - ``write_timing_model`` in a session with that corner alone, on its SPEF, with the clocks and case analysis of the mode's SDC and no driving cell (``flow/handoff_liberty.tcl``)
 
 There is one SDC for each mode and corner, because each port delay includes the mean
-clock arrival at that corner (2.20 ns for the core clock at ss, 0.85 ns at ff). Each file
-states those arrivals in its header and sets its units. It names ports and leaf pins of
+clock arrival at that corner (1.80 ns for the core clock at ss and 0.72 ns at ff,
+``release-1``). Each file states those arrivals in its header and sets its units. It names ports and leaf pins of
 the hand-off netlist, and it needs the kit's Liberty of its corner and the SRAMs' Liberty
 for its library cell names. Latencies are those of OpenSTA, which counts the core
 clock's from the mux output, where the SDC creates it. A tool that adds a generated
-clock's source latency will place the core clock 1.05 ns (ss) later and must be told so.
+clock's source latency will place the core clock later (0.94 ns at ss, ``release-1``)
+and must be told so.
 ``make views`` reads each SDC alone in OpenSTA with the hand-off netlist and fails on any
 message, an unmatched object included, and it reads each timing model alone as well.
 Their reports are ``logs/7_sdc_check_*.txt`` and ``logs/7_lib_check_*.txt``.
@@ -523,7 +523,8 @@ The timing models have no OCV derate, since the chip applies its own, and no arc
 through the macros' typical views reach a port. They are written without a driving
 cell, so each arc starts from a sharp edge at its pin, and the chip's own drivers add
 the effect of their slew. With a ``buf_4`` on ``clk_hi``, for example, the path to
-``clk_core_o`` takes 3.44 ns at ss, against the model's arc of 3.18 ns at 10 fF.
+``clk_core_o`` took 3.44 ns at ss on ``route-1``, against the model's arc of 3.18 ns at
+10 fF. The arc of the ``release-1`` model was not read out for this comparison.
 
 ``clk_core_o`` appears in the models as an output launched by ``clk_hi`` (``func_hi``)
 or ``clk_lo`` (``func_lo``), not as a clock, so a chip-level tool does not propagate a
@@ -545,24 +546,19 @@ stands in ``signoff/pending``, with its figure and cause:
      - figure
      - run
    * - setup, ``func_hi``, ss
-     - -0.161 ns on 6 endpoints (TNS -0.546 ns), the tracker's S4 path from ``u_link_i.s3_open``
-     - ``signoff-2``
-   * - hold, ``scan_shift``, ff
-     - -0.014 ns on 6 endpoints, rx FIFO entries to ``s0_data``
-     - ``signoff-2``
+     - -0.268 ns on 23 endpoints (TNS -3.98 ns), worst from ``u_tracker.ev_lane_valid[0]`` to ``u_evq.g_entry[3].entry[44]``
+     - ``signoff-3``
    * - slew
-     - 352 pins over 0.75 ns at ss, antenna diodes on long nets
-     - ``signoff-2``
-   * - SRAM ``dout0`` load
-     - one pin over 27.6 fF (59.3 fF)
-     - ``signoff-2``
-   * - ``rxclk_t`` register skew
-     - 0.616 ns against 0.5 ns
-     - ``make clock-report`` with sign-off's ss SPEF, ``signoff-2`` layout
+     - 56 pins over 0.75 ns at ss (worst ``_66872_/C1``, 2.015 ns) and 5 at tt
+     - ``signoff-3``
+   * - capacitance
+     - 2 pins at ss, ``rebuffer23651/X`` (219.8 fF against 198.7 fF) and ``_66871_/Y`` (59.2 fF against 43.0 fF)
+     - ``signoff-3``
 
-The miss in ``scan_shift`` concerns the scan test only. The ``scan_shift``
-constraints hold the four resets inactive, as the tester does, so that mode has no
-removal check from the resets. The macro figures rest on typical
-views, as said above, and DRC and LVS do not look inside the macros. The clock switch
+Hold is met in every mode at every corner (the closest is +0.031 ns in ``scan_shift``
+at ff, ``signoff-3``), and the project's clock report passes on ``eco-2`` with
+sign-off's ss SPEF. The ``scan_shift`` constraints hold the four resets inactive, as the
+tester does, so that mode has no removal check from the resets. The macro figures rest
+on typical views, as said above, and DRC and LVS do not look inside the macros. The clock switch
 itself is covered by simulation without delays and not by static timing (see the
 switching record).

@@ -213,6 +213,51 @@ the stage was not reached, so the figure does not exist yet.
      - n/a
      - n/a
      - bench 19 of 19, mutants 28 of 30 and 19 of 20
+   * - ``eco-2``
+     - ``route-2``, 11c3948
+     - timing ECO (leaf levelling, slew and load, setup, hold), incremental route, fill
+     - +0.067 estimated; see ``signoff-3``
+     - 0
+     - +0.031 estimated
+     - n/a
+     - 0 router violations
+     - 415 cells added or changed in 2 passes, 1,135 nets routed again, 36 diodes
+   * - ``signoff-3``
+     - ``eco-2``, 11c3948 tree
+     - full sign-off, three modes, not recorded
+     - -0.268 (23 endpoints)
+     - -3.98
+     - ``scan_shift`` ff +0.031
+     - n/a
+     - 0 (DRC and LVS clean)
+     - open: slack, electrical (56 slew pins, 2 load pins); clock report passes, ``rxclk_t`` skew 0.367 ns
+   * - ``release-1`` (``signoff-4``)
+     - 11c3948, clean checkout
+     - ``make signoff`` from an empty build, 10,739 s on 8 threads
+     - -0.268 (23 endpoints)
+     - -3.98
+     - ``scan_shift`` ff +0.031
+     - 0 on met1 to met4
+     - 0 (DRC and LVS clean)
+     - same figures as ``signoff-3``; record written; every own check passes
+   * - ``tests-3``
+     - 22e997c tree
+     - ``--only bench,coverage,mutants``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 29 of 30 and 19 of 20 with the ``counters`` extra bench
+   * - ``eco-3`` / ``signoff-5``
+     - ``eco-2``, c2ba1c4 rules, 6 threads
+     - second ECO round and full sign-off, not recorded
+     - +0.034
+     - 0
+     - ``scan_shift`` ff +0.031
+     - n/a
+     - 0 router violations
+     - open: electrical (9 slew pins at ss on one net); not the default flow yet
 
 Records: ``synth_count.rst`` (cell counts and the stage count), ``place.rst`` (the
 placed design against the 5% criterion), ``cts_trial.rst`` (the first clock trees and
@@ -220,5 +265,6 @@ their insertion delay), ``grt_trial.rst`` (the first global route and why antenn
 did not finish), ``first_pass.rst`` (placement at the 45% outline, scan chains, the
 own clock trees, routing and the first full sign-off run), ``closure.rst`` (the
 closure pass, ``synth-2`` to ``signoff-2``), ``cts_redesign.rst`` (the clock trees),
-``eco_trial.rst`` (the timing ECO), ``tests.rst`` and ``switching.rst``. The picture of ``place-2`` is
-``place.png``, and that of the routed layout of ``route-2`` ``route.png``.
+``eco_trial.rst`` (the first timing ECO trial), ``eco.rst`` (the ECO stage on route-2 and
+the release run), ``tests.rst`` and ``switching.rst``. The picture of ``place-2`` is
+``place.png``, and that of the released layout (``release-1``) ``route.png``.

@@ -1,0 +1,111 @@
+Timing ECO on route-2 and the release run
+=========================================
+
+Runs ``eco-2`` (the ECO stage of 11c3948 on ``route-2``, 8 threads) and ``signoff-3`` (full
+sign-off of its final database, not recorded) were made in the working build. Run
+``release-1`` is ``make signoff`` of 11c3948 from a clean checkout with an empty build
+folder, 8 threads, 10,739 s. It rebuilt the same netlist (same file hash), the same
+placement, trees and routes (same slack at every stage) and the same ECO, and its
+sign-off (``signoff-4``, with ``--record``) has the same figures as ``signoff-3``. Run
+``eco-3`` is the second ECO round of c2ba1c4 on the ``eco-2`` database, made by hand with
+``make eco BUILD=...`` at 6 threads, and ``signoff-5`` its full sign-off.
+
+What the ECO does
+-----------------
+
+Each session reads sign-off's own ss and ff SPEFs and one mode's SDC. The first session
+levels the clock leaves (plan, section on the clock trees), puts a buffer beside any SRAM
+data-out pin whose net is over 20 fF, and repairs slew and load with ``repair_design``.
+Then setup (functional modes) and hold (every mode) are repaired, the new and changed
+cells are legalized with the rest held, their nets lose their wires and are routed
+again. The route step restarts on DRT-1231 in a fresh session (twice on route-2).
+
+.. code-block:: text
+
+   clock skew rxclk_i: 0.437 ns before (latest 2.445), 0.367 ns expected after, 1 cells added
+   clock skew rxclk_t: 0.616 ns before (latest 2.773), 0.373 ns expected after, 6 cells added
+   SRAM receiver: u_tracker.u_table_lo.u_sram/dout0[15] drove 59.3 fF, new buffer ...
+   [INFO RSZ-0034] Found 383 slew violations.
+   [INFO RSZ-0039] Resized 350 instances.
+   [INFO RSZ-0038] Inserted 21 buffers in 65 nets.
+   ECO pass 1: 415 cells added, changed or removed
+   ECO pass 2: 0 cells added, changed or removed
+   nets to route: 1135
+
+The incremental route went from 6,773 violations to 0 in 647 s, and two antenna rounds
+(35 and 1 diodes) took 485 s and 265 s.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - ``signoff-2`` (route-2)
+     - ``signoff-3`` / ``signoff-4`` (eco-2)
+     - ``signoff-5`` (eco-3)
+   * - setup ``func_hi`` ss
+     - -0.161 ns, 6 endpoints
+     - -0.268 ns, 23 endpoints
+     - +0.034 ns
+   * - hold ``scan_shift`` ff
+     - -0.014 ns, 6 endpoints
+     - +0.031 ns
+     - +0.031 ns
+   * - slew pins over 0.75 ns, ss / tt
+     - 352 / 0
+     - 56 / 5
+     - 9 / 3
+   * - load pins over the Liberty limit, ss
+     - 1 (SRAM ``dout0[15]``, 59.3 fF)
+     - 2 (``rebuffer23651/X`` 219.8 fF, ``_66871_/Y`` 59.2 fF)
+     - 1 (``rebuffer23651/X`` 225.5 fF)
+   * - ``rxclk_t`` register skew, own clock report
+     - 0.616 ns (miss)
+     - 0.367 ns
+     - not run
+   * - ``rxclk_i`` register skew
+     - 0.437 ns
+     - 0.381 ns
+     - not run
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+   * - power, ``workload``
+     - 95.2 mW
+     - 95.4 mW
+     - 95.4 mW
+
+The leaf levelling landed within 6 ps of its expected figure on ``rxclk_t`` (0.367 ns
+against 0.373) and 14 ps on ``rxclk_i`` (0.381 against 0.367).
+
+Cause of the misses
+-------------------
+
+The first round repairs on placement estimates for every net that it routes again, and
+it routes again every net on a resized or moved cell. On ``eco-2`` some of those nets came
+out much longer than estimated. The worst setup path runs through ``rebuffer23651``, a
+``buf_2`` that sign-off sees driving 219.8 fF of rerouted wire (1.38 ns), where the ECO's
+own timing had +0.067 ns. The slew misses sit on the same few nets (``_66871_/Y`` into
+``_66872_/C1``, 2.0 ns).
+
+The second round reads sign-off's extraction of the first round, so it sees those nets as
+routed. It first removes the filler and decap cells of the first round's fill, since with
+full rows legalization failed (DPL-0036 on 26 cells). It repaired 61 cells and routed 185
+nets again, which closed setup (+0.034 ns), but the net of ``rebuffer23651`` still breaks
+the load and slew limits (225.5 fF, 1.70 ns at the two clones it drives). That round is
+``make eco-round2`` and is not yet the default, so the released layout is ``eco-2``.
+
+Not done
+--------
+
+- The own clock report, views and own checks were not run on ``eco-3``.
+- In the working build, ``make views`` after a change to the ECO script's content ran the
+  ECO again, and that run stopped after its fill with a Tcl error (``eco.tcl, 639 wrong #
+  args: extra words after "else"``) that the release run and ``eco-3`` did not show. Its
+  cause was not found.
+- The net of ``rebuffer23651`` needs a repair that sees its routed length, or a driver sized
+  from the extraction, before ``eco-round2`` becomes the default.

@@ -10,16 +10,15 @@ sky130hd at 78.125 MHz, with six SRAM macros.
 
 ![routed layout](runs/route.png)
 
-**Status: not signed off.** The design has been rebuilt from synthesis and taken to a
-routed GDS, and `signoff run signoff/haarbank_lpc.toml --record` has been run in full in
-`func_hi`, `func_lo` and `scan_shift` (run `signoff-2`, commit 9a36511). It passes every
-check except slack (6 setup endpoints in `func_hi` at -0.161 ns, 6 hold endpoints in
-`scan_shift` at -0.014 ns) and electrical (352 slew pins on antenna diodes, one SRAM
-data-out pin over its load), which the timing ECO on the routed database should close
-but which was not applied. `signoff/pending` lists each with its figure and cause. The
-RTL froze at commit 5e718f7; since then it changed twice, each time for a slack report
-(the frame ring's scanned result bit and the connection table's counts, review findings
-R19 and R20).
+**Status: not signed off; release 1.0 declared with its misses listed.** Release 1.0 is
+commit 11c3948, whose `make signoff` from a clean checkout (run `release-1`, sign-off run
+`signoff-4` with `--record`) built the layout `eco-2`: route-2 followed by the timing ECO
+on the routed database. It passes every sign-off check except slack (setup in `func_hi`
+at ss, -0.268 ns on 23 endpoints) and electrical (56 slew pins and 2 load pins at ss on a
+few nets that the ECO routed again), and every own check passes on it. `signoff/pending`
+lists both with their figures and causes. A second ECO round (`make eco-round2`, run
+`eco-3`) closes setup (+0.034 ns) and leaves 9 slew pins on one net, but it is not yet
+the default flow and has no clean-checkout run (runs/eco.rst).
 
 ## Targets and results
 
@@ -27,31 +26,31 @@ Figures name the run that made them (runs/README.rst) and the commit it ran on.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| throughput, slower direction | at least 156 M dwords/s | 156.25 | bench `throughput`, `signoff-2` |
-| link rate with SAS traffic | (75 MHz rx clocks) | 150.05 M dwords/s | bench `workload`, `signoff-2` |
-| latency, S0 to the east pins | 8 core cycles, both modes | 8 in both modes | `make bench-figures`, 57a9f1a |
-| core clock phase over 50 switches each way | at least 6.4 ns | 6.4 ns high and low | bench `switch`, `signoff-2`; runs/switching.rst |
-| dwords lost after the flush mark | none | none | runs/switching.rst (`signoff-2`) |
-| cells | 38,000 planned | 46,284 synthesized at 2 trigger stages | `place-7`, 1ad70f3 |
-| die | at most 4,961,087 um2 | 2,737 x 1,812.6 um (4,961,087 um2) | `signoff-2` |
-| setup, `func_hi`, ss, extracted | 0 | -0.161 ns on 6 endpoints, TNS -0.546 (missed) | `signoff-2` |
-| setup, `func_lo`, ss, extracted | 0 | met | `signoff-2` |
-| hold, every mode and corner | 0 | met except `scan_shift` ff, -0.014 ns on 6 endpoints (missed) | `signoff-2` |
-| insertion delay, core clock, routed | at most 3.5 ns | 3.050 ns | own clock report with sign-off's ss SPEF, `signoff-2` layout |
+| throughput, slower direction | at least 156 M dwords/s | 156.25 | bench `throughput`, `signoff-4` (11c3948) |
+| link rate with SAS traffic | (75 MHz rx clocks) | 150.05 M dwords/s | bench `workload`, `signoff-4` |
+| latency, S0 to the east pins | 8 core cycles, both modes | 8 in both modes | `make bench-figures` in `release-1` |
+| core clock phase over 50 switches each way | at least 6.4 ns | 6.4 ns high and low | bench `switch`, `signoff-4`; runs/switching.rst |
+| dwords lost after the flush mark | none | none | runs/switching.rst (`signoff-4`) |
+| cells | 38,000 planned | 46,278 synthesized at 2 trigger stages | `signoff-4` |
+| die | at most 4,961,087 um2 | 2,737 x 1,812.6 um (4,961,086 um2) | `signoff-4` |
+| setup, `func_hi`, ss, extracted | 0 | -0.268 ns on 23 endpoints, TNS -3.98 (missed); +0.034 after a second ECO round | `signoff-4`; `signoff-5` on `eco-3` |
+| setup, `func_lo`, ss, extracted | 0 | +1.023 ns | `signoff-4` |
+| hold, every mode and corner | 0 | met, worst `scan_shift` ff +0.031 ns | `signoff-4` |
+| insertion delay, core clock, routed | at most 3.5 ns | 3.051 ns | own clock report with sign-off's ss SPEF, `release-1` |
 | skew, core clock, routed | 0.6 ns | 0.415 ns | same |
-| rx clocks, routed | 3.0 ns, skew 0.5 ns | 2.445 / 2.773 ns; skew 0.437 / 0.616 ns (`rxclk_t` missed) | same |
-| sign-off clock checks (slew, port skew, latency) | pass | pass (45 of 46 items; the 46th was a stale pending row) | `signoff-2` |
-| slew and load | Liberty limits | 352 pins over on antenna diodes, 1 SRAM pin (missed) | `signoff-2` |
-| scan chains | every flop, one clock tree a chain | 9,444 flops in 9 chains, all shift on the final netlist | `make scan-shift`, `signoff-2` layout |
-| no control output unknown after reset | none | none on the final netlist | `make reset-check`, `signoff-2` layout |
-| line and branch coverage | 90% | 100% and 100% | `signoff --only coverage`, 509a197 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff-2b` (`--only bench,mutants`), 1ea80e1 |
-| detailed route | no violation | 0 router violations, 0 antennas | `route-2` |
-| LVS | clean | clean (SRAMs as black boxes) | `signoff-2` |
-| DRC | clean | clean (SRAMs as black boxes, density not checked) | `signoff-2` |
-| power, `workload` | (estimate, typical SRAM views) | 95.2 mW | `signoff-2` |
-| static IR drop | 3% per rail | within the limit at the 130 and 132 feed points of `signoff/power.toml` | `signoff-2` |
-| full sign-off, three modes | SIGNOFF PASS | not passed: slack and electrical open | `signoff-2` |
+| rx clocks, routed | 3.0 ns, skew 0.5 ns | 2.446 / 2.773 ns; skew 0.381 / 0.367 ns | same |
+| sign-off clock checks (slew, port skew, latency) | pass | pass | `signoff-4` |
+| slew and load | Liberty and SDC limits | 56 slew pins and 2 load pins at ss (missed); 9 and 1 after a second ECO round | `signoff-4`; `signoff-5` |
+| scan chains | every flop, one clock tree a chain | 9,444 flops in 9 chains, all shift on the final netlist | `make scan-shift` in `release-1` |
+| no control output unknown after reset | none | none on the final netlist | `make reset-check` in `release-1` |
+| line and branch coverage | 90% | 100% and 100% | `signoff-4` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (29 of 30 with the `counters` extra bench, which a release does not count) | `signoff-4`; `tests-3` (22e997c) |
+| detailed route | no violation | 0 router violations, 0 antennas | `release-1` |
+| LVS | clean | clean (SRAMs as black boxes) | `signoff-4` |
+| DRC | clean | clean (SRAMs as black boxes, density not checked) | `signoff-4` |
+| power, `workload` | (estimate, typical SRAM views) | 95.4 mW | `signoff-4` |
+| static IR drop | 3% per rail | 0.27% (4.9 mV) at the feed points of `signoff/power.toml` | `signoff-4` |
+| full sign-off, three modes | SIGNOFF PASS | not passed: slack and electrical open | `signoff-4` |
 
 What is closed: the specification and its review table, the tracker's Murphi models,
 the RTL, the testbench (12 runs, all passing, full line and branch coverage), the flat
@@ -59,12 +58,25 @@ netlist with its constants swept, placement and routing at the frozen outline, t
 clock trees, scan chains with their shift check, the GDS, the hand-off views
 (`make views`, doc/integration.rst) and CI. What is open is in `signoff/pending`.
 
-## Release
+## Release 1.0
 
-Release 1.0 is not declared yet. It needs a clean-checkout `make signoff` of the release
-commit, recorded in runs/ and compared with the table above, and that run has not been
-made. The candidate is the layout of `signoff-2`, with the items of `signoff/pending`
-open.
+Release 1.0 is commit 11c3948. Its run `release-1` started `make signoff` from a clean
+checkout with an empty build folder on 8 threads and took 10,739 s. It rebuilt the same
+netlist, placement, trees and routes as the working build, and its sign-off run
+`signoff-4` (`--record`, runs/signoff.csv) has the same figures as `signoff-3` on that
+build. The table above gives them.
+
+Signed off by that run: the sources, bench (throughput, latency, clock switching),
+coverage, mutants, gate-level simulation, equivalence, structure, crossings, placement,
+macros, grid, routing, antennas, power, IR drop, DRC, LVS, corners, parasitics, clocks,
+constraints and exceptions, and the project's own checks (floorplan, clock report on
+the final database, scan shift, reset, bench figures, each with its failure test). The
+hand-off views (`make views`) were built from its final database, each SDC and model read
+alone. Not signed off, as `signoff/pending` lists them: slack (setup `func_hi` ss
+-0.268 ns on 23 endpoints) and electrical (56 slew pins and 2 load pins at ss). The
+commits after 11c3948 add the `counters` test, the second ECO round and the records; none
+changes the RTL or the SDCs, and the ECO script's one change (removing an earlier
+round's fill) does nothing on a first round.
 
 ## Layout of the repository
 
@@ -103,15 +115,17 @@ parasitics and antennas), `make route` (detailed route, about 50 minutes on 14 t
 `make finish` (fill and the final database), `make gds` and `make views` (the hand-off
 views from the final database: GDS, abstract LEF, pin map, sign-off's netlists and SPEF
 of each extraction corner, Liberty of `func_hi` and `func_lo` at ss and ff, and one plain
-SDC for each mode and timing corner; doc/integration.rst names them). `make eco` runs
-the timing ECO on the routed database with sign-off's parasitics of it, and
-`ROUTED_ODB=build/flow/5_3_eco.odb` makes the final database from its output; its
-incremental route has not yet converged (runs/eco_trial.rst), so `signoff-2` signed the
-routed database. Every stage redoes itself when the content of its inputs changes.
+SDC for each mode and timing corner; doc/integration.rst names them). Between the route
+and the final database, `make eco` runs the timing ECO on the routed database with
+sign-off's own parasitics of it: it levels the clock trees' leaves, repairs slew, load,
+setup and hold in every mode and routes the changed nets again. `make signoff` builds
+the final database from the ECO's output (`ROUTED_ODB=build/flow/5_2_route.odb` skips
+the ECO). Every stage redoes itself when the content of its inputs changes.
 
 The project's own checks: `make check-floorplan` (utilization, macros, pins, halos,
-channels), `make clock-report` (insertion delay and skew at ss, `CHECK_SPEF` for
-extracted parasitics), `make scan-shift` (a pattern through every chain of a gate-level
+channels), `make clock-report` (insertion delay and skew at ss on the tree stage's
+database, or with `CLOCK_ODB` and `CLOCK_SPEF` on another one with its extracted
+parasitics, as `make signoff` runs it on the final database), `make scan-shift` (a pattern through every chain of a gate-level
 netlist), `make reset-check` (a four-state Icarus simulation in which no control
 output is unknown after reset) and `make bench-figures` (latency and clock switching
 from the testbench's own runs). Each has a `test-` target that runs it on a bad input
@@ -127,10 +141,13 @@ caught); the outstanding-frame records are exact only while EOFs are at least 3 
 apart, and an OPEN less than 5 cycles after the last recorded one is not recorded (both
 stated in the interface with a directed case at each boundary); the ring's
 `ring_not_lapped` assertion fires when one direction sends two EOFs a cycle for 300
-cycles, traffic that no legal frame produces; three mutants survive (a counter carry
-above bit 17, one push-match condition of the ring that needs 256 waiting results, and a
-stuck count in the connection table's new event count); the `table` run does not start
-from random SRAM contents on the RTL (runs/tests.rst), which only sign-off's gate
-simulation does; `make signoff` from an emptied build folder was not run for
-`signoff-2`, whose build had some stages rerun by hand with their stamps restored
-(runs/closure.rst).
+cycles, traffic that no legal frame produces; two mutants survive, a pending-connection
+bit that no input sequence reaches (a k-induction proof on a scratch copy of the table)
+and one push-match condition of the ring that needs 256 waiting results, beyond what the
+interface specifies, and the counter carry above bit 17 is caught only by the `counters`
+extra bench, which a release does not count (runs/tests.rst); the `table` run does not
+start from random SRAM contents on the RTL, which only sign-off's gate simulation does;
+the trees' inner nets lose their double-width rule at global route (GRT-0183), so the
+routed trees have the default width (review finding R24); and a rerun of the ECO in the
+working build stopped after its fill with a Tcl error whose cause was not found, while
+the release run and the second round passed the same step (runs/eco.rst).
