@@ -264,8 +264,9 @@ eco: $(BUILD)/5_3_eco.odb
 # The first round repairs on placement estimates for the nets it routes again, and
 # sign-off's extraction of eco-2 found some of those nets slower (setup -0.268 ns, 56 slew
 # pins); the second round sees them as routed. It runs as the same rules in a folder of
-# its own, without levelling the clock leaves again. Its database is not yet the default
-# (eco-3 left 9 slew pins on one net).
+# its own, without levelling the clock leaves again. Its database is the final one's source
+# (eco-3 closed setup on the second round; the drivers that it left over the slew and load
+# limits are now sized from sign-off's parasitics in each round).
 ECO_ROUND2 := $(BUILD)/eco_round2
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb FORCE
 	$(MAKE) eco BUILD=$(ECO_ROUND2) ECO_INPUT=$(BUILD)/5_3_eco.odb \
@@ -274,10 +275,10 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb FORCE
 
 eco-round2: $(BUILD)/5_4_eco.odb
 
-# 6 and 7: fill, final database, GDS and hand-off views, from the first ECO round's
-# database. The second round's is taken with ROUTED_ODB=$(BUILD)/5_4_eco.odb, the detailed
+# 6 and 7: fill, final database, GDS and hand-off views, from the second ECO round's
+# database. The first round's is taken with ROUTED_ODB=$(BUILD)/5_3_eco.odb, the detailed
 # route's with ROUTED_ODB=$(BUILD)/5_2_route.odb.
-ROUTED_ODB ?= $(BUILD)/5_3_eco.odb
+ROUTED_ODB ?= $(BUILD)/5_4_eco.odb
 include flow/finish.mk
 
 # picture of the routed layout from the GDS

@@ -369,6 +369,154 @@ proc balance_clock_leaves {} {
 # SRAM data-out nets over 20 fF on sign-off's parasitics (the Liberty allows 27.6 fF) get a
 # new buffer beside the pin. On route-2 one receiver had been replaced by a repair's buffer
 # 27 um away, and the route to it ran along the macro's din pins (59 fF).
+# Pins over the slew or load limit on sign-off's parasitics, as the timer reports them:
+# a dict of pin name to the worst ratio of value to limit. A section that the report leaves
+# out, or a violation line that does not parse, stops the session.
+proc limit_violations {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set ratios [dict create]
+    set section {}
+    foreach line [split $text \n] {
+        if {[regexp {^max (slew|capacitance)\s*$} $line -> section]} continue
+        if {![string match {*VIOLATED*} $line]} continue
+        if {![regexp {^\s*(\S+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+(-[0-9.eE+-]+)\s+\(VIOLATED\)\s*$} \
+                $line -> pin limit value slack] || $section eq {} || $limit <= 0} {
+            error "limit report line not understood: $line"
+        }
+        set ratio [expr {double($value) / $limit}]
+        if {![dict exists $ratios $pin] || [dict get $ratios $pin] < $ratio} {
+            dict set ratios $pin $ratio
+        }
+    }
+    return $ratios
+}
+
+# repair_design below works on placement estimates, which see a detoured route as short:
+# in eco-3, rebuffer23651 (a buf_2 into 225.5 fF of routed wire, 1.70 ns of slew) and three
+# small gates with long routes stayed over the limits through a second round. Sized here
+# from sign-off's parasitics instead: each driver of a net with a pin over a limit takes the
+# smallest cell of its family (same name but for the drive number) whose drive number is at
+# least twice its own times the worst ratio of value to limit on the net. A driver that is
+# the largest of its family already (eco-3: nand4_4, o211ai_4 and o41ai_4 into long single
+# loads) gets a buffer beside it, sized by the same rule. Ports and macros keep their
+# drivers (SRAM outputs are buffered next).
+proc buffer_driver {inst_name master need ratio} {
+    set inst [$::block findInst $inst_name]
+    set outputs [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"]
+    if {[llength $outputs] != 1} {
+        puts "driver $inst_name ($master) has [llength $outputs] outputs; left to repair_design"
+        return 0
+    }
+    set net [get_nets -of_objects $outputs]
+    set size 16
+    foreach candidate {4 6 8 12 16} {
+        if {$candidate >= $need} { set size $candidate; break }
+    }
+    set box [$inst getBBox]
+    set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set tag [string map {/ _ . _ \[ _ \] _} $inst_name]
+    if {[llength [get_ports -quiet -of_objects $net]]} {
+        puts "driver $inst_name ($master) drives a port; left to repair_design"
+        return 0
+    }
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_$size -net [get_full_name $net] \
+        -location $location -buffer_name eco_load_buffer_$tag -net_name eco_load_net_$tag]
+    lappend ::eco_new_buffers $buffer
+    puts [format "driver %s (%s, largest of its family): worst ratio to limit %.2f, buf_%d %s beside it" \
+        $inst_name $master $ratio $size [get_full_name $buffer]]
+    return 1
+}
+
+proc size_from_signoff_load {} {
+    set violations [limit_violations]
+    puts "pins over a slew or load limit on sign-off's parasitics: [dict size $violations]"
+    set drivers [dict create]
+    dict for {pin_name ratio} $violations {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq {}} {
+            puts "limit pin $pin_name is a port or not found; left to repair_design"
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq {}} { error "limit pin $pin_name has no net" }
+        set driver {}
+        foreach candidate [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set driver $candidate
+        }
+        if {$driver eq {}} {
+            puts "net [get_full_name $net] of $pin_name has no cell driver; left to repair_design"
+            continue
+        }
+        set inst_name [get_full_name [get_cells -of_objects $driver]]
+        if {![dict exists $drivers $inst_name] || [dict get $drivers $inst_name] < $ratio} {
+            dict set drivers $inst_name $ratio
+        }
+    }
+    set sized 0
+    set buffered 0
+    dict for {inst_name ratio} $drivers {
+        set inst [$::block findInst $inst_name]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || ![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+            puts "driver $inst_name ($master) has no drive family; left to repair_design"
+            continue
+        }
+        set need [expr {2.0 * $drive * $ratio}]
+        set sizes {}
+        foreach cell [get_lib_cells -quiet ${family}_*] {
+            set name [get_name $cell]
+            if {![regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" $name -> size]} continue
+            set allowed 1
+            foreach pattern $::env(DONT_USE_CELLS) {
+                if {[string match $pattern $name]} { set allowed 0 }
+            }
+            if {$allowed} { lappend sizes $size }
+        }
+        set sizes [lsort -integer -unique $sizes]
+        set choice [lindex $sizes end]
+        foreach size $sizes {
+            if {$size >= $need} { set choice $size; break }
+        }
+        if {$choice <= $drive} {
+            # the largest of its family already: a buffer beside the driver takes the wire
+            incr buffered [buffer_driver $inst_name $master [expr {min(16, $need)}] $ratio]
+            continue
+        }
+        lappend ::eco_pending_swaps $inst_name ${family}_$choice
+        puts [format "driver %s: %s to %s_%d (worst ratio to limit %.2f, drive wanted %.1f)" \
+            $inst_name $master $family $choice $ratio $need]
+        incr sized
+    }
+    puts "drivers sized from sign-off's parasitics: $sized; buffered beside the driver: $buffered"
+}
+
+# The sizes chosen above, applied once every buffer is in: after a cell swap on a net that a
+# SPEF annotates, the next insert_buffer stops with EST-0104 (seen on eco-3's database).
+set eco_pending_swaps {}
+proc apply_signoff_swaps {} {
+    foreach {inst_name master} $::eco_pending_swaps {
+        set inst [$::block findInst $inst_name]
+        if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+            error "swapping $inst_name to $master failed"
+        }
+    }
+    puts "cells swapped to a larger size: [expr {[llength $::eco_pending_swaps] / 2}]"
+}
+
+# The nets of the buffers that the two steps above add get placement estimates once all are
+# in: an insert_buffer that follows an estimate of a net that a SPEF annotates stops with
+# EST-0104.
+set eco_new_buffers {}
+proc estimate_new_buffers {} {
+    foreach buffer $::eco_new_buffers {
+        estimate_sta_nets [get_nets -of_objects [get_pins -of_objects $buffer]]
+    }
+    puts "nets of [llength $::eco_new_buffers] new buffers estimated"
+    puts "pins over a limit on sign-off's parasitics and the new nets' estimates: [dict size [limit_violations]]"
+}
+
 proc restore_sram_receivers {} {
     set scene [sta::find_scene slow]
     set count 0
@@ -386,7 +534,7 @@ proc restore_sram_receivers {} {
             set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_full_name $net] \
                 -location [sram_pin_site [$inst getBBox] [$iterm getBBox]] \
                 -buffer_name eco_sram_receiver_$tag -net_name eco_sram_data_$tag]
-            estimate_sta_nets [get_nets -of_objects [get_pins -of_objects $buffer]]
+            lappend ::eco_new_buffers $buffer
             puts [format "SRAM receiver: %s/%s drove %.1f fF, new buffer %s" [$inst getName] $pin_name \
                 [expr {$load * 1e15}] [get_full_name $buffer]]
             incr count
@@ -465,7 +613,10 @@ if {$step eq "repair"} {
     # slew and load limits, on the same estimates as the timing repair: antenna diodes that
     # the route stage adds after its last electrical repair hang on long nets (route-2: 352
     # pins over the slew limit)
+    size_from_signoff_load
     restore_sram_receivers
+    apply_signoff_swaps
+    estimate_new_buffers
     repair_on_estimates_cmd repair_design -slew_margin 20 -cap_margin 20
     step_done {repair_design}
     if {$mode in $::env(ECO_SETUP_MODES)} {
