@@ -210,7 +210,7 @@ ECO_MAX_PASSES ?= 50
 ECO_BALANCE ?= 1
 ECO_SETTINGS = $(ECO_MODES) / $(ECO_SETUP_MODES) / $(ECO_PASSES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_PASSES) $(ECO_BALANCE)
 
-$(ECO_PRE)/6_final.inputs: FORCE $(ECO_INPUT)
+$(ECO_PRE)/6_final.inputs: FORCE $(ECO_INPUT) $(SRAM_LEFS) $(SRAM_LIBS)
 	@$(call stamp,$@,flow/common.tcl flow/finish.tcl $(ECO_INPUT),)
 $(ECO_PRE)/6_final.odb: $(ECO_PRE)/6_final.inputs
 	@mkdir -p $(LOGS) $(ECO_PRE)/logs
@@ -269,7 +269,7 @@ eco: $(BUILD)/5_3_eco.odb
 # limits are now sized from sign-off's parasitics in each round).
 ECO_ROUND2 := $(BUILD)/eco_round2
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb FORCE
-	$(MAKE) eco BUILD=$(ECO_ROUND2) ECO_INPUT=$(BUILD)/5_3_eco.odb \
+	$(MAKE) eco BUILD=$(ECO_ROUND2) VIEWS=$(VIEWS) ECO_INPUT=$(BUILD)/5_3_eco.odb \
 	  ECO_SPEF_DIR=$(ECO_ROUND2)/eco_pre/signoff/parasitics ECO_BALANCE=0
 	if ! cmp -s $(ECO_ROUND2)/5_3_eco.odb $@; then cp $(ECO_ROUND2)/5_3_eco.odb $@; fi
 

@@ -99,6 +99,45 @@ nets again, which closed setup (+0.034 ns), but the net of ``rebuffer23651`` sti
 the load and slew limits (225.5 fF, 1.70 ns at the two clones it drives). That round is
 ``make eco-round2`` and is not yet the default, so the released layout is ``eco-2``.
 
+Sizing from sign-off's parasitics (``size-probe``, 99f4708)
+------------------------------------------------------------
+
+``repair_design`` in the ECO works on placement estimates, and its repair left eco-3's
+misses alone because the estimates see those nets as short. The timer's own list of
+slew and load misses on sign-off's SPEFs shows 9 pins on four nets:
+
+.. code-block:: text
+
+   clone23650/A                            0.75    1.70   -0.95 (VIOLATED)
+   rebuffer23651/X                         0.75    1.70   -0.95 (VIOLATED)
+   _38812_/A2                              0.75    1.00   -0.25 (VIOLATED)
+   _46098_/B                               0.75    0.92   -0.17 (VIOLATED)
+   place16801/A                            0.75    0.89   -0.14 (VIOLATED)
+   rebuffer23651/X (max capacitance)       0.20    0.23   -0.03 (VIOLATED)
+
+Three of the four drivers (``nand4_4``, ``o211ai_4``, ``o41ai_4``) are the largest cells
+of their families already, so resizing alone cannot close them. Each ECO session now runs
+a step ahead of ``repair_design``: every driver of a net with a pin over a limit on
+sign-off's parasitics takes the smallest cell of its family whose drive number is at
+least twice its own times the worst ratio of value to limit, and a driver that is the
+largest of its family gets a buffer beside it, sized by the same rule. A report line that
+does not parse stops the session.
+
+``size-probe`` ran the ECO session's first steps on eco-3's database with ``signoff-5``'s
+SPEFs (``func_hi``, 4 threads), then this step, ``repair_design`` and the slack report. It
+swapped ``rebuffer23651`` to ``buf_12`` and put a ``buf_12`` beside each of the other three
+drivers. The timer then counted 0 pins over a limit, on sign-off's parasitics for the
+unchanged nets and placement estimates for the three new ones; setup stayed at +0.034 ns
+and hold at +0.033 ns (ff). It did not route or extract: the release run is the test.
+
+Two limits of OpenROAD met on the way, each with its workaround in the script: a cell
+swap on a net that a SPEF annotates makes the next ``insert_buffer`` stop with EST-0104,
+so the swaps are applied after every buffer is in; and ``insert_buffer -load_pins`` stopped
+with the same message on these nets where ``-net`` did not.
+
+With this step in every session, the second round (``make eco-round2``) is now the final
+database's source.
+
 Not done
 --------
 
@@ -106,6 +145,10 @@ Not done
 - In the working build, ``make views`` after a change to the ECO script's content ran the
   ECO again, and that run stopped after its fill with a Tcl error (``eco.tcl, 639 wrong #
   args: extra words after "else"``) that the release run and ``eco-3`` did not show. Its
-  cause was not found.
-- The net of ``rebuffer23651`` needs a repair that sees its routed length, or a driver sized
-  from the extraction, before ``eco-round2`` becomes the default.
+  cause was not shown. A likely one: each ECO session reads ``flow/eco.tcl`` again, so a
+  make run that lasts an hour takes whatever the working tree holds when each session
+  starts, and the script was being edited for the second round during that rerun (Tcl
+  reports a syntax error only when it reaches the command). Neither committed version has
+  an ``if`` with an ``else`` at line 639, and no run from a clean checkout has shown it.
+- The sizing step was not seen on a routed and extracted layout before the release run
+  (``size-probe`` stops before routing).

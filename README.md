@@ -117,10 +117,13 @@ views from the final database: GDS, abstract LEF, pin map, sign-off's netlists a
 of each extraction corner, Liberty of `func_hi` and `func_lo` at ss and ff, and one plain
 SDC for each mode and timing corner; doc/integration.rst names them). Between the route
 and the final database, `make eco` runs the timing ECO on the routed database with
-sign-off's own parasitics of it: it levels the clock trees' leaves, repairs slew, load,
-setup and hold in every mode and routes the changed nets again. `make signoff` builds
-the final database from the ECO's output (`ROUTED_ODB=build/flow/5_2_route.odb` skips
-the ECO). Every stage redoes itself when the content of its inputs changes.
+sign-off's own parasitics of it: it levels the clock trees' leaves, sizes or buffers each
+driver that sign-off's extraction shows over a slew or load limit, repairs slew, load,
+setup and hold in every mode and routes the changed nets again. `make eco-round2` runs
+the same rules, without the leaf levelling, on the first round's database with sign-off's
+extraction of it. `make signoff` builds the final database from the second round's output
+(`ROUTED_ODB=build/flow/5_3_eco.odb` takes the first round's, and
+`ROUTED_ODB=build/flow/5_2_route.odb` skips the ECO). Every stage redoes itself when the content of its inputs changes.
 
 The project's own checks: `make check-floorplan` (utilization, macros, pins, halos,
 channels), `make clock-report` (insertion delay and skew at ss on the tree stage's
