@@ -10,11 +10,22 @@ seen at the ports and registers is specified in the interface description (Haarb
 interface), and how the block is built in the plan (Haarbank-LPC plan). This document
 gives what the chip needs to place, power, clock, reset and test the block.
 
-Each figure below names its run. The figures come from the final layout ``eco-2`` (the
-detailed route ``route-2`` followed by the timing ECO) and its sign-off run
-``signoff-3``. The release run ``release-1`` built the same layout again from a clean
-checkout, with the same figures, and the ones read from the hand-off views (clock
-latencies and port slack) come from its views.
+The figures below come from the final layout ``eco-4`` (the detailed route ``route-2``
+followed by two rounds of the timing ECO, each of which also sizes or buffers the
+drivers that sign-off's extraction shows over a slew or load limit) and its sign-off run
+``signoff-6``. The figures read from the hand-off views (clock latencies, port slack and
+the timing-model arc) come from ``eco-4``'s views. Each figure names its run, except the
+outline, pin, supply and macro figures, which were read on ``eco-4`` apart from the pin
+windows (see Outline and pins). A figure from an older run says so where it stands.
+
+Note that ``eco-4`` is not a build from a clean checkout. It is the clean-checkout build
+of ``release-1`` (commit 11c3948) continued at commit b4dc210. The stages up to the
+detailed route were reused unchanged, because their inputs had not changed, and the two
+ECO rounds, the final database, the views and sign-off were run again. The
+clean-checkout run ``release-2`` was started and had not finished when these notes were
+written, so none of its figures appears here. Pin positions, supply pins, macro
+placement and scan chains were compared in the files with those of ``eco-2`` (the layout
+of ``release-1``) and are the same.
 
 Outline and pins
 ----------------
@@ -33,7 +44,7 @@ macro rows, and the pins are placed inside it.
      - layer
      - pins
      - window (um along the edge)
-     - pins placed (um, ``eco-2``)
+     - pins placed (um, ``eco-4``)
    * - west
      - ``rx_i_data``, ``rx_i_k``, ``rx_i_cv``, ``rx_i_valid``
      - met3
@@ -66,9 +77,10 @@ macro rows, and the pins are placed inside it.
      - x 1,996.6 to 2,014.1
 
 The west windows lie between the two macro rows, the north window between the two
-halves of the event queue, and the south window east of the connection table. The
-position of every pin, by bus, is in the view ``haarbank_lpc_pins.txt``, and its exact
-shape in the abstract.
+halves of the event queue, and the south window east of the connection table. The window
+figures are those given for ``eco-2`` and were not read again, but ``eco-4`` reuses the
+same floorplan database unchanged. The position of every pin, by bus, is in the view
+``haarbank_lpc_pins.txt``, and its exact shape in the abstract.
 
 The abstract
 ~~~~~~~~~~~~
@@ -80,7 +92,7 @@ signal pin carries the antenna gate and diffusion areas of the cells on its port
 check sees what a wire into the pin is connected to. The metal of the block's own side of
 the port net is not stated as a partial area. Every port has a buffer or an output
 driver right behind its pin, except ``apb_paddr[1:0]``, which are not read
-(``eco-2``).
+(``eco-4``, ``signoff-6``).
 
 Supply
 ------
@@ -116,7 +128,7 @@ Power and drop assumed by sign-off
 Sign-off measured the static drop with an ideal source at each of the 262 strap ends
 (``signoff/power.toml``), at the power of the testbench's ``workload`` run in ``func_hi``
 at the typical corner, with 6 mW added for each 512x32 macro and 4 mW for each 256x32
-macro. The limit is 3% per rail.
+macro. The specification's limit is 3% per rail.
 
 .. list-table::
    :header-rows: 1
@@ -126,13 +138,13 @@ macro. The limit is 3% per rail.
      - run
    * - power, ``workload`` (estimate, typical SRAM views)
      - 95.4 mW, of which 43.6 mW in the macros
-     - ``signoff-3``
+     - ``signoff-6``
    * - static drop, ``VPWR``
      - 0.27% (4.9 mV)
-     - ``signoff-3``
+     - ``signoff-6``
    * - static drop, ``VGND``
      - 0.27% (4.9 mV)
-     - ``signoff-3``
+     - ``signoff-6``
 
 These drops are the block's own, from its pins inward. The chip's grid adds its drop up
 to those pins, so the two must be budgeted together at the chip level.
@@ -185,8 +197,9 @@ port budgets of the east pins count from the mean clock arrival at our registers
 capture buffer must be balanced to that mean, not to ``clk_core_o``. The forwarded clock
 arrives slightly after the mean. The figures below are rising edges with the ports
 driven by a ``buf_4`` and ``clk_core_o`` loaded with 10 fF, taken from the headers of the
-hand-off SDCs (the first row from ``scan_shift``, where the shift clock takes the same
-path from the ``clk_hi`` pin), as ``release-1`` built them.
+hand-off SDCs of ``eco-4`` (the first row from ``scan_shift``, where the shift clock takes
+the same path from the ``clk_hi`` pin). The second and the last row are differences of
+those header figures.
 
 .. list-table::
    :header-rows: 1
@@ -196,9 +209,9 @@ path from the ``clk_hi`` pin), as ``release-1`` built them.
      - ff_n40C_1v95
    * - ``clk_hi`` pin to ``clk_core_o`` pin
      - 3.16 ns
-     - 1.21 ns
+     - 1.22 ns
    * - ``clk_hi`` pin to the mux output
-     - 0.94 ns
+     - 0.93 ns
      - 0.34 ns
    * - mux output to ``clk_core_o`` pin
      - 2.23 ns
@@ -240,8 +253,8 @@ its lanes. The two bits come in different cycles, because the directions are
 independent. From the marked pair on, nothing of that direction is lost, and the
 direction's frame, descrambler, CRC and CONT state start afresh at it, as after reset.
 A frame that was open across the switch is therefore cut, and the capture buffer should
-treat each ``cap_flush`` bit as the restart of its direction's stream. The switching
-record (``runs/switching.rst``) gives the figures of 50 switches each way.
+treat each ``cap_flush`` bit as the restart of its direction's stream. The run record
+Clock switching gives the figures of 50 switches each way.
 
 Resets
 ------
@@ -291,7 +304,7 @@ and the pins then take their test values. Whatever the core clock does while
 
    * - chain (``scan_in`` to ``scan_out`` bit)
      - clock tree
-     - flip-flops (``eco-2``)
+     - flip-flops (``eco-4``)
    * - 0, 1, 2
      - ``clk_core``
      - 1,635 each
@@ -370,7 +383,7 @@ part of the period that the outside takes, and the minimum is 0 ns everywhere.
 In ``scan_shift`` every port is timed against the one shift clock. The hand-off SDCs
 carry these budgets as plain numbers, with the mean arrival of each clock at that corner
 folded in. Read alone with the hand-off netlist and SPEF in OpenSTA, they give this
-worst slack at the ports (in ns, ``release-1``).
+worst slack at the ports (in ns, ``eco-4``).
 
 .. list-table::
    :header-rows: 1
@@ -382,19 +395,19 @@ worst slack at the ports (in ns, ``release-1``).
      - ``func_lo`` hold, ff
    * - ``rx_i`` in
      - +4.757
-     - +0.322
+     - +0.325
      - +11.747
-     - +0.322
+     - +0.325
    * - ``rx_t`` in
-     - +4.387
-     - +0.102
-     - +11.377
-     - +0.102
+     - +4.386
+     - +0.107
+     - +11.376
+     - +0.107
    * - ``apb`` in
-     - +1.501
-     - +0.178
-     - +1.151
-     - +0.178
+     - +1.343
+     - +0.179
+     - +0.993
+     - +0.179
    * - ``apb`` out
      - +8.946
      - +0.177
@@ -406,10 +419,16 @@ worst slack at the ports (in ns, ``release-1``).
      - +11.997
      - +0.243
 
-Sign-off's own figures differed from these by up to 0.13 ns at ss and 0.05 ns at ff on
-``route-1``, and were not compared again. Its SDC names a reference register near the mean instead of a number, and
-the 5% OCV derate then applies to that register's clock path as well. In ``scan_shift``
-every port meets hold in ``signoff-3``, the closest being ``scan_in`` at +0.048 ns (ff).
+Sign-off's own figures differ from these. Over every port group they differed by up to
+0.13 ns at ss and 0.05 ns at ff on ``route-1``, and that full comparison was not made
+again. On ``eco-4`` only the port figures that sign-off's report names were compared.
+Sign-off's worst input setup in ``func_lo`` at ss is +0.865 ns (``apb_paddr[5]``), its
+worst output setup in ``func_hi`` at ss +4.737 ns (``cap_stream[86]``) and its worst
+output hold in ``func_hi`` at ff +0.227 ns (``apb_prdata[5]``), all from ``signoff-6``.
+The hand-off SDCs give +0.993, +4.647 and +0.177 ns for the same worst cases.
+Sign-off's SDC names a reference register near the mean instead of a number, and the 5%
+OCV derate then applies to that register's clock path as well. In ``scan_shift`` every
+port meets hold in ``signoff-6``, the closest being ``scan_in`` at +0.048 ns (ff).
 
 Memories
 --------
@@ -509,12 +528,13 @@ committed.
 
 There is one SDC for each mode and corner, because each port delay includes the mean
 clock arrival at that corner (1.80 ns for the core clock at ss and 0.72 ns at ff,
-``release-1``). Each file states those arrivals in its header and sets its units. It names ports and leaf pins of
-the hand-off netlist, and it needs the kit's Liberty of its corner and the SRAMs' Liberty
-for its library cell names. Latencies are those of OpenSTA, which counts the core
-clock's from the mux output, where the SDC creates it. A tool that adds a generated
-clock's source latency will place the core clock later (0.94 ns at ss, ``release-1``)
-and must be told so.
+``eco-4``). Each file states those arrivals in its header and sets its units. It names
+ports and leaf pins of the hand-off netlist, and it needs the kit's Liberty of its corner
+and the SRAMs' Liberty for its library cell names. Latencies are those of OpenSTA, which
+counts the core clock's from the mux output, where the SDC creates it. A tool that adds
+a generated clock's source latency will place the core clock later (0.93 ns at ss,
+``eco-4``) and must be told so.
+
 ``make views`` reads each SDC alone in OpenSTA with the hand-off netlist and fails on any
 message, an unmatched object included, and it reads each timing model alone as well.
 Their reports are ``logs/7_sdc_check_*.txt`` and ``logs/7_lib_check_*.txt``.
@@ -522,9 +542,12 @@ Their reports are ``logs/7_sdc_check_*.txt`` and ``logs/7_lib_check_*.txt``.
 The timing models have no OCV derate, since the chip applies its own, and no arcs
 through the macros' typical views reach a port. They are written without a driving
 cell, so each arc starts from a sharp edge at its pin, and the chip's own drivers add
-the effect of their slew. With a ``buf_4`` on ``clk_hi``, for example, the path to
-``clk_core_o`` took 3.44 ns at ss on ``route-1``, against the model's arc of 3.18 ns at
-10 fF. The arc of the ``release-1`` model was not read out for this comparison.
+the effect of their slew. With a ``buf_4`` on ``clk_hi`` and 10 fF on ``clk_core_o``,
+for example, the path to ``clk_core_o`` takes 3.16 ns at ss (the ``scan_shift`` SDC
+header, ``eco-4``). The rising-edge arc from ``clk_hi`` to ``clk_core_o`` in the
+``func_hi`` model at ss gives 2.87 ns at 6.68 fF and 2.93 ns at 24.4 fF, the two table
+loads either side of 10 fF (``eco-4``). The model's arc was not evaluated at 10 fF
+itself.
 
 ``clk_core_o`` appears in the models as an output launched by ``clk_hi`` (``func_hi``)
 or ``clk_lo`` (``func_lo``), not as a clock, so a chip-level tool does not propagate a
@@ -532,33 +555,43 @@ clock through it. At the chip level, create a generated clock on our ``clk_core_
 with the latency given under Clocks, or time the capture buffer flat with our netlist
 and SPEF.
 
-What is not signed off
-----------------------
+Sign-off state
+--------------
 
-The block is not signed off yet. What sign-off and the project's own checks failed
-stands in ``signoff/pending``, with its figure and cause:
+The sign-off run ``signoff-6`` of ``eco-4`` ended in SIGNOFF FAIL, and the only items that
+failed were
+the pending rows for slack and electrical. Sign-off reported both as stale, because
+nothing failed under them any more. With the two rows removed (commit 9754c2b), the full
+sign-off ``signoff-7`` of the same final database gave SIGNOFF PASS for ``haarbank_lpc``
+in ``func_hi``, ``func_lo`` and ``scan_shift``. Note that ``eco-4`` was not built by a
+``make signoff`` from a clean checkout, which is what the project counts as a release, and
+the clean-checkout run ``release-2`` had not finished when these notes were written.
+
+The two misses of ``eco-2`` compare as follows:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 28
+   :widths: 18 41 41
 
    * - item
-     - figure
-     - run
+     - ``eco-2`` (``signoff-3``)
+     - ``eco-4`` (``signoff-6``)
    * - setup, ``func_hi``, ss
      - -0.268 ns on 23 endpoints (TNS -3.98 ns), worst from ``u_tracker.ev_lane_valid[0]`` to ``u_evq.g_entry[3].entry[44]``
-     - ``signoff-3``
+     - +0.057 ns, worst from ``u_link_i.s3_mark`` to ``u_tracker.s4_detail[4]``
    * - slew
      - 56 pins over 0.75 ns at ss (worst ``_66872_/C1``, 2.015 ns) and 5 at tt
-     - ``signoff-3``
+     - 0 pins over in every mode and corner, worst ``u_evq.u_ram_hi.u_sram/addr0[8]`` at 0.125 ns (ss) against 0.75 ns
    * - capacitance
      - 2 pins at ss, ``rebuffer23651/X`` (219.8 fF against 198.7 fF) and ``_66871_/Y`` (59.2 fF against 43.0 fF)
-     - ``signoff-3``
+     - 0 pins over in every mode and corner, worst ``u_tracker.u_table_lo.u_sram/dout0[15]`` at 15.34 fF (ss) against 27.56 fF
 
-Hold is met in every mode at every corner (the closest is +0.031 ns in ``scan_shift``
-at ff, ``signoff-3``), and the project's clock report passes on ``eco-2`` with
-sign-off's ss SPEF. The ``scan_shift`` constraints hold the four resets inactive, as the
-tester does, so that mode has no removal check from the resets. The macro figures rest
-on typical views, as said above, and DRC and LVS do not look inside the macros. The clock switch
-itself is covered by simulation without delays and not by static timing (see the
-switching record).
+Setup in ``func_lo`` at ss is met by +0.865 ns, and hold is met in every mode at every
+corner, the closest being +0.031 ns in ``scan_shift`` at ff (both ``signoff-6``). The
+project's clock report passes on ``eco-4`` with sign-off's ss SPEF, with a core clock
+insertion delay of 3.050 ns to the farthest register and a skew of 0.416 ns. The
+``scan_shift`` constraints hold the four resets inactive, as the tester does, so that
+mode has no removal check from the resets. The macro figures rest on typical views, as
+said above, and DRC and LVS do not look inside the macros. The clock switch itself is
+checked only by simulation without delays, not by static timing (see the run record
+Clock switching).

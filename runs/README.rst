@@ -258,6 +258,42 @@ the stage was not reached, so the figure does not exist yet.
      - n/a
      - 0 router violations
      - open: electrical (9 slew pins at ss on one net); not the default flow yet
+   * - ``size-probe``
+     - 99f4708 ECO script on ``eco-3``
+     - first ECO steps and ``repair_design``, no route
+     - +0.034
+     - 0
+     - ff +0.033
+     - n/a
+     - n/a
+     - 9 pins over a limit to 0 (1 swap, 3 buffers), on ``signoff-5``'s SPEFs and estimates for the new nets
+   * - ``eco-4`` / ``signoff-6``
+     - 99f4708, continued at b4dc210, on ``release-1``'s build
+     - two ECO rounds with sizing, full sign-off (``--record`` in that build's checkout; the committed record is ``signoff-7``'s)
+     - +0.057
+     - 0
+     - ``scan_shift`` ff +0.031
+     - n/a
+     - 0 (DRC and LVS clean)
+     - 0 pins over a slew or load limit; only the two stale pending rows failed; every own check passes
+   * - ``signoff-7``
+     - 9754c2b on ``eco-4``
+     - full sign-off with ``--record``
+     - +0.057
+     - 0
+     - ``scan_shift`` ff +0.031
+     - n/a
+     - 0 (DRC and LVS clean)
+     - SIGNOFF PASS, 28 checks passed; record written (runs/signoff.csv)
+   * - ``release-2``
+     - 99f4708, continued at 9754c2b
+     - final database, GDS and views; its sign-off had not finished
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - final database byte for byte equal to ``eco-4``'s (same file hash); first attempt stopped at the second round as ``eco-4``'s did
 
 Records: ``synth_count.rst`` (cell counts and the stage count), ``place.rst`` (the
 placed design against the 5% criterion), ``cts_trial.rst`` (the first clock trees and
@@ -267,4 +303,4 @@ own clock trees, routing and the first full sign-off run), ``closure.rst`` (the
 closure pass, ``synth-2`` to ``signoff-2``), ``cts_redesign.rst`` (the clock trees),
 ``eco_trial.rst`` (the first timing ECO trial), ``eco.rst`` (the ECO stage on route-2 and
 the release run), ``tests.rst`` and ``switching.rst``. The picture of ``place-2`` is
-``place.png``, and that of the released layout (``release-1``) ``route.png``.
+``place.png``, and that of the final layout (``eco-4``, from its GDS) ``route.png``.

@@ -40,42 +40,51 @@ Results
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - figure
      - ``signoff-2`` (route-2)
      - ``signoff-3`` / ``signoff-4`` (eco-2)
      - ``signoff-5`` (eco-3)
+     - ``signoff-6`` (eco-4)
    * - setup ``func_hi`` ss
      - -0.161 ns, 6 endpoints
      - -0.268 ns, 23 endpoints
      - +0.034 ns
+     - +0.057 ns
    * - hold ``scan_shift`` ff
      - -0.014 ns, 6 endpoints
+     - +0.031 ns
      - +0.031 ns
      - +0.031 ns
    * - slew pins over 0.75 ns, ss / tt
      - 352 / 0
      - 56 / 5
      - 9 / 3
+     - 0 / 0
    * - load pins over the Liberty limit, ss
      - 1 (SRAM ``dout0[15]``, 59.3 fF)
      - 2 (``rebuffer23651/X`` 219.8 fF, ``_66871_/Y`` 59.2 fF)
      - 1 (``rebuffer23651/X`` 225.5 fF)
+     - 0
    * - ``rxclk_t`` register skew, own clock report
      - 0.616 ns (miss)
      - 0.367 ns
      - not run
+     - 0.365 ns
    * - ``rxclk_i`` register skew
      - 0.437 ns
      - 0.381 ns
      - not run
+     - 0.381 ns
    * - DRC, LVS
+     - clean
      - clean
      - clean
      - clean
    * - power, ``workload``
      - 95.2 mW
+     - 95.4 mW
      - 95.4 mW
      - 95.4 mW
 
@@ -138,6 +147,58 @@ with the same message on these nets where ``-net`` did not.
 With this step in every session, the second round (``make eco-round2``) is now the final
 database's source.
 
+Two rounds with sizing (``eco-4``, ``signoff-6``)
+-------------------------------------------------
+
+``eco-4`` is ``make signoff`` of 99f4708, continued at b4dc210, in a copy of
+``release-1``'s clean-checkout build on 8 threads. Synthesis, placement, trees, global and
+detailed route had unchanged inputs, so their results were taken as they were; the first
+ECO round and everything after it ran again. The first attempt stopped at the start of
+the second round, because that round's sub-make looked for the SRAM views in its own
+folder (``finish.tcl, 4 cannot read file``); b4dc210 passes it the main build's views.
+
+The first round found 353 pins over a limit on ``route-2``'s extraction (the antenna
+diodes of ``signoff-2``), swapped 31 drivers to a larger size and put a buffer beside 2,
+then ran the rest of the ECO as before (417 cells added or changed, detailed route
+1,177 s, two antenna rounds, two restarts on DRT-1231). Sign-off's extraction of that
+database then read setup ``func_hi`` ss -0.453 ns (TNS -7.2) and 62 pins over a limit.
+The second round swapped 8 drivers and buffered 3, repaired setup to +0.055 ns on its own
+estimates, changed 62 cells and routed 186 nets again (723 s, one antenna round, one
+restart).
+
+``signoff-6`` (full sign-off of ``eco-4`` at b4dc210) passed every check but
+two items, which said that nothing failed any more under the pending rows for slack and
+electrical, so those rows were stale:
+
+.. code-block:: text
+
+   FAIL  electrical   28 of 29 items passed, 315 s
+           fail pending/*: nothing fails under the pending row haarbank_lpc:electrical: remove the row
+   FAIL  slack        66 of 67 items passed, 348 s
+           fail pending/*: nothing fails under the pending row haarbank_lpc:slack: remove the row
+   PASS  drc          3 of 3 items passed, 2567 s
+   PASS  lvs          11 of 11 items passed, 1432 s
+
+The worst setup path is ``u_link_i.s3_mark`` to ``u_tracker.s4_detail[4]`` (+0.057 ns,
+``func_hi`` ss), and the worst hold path ``u_fifo_i.entries[275]`` to
+``u_fifo_i.s0_data[32]`` (+0.031 ns, ``scan_shift`` ff). ``func_lo`` setup is +0.865 ns at
+ss. No pin is over a slew or load limit in any mode or corner. The own clock report on
+the final database with ``signoff-6``'s ss SPEF passes (``clk_core`` 3.050 ns and 0.416 ns,
+``rxclk_i`` skew 0.381 ns, ``rxclk_t`` 0.365 ns, ``pclk`` 0.289 ns).
+
+The pending rows were removed in 9754c2b. ``signoff-7`` is ``signoff run --record`` of
+9754c2b on the same final database (6 threads, 2,477 s):
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 622 s
+   PASS  slack        66 of 66 items passed, 629 s
+   PASS  drc          3 of 3 items passed, 2468 s
+   SIGNOFF PASS haarbank_lpc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its record (runs/signoff.csv) equals ``signoff-6``'s. ``lock`` is not applicable in that
+build folder, because the locked limits are not beside it; CI runs the lock check.
+
 Not done
 --------
 
@@ -150,5 +211,6 @@ Not done
   starts, and the script was being edited for the second round during that rerun (Tcl
   reports a syntax error only when it reaches the command). Neither committed version has
   an ``if`` with an ``else`` at line 639, and no run from a clean checkout has shown it.
-- The sizing step was not seen on a routed and extracted layout before the release run
-  (``size-probe`` stops before routing).
+- The sizing step counts a drive number of 0 as the largest of its family: in ``eco-4``'s
+  first round ``_38718_`` (``o21ai_0``) got a ``buf_4`` beside it where a larger ``o21ai``
+  would have served.

@@ -10,15 +10,22 @@ sky130hd at 78.125 MHz, with six SRAM macros.
 
 ![routed layout](runs/route.png)
 
-**Status: not signed off; release 1.0 declared with its misses listed.** Release 1.0 is
-commit 11c3948, whose `make signoff` from a clean checkout (run `release-1`, sign-off run
-`signoff-4` with `--record`) built the layout `eco-2`: route-2 followed by the timing ECO
-on the routed database. It passes every sign-off check except slack (setup in `func_hi`
-at ss, -0.268 ns on 23 endpoints) and electrical (56 slew pins and 2 load pins at ss on a
-few nets that the ECO routed again), and every own check passes on it. `signoff/pending`
-lists both with their figures and causes. A second ECO round (`make eco-round2`, run
-`eco-3`) closes setup (+0.034 ns) and leaves 9 slew pins on one net, but it is not yet
-the default flow and has no clean-checkout run (runs/eco.rst).
+**Status: SIGNOFF PASS on the final layout, which is not yet a clean-checkout build.**
+The final layout is `eco-4`: route-2 followed by two rounds of the timing ECO on the
+routed database, each of which now sizes or buffers the drivers that sign-off's
+extraction shows over a slew or load limit. Its sign-off run `signoff-6` passed every
+check except two items saying that the pending rows for slack and electrical had become
+stale, and those rows are gone (9754c2b). `signoff-7`, the full sign-off of 9754c2b on
+that final database with `--record`, gave SIGNOFF PASS for `haarbank_lpc` in `func_hi`,
+`func_lo` and `scan_shift` (runs/signoff.csv). Every own check passes on that layout.
+`eco-4` was not built from a clean checkout: it is `release-1`'s clean-checkout build of
+11c3948 continued at b4dc210, which reused the stages up to the detailed route because
+their inputs had not changed and ran the ECO and everything after it again. The
+clean-checkout run `release-2` (`make signoff` of 99f4708 in an empty build folder,
+continued at 9754c2b after the same stop at the second round) rebuilt a final database
+byte for byte equal to `eco-4`'s; its own sign-off run had not finished when this was
+written, so a clean-checkout SIGNOFF PASS is not shown yet. Release 1.0 (11c3948,
+`release-1`, layout `eco-2`) stays as declared, with its two misses.
 
 ## Targets and results
 
@@ -26,37 +33,37 @@ Figures name the run that made them (runs/README.rst) and the commit it ran on.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| throughput, slower direction | at least 156 M dwords/s | 156.25 | bench `throughput`, `signoff-4` (11c3948) |
-| link rate with SAS traffic | (75 MHz rx clocks) | 150.05 M dwords/s | bench `workload`, `signoff-4` |
-| latency, S0 to the east pins | 8 core cycles, both modes | 8 in both modes | `make bench-figures` in `release-1` |
+| throughput, slower direction | at least 156 M dwords/s | 156.25 | bench `throughput`, `signoff-6` (b4dc210) |
+| link rate with SAS traffic | (75 MHz rx clocks) | 150.05 M dwords/s | bench `workload`, `signoff-6` |
+| latency, S0 to the east pins | 8 core cycles, both modes | 8 in both modes | `make bench-figures` in `eco-4` |
 | core clock phase over 50 switches each way | at least 6.4 ns | 6.4 ns high and low | bench `switch`, `signoff-4`; runs/switching.rst |
 | dwords lost after the flush mark | none | none | runs/switching.rst (`signoff-4`) |
-| cells | 38,000 planned | 46,278 synthesized at 2 trigger stages | `signoff-4` |
-| die | at most 4,961,087 um2 | 2,737 x 1,812.6 um (4,961,086 um2) | `signoff-4` |
-| setup, `func_hi`, ss, extracted | 0 | -0.268 ns on 23 endpoints, TNS -3.98 (missed); +0.034 after a second ECO round | `signoff-4`; `signoff-5` on `eco-3` |
-| setup, `func_lo`, ss, extracted | 0 | +1.023 ns | `signoff-4` |
-| hold, every mode and corner | 0 | met, worst `scan_shift` ff +0.031 ns | `signoff-4` |
-| insertion delay, core clock, routed | at most 3.5 ns | 3.051 ns | own clock report with sign-off's ss SPEF, `release-1` |
-| skew, core clock, routed | 0.6 ns | 0.415 ns | same |
-| rx clocks, routed | 3.0 ns, skew 0.5 ns | 2.446 / 2.773 ns; skew 0.381 / 0.367 ns | same |
-| sign-off clock checks (slew, port skew, latency) | pass | pass | `signoff-4` |
-| slew and load | Liberty and SDC limits | 56 slew pins and 2 load pins at ss (missed); 9 and 1 after a second ECO round | `signoff-4`; `signoff-5` |
-| scan chains | every flop, one clock tree a chain | 9,444 flops in 9 chains, all shift on the final netlist | `make scan-shift` in `release-1` |
-| no control output unknown after reset | none | none on the final netlist | `make reset-check` in `release-1` |
-| line and branch coverage | 90% | 100% and 100% | `signoff-4` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (29 of 30 with the `counters` extra bench, which a release does not count) | `signoff-4`; `tests-3` (22e997c) |
-| detailed route | no violation | 0 router violations, 0 antennas | `release-1` |
-| LVS | clean | clean (SRAMs as black boxes) | `signoff-4` |
-| DRC | clean | clean (SRAMs as black boxes, density not checked) | `signoff-4` |
-| power, `workload` | (estimate, typical SRAM views) | 95.4 mW | `signoff-4` |
-| static IR drop | 3% per rail | 0.27% (4.9 mV) at the feed points of `signoff/power.toml` | `signoff-4` |
-| full sign-off, three modes | SIGNOFF PASS | not passed: slack and electrical open | `signoff-4` |
+| cells | 38,000 planned | 46,278 synthesized at 2 trigger stages | `signoff-6` |
+| die | at most 4,961,087 um2 | 2,737 x 1,812.6 um (4,961,086 um2) | `signoff-6` |
+| setup, `func_hi`, ss, extracted | 0 | +0.057 ns (release 1.0: -0.268 ns on 23 endpoints) | `signoff-6`; `signoff-4` |
+| setup, `func_lo`, ss, extracted | 0 | +0.865 ns | `signoff-6` |
+| hold, every mode and corner | 0 | met, worst `scan_shift` ff +0.031 ns | `signoff-6` |
+| insertion delay, core clock, routed | at most 3.5 ns | 3.050 ns | own clock report with sign-off's ss SPEF, `eco-4` |
+| skew, core clock, routed | 0.6 ns | 0.416 ns | same |
+| rx clocks, routed | 3.0 ns, skew 0.5 ns | 2.446 / 2.773 ns; skew 0.381 / 0.365 ns | same |
+| sign-off clock checks (slew, port skew, latency) | pass | pass | `signoff-6` |
+| slew and load | Liberty and SDC limits | 0 pins over in every mode and corner (release 1.0: 56 slew and 2 load pins at ss) | `signoff-6`; `signoff-4` |
+| scan chains | every flop, one clock tree a chain | 9,444 flops in 9 chains, all shift on the final netlist | `make scan-shift` in `eco-4` |
+| no control output unknown after reset | none | none on the final netlist | `make reset-check` in `eco-4` |
+| line and branch coverage | 90% | 100% and 100% | `signoff-6` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (29 of 30 in `tests-3`) | `signoff-6`; `tests-3` (22e997c) |
+| detailed route | no violation | 0 router violations, 0 antennas | `eco-4`, `signoff-6` |
+| LVS | clean | clean (SRAMs as black boxes) | `signoff-6` |
+| DRC | clean | clean (SRAMs as black boxes, density not checked) | `signoff-6` |
+| power, `workload` | (estimate, typical SRAM views) | 95.4 mW | `signoff-6` |
+| static IR drop | 3% per rail | 0.27% (4.9 mV) at the feed points of `signoff/power.toml` | `signoff-6` |
+| full sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS on `eco-4`, not yet from a clean checkout | `signoff-7` |
 
 What is closed: the specification and its review table, the tracker's Murphi models,
 the RTL, the testbench (12 runs, all passing, full line and branch coverage), the flat
 netlist with its constants swept, placement and routing at the frozen outline, the
 clock trees, scan chains with their shift check, the GDS, the hand-off views
-(`make views`, doc/integration.rst) and CI. What is open is in `signoff/pending`.
+(`make views`, doc/integration.rst) and CI. `signoff/pending` is empty.
 
 ## Release 1.0
 
@@ -64,7 +71,8 @@ Release 1.0 is commit 11c3948. Its run `release-1` started `make signoff` from a
 checkout with an empty build folder on 8 threads and took 10,739 s. It rebuilt the same
 netlist, placement, trees and routes as the working build, and its sign-off run
 `signoff-4` (`--record`, runs/signoff.csv) has the same figures as `signoff-3` on that
-build. The table above gives them.
+build. Its own figures, where they differ from `eco-4`'s, are in the table above as
+"release 1.0".
 
 Signed off by that run: the sources, bench (throughput, latency, clock switching),
 coverage, mutants, gate-level simulation, equivalence, structure, crossings, placement,
@@ -72,11 +80,10 @@ macros, grid, routing, antennas, power, IR drop, DRC, LVS, corners, parasitics, 
 constraints and exceptions, and the project's own checks (floorplan, clock report on
 the final database, scan shift, reset, bench figures, each with its failure test). The
 hand-off views (`make views`) were built from its final database, each SDC and model read
-alone. Not signed off, as `signoff/pending` lists them: slack (setup `func_hi` ss
+alone. Not signed off, as its `signoff/pending` listed them: slack (setup `func_hi` ss
 -0.268 ns on 23 endpoints) and electrical (56 slew pins and 2 load pins at ss). The
-commits after 11c3948 add the `counters` test, the second ECO round and the records; none
-changes the RTL or the SDCs, and the ECO script's one change (removing an earlier
-round's fill) does nothing on a first round.
+commits after 11c3948 add the `counters` test, the second ECO round, the sizing step of
+the ECO and the records. None changes the RTL or the SDCs.
 
 ## Layout of the repository
 
@@ -151,6 +158,9 @@ interface specifies, and the counter carry above bit 17 is caught only by the `c
 extra bench, which a release does not count (runs/tests.rst); the `table` run does not
 start from random SRAM contents on the RTL, which only sign-off's gate simulation does;
 the trees' inner nets lose their double-width rule at global route (GRT-0183), so the
-routed trees have the default width (review finding R24); and a rerun of the ECO in the
-working build stopped after its fill with a Tcl error whose cause was not found, while
-the release run and the second round passed the same step (runs/eco.rst).
+routed trees have the default width (review finding R24); a rerun of the ECO in the
+working build stopped after its fill with a Tcl error whose cause was not shown (most
+likely the script changing in the working tree during the run), while every later run
+passed the same step; and the ECO's sizing step counts a drive number of 0 as the
+largest of its family, so an `o21ai_0` got a buffer beside it where an `o21ai_1` or
+larger would have served (runs/eco.rst).
