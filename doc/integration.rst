@@ -565,7 +565,8 @@ nothing failed under them any more. With the two rows removed (commit 9754c2b), 
 sign-off ``signoff-7`` of the same final database gave SIGNOFF PASS for ``haarbank_lpc``
 in ``func_hi``, ``func_lo`` and ``scan_shift``. Note that ``eco-4`` was not built by a
 ``make signoff`` from a clean checkout, which is what the project counts as a release, and
-the clean-checkout run ``release-2`` had not finished when these notes were written.
+the clean-checkout run ``release-2`` rebuilt the same final database, whose sign-off
+gave SIGNOFF PASS.
 
 The two misses of ``eco-2`` compare as follows:
 

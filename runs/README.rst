@@ -287,7 +287,7 @@ the stage was not reached, so the figure does not exist yet.
      - SIGNOFF PASS, 28 checks passed; record written (runs/signoff.csv)
    * - ``release-2``
      - 99f4708, continued at 9754c2b
-     - final database, GDS and views; its sign-off had not finished
+     - full ``make signoff``; sign-off SIGNOFF PASS (28 passed), own checks still running at the commit
      - n/a
      - n/a
      - n/a

@@ -10,21 +10,22 @@ sky130hd at 78.125 MHz, with six SRAM macros.
 
 ![routed layout](runs/route.png)
 
-**Status: SIGNOFF PASS on the final layout, which is not yet a clean-checkout build.**
-The final layout is `eco-4`: route-2 followed by two rounds of the timing ECO on the
-routed database, each of which now sizes or buffers the drivers that sign-off's
-extraction shows over a slew or load limit. Its sign-off run `signoff-6` passed every
-check except two items saying that the pending rows for slack and electrical had become
-stale, and those rows are gone (9754c2b). `signoff-7`, the full sign-off of 9754c2b on
-that final database with `--record`, gave SIGNOFF PASS for `haarbank_lpc` in `func_hi`,
-`func_lo` and `scan_shift` (runs/signoff.csv). Every own check passes on that layout.
-`eco-4` was not built from a clean checkout: it is `release-1`'s clean-checkout build of
-11c3948 continued at b4dc210, which reused the stages up to the detailed route because
-their inputs had not changed and ran the ECO and everything after it again. The
-clean-checkout run `release-2` (`make signoff` of 99f4708 in an empty build folder,
-continued at 9754c2b after the same stop at the second round) rebuilt a final database
-byte for byte equal to `eco-4`'s; its own sign-off run had not finished when this was
-written, so a clean-checkout SIGNOFF PASS is not shown yet. Release 1.0 (11c3948,
+**Status: SIGNOFF PASS, from a clean checkout (`release-2`).** The final layout is
+`eco-4`: route-2 followed by two rounds of the timing ECO on the routed database, each
+of which now sizes or buffers the drivers that sign-off's extraction shows over a slew
+or load limit. Its sign-off run `signoff-6` passed every check except two items saying
+that the pending rows for slack and electrical had become stale, and those rows are gone
+(9754c2b). `signoff-7`, the full sign-off of 9754c2b on that final database with
+`--record`, gave SIGNOFF PASS for `haarbank_lpc` in `func_hi`, `func_lo` and
+`scan_shift` (runs/signoff.csv). Every own check passes on that layout. `eco-4` was not
+built from a clean checkout: it is `release-1`'s clean-checkout build of 11c3948
+continued at b4dc210, which reused the stages up to the detailed route because their
+inputs had not changed and ran the ECO and everything after it again. The clean-checkout
+run `release-2` (`make signoff` of 99f4708 in an empty build folder, continued at
+9754c2b after the same stop at the second round) rebuilt a final database byte for byte
+equal to `eco-4`'s; its own sign-off run gave SIGNOFF PASS for `haarbank_lpc` (28 checks
+passed, DRC 2,211 s). Its own checks on that database were still running at this commit,
+and the same checks passed on `eco-4`'s identical database. Release 1.0 (11c3948,
 `release-1`, layout `eco-2`) stays as declared, with its two misses.
 
 ## Targets and results
@@ -57,7 +58,7 @@ Figures name the run that made them (runs/README.rst) and the commit it ran on.
 | DRC | clean | clean (SRAMs as black boxes, density not checked) | `signoff-6` |
 | power, `workload` | (estimate, typical SRAM views) | 95.4 mW | `signoff-6` |
 | static IR drop | 3% per rail | 0.27% (4.9 mV) at the feed points of `signoff/power.toml` | `signoff-6` |
-| full sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS on `eco-4`, not yet from a clean checkout | `signoff-7` |
+| full sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS | `signoff-7` on `eco-4`; `release-2` from a clean checkout |
 
 What is closed: the specification and its review table, the tracker's Murphi models,
 the RTL, the testbench (12 runs, all passing, full line and branch coverage), the flat
