@@ -22,8 +22,8 @@ Note that ``eco-4`` is not a build from a clean checkout. It is the clean-checko
 of ``release-1`` (commit 11c3948) continued at commit b4dc210. The stages up to the
 detailed route were reused unchanged, because their inputs had not changed, and the two
 ECO rounds, the final database, the views and sign-off were run again. The
-clean-checkout run ``release-2`` was started and had not finished when these notes were
-written, so none of its figures appears here. Pin positions, supply pins, macro
+clean-checkout run ``release-2`` later rebuilt a final database equal to ``eco-4``'s, and
+its sign-off gave SIGNOFF PASS. Pin positions, supply pins, macro
 placement and scan chains were compared in the files with those of ``eco-2`` (the layout
 of ``release-1``) and are the same.
 
