@@ -294,8 +294,29 @@ the stage was not reached, so the figure does not exist yet.
      - n/a
      - n/a
      - final database byte for byte equal to ``eco-4``'s (same file hash); first attempt stopped at the second round as ``eco-4``'s did
+   * - ``release-3``
+     - 35d23cc, one uninterrupted run
+     - full ``make signoff`` from a clean checkout, 12,907 s; release 1.1
+     - +0.057
+     - 0
+     - ``scan_shift`` ff +0.031
+     - n/a
+     - 0 (DRC and LVS clean)
+     - SIGNOFF PASS, 28 checks passed; every own check passes; final database equal to ``eco-4``'s; record in ``release_1_1.rst``
 
-Records: ``synth_count.rst`` (cell counts and the stage count), ``place.rst`` (the
+How the closed layout came to its release: ``eco-4`` is ``release-1``'s clean-checkout
+build of 11c3948 continued at 99f4708 and b4dc210, which reused the stages up to the
+detailed route because their inputs had not changed and ran both ECO rounds and
+everything after them again. Its sign-off ``signoff-6`` failed only two pending rows
+that had become stale, and ``signoff-7`` passed once they were removed. ``release-2``
+started ``make signoff`` of 99f4708 from a clean checkout, stopped at the second ECO
+round (the round's sub-make did not find the SRAM views, fixed in b4dc210), was
+continued at 9754c2b and rebuilt a final database equal to ``eco-4``'s. Its sign-off
+passed, but its own checks had not finished when the session ended, and a continued run
+does not count as a release record. ``release-3`` then rebuilt the same database in one
+run and is the record of release 1.1.
+
+Records: ``release_1_1.rst`` (the release 1.1 run), ``synth_count.rst`` (cell counts and the stage count), ``place.rst`` (the
 placed design against the 5% criterion), ``cts_trial.rst`` (the first clock trees and
 their insertion delay), ``grt_trial.rst`` (the first global route and why antenna repair
 did not finish), ``first_pass.rst`` (placement at the 45% outline, scan chains, the
@@ -303,4 +324,4 @@ own clock trees, routing and the first full sign-off run), ``closure.rst`` (the
 closure pass, ``synth-2`` to ``signoff-2``), ``cts_redesign.rst`` (the clock trees),
 ``eco_trial.rst`` (the first timing ECO trial), ``eco.rst`` (the ECO stage on route-2 and
 the release run), ``tests.rst`` and ``switching.rst``. The picture of ``place-2`` is
-``place.png``, and that of the final layout (``eco-4``, from its GDS) ``route.png``.
+``place.png``, and that of the final layout (``release-3``'s GDS, the same as ``eco-4``'s) ``route.png``.
