@@ -58,7 +58,7 @@ LOGS := $(BUILD)/logs
 stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } | sha256sum > $(1).new && \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: all signoff route-picture synth counts floorplan global-place global-scan place scan cts eco eco-round2 eco-parasitics power-sources clock-report test-clock-report grt route check-floorplan test-check-floorplan clean FORCE
+.PHONY: all signoff route-picture synth counts floorplan global-place global-scan place spares test-spares scan cts eco eco-round2 eco-parasitics power-sources clock-report test-clock-report grt route check-floorplan test-check-floorplan clean FORCE
 all: place
 
 # run-time copies of the SRAM views
@@ -100,7 +100,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 
 # 3: global placement, repair, timing-driven placement, detailed placement
 $(BUILD)/3_place.inputs: FORCE $(BUILD)/2_floorplan.odb
-	@$(call stamp,$@,flow/common.tcl flow/place.tcl $(SDC_DIR)/*.sdc $(BUILD)/2_floorplan.odb,$(THREADS) $(PLACE_OPTIMIZE))
+	@$(call stamp,$@,flow/common.tcl flow/place.tcl flow/spares.tcl $(SDC_DIR)/*.sdc $(BUILD)/2_floorplan.odb,$(THREADS) $(PLACE_OPTIMIZE))
 $(BUILD)/3_place.odb: $(BUILD)/3_place.inputs
 	BUILD=$(BUILD) $(OPENROAD) -log $(LOGS)/3_place.log flow/place.tcl
 
@@ -141,6 +141,20 @@ PLACED_ODB := $(if $(filter global,$(PLACED)),$(BUILD)/3_global_place.odb,$(BUIL
 check-floorplan: $(PLACED_ODB)
 	CHECK_ODB=$(PLACED_ODB) BUILD=$(BUILD) $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
+# spare cell groups on a placed database (SPARES_ODB, default the placed one)
+SPARES_ODB ?= $(PLACED_ODB)
+spares: $(SPARES_ODB)
+	CHECK_ODB=$(SPARES_ODB) BUILD=$(BUILD) $(OPENROAD) -log $(LOGS)/check_spares.log scripts/check_spares.tcl
+
+# the spare check must fail with a group removed and a spare output connected
+test-spares: $(SPARES_ODB)
+	CHECK_SOURCE=$(SPARES_ODB) BUILD=$(BUILD) $(OPENROAD) -log $(LOGS)/wrong_spares.log tests/cases/wrong_spares.tcl
+	if CHECK_ODB=$(BUILD)/tests/wrong_spares.odb BUILD=$(BUILD) $(OPENROAD) \
+	    -log $(LOGS)/check_wrong_spares.log scripts/check_spares.tcl; then \
+	  echo "the spare check passed a wrong database" >&2; exit 1; fi
+	grep "^FAIL  reach" $(LOGS)/check_wrong_spares.log
+	grep "^FAIL  connections" $(LOGS)/check_wrong_spares.log
+
 # 3b: scan chains stitched by location, one clock tree per chain
 $(BUILD)/3_scan.inputs: FORCE $(BUILD)/3_place.odb
 	@$(call stamp,$@,flow/common.tcl flow/scan.tcl $(SDC_DIR)/*.sdc $(BUILD)/3_place.odb,$(THREADS))
@@ -172,9 +186,17 @@ test-clock-report: $(BUILD)/3_place.odb
 	  echo "the clock report passed a database without clock trees" >&2; exit 1; fi
 	grep -c "^FAIL" $(LOGS)/clock_report_untreed.log
 
+# the clock report must fail where a net between tree drivers lost the trunk rule
+test-clock-rule: $(BUILD)/4_cts.odb
+	CHECK_SOURCE=$< BUILD=$(BUILD) $(OPENROAD) -log $(LOGS)/trunk_rule_removed.log tests/cases/trunk_rule_removed.tcl
+	if CHECK_ODB=$(BUILD)/tests/trunk_rule_removed.odb BUILD=$(BUILD) $(OPENROAD) \
+	    -log $(LOGS)/clock_report_trunk_rule.log scripts/clock_report.tcl; then \
+	  echo "the clock report passed a tree net without the trunk rule" >&2; exit 1; fi
+	grep "^FAIL  trunk rule" $(LOGS)/clock_report_trunk_rule.log
+
 # 5.1: global route on met1 to met4, timing on its parasitics, antenna repair
 $(BUILD)/5_1_grt.inputs: FORCE $(BUILD)/4_cts.odb
-	@$(call stamp,$@,flow/common.tcl flow/global_route.tcl $(SDC_DIR)/*.sdc $(BUILD)/4_cts.odb,$(THREADS))
+	@$(call stamp,$@,flow/common.tcl flow/clock_trunk.tcl flow/global_route.tcl $(SDC_DIR)/*.sdc $(BUILD)/4_cts.odb,$(THREADS))
 $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.inputs
 	BUILD=$(BUILD) $(OPENROAD) -log $(LOGS)/5_1_grt.log flow/global_route.tcl
 
@@ -226,7 +248,7 @@ $(ECO_PRE)/signoff/parasitics/ss_100C_1v60.spef $(ECO_PRE)/signoff/parasitics/ff
 eco-parasitics: $(ECO_PRE)/signoff/parasitics/ss_100C_1v60.spef
 
 $(BUILD)/5_3_eco.inputs: FORCE $(ECO_INPUT) $(ECO_SPEFS) $(SRAM_LIBS)
-	@$(call stamp,$@,flow/common.tcl flow/eco.tcl $(SDC_DIR)/*.sdc $(ECO_INPUT) $(ECO_SPEFS) $(SRAM_LIBS),$(THREADS) $(ECO_SETTINGS))
+	@$(call stamp,$@,flow/common.tcl flow/clock_trunk.tcl flow/eco.tcl $(SDC_DIR)/*.sdc $(ECO_INPUT) $(ECO_SPEFS) $(SRAM_LIBS),$(THREADS) $(ECO_SETTINGS))
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs
 	@mkdir -p $(LOGS) $(BUILD)/eco $(BUILD)/reports
 	rm -f $(BUILD)/eco/*.odb $(BUILD)/reports/5_3_eco.tsv
@@ -290,6 +312,7 @@ route-picture: $(BUILD)/route.png
 # the project's own checks beside sign-off
 include scripts/checks.mk
 include scripts/release.mk
+include eco/eco.mk
 
 # sign-off's supply feed points, at the met5 strap ends of the floorplan
 power-sources: $(BUILD)/2_floorplan.odb
@@ -308,7 +331,7 @@ test-check-floorplan: $(PLACED_ODB)
 
 # Every result from a clean checkout, then the full sign-off and the project's own
 # checks on the final netlist. Every check runs, and the target fails if any failed.
-OWN_CHECKS := check-floorplan test-check-floorplan test-clock-report \
+OWN_CHECKS := check-floorplan test-check-floorplan spares test-spares test-clock-report test-clock-rule \
 	reset-check test-reset-check test-scan-shift bench-figures test-bench-figures
 SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
 signoff: $(BUILD)/6_final.gds views

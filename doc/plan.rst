@@ -212,6 +212,13 @@ next rising edge. The core clock is paused meanwhile, at most about
 high phase of its own clock, no phase is shorter than 6.4 ns. Once the sequencer sees
 the new side's enable through its own synchronizer, it flushes both FIFOs.
 
+The switch is glitch-free only if each enable has settled before its gate's latch
+closes. The enable register switches on a falling edge and the latch closes on the
+next rising edge, so the path from the register to the gate's GATE pin has half a
+period of its own clock (6.4 ns for ``clk_hi``, 12.8 ns for ``clk_lo``). The functional
+SDCs leave both enables free for this reason and stop the two input clocks at the
+mux's output, so both gates are timed against their own clocks in both modes.
+
 FIFO depth
 ~~~~~~~~~~
 
@@ -326,6 +333,157 @@ are kept within 50 um (review finding R10). The pins' 40 ps slew limit, which no
 meets, is listed as a macro pin exception with the SDC's own transition limit. Soft
 blockages keep logic out of the 60 um channels between macros.
 
+Spare cells
+~~~~~~~~~~~
+
+A logic fix after tape-out should cost only metal masks, so the placement carries groups
+of unused cells that a metal-only change can wire in. The mix comes from the fixes that
+such a change in this block would need: a register bit with its reset in any of the four
+domains (core, ``rxclk_i``, ``rxclk_t`` and ``pclk``), a few gates of next-state or
+output logic, a polarity change, a 2:1 select and a buffer for a long net. A new wire
+into a spare input can break the antenna rule, and a metal-only change cannot add a
+diode, so every group also carries diodes with their pin open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 10 44
+
+   * - cell (``sky130_fd_sc_hd__``)
+     - band group
+     - rx group
+     - pclk group
+     - use
+   * - ``sdfrtp_1``
+     - 1
+     - 3
+     - 6
+     - register bit with asynchronous reset. It is a scan flop, so a used spare joins its domain's chain by metal alone.
+   * - ``inv_2``
+     - 1
+     - 2
+     - 3
+     - polarity change
+   * - ``nand2_2``, ``nor2_2``
+     - 1 each
+     - 2 each
+     - 3 each
+     - next-state and output logic
+   * - ``a21oi_2``, ``o21ai_2``
+     - 1 each
+     - 1 each
+     - 2 each
+     - and-or and or-and terms
+   * - ``mux2_2``
+     - 1
+     - 1
+     - 2
+     - 2:1 select
+   * - ``xor2_2``
+     -
+     - 1
+     - 1
+     - compare, or inversion under control
+   * - ``buf_4``
+     - 1
+     - 1
+     - 2
+     - long net
+   * - ``diode_2``
+     - 1
+     - 4
+     - 6
+     - antenna repair of a new wire
+   * - ``conb_1``
+     - 1
+     - 1
+     - 1
+     - the group's tie cell
+
+A band group holds 9 spares and its tie cell. The domain groups are larger. An rx
+group holds three flops (a synchronized bit or a small counter in its rx domain) and
+11 gates, and the pclk group holds six flops and 18 gates for the trigger interrupt's
+metal-only change, which needs about 3 flops with reset in the ``pclk`` domain and 6
+to 10 simple gates beside the APB registers. A band group has no ``xor2_2``, because a
+compare is rare in a fix and four ``nand2`` gates of neighbouring groups can stand in
+for one. Gates have drive 2, enough for a new wire across a group's reach.
+
+A new wire from the changed logic to a spare should stay within about 150 um, so every
+logic cell must have a group centre within 150 um of wire (Manhattan distance). Cells
+that legalization puts into a channel blockage (some SRAM pin drivers) are the
+exception, because no group may stand there. We plan the groups to 140 um and leave
+10 um for legalization. A diamond lattice (rows 140 um apart, groups 280 um apart in a
+row, every other row shifted by 140 um) covers the plane within 140 um with one group
+per 2 x 140 x 140 um2 = 0.039 mm2. The logic fills the band and the three open areas
+beside the macro rows (the north window, the area east of the event queue's high half
+and the scan window), about 3.2 mm2, so at least 82 groups are needed, and the edges of
+those areas add about 20 more. About 105 groups make about 1,000 spare cells, 2.1% of
+the 46,278 synthesized cells. The reach rather than a percentage sets this count.
+
+The domain groups go where their clock's logic is. Each one sits at the middle of the
+densest cluster of its clock's registers, the register with the most others within
+140 um: the rx groups land among the FIFO write sides at the west edge, and the pclk
+group among the APB registers below the north window. The band groups start on the
+lattice. Each lattice point moves to the nearest free row stretch (the rows less the
+channel blockages, 20 um in from each end) and then up to 20 um towards the thinnest
+logic, where macros and blockages count as full, so that legalization moves few cells.
+A band group is dropped when every cell that it serves has another group in reach
+(fewest cells first), and groups are added where cells are still out of reach.
+flow/spares.tcl does this after the timing-driven global placement, its repair and the
+SRAM pin drivers, so that every logic cell is in place, and detailed placement then
+legalizes the spares with everything else. CI's placement (``PLACE_GLOBAL_ONLY=1``)
+runs the same script at the same point before its legalization.
+
+Every input of a spare is on its group's tie cell: ``RESET_B`` high, and every other
+input (``CLK``, ``D``, ``SCD`` and ``SCE`` included) low. Outputs and diode pins are
+open. The spares, their tie cells and the tie nets carry dont_touch, so no repair,
+sizing, buffer removal or tie split touches them. OpenROAD's own tree builder stops on
+a dont_touch flop (ODB-0370), but our tree stage builds its trees from the loads of the
+clock root nets, and a flop whose clock pin is tied is no such load, so the spare flops
+keep their dont_touch as well. The scan stage leaves out a spare flop while its clock
+pin is still on its tie. Note that
+global_connect skips dont_touch cells (ODB-0383), so the script connects the spares'
+supplies before it sets dont_touch, and every later global_connect warns about them.
+
+An ECO that uses a spare first clears dont_touch on the cell and on its group's tie
+nets, because odb refuses to disconnect a pin of a dont_touch cell or net (ODB-0370,
+ODB-0372). A used flop takes its clock from a leaf net of its domain's tree and joins
+that domain's chain through ``SCD`` and ``SCE``. The scan shift check then counts it
+like every other flop, and a new input wire that breaks the antenna rule takes one of
+the group's diodes.
+
+The cells are named ``spare_<group>_<kind>_<n>``, for example ``spare_band012_nand2_1``,
+``spare_pclk_sdfrtp_4`` and the tie cell ``spare_rxi_tie_1``, and the tie nets
+``spare_<group>_low`` and ``spare_<group>_high``. The spares are not part of the cell
+figure, which stays synthesis's. The floorplan check counts their area in the
+utilization and prints its share, and leaves spare flops with a tied clock out of its
+scan flop count. The scan shift check leaves out only spare flops whose clock is still
+on its tie.
+
+``make spares`` prints the count, kinds, groups and positions of the spares of a placed
+database (``SPARES_ODB``, by default the placed one) and the largest distance from a
+logic cell to a group centre. It fails when that distance is over 150 um, when a spare
+lies in a channel blockage, when a spare pin is anywhere but on its own group's tie
+cell or open, or when a spare lacks dont_touch. ``make test-spares`` removes the band
+group nearest the core's centre and lets a spare inverter drive a logic cell's input,
+and the check must fail on both.
+
+Run ``spares-1`` placed the design with its spares on 4 threads and met every rule
+above. For the same stage without spares we finished the same run's placement from its
+checkpoint before the spare step, which came out identical to the release build's
+placement made on 8 threads. Timing is at the slow corner on placement estimates.
+
+=========================================== ================ ================
+figure                                      without spares   with spares
+=========================================== ================ ================
+spare cells, tie cells, groups                               993, 106, 106
+farthest logic cell from a group centre                      141.3 um
+utilization (cells, taps and macros)        43.5%            43.8%
+setup WNS / TNS, ``func_hi``                +0.083 / 0 ns    +0.091 / 0 ns
+setup WNS / TNS, ``func_lo``                +1.873 / 0 ns    +1.873 / 0 ns
+hold WNS, both modes                        +0.053 ns        +0.053 ns
+scan flops in chains                        9,444            9,444
+=========================================== ================ ================
+
 Power
 ~~~~~
 
@@ -434,11 +592,23 @@ latch closes on the next rising edge, so the delay is taken from a half period: 
 ``func_hi`` 6.4 ns less 2 ns of delay and 0.7 ns of clock to output leaves about
 3.7 ns.
 
-The tree stage puts the nets between tree drivers (not the leaf nets, for pin access)
-under a rule of twice the width and spacing on met3 and met4. The global router stops
-with GRT-0183 on a clock net that carries a non-default rule, so the global route stage
-takes the rule off again and the routed trees have the default width and spacing. The
-wider rule is therefore not in the layout, and the skew figures above are without it.
+The nets between tree drivers (not the leaf nets, for pin access) run on met3 and met4
+under a rule of twice the width and spacing (``clock_trunk``, 0.6 um wide at 0.6 um
+spacing). The wider wire halves the trunks' resistance and the spacing keeps coupling
+off them. A net counts as a trunk when a tree inverter, buffer or delay cell drives it
+and every load is another one or a clock gate. The same query runs in the tree stage,
+the global route stage, the timing ECO and the clock report, so that nets which the ECO
+puts in front of a leaf driver are found too.
+
+The rule has to be carried past two tool limits. The global router stopped with
+GRT-0183 (a heap underflow in its 3D maze search) when the repairs at global route ran
+under incremental routing with the rule on, while a plain global route with the rule
+passed. The global route stage therefore takes the rule off for its repairs, puts it
+back on every trunk and routes the whole design again before antenna repair. Each
+timing ECO session also repairs under incremental routing, so it takes the rule off as
+well, and the ECO's route step puts it back on every trunk, old and new, before the
+detailed router routes the nets that lost their wires. The clock report fails when a
+trunk in the final database has the default rule.
 
 Size
 ----

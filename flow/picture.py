@@ -1,6 +1,6 @@
 """Picture of a placed design from flow/picture.tcl's boxes: macros grey, logic
-shaded by its density over 16 um squares (darker where flops dominate), signal
-pins red, at 2 um a pixel."""
+shaded by its density over 16 um squares (darker where flops dominate), spare cells
+orange, signal pins red, at 2 um a pixel."""
 import sys
 import struct
 import zlib
@@ -43,8 +43,10 @@ image[logic, 1] = numpy.where(flops[logic] > cells[logic], shade[logic] // 2, sh
 image[logic, 2] = 200
 
 for kind, *box in rows[1:]:
-    if kind == "pin":
-        left, bottom, right, top = (int(value) // scale for value in box)
+    left, bottom, right, top = (int(value) // scale for value in box)
+    if kind == "spare":
+        image[max(bottom - 1, 0):top + 2, max(left - 1, 0):right + 2] = (255, 140, 0)
+    elif kind == "pin":
         image[max(bottom - 2, 0):top + 3, max(left - 2, 0):right + 3] = (220, 0, 0)
 
 image = image[::-1]

@@ -1,4 +1,4 @@
-# Boxes of the placed design for its picture: die, macros, cells (taps aside), pins
+# Boxes of the placed design for its picture: die, macros, cells (taps aside), spares, pins
 source flow/common.tcl
 load_checkpoint $build/3_place.odb
 set block [ord::get_db_block]
@@ -9,7 +9,8 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_WELLTAP"} continue
     set box [$inst getBBox]
-    set kind [expr {[$master isBlock] ? "macro" : [string match *sky130_fd_sc_hd__s*df* [$master getName]] ? "flop" : "cell"}]
+    set kind [expr {[$master isBlock] ? "macro" : [string match spare_* [$inst getName]] ? "spare" :
+        [string match *sky130_fd_sc_hd__s*df* [$master getName]] ? "flop" : "cell"}]
     puts $fh "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 foreach bterm [$block getBTerms] {

@@ -35,6 +35,7 @@ step_done {pins}
 # constraints, macros, taps and supplies to their rules in a few minutes
 if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY)} {
     place_sram_drivers
+    source flow/spares.tcl
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
     check_placement -verbose
@@ -68,6 +69,9 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 step_done {repair_design}
 
 place_sram_drivers
+
+source flow/spares.tcl
+step_done {spare cells}
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -83,6 +83,8 @@ foreach inst [$block getInsts] {
         set falling 1
     }
     set root [clock_root $clock_pin]
+    # a spare flop joins a chain only once an ECO has clocked it
+    if {$root eq "" && [string match spare_* [$inst getName]]} continue
     if {![dict exists $chain_plan $root]} {
         lappend unknown "[$inst getName] ($root)"
         continue

@@ -19,15 +19,19 @@ proc verdict {ok name detail} {
 # utilization: cells, taps and macros over the core; 45% is the target at freeze
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
+set spare_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set used [expr {$used + $area}]
+    if {[string match spare_* [$inst getName]]} { set spare_area [expr {$spare_area + $area}] }
     if {[$master isBlock]} { lappend macros $inst }
 }
 set utilization [expr {100.0 * $used / $core_area}]
 set note [expr {abs($utilization - 45.0) <= 3.0 ? "" : " (warning: outside 42 to 48%)"}]
-verdict 1 utilization [format "%.1f%% of %.0f um2%s" $utilization $core_area $note]
+verdict 1 utilization [format "%.1f%% of %.0f um2%s, of which spare cells (spare_*) %.2f%%" \
+    $utilization $core_area $note [expr {100.0 * $spare_area / $core_area}]]
 verdict [expr {[llength $macros] == 6}] macro_count "[llength $macros] SRAMs"
 
 # macros: inside the core, north row flush with its top edge and south row near
@@ -224,12 +228,27 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$taps > 0}] taps "$taps tap cells"
 
-# scan: every flop is a scan flop, with its scan enable driven
+# Scan: every flop is a scan flop, with its scan enable driven. Spare flops
+# (spare_*) whose clock is still on their tie cell are not counted, since they hold
+# nothing until an ECO clocks them; a spare that an ECO has clocked counts as any flop.
+proc clock_tied {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} { return 1 }
+    }
+    return 0
+}
 set plain {}
 set scan 0
 set floating 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL" && [clock_tied $inst]} {
+        incr spare_flops
+        continue
+    }
     if {[regexp {^sky130_fd_sc_hd__e?df} $master]} { lappend plain [$inst getName] }
     if {[regexp {^sky130_fd_sc_hd__s(e?df)} $master]} {
         incr scan
@@ -245,7 +264,7 @@ foreach inst [$block getInsts] {
     }
 }
 verdict [expr {$scan > 0 && ![llength $plain] && !$floating}] scan_flops \
-    "$scan scan flops, [llength $plain] plain flops [lrange $plain 0 2], $floating without a scan enable"
+    "$scan scan flops, [llength $plain] plain flops [lrange $plain 0 2], $floating without a scan enable; $spare_flops spare flops with their clock tied left out"
 
 if {$failures} {
     puts "floorplan check: $failures failed"

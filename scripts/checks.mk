@@ -46,6 +46,12 @@ test-scan-shift:
 	  --chains $(CASES)/scan_short_chain.txt,^FAIL  scan_chain_0 .*first mismatch)
 	$(call must_fail,scan_scd,python3 scripts/scan_shift.py $(SCAN_SAMPLE) --netlist $(CASES)/scan_scd.v \
 	  --chains tests/cases/scan_sample_chains.txt,^FAIL  scan_chain_0 .*delay 3 cycles)
+	sed -f tests/cases/scan_spare_idle.sed tests/cases/scan_sample.v > $(CASES)/scan_spare_idle.v
+	sed -f tests/cases/scan_spare_clocked.sed tests/cases/scan_sample.v > $(CASES)/scan_spare_clocked.v
+	python3 scripts/scan_shift.py $(SCAN_SAMPLE) --netlist $(CASES)/scan_spare_idle.v \
+	  --chains tests/cases/scan_sample_chains.txt | grep '^PASS  scan_chained .*; 1 spare flops with a tied clock left out'
+	$(call must_fail,scan_spare_clocked,python3 scripts/scan_shift.py $(SCAN_SAMPLE) --netlist $(CASES)/scan_spare_clocked.v \
+	  --chains tests/cases/scan_sample_chains.txt,^FAIL  scan_chained .*1 scan flops in no chain)
 
 # latency and clock switching from the testbench's own runs
 bench-figures:

@@ -250,9 +250,17 @@ def main():
             seen[flop] = index
             flops[flop] = (cell, pins, escaped, falling)
         chain["faults"] = faults
+    # Spare flops (spare_*) whose clock is still on a tie cell hold nothing and join no
+    # chain. Once an ECO clocks one, it is held to a chain like any other flop.
+    tie_nets = {net for cell, pins, _ in instances.values() if cell == "sky130_fd_sc_hd__conb_1"
+                for net in pins.values()}
+    idle_spares = {name for name, (cell, pins, _) in instances.items()
+                   if name.startswith("spare_") and name not in seen and "SCD" in pins
+                   and pins.get("CLK") in tie_nets | {"1'b0"}}
     unchained = sorted(name for name, (cell, pins, _) in instances.items()
-                       if "SCD" in pins and "SCE" in pins and name not in seen)
-    detail = f"{len(seen)} flops in {len(chains)} chains, {len(unchained)} scan flops in no chain, limit 0"
+                       if "SCD" in pins and "SCE" in pins and name not in seen and name not in idle_spares)
+    detail = (f"{len(seen)} flops in {len(chains)} chains, {len(unchained)} scan flops in no chain, limit 0; "
+              f"{len(idle_spares)} spare flops with a tied clock left out")
     if unchained:
         detail += f" (first {unchained[0]})"
     failures += verdict(not unchained, "scan_chained", detail)
