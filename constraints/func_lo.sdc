@@ -10,9 +10,9 @@ create_clock -name pclk -period 20.0 [get_ports pclk]
 # functional mode: scan shift and the scan bypasses are off
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# clock mux: the clk_lo gate is open and the clk_hi gate shut in this mode
-set_case_analysis 0 [get_pins -hierarchical *u_clock_mux?u_gate_hi?u_cell/GATE]
-set_case_analysis 1 [get_pins -hierarchical *u_clock_mux?u_gate_lo?u_cell/GATE]
+# The clock mux's gate enables are left free, so that each enable register is timed
+# to its gate's latch against its own clock: a glitch-free switch needs the enable to
+# settle in the half period before the latch closes. Past the mux only clk_core runs.
 
 # core clock at the mux output, so that its latency counts from here and not
 # through the enable registers

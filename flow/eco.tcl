@@ -12,6 +12,7 @@
 # ("invalid command name NULL"). Sessions of the other modes follow each repair, and each
 # session reports its mode's slack before and after, into ECO_REPORT.
 source flow/common.tcl
+source flow/clock_trunk.tcl
 
 set step $::env(ECO_STEP)
 load_checkpoint $::env(ECO_INPUT)
@@ -463,7 +464,9 @@ proc size_from_signoff_load {} {
             puts "driver $inst_name ($master) has no drive family; left to repair_design"
             continue
         }
-        set need [expr {2.0 * $drive * $ratio}]
+        # a drive number of 0 is the weakest of a family (o21ai_0 is below o21ai_1)
+        set strength [expr {$drive == 0 ? 0.5 : $drive}]
+        set need [expr {2.0 * $strength * $ratio}]
         set sizes {}
         foreach cell [get_lib_cells -quiet ${family}_*] {
             set name [get_name $cell]
@@ -477,7 +480,7 @@ proc size_from_signoff_load {} {
         set sizes [lsort -integer -unique $sizes]
         set choice [lindex $sizes end]
         foreach size $sizes {
-            if {$size >= $need} { set choice $size; break }
+            if {$size > $drive && $size >= $need} { set choice $size; break }
         }
         if {$choice <= $drive} {
             # the largest of its family already: a buffer beside the driver takes the wire
@@ -602,6 +605,7 @@ if {$step eq "repair"} {
     set_global_routing_layer_adjustment met1 0.45
     set_global_routing_layer_adjustment met2 0.35
     set_global_routing_layer_adjustment met3-met4 0.1
+    remove_trunk_rule
     global_route -start_incremental
     # leaves levelled on sign-off's parasitics, in the first session only, ahead of the
     # repairs that follow the new arrivals
@@ -772,6 +776,11 @@ proc drc_count {report} {
     close $fh
     return $count
 }
+
+# The repair sessions took the trunk rule off for their incremental global routes. It goes
+# back on every net between tree drivers, the leaf levelling's new ones too, and the
+# detailed router routes those still without wires at the rule's width.
+assign_trunk_rule
 
 set drc_report $build/reports/5_3_eco_drc.rpt
 file delete $drc_report

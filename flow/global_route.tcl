@@ -30,16 +30,10 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met4 0.1
 
-# The router stops with GRT-0183 on a clock net that carries a non-default rule, so
-# any rule left on the trees is taken off.
-set ndr_nets 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr ndr_nets
-    }
-}
-puts "non-default rules removed: $ndr_nets nets"
+# The repairs below route incrementally, where the router stopped with GRT-0183 on a
+# clock net under the trunk rule; the rule comes back after them.
+source flow/clock_trunk.tcl
+remove_trunk_rule
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -103,6 +97,14 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt -allow_congestion
 step_done {repair on global routes}
+
+# Trunk rule back on, and every net routed again from scratch, so that the trunks'
+# guides hold their wider tracks. A plain global route with the rule passed where the
+# incremental one did not.
+assign_trunk_rule
+global_route -congestion_report_file $build/reports/5_1_congestion_trunk.rpt \
+    -congestion_iterations 50 -allow_congestion -verbose
+step_done {global route with the trunk rule}
 
 estimate_parasitics -global_routing
 report_routed_slack {after repair}

@@ -209,6 +209,39 @@ foreach {name limit} $limits {
     }
 }
 
+# trunk rule on every net between tree drivers
+source flow/clock_trunk.tcl
+set trunk [clock_trunk_nets]
+set default_rule [lmap net $trunk { expr {[$net getNonDefaultRule] eq "NULL" ? [$net getName] : [continue]} }]
+set other_rule [lmap net $trunk {
+    set rule [$net getNonDefaultRule]
+    expr {$rule eq "NULL" || [$rule getName] eq "clock_trunk" ? [continue] : [$net getName]}
+}]
+if {![llength $trunk]} {
+    puts "FAIL  trunk rule: no net between clock tree drivers"
+    incr failures
+} elseif {[llength $default_rule] || [llength $other_rule]} {
+    puts "FAIL  trunk rule: [llength $default_rule] of [llength $trunk] nets between tree drivers have the default rule, [llength $other_rule] another rule ([join [lrange [concat $default_rule $other_rule] 0 4] { }])"
+    incr failures
+} else {
+    puts "PASS  trunk rule: all [llength $trunk] nets between tree drivers under clock_trunk"
+}
+
+# and their met3 and met4 wires drawn at the rule, where the database is routed
+set ruled 0
+set plain {}
+foreach net $trunk {
+    lassign [trunk_segments $net] with without
+    incr ruled $with
+    if {$without} { lappend plain "[$net getName] ($without)" }
+}
+if {[llength $plain]} {
+    puts "FAIL  trunk wires: [llength $plain] nets between tree drivers have met3 or met4 segments at the default width ([join [lrange $plain 0 4] { }])"
+    incr failures
+} else {
+    puts "PASS  trunk wires: $ruled met3 and met4 segments, all at the rule's width"
+}
+
 if {$failures} {
     puts "clock report: $failures failed"
     exit 1

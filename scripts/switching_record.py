@@ -192,6 +192,10 @@ def main():
         unreported = [side for side in SIDES if (side, "enable", "setup") not in rows or (side, "enable", "hold") not in rows]
         if unreported:
             misses.append(f"{mode} at {corner}: no slack reported for the {' and '.join(unreported)} enable")
+        untimed = [side for side in SIDES if side not in constants
+                   and ((side, "gate", "setup") not in rows or (side, "gate", "hold") not in rows)]
+        if untimed:
+            misses.append(f"{mode} at {corner}: no slack reported at the {' and '.join(untimed)} gate's GATE pin")
 
     # sign-off's own verdicts on the switch runs used here, and on the final netlist's
     # runs of the main run when they come from another one
@@ -256,9 +260,10 @@ def main():
         "Each side of the mux has an enable register (``hi_enabled``, ``lo_enabled``) on the falling edge "
         "of its own clock, fed by the first synchronizer stage and driving the GATE pin of its clock gate. "
         f"The table gives the worst setup and hold slack in ns, from the timing tables of ``{args.timing_run}``, "
-        "at the enable register's D pin and at the gate's GATE pin. Each functional SDC sets the gates' "
-        "enables by case analysis for its mode, so the GATE pins are constant there (\"constant\") and the "
-        "path from the enable register to its gate is not timed in either functional mode.",
+        "at the enable register's D pin and at the gate's GATE pin. The functional SDCs leave both gates' "
+        "enables free, so each enable is timed to its gate's latch against its own clock in both modes: "
+        "launched on the falling edge, it must settle in the half period before the latch closes. A GATE "
+        "pin that an SDC holds by case analysis would read \"constant\".",
         "",
     ]
     text += table(["mode", "corner", "``hi_enabled`` D, setup / hold", "``u_gate_hi`` GATE",
@@ -274,8 +279,8 @@ def main():
         "one clock stops and the other starts, nor the time the gate's latch needs after its enable changes. "
         "Synchronizer flops resolve at once, so metastability and its added cycle never occur. With no "
         "delay, the phases measured at ``clk_core_o`` are those at the mux and at every register, and the "
-        "clock tree's own narrowing of a high or low phase is not seen. Static timing does not cover the "
-        "switch either, since each functional mode holds both gates constant.",
+        "clock tree's own narrowing of a high or low phase is not seen. Static timing covers the enables' "
+        "settling before each latch closes (the table above), but not the pulses at the OR's output.",
         "",
         "Misses",
         "------",

@@ -1,0 +1,15 @@
+# Tree database with the trunk rule taken off one net between tree drivers. The clock
+# report must fail on it.
+read_db $::env(CHECK_SOURCE)
+source flow/clock_trunk.tcl
+
+set trunk [clock_trunk_nets]
+if {![llength $trunk]} {
+    error "no net between tree drivers in $::env(CHECK_SOURCE)"
+}
+set net [lindex $trunk 0]
+$net setNonDefaultRule NULL
+puts "trunk rule removed from [$net getName]"
+
+file mkdir $::env(BUILD)/tests
+write_db $::env(BUILD)/tests/trunk_rule_removed.odb
