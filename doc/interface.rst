@@ -49,7 +49,7 @@ port                           width clock     function
 ``apb_prdata``                 32    pclk      read data, from a register
 ``apb_pready``                 1     pclk      from a register
 ``apb_pslverr``                1     pclk      from a register
-``apb_irq``                    1     pclk      event queue not empty and enabled, from a register
+``apb_irq``                    1     pclk      event queue not empty or a trigger fire pending (release 1.3), each where enabled, from a register
 ``scan_en``                    1               shift enable, also the test enable of every clock gate
 ``scan_mode``                  1               test mode: core clock from ``clk_hi``, reset synchronizers bypassed
 ``scan_in``                    9               chain inputs (chains are stitched after synthesis)
@@ -592,9 +592,9 @@ with ``apb_pslverr`` and has no effect; a read then returns 0.
 offset name          access fields
 ====== ============= ====== =====================================================================
 0x000  ID            R      ``0x4C504301``
-0x004  CTRL          RW     0 ``sata`` (0 SAS, 1 SATA); 1 ``irq_en``
+0x004  CTRL          RW     0 ``sata`` (0 SAS, 1 SATA); 1 ``irq_en``; 2 ``irq_trigger`` (release 1.3)
 0x008  MODE          RW     write: 0 ``target`` (0 ``func_hi``, 1 ``func_lo``) issues a switch command; read: 0 last target written, 8 current mode, 9 command pending
-0x00C  STATUS        R      0 core ready, 1 trigger armed, 2 trigger fired since the last arm, 3 event queue not empty, 4 snapshot pending, 5 pop pending, 8 current mode
+0x00C  STATUS        R, W1C 0 core ready, 1 trigger armed, 2 trigger fired since the last arm, 3 event queue not empty, 4 snapshot pending, 5 pop pending, 6 ``trigger_pending`` (release 1.3, write 1 to clear), 8 current mode
 0x010  SNAP          RW     write: take a snapshot; read: 0 pending
 0x014  POP           RW     write: pop one record; read: 0 pending, 1 the last pop returned a record (0: the queue was empty)
 0x018  EVENT_LO      R      last popped record, bits 31:0
@@ -617,7 +617,50 @@ before it. "Pending" reads 1 from a command write until the core's answer has cr
 back.
 
 ``apb_irq`` is high while ``CTRL.irq_en`` is set and the core reports a non-empty event
-queue.
+queue, or while ``CTRL.irq_trigger`` and ``STATUS.trigger_pending`` are both set. It is
+a register, so it follows these bits one pclk cycle later.
+
+Trigger interrupt
+~~~~~~~~~~~~~~~~~
+
+The trigger interrupt is present from release 1.3 only. The layouts of releases 1.0 to
+1.2 do not have it: there ``CTRL`` bit 2 and ``STATUS`` bit 6 read 0 and ignore writes,
+so software can tell the releases apart by writing ``CTRL.irq_trigger`` and reading it
+back.
+
+``STATUS.trigger_pending`` is a register on pclk. It is set by a fire that the APB side
+sees as new, whether ``CTRL.irq_trigger`` is set or not, and it stays set until the host
+clears it or ``presetn`` resets it. The enable only gates its term of ``apb_irq``.
+
+The APB side learns of fires only through the status word, the same word that gives
+``STATUS`` bit 2. A fire is newly seen when a status word arrives that shows the fire
+status set while the last status word before it, since ``presetn``, showed it clear.
+The bit is then set in the next pclk cycle, at most 40 pclk cycles after the fired
+dword's cycle on ``cap_trigger``. Because the fire status is cleared only by an arm,
+these rules follow:
+
+- Once the bit has been cleared, the fire that set it never sets it again, although
+  ``STATUS`` bit 2 stays set until the next arm and takes several pclk cycles to clear
+  after that arm (about 9 in ``func_lo``, more when the status loop is busy).
+- A disarm clears neither the fire status nor the pending bit.
+- With ``TRIG_CTRL.rearm`` set, only the first fire after each arm sets the bit, since
+  the fire status stays set after it. Counter 17 counts every fire.
+
+The host clears the bit by writing 1 to ``STATUS`` bit 6. Writes to the other ``STATUS``
+bits, and a write of 0 to bit 6, have no effect. The bit is clear from the pclk edge that
+ends the write, so ``apb_irq`` is low in the first cycle after the access unless the
+event queue keeps it high. A fire that is newly seen in the cycle of that edge wins and
+leaves the bit set, so no fire is lost. A fire seen before that cycle is cleared with the
+write, because one bit holds any number of fires. A handler should therefore clear the
+bit before it arms the trigger again, and may return at once.
+
+A fire is not seen as new when no status word with the fire status clear reaches the APB
+side between it and the previous fire (or ``presetn``). This happens only when the fire
+follows its arm within about one status loop and the status loop is busy with another
+change of the status word at the arm (the event queue becoming empty or not empty, or a
+mode switch being answered). Such a fire sets
+``STATUS`` bit 2 and is counted, but raises no interrupt. Software that must see every
+fire reads counter 17.
 
 Crossings seen at the ports
 ---------------------------
@@ -654,13 +697,14 @@ Resets
    * - reset alone
      - effect
    * - ``rst_n``
-     - Core, switch sequencer and clock mux reset. The core clock restarts from ``clk_hi``. The lanes read NONE. Both FIFOs flush on both sides, and the write sides drop and count pairs until the table is initialized. APB accesses end with ``apb_pslverr`` until the APB side sees the core ready. Configuration is sent again from the APB registers. The first pair of each direction afterwards is marked.
+     - Core, switch sequencer and clock mux reset. The core clock restarts from ``clk_hi``. The lanes read NONE. Both FIFOs flush on both sides, and the write sides drop and count pairs until the table is initialized. APB accesses end with ``apb_pslverr`` until the APB side sees the core ready. Configuration is sent again from the APB registers. The first pair of each direction afterwards is marked. The fire status clears, but ``STATUS.trigger_pending`` and ``CTRL.irq_trigger`` are kept, so the trigger interrupt can stay high until the host clears it once the core is ready again.
    * - ``presetn``
-     - APB registers return to their reset values, and those values cross to the core (CTRL.sata 0, trigger disarmed). The mode and the clock are unchanged and no pair is dropped. During the reset ``apb_pready`` is low. The first access after release is served normally.
+     - APB registers return to their reset values, and those values cross to the core (CTRL.sata 0, trigger disarmed). The mode and the clock are unchanged and no pair is dropped. During the reset ``apb_pready`` is low. The first access after release is served normally. From release 1.3, ``CTRL.irq_trigger`` and ``STATUS.trigger_pending`` clear. The core keeps its fire status, which crosses back after the reset: a fire status that is set when ``presetn`` ends is not newly seen, and only a fire after a later arm can set the pending bit.
    * - ``rxrst_i_n`` or ``rxrst_t_n``
      - The direction's write side ignores pairs (it is in reset and counts nothing) and its drop counter clears. The read side flushes. The first pair after release is marked. The other direction is untouched.
 
-An access in the first cycle after a reset ends: after ``presetn`` it is served; after
+An access in the first cycle after a reset ends: after ``presetn`` it is served, and
+reads ``CTRL.irq_trigger`` and ``STATUS.trigger_pending`` as 0; after
 ``rst_n`` it ends with ``apb_pslverr``, because the APB side has not yet seen the core
 ready; a pair offered in the first rx cycle after ``rxrst_x_n`` ends is taken (if the
 core is ready) and marked.
@@ -692,6 +736,10 @@ Where requests meet
      - waits in the APB register; the last value written crosses next
    * - second command during its loop
      - ``apb_pready`` stays low until the first has crossed
+   * - newly seen fire and the write that clears ``STATUS.trigger_pending``, in one pclk cycle
+     - the fire wins and the bit stays set
+   * - arm while the fire status is still set from the last fire
+     - the old fire status does not set the pending bit again; the next fire sets it once a status word with the fire status clear has crossed back
    * - arm written before a configuration loop completes
      - the arm waits in the APB domain until every configuration loop is idle
    * - reset of one domain alone, and an access in the first cycle after it
