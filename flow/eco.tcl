@@ -403,9 +403,9 @@ proc limit_violations {} {
 # the largest of its family already (eco-3: nand4_4, o211ai_4 and o41ai_4 into long single
 # loads) gets a buffer beside it, sized by the same rule. Ports and macros keep their
 # drivers (SRAM outputs are buffered next).
-proc buffer_driver {inst_name master need ratio} {
-    set inst [$::block findInst $inst_name]
-    set outputs [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"]
+proc buffer_driver {inst cell master need ratio} {
+    set inst_name [$inst getName]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
     if {[llength $outputs] != 1} {
         puts "driver $inst_name ($master) has [llength $outputs] outputs; left to repair_design"
         return 0
@@ -434,6 +434,7 @@ proc size_from_signoff_load {} {
     set violations [limit_violations]
     puts "pins over a slew or load limit on sign-off's parasitics: [dict size $violations]"
     set drivers [dict create]
+    set cells [dict create]
     dict for {pin_name ratio} $violations {
         set pin [get_pins -quiet $pin_name]
         if {$pin eq {}} {
@@ -450,7 +451,11 @@ proc size_from_signoff_load {} {
             puts "net [get_full_name $net] of $pin_name has no cell driver; left to repair_design"
             continue
         }
-        set inst_name [get_full_name [get_cells -of_objects $driver]]
+        # by the database's own name, which keeps the escapes that the timer's drops
+        # (u_link_i.s3_ftype[6]$_DFF_PN0_ is not found by findInst as the timer prints it)
+        set cell [get_cells -of_objects $driver]
+        set inst_name [[sta::sta_to_db_inst $cell] getName]
+        dict set cells $inst_name $cell
         if {![dict exists $drivers $inst_name] || [dict get $drivers $inst_name] < $ratio} {
             dict set drivers $inst_name $ratio
         }
@@ -484,7 +489,7 @@ proc size_from_signoff_load {} {
         }
         if {$choice <= $drive} {
             # the largest of its family already: a buffer beside the driver takes the wire
-            incr buffered [buffer_driver $inst_name $master [expr {min(16, $need)}] $ratio]
+            incr buffered [buffer_driver $inst [dict get $cells $inst_name] $master [expr {min(16, $need)}] $ratio]
             continue
         }
         lappend ::eco_pending_swaps $inst_name ${family}_$choice
