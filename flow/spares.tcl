@@ -11,7 +11,8 @@ set spare_plan_reach 140.0
 set spare_mixes {
     band {sdfrtp_1 1 inv_2 1 nand2_2 1 nor2_2 1 a21oi_2 1 o21ai_2 1 mux2_2 1 buf_4 1 diode_2 1}
     domain {sdfrtp_1 3 inv_2 2 nand2_2 2 nor2_2 2 a21oi_2 1 o21ai_2 1 mux2_2 1 xor2_2 1 buf_4 1 diode_2 4}
-    apb {sdfrtp_1 6 inv_2 3 nand2_2 3 nor2_2 3 a21oi_2 2 o21ai_2 2 mux2_2 2 xor2_2 1 buf_4 2 diode_2 6}
+    channel {inv_2 1 nand2_2 1 mux2_2 1 buf_4 2 diode_2 2}
+    apb {sdfrtp_1 6 inv_2 4 nand2_2 5 nor2_2 3 a21oi_2 4 o21ai_2 3 mux2_2 2 xor2_2 1 buf_4 4 diode_2 8}
 }
 
 # Free stretches of rows: rows less the soft and hard blockages, which keep the
@@ -148,13 +149,12 @@ foreach inst [$block getInsts] {
     }
     if {[inside $x $y $blocked_boxes]} {
         incr in_channels
-        continue
     }
     dict incr density "[expr {int($x / 10)}] [expr {int($y / 10)}]" [expr {[$master getWidth] * [$master getHeight] / 1000000}]
     lappend logic [list $x $y]
 }
-puts "spare cells: [llength $logic] logic cells to serve ($off_rows taken from off the rows),\
-    $in_channels in channel blockages left out"
+puts "spare cells: [llength $logic] logic cells to serve ($off_rows taken from off the rows,\
+    $in_channels in channel blockages)"
 
 # Among points a bin or two around the wanted one, the group goes where the placed
 # logic is thinnest, so that legalization moves few cells.
@@ -225,25 +225,25 @@ proc spare_nearest {x y bins} {
     return [list $nearest $best]
 }
 
-# Domain groups: one among the registers of each rx clock, which sit at the FIFO write
-# sides, and a larger one among the pclk registers by the APB block. Each goes to the
-# middle of the densest cluster of its clock's registers, the register with the most
-# others within reach.
+# Domain groups, each at the middle of the densest cluster (the register with the most
+# others within reach) of the registers that a fix in that domain would join: the rx
+# clocks' registers with a reset (pointers, synchronizers, counters; the FIFO storage
+# has none), the registers behind the APB read data and interrupt, the pclk side of the
+# status crossing, and the pclk registers at large (the trigger configuration).
 set centres [dict create]
 set mixes [dict create]
 proc spare_median {values} {
     set sorted [lsort -real $values]
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
-proc register_cluster {clock} {
+proc register_cluster {name insts} {
     set points {}
-    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
-        set inst [sta::sta_to_db_inst $cell]
+    foreach inst $insts {
         if {[[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
         lappend points [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
     }
-    if {[llength $points] < 2} { error "spare cells: no registers found on $clock" }
+    if {[llength $points] < 2} { error "spare cells: no registers found for $name" }
     set best -1
     foreach point $points {
         lassign $point x y
@@ -256,11 +256,50 @@ proc register_cluster {clock} {
             set cluster $near
         }
     }
-    puts "spare cells: $best of [llength $points] $clock registers in the densest cluster"
+    puts "spare cells: $best of [llength $points] $name registers in the densest cluster"
     return [list [spare_median [lmap p $cluster {lindex $p 0}]] [spare_median [lmap p $cluster {lindex $p 1}]]]
 }
-foreach {group clock mix} {rxi rxclk_i domain rxt rxclk_t domain pclk pclk apb} {
-    dict set centres $group [spare_site {*}[register_cluster $clock]]
+proc db_insts {cells} {
+    return [lmap cell $cells { sta::sta_to_db_inst $cell }]
+}
+proc reset_registers {clock} {
+    set insts {}
+    foreach inst [db_insts [all_registers -clock [get_clocks $clock] -cells]] {
+        if {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"} { lappend insts $inst }
+    }
+    return $insts
+}
+# registers behind the APB outputs, through the port buffers
+proc port_register {bterm} {
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[[$driver getMaster] isSequential]} { return $driver }
+        set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $inputs] != 1} { return "" }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+set apb_outputs {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(apb_prdata\[[0-9]+\]|apb_irq)$} [$bterm getName]]} continue
+    set cell [port_register $bterm]
+    if {$cell ne ""} { lappend apb_outputs $cell }
+}
+set anchors [list \
+    rxi domain "rxclk_i registers with a reset" [reset_registers rxclk_i] \
+    rxt domain "rxclk_t registers with a reset" [reset_registers rxclk_t] \
+    apb apb "APB read data and interrupt" $apb_outputs \
+    status domain "status crossing" [lmap inst [db_insts [all_registers -clock [get_clocks pclk] -cells]] {
+        expr {[string match *u_status_sync* [$inst getName]] ? $inst : [continue]} }] \
+    pclk domain pclk [db_insts [all_registers -clock [get_clocks pclk] -cells]]]
+foreach {group mix name cells} $anchors {
+    dict set centres $group [spare_site {*}[register_cluster $name $cells]]
     dict set mixes $group $mix
     puts "spare cells: group $group at [dict get $centres $group]"
 }
@@ -301,7 +340,7 @@ proc spare_prune {centres} {
     lassign [spare_assign $centres] served
     set order {}
     dict for {group centre} $centres {
-        if {[dict get $::mixes $group] ne "band"} continue
+        if {[dict get $::mixes $group] ni {band channel}} continue
         lappend order [list [expr {[dict exists $served $group] ? [llength [dict get $served $group]] : 0}] $group]
     }
     foreach item [lsort -integer -index 0 $order] {
@@ -330,10 +369,10 @@ proc spare_prune {centres} {
 # that no free stretch within reach can serve is passed over.
 set lattice $index
 set centres [spare_prune $centres]
-set kept [expr {[dict size $centres] - 3}]
+set kept [llength [lmap group [dict keys $centres] { expr {[dict get $mixes $group] eq "band" ? $group : [continue]} }]]
 set added 0
 set passed [dict create]
-while {$added < 40} {
+while {$added < 60} {
     lassign [spare_assign $centres] served worst outside
     set target ""
     foreach item $outside {
@@ -346,14 +385,22 @@ while {$added < 40} {
         lassign $item distance px py
         if {abs($px - $x) + abs($py - $y) <= $spare_plan_reach} { lappend near [list $px $py] }
     }
-    set site [spare_site [spare_median [lmap p $near {lindex $p 0}]] [spare_median [lmap p $near {lindex $p 1}]]]
+    set middle [list [spare_median [lmap p $near {lindex $p 0}]] [spare_median [lmap p $near {lindex $p 1}]]]
+    set site [spare_site {*}$middle]
+    set mix band
+    # The SRAM pin drivers stand in the channels, where no free stretch may be within
+    # reach: a small group goes on a row in the channel itself (the blockage is soft).
+    if {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y) > $spare_plan_reach} {
+        set site [nearest_on {*}$middle $row_bands]
+        set mix channel
+    }
     if {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y) > $spare_plan_reach} {
         dict set passed [list $x $y] 1
         continue
     }
-    set group [format band%03d [incr index]]
+    set group [format [expr {$mix eq "band" ? "band%03d" : "chan%03d"}] [incr index]]
     dict set centres $group $site
-    dict set mixes $group band
+    dict set mixes $group $mix
     incr added
 }
 set centres [spare_prune $centres]
@@ -378,13 +425,26 @@ dict for {group centre} $centres {
     [$tie findITerm LO] connect $low
     [$tie findITerm HI] connect $high
     set members [list $tie]
+    set ties 1
     foreach {cell count} [dict get $spare_mixes [dict get $mixes $group]] {
         set kind [lindex [split $cell _] 0]
         for {set n 1} {$n <= $count} {incr n} {
             set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$cell] spare_${group}_${kind}_$n]
+            # A flop has a tie cell of its own, so that an ECO that takes one releases
+            # no other spare's tie nets (each edit reroutes every net whose pins change).
+            set flop_low $low
+            set flop_high $high
+            if {$kind eq "sdfrtp"} {
+                set flop_tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] spare_${group}_tie_[incr ties]]
+                set flop_low [odb::dbNet_create $block spare_${group}_low_$ties]
+                set flop_high [odb::dbNet_create $block spare_${group}_high_$ties]
+                [$flop_tie findITerm LO] connect $flop_low
+                [$flop_tie findITerm HI] connect $flop_high
+                lappend members $flop_tie
+            }
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal] || $kind eq "diode"} continue
-                $iterm connect [expr {[[$iterm getMTerm] getName] eq "RESET_B" ? $high : $low}]
+                $iterm connect [expr {[[$iterm getMTerm] getName] eq "RESET_B" ? $flop_high : $flop_low}]
             }
             lappend members $inst
         }

@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
     }
     if {[$master getType] ne "CORE" || [regexp {__(decap|fill)} [$master getName]]} continue
     lassign [centre $inst] x y
-    if {[in_blockage $x $y]} { incr channel_cells; continue }
+    if {[in_blockage $x $y]} { incr channel_cells }
     lappend logic [list $x $y]
 }
 
@@ -84,7 +84,7 @@ dict for {group members} $groups {
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
         if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM FIXED}} { incr unplaced }
-        if {[in_blockage $x $y]} { lappend blocked [$inst getName] }
+        if {[in_blockage $x $y] && ![string match chan* $group]} { lappend blocked [$inst getName] }
     }
     set cx [expr {$sum_x / [llength $members]}]
     set cy [expr {$sum_y / [llength $members]}]
@@ -119,7 +119,7 @@ dict for {group position} $centres {
 verdict [expr {!$unplaced && ![llength $blocked]}] placement \
     "$unplaced unplaced, [llength $blocked] in a channel blockage [lrange $blocked 0 2]"
 
-# reach: every logic cell outside the channel blockages to its nearest group centre,
+# reach: every logic cell, the SRAM pin drivers in the channels too, to its nearest group centre,
 # the centres kept in bins of the reach so that nine bins hold any centre within it
 set bins [dict create]
 dict for {group position} $centres {
@@ -152,8 +152,8 @@ foreach point $logic {
     if {$best > $worst} { set worst $best; set worst_point $point }
 }
 verdict [expr {[llength $logic] > 0 && $worst <= $reach}] reach [format \
-    "%d logic cells, the farthest (at %.0f, %.0f um) %.1f um (Manhattan) from a group centre, limit %.0f; %d cells in channel blockages not counted" \
-    [llength $logic] {*}$worst_point $worst $reach $channel_cells]
+    "%d logic cells (%d in channel blockages), the farthest (at %.0f, %.0f um) %.1f um (Manhattan) from a group centre, limit %.0f" \
+    [llength $logic] $channel_cells {*}$worst_point $worst $reach]
 
 # Connections: every input of a spare on its own group's tie (RESET_B high, every
 # other input low), outputs and diode pins open, the tie nets on nothing else, supplies
@@ -161,10 +161,7 @@ verdict [expr {[llength $logic] > 0 && $worst <= $reach}] reach [format \
 set wrong {}
 set loose 0
 dict for {group members} $groups {
-    set tie [$block findInst spare_${group}_tie_1]
-    if {$tie eq "NULL"} { lappend wrong "$group has no tie cell"; continue }
-    set low [[$tie findITerm LO] getNet]
-    set high [[$tie findITerm HI] getNet]
+    if {[$block findInst spare_${group}_tie_1] eq "NULL"} { lappend wrong "$group has no tie cell"; continue }
     foreach inst $members {
         if {![$inst isDoNotTouch]} { incr loose }
         set kind [lindex [split [$inst getName] _] 2]
@@ -193,8 +190,15 @@ dict for {group members} $groups {
                 }
                 continue
             }
-            set want [expr {[[$iterm getMTerm] getName] eq "RESET_B" ? $high : $low}]
-            if {$net eq "NULL" || $net ne $want} {
+            # on the LO pin of one of its group's ties, or on HI for a reset
+            set want [expr {[[$iterm getMTerm] getName] eq "RESET_B" ? "HI" : "LO"}]
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[string match spare_${group}_tie_* [[$other getInst] getName]] && [[$other getMTerm] getName] eq $want} { set tied 1 }
+                }
+            }
+            if {!$tied} {
                 lappend wrong "$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not its group's tie"
             }
         }
