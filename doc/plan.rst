@@ -346,131 +346,165 @@ diode, so every group also carries diodes with their pin open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 10 10 10 44
+   :widths: 26 9 9 12 9 35
 
    * - cell (``sky130_fd_sc_hd__``)
-     - band group
-     - rx group
-     - pclk group
+     - band
+     - channel
+     - rx, status, pclk
+     - APB
      - use
    * - ``sdfrtp_1``
      - 1
+     -
      - 3
      - 6
      - register bit with asynchronous reset. It is a scan flop, so a used spare joins its domain's chain by metal alone.
    * - ``inv_2``
      - 1
+     - 1
+     - 2
+     - 4
+     - polarity change
+   * - ``nand2_2``
+     - 1
+     - 1
+     - 2
+     - 5
+     - next-state and output logic
+   * - ``nor2_2``
+     - 1
+     -
      - 2
      - 3
-     - polarity change
-   * - ``nand2_2``, ``nor2_2``
-     - 1 each
-     - 2 each
-     - 3 each
      - next-state and output logic
    * - ``a21oi_2``, ``o21ai_2``
      - 1 each
+     -
      - 1 each
-     - 2 each
+     - 4 and 3
      - and-or and or-and terms
    * - ``mux2_2``
+     - 1
      - 1
      - 1
      - 2
      - 2:1 select
    * - ``xor2_2``
      -
+     -
      - 1
      - 1
      - compare, or inversion under control
    * - ``buf_4``
      - 1
-     - 1
      - 2
+     - 1
+     - 4
      - long net
    * - ``diode_2``
      - 1
+     - 2
      - 4
-     - 6
+     - 8
      - antenna repair of a new wire
    * - ``conb_1``
      - 1
      - 1
      - 1
-     - the group's tie cell
+     - 1
+     - the group's tie cell, plus one for each spare flop
 
-A band group holds 9 spares and its tie cell. The domain groups are larger. An rx
-group holds three flops (a synchronized bit or a small counter in its rx domain) and
-11 gates, and the pclk group holds six flops and 18 gates for the trigger interrupt's
-metal-only change, which needs about 3 flops with reset in the ``pclk`` domain and 6
-to 10 simple gates beside the APB registers. A band group has no ``xor2_2``, because a
-compare is rare in a fix and four ``nand2`` gates of neighbouring groups can stand in
-for one. Gates have drive 2, enough for a new wire across a group's reach.
+Every register with a reset in the four domains is a rising-edge flop with an
+active-low asynchronous reset, which is what ``sdfrtp_1`` is. The few exceptions (the
+falling-edge flops of the reset synchronizers and the clock mux, and a few set flops)
+take a spare inverter on the clock or the reset. Gates have drive 2, enough for a new
+wire across a group's reach. A band group has no ``xor2_2``, because a compare is rare
+in a fix and four ``nand2`` gates of neighbouring groups can stand in for one.
 
 A new wire from the changed logic to a spare should stay within about 150 um, so every
-logic cell must have a group centre within 150 um of wire (Manhattan distance). Cells
-that legalization puts into a channel blockage (some SRAM pin drivers) are the
-exception, because no group may stand there. We plan the groups to 140 um and leave
-10 um for legalization. A diamond lattice (rows 140 um apart, groups 280 um apart in a
-row, every other row shifted by 140 um) covers the plane within 140 um with one group
-per 2 x 140 x 140 um2 = 0.039 mm2. The logic fills the band and the three open areas
-beside the macro rows (the north window, the area east of the event queue's high half
-and the scan window), about 3.2 mm2, so at least 82 groups are needed, and the edges of
-those areas add about 20 more. About 105 groups make about 1,000 spare cells, 2.1% of
-the 46,278 synthesized cells. The reach rather than a percentage sets this count.
+logic cell must have a group centre within 150 um of wire (Manhattan distance). We plan
+the groups to 140 um and leave 10 um for legalization. A diamond lattice (rows 140 um
+apart, groups 280 um apart in a row, every other row shifted by 140 um) covers the plane
+within 140 um with one group per 2 x 140 x 140 um2 = 0.039 mm2. The logic fills the
+band and the three open areas beside the macro rows (the north window, the area east of
+the event queue's high half and the scan window), about 3.2 mm2, so at least 82 groups
+are needed, and the edges of those areas add about 20 more. About 110 groups make about
+1,050 spare cells and 230 tie cells, 2.3% of the 46,278 synthesized cells. The reach
+rather than a percentage sets this count.
 
-The domain groups go where their clock's logic is. Each one sits at the middle of the
-densest cluster of its clock's registers, the register with the most others within
-140 um: the rx groups land among the FIFO write sides at the west edge, and the pclk
-group among the APB registers below the north window. The band groups start on the
-lattice. Each lattice point moves to the nearest free row stretch (the rows less the
-channel blockages, 20 um in from each end) and then up to 20 um towards the thinnest
-logic, where macros and blockages count as full, so that legalization moves few cells.
-A band group is dropped when every cell that it serves has another group in reach
-(fewest cells first), and groups are added where cells are still out of reach.
-flow/spares.tcl does this after the timing-driven global placement, its repair and the
-SRAM pin drivers, so that every logic cell is in place, and detailed placement then
+The domain groups go where a fix in their domain would join the logic. Each one sits at
+the middle of the densest cluster (the register with the most others within 140 um) of
+a set of registers found by query:
+
+* ``rxi`` and ``rxt``: the registers of each rx clock that have a reset (pointers,
+  synchronizers and drop counters). The FIFO storage has no reset and is left out, or
+  the groups would land among the storage at the west edge.
+* ``apb``: the registers behind ``apb_prdata`` and ``apb_irq``, traced back through the
+  port buffers. This is the largest group, sized for the trigger interrupt's metal-only
+  change (four flops with reset and 15 gates beside the APB read data, the record of
+  that change lists them) with a margin.
+* ``status``: the ``pclk`` side of the status crossing.
+* ``pclk``: the ``pclk`` registers at large, which gathers at the trigger configuration.
+
+The band groups start on the lattice. Each lattice point moves to the nearest free row
+stretch (the rows less the channel blockages, 20 um in from each end) and then up to
+20 um towards the thinnest logic, where macros and blockages count as full, so that
+legalization moves few cells. A band group is dropped when every cell that it serves has
+another group in reach (fewest cells first), and groups are added where cells are still
+out of reach. The SRAM pin drivers stand in the channels between the macros, where no
+free stretch may be in reach. There a small channel group goes on a row inside the
+channel, since the channel blockage is soft and only keeps the global placer's logic
+out. flow/spares.tcl does this after the timing-driven global placement, its repair and
+the SRAM pin drivers, so that every logic cell is in place, and detailed placement then
 legalizes the spares with everything else. CI's placement (``PLACE_GLOBAL_ONLY=1``)
 runs the same script at the same point before its legalization.
 
-Every input of a spare is on its group's tie cell: ``RESET_B`` high, and every other
-input (``CLK``, ``D``, ``SCD`` and ``SCE`` included) low. Outputs and diode pins are
-open. The spares, their tie cells and the tie nets carry dont_touch, so no repair,
-sizing, buffer removal or tie split touches them. OpenROAD's own tree builder stops on
-a dont_touch flop (ODB-0370), but our tree stage builds its trees from the loads of the
-clock root nets, and a flop whose clock pin is tied is no such load, so the spare flops
-keep their dont_touch as well. The scan stage leaves out a spare flop while its clock
-pin is still on its tie. Note that
-global_connect skips dont_touch cells (ODB-0383), so the script connects the spares'
-supplies before it sets dont_touch, and every later global_connect warns about them.
+Every input of a spare is tied: ``RESET_B`` high, and every other input (``CLK``,
+``D``, ``SCD`` and ``SCE`` included) low. The gates of a group share its tie cell, and
+each spare flop has a tie cell of its own, so that an ECO that takes a flop changes no
+other spare's tie net (the metal-only recipe reroutes every net whose pins change).
+Outputs and diode pins are open. The spares, their tie cells and the tie nets carry
+dont_touch, so no repair, sizing, buffer removal or tie split touches them. OpenROAD's
+own tree builder stops on a dont_touch flop (ODB-0370), but our tree stage builds its
+trees from the loads of the clock root nets, and a flop whose clock pin is tied is no
+such load, so the spare flops keep their dont_touch as well. The scan stage leaves out
+a spare flop while its clock pin is still on its tie. Note that global_connect skips
+dont_touch cells (ODB-0383), so the script connects the spares' supplies before it sets
+dont_touch, and every later global_connect warns about them.
 
-An ECO that uses a spare first clears dont_touch on the cell and on its group's tie
-nets, because odb refuses to disconnect a pin of a dont_touch cell or net (ODB-0370,
-ODB-0372). A used flop takes its clock from a leaf net of its domain's tree and joins
-that domain's chain through ``SCD`` and ``SCE``. The scan shift check then counts it
-like every other flop, and a new input wire that breaks the antenna rule takes one of
-the group's diodes.
+An ECO that uses a spare first clears dont_touch on the cell and on the tie nets that it
+changes, because odb refuses to disconnect a pin of a dont_touch cell or net (ODB-0370,
+ODB-0372), and sets it again on what stays tied. A used flop takes its clock from a leaf
+net of its domain's tree and joins that domain's chain through ``SCD`` and ``SCE``. The
+scan shift check then counts it like every other flop, and a new input wire that breaks
+the antenna rule takes one of the group's diodes.
 
 The cells are named ``spare_<group>_<kind>_<n>``, for example ``spare_band012_nand2_1``,
-``spare_pclk_sdfrtp_4`` and the tie cell ``spare_rxi_tie_1``, and the tie nets
-``spare_<group>_low`` and ``spare_<group>_high``. The spares are not part of the cell
-figure, which stays synthesis's. The floorplan check counts their area in the
-utilization and prints its share, and leaves spare flops with a tied clock out of its
-scan flop count. The scan shift check leaves out only spare flops whose clock is still
-on its tie.
+``spare_apb_sdfrtp_4`` and the tie cells ``spare_rxi_tie_1`` (the gates') and
+``spare_rxi_tie_2`` to ``_4`` (the flops'), and the tie nets ``spare_<group>_low`` and
+``spare_<group>_high``, with the tie's number appended for a flop's. The spares are not
+part of the cell figure, which stays synthesis's. The floorplan check counts their area
+in the utilization and prints its share, and leaves spare flops with a tied clock out of
+its scan flop count. The scan shift check leaves out only spare flops whose clock is
+still on its tie.
 
 ``make spares`` prints the count, kinds, groups and positions of the spares of a placed
 database (``SPARES_ODB``, by default the placed one) and the largest distance from a
-logic cell to a group centre. It fails when that distance is over 150 um, when a spare
-lies in a channel blockage, when a spare pin is anywhere but on its own group's tie
-cell or open, or when a spare lacks dont_touch. ``make test-spares`` removes the band
-group nearest the core's centre and lets a spare inverter drive a logic cell's input,
-and the check must fail on both.
+logic cell (the SRAM pin drivers in the channels included) to a group centre. It fails
+when that distance is over 150 um, when a spare other than a channel group's lies in a
+channel blockage, when a spare input is anywhere but on a tie cell of its own group or
+an output or diode pin is connected, or when a spare lacks dont_touch. ``make
+test-spares`` removes the band group nearest the core's centre and lets a spare inverter
+drive a logic cell's input, and the check must fail on both.
 
-Run ``spares-1`` placed the design with its spares on 4 threads and met every rule
-above. For the same stage without spares we finished the same run's placement from its
-checkpoint before the spare step, which came out identical to the release build's
-placement made on 8 threads. Timing is at the slow corner on placement estimates.
+Run ``spares-1`` placed the design with the first version of the spares (106 groups of
+993 spares, the domain groups at the densest register clusters of each clock, one tie
+cell a group and the channels left out of the reach) on 4 threads and met every rule of
+that version. For the same stage without spares we finished the same run's placement
+from its checkpoint before the spare step, which came out identical to the release
+build's placement made on 8 threads. Timing is at the slow corner on placement
+estimates.
 
 =========================================== ================ ================
 figure                                      without spares   with spares
@@ -483,6 +517,12 @@ setup WNS / TNS, ``func_lo``                +1.873 / 0 ns    +1.873 / 0 ns
 hold WNS, both modes                        +0.053 ns        +0.053 ns
 scan flops in chains                        9,444            9,444
 =========================================== ================ ================
+
+The present version (``spares-probe-2``: flow/spares.tcl run on the release build's
+placed database and legalized, no timing) has 1,063 spares and 231 tie cells in 112
+groups, six of them in channels, and the farthest of the 53,387 logic cells (74 of them
+in channels) is 141.4 um from a group centre. The APB group stands at (1,482, 1,457) um
+beside the APB read data registers and the status group at (1,620, 1,280) um.
 
 Power
 ~~~~~
@@ -604,11 +644,16 @@ The rule has to be carried past two tool limits. The global router stopped with
 GRT-0183 (a heap underflow in its 3D maze search) when the repairs at global route ran
 under incremental routing with the rule on, while a plain global route with the rule
 passed. The global route stage therefore takes the rule off for its repairs, puts it
-back on every trunk and routes the whole design again before antenna repair. Each
-timing ECO session also repairs under incremental routing, so it takes the rule off as
-well, and the ECO's route step puts it back on every trunk, old and new, before the
-detailed router routes the nets that lost their wires. The clock report fails when a
-trunk in the final database has the default rule.
+back on every trunk and routes the whole design again before antenna repair. The
+antenna rounds route incrementally with the rule on, and in run ``trunk-1`` they passed
+(the global route stage's repair and the detailed route stage's two rounds of 69 and 6
+nets), so the error seems tied to the repairs' many small moves rather than to every
+incremental route. Each timing ECO session repairs under incremental routing, so it
+takes the rule off as well, and the ECO's route step puts it back on every trunk, old
+and new, before the detailed router routes the nets that lost their wires. Those nets
+then follow guides made without the rule, which the detailed router widens where it
+can. The clock report fails when a trunk in the final database has the default rule,
+or when a trunk's met3 or met4 segment was drawn at the default width.
 
 Size
 ----
