@@ -157,3 +157,88 @@ settled in the specification before the RTL was written.
      - low
      - The ECO times every mode again after each repair, in a pass over all three modes until nothing changes, and the views are built from the ECO's database.
      - sign-off's slack and clocks checks (port skew, port slack) on the final database, and ``make views``
+
+Spare cells, clock trunk rule and trigger interrupt
+---------------------------------------------------
+
+The plans for releases 1.1 to 1.3 (the release of the closed layout, spare cells with
+the clock trunk rule, and a metal-only change that adds a trigger interrupt) were read
+against each other, and the new sections of the plan, the interface and the ECO's logic
+plan were then read by reviewers who had no part in them, each working cases through
+them before any layout run with the changes. Rows marked open have their fix planned
+for the release that needs it, and stay listed until a run covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R26
+     - The trunk rule is put back after the last repair at global route, but both timing ECO rounds run after the detailed route: the leaf levelling adds nets in front of leaf drivers, the nets above them are routed again under incremental global routing, and new nets start with the default rule, so the final database loses the rule again.
+     - high
+     - Every ECO session takes the rule off for its incremental route, and its route step puts it back on every trunk, old and new, before the detailed route.
+     - The clock report on the final database (rule and met3/met4 wires of every trunk), seen failing on the release 1.1 layout; ``make test-clock-rule``; run ``trunk-1``'s ECO rounds
+   * - R27
+     - A new wire into a spare input can need an antenna diode, which a metal-only change cannot add, and a plain spare flop cannot join a scan chain, so a used flop would leave the block short of full scan while a name exemption hides it.
+     - high
+     - Every group carries diodes with open pins and scan flops with reset (``sdfrtp_1``). The scan shift check leaves out only spare flops whose clock is still tied.
+     - ``make spares``; ``make test-scan-shift`` with an idle spare (passes) and a clocked spare outside any chain (fails)
+   * - R28
+     - A release restarted from a fresh clone after a stop would pick up the next job's flow changes if they had landed meanwhile, and build a layout that cannot equal the closed one.
+     - medium
+     - Nothing that the release build reads changes on main until the release is declared, except a fix of that run's own fault. The next job's work lands after the declaration.
+     - The release 1.1 record's comparison with ``eco-4``
+   * - R29
+     - The pclk group sat at the densest pclk cluster (the trigger configuration), 208 to 562 um from every net that the trigger interrupt's change touches, and held 3 ``nand2`` and 2 ``a21oi`` against the 4 and 3 that the change needs.
+     - high
+     - An ``apb`` group at the registers behind ``apb_prdata`` and ``apb_irq``, sized for that change with a margin, and a ``status`` group at the pclk side of the status crossing.
+     - ``make spares`` (group positions) on ``spares-probe-2`` and on the next placement; a dry run that maps the change onto free spares is open
+   * - R30
+     - The rx groups landed among the FIFO storage, which has no reset, and none of the rx registers with a reset was within 150 um of its group.
+     - medium
+     - Each rx group is anchored on its clock's registers that have a reset.
+     - ``spares-probe-2`` (group positions); a check item on the distance from each domain group to its anchors is open
+   * - R31
+     - The reach check left out the cells in the channel blockages, and 66 of the 74 (SRAM pin drivers among them) were 90 to 362 um from any group.
+     - medium
+     - Channel groups stand on rows inside the channels, and the reach counts every logic cell.
+     - ``make spares`` (reach with channel cells, 141.4 um on ``spares-probe-2``)
+   * - R32
+     - One tie cell a group: taking one spare flop meant rewiring the tie nets of all 30 other spares of the group, which the metal-only recipe reroutes.
+     - low
+     - Every spare flop has a tie cell of its own, and an ECO sets dont_touch again on what stays tied.
+     - ``make spares`` (every input on a tie of its own group); a dry run that releases one spare is open
+   * - R33
+     - The ECO's route step routes the rerouted trunks on guides made without the rule, and no ECO round had run with the rule kept.
+     - low
+     - The detailed router draws the trunks at the rule's width within those guides. The ECO record reports the trunks' wires.
+     - Run ``trunk-1``'s ECO rounds and the clock report's wire check on its final database
+   * - R34
+     - A fire that follows its arm while the status loop is busy with another change never raises the interrupt: the pclk side sees no word with the fire status clear in between, and no rule on the pclk side alone can tell.
+     - high
+     - Open. A core-domain bit that marks an arm until the status loop is idle, so that every arm sends a word with the fire status clear (one more spare flop in the core domain and about three gates).
+     - A directed case in the ``trigger`` run with a status change 0 to 8 core cycles before the arm and a fire 1 to 8 cycles after it
+   * - R35
+     - With ``rst_n`` alone, a pending trigger interrupt stays high through the core's reset and table initialisation, and every write that would clear it ends with ``pslverr`` while the core is not ready.
+     - medium
+     - Open. The trigger term is gated with the core-ready status, so the interrupt drops while the core is not ready and returns once the clear can be accepted.
+     - A directed case in the ``trigger`` run: ``rst_n`` alone with an interrupt pending
+   * - R36
+     - The change's new wires to a distant group add 1.2 to 1.8 ns at ss to the APB read paths from ``apb_paddr`` to ``apb_prdata[2]`` and ``[6]`` (slack +1.6 ns before), with slews over the limit.
+     - high
+     - Partly fixed: the ``apb`` group now stands beside the read data registers. Open: the read gates of the change go next to the read multiplexer, register outputs carry the long distances, and the ECO's plan gives each touched path a budget.
+     - Timing of the planned connections on release 1.2's database before the layout change, then the ECO's sign-off slack and electrical checks
+   * - R37
+     - Neither ``make signoff`` nor CI ran any step of the ECO, so a change to a patched line would leave the patch stale with CI green.
+     - medium
+     - CI runs the patch check, its failure tests and the bench on the patched RTL. The ECO's layout and sign-off join ``make signoff`` with release 1.3.
+     - ``.ci/run``
+   * - R38
+     - The ECO's configuration has no targets of its own, and the wrong interrupt rules that stood in for mutants were not kept.
+     - low
+     - Open. Goals of 0 for cells added and moved, and the wrong rules kept as planted faults of the ECO's configuration.
+     - The ECO's sign-off run
