@@ -18,7 +18,10 @@ foreach inst [$block getInsts] {
     }
 }
 if {$nearest eq ""} { error "no band group of spare cells in $::env(CHECK_SOURCE)" }
-set nets [list [$block findNet spare_${group}_low] [$block findNet spare_${group}_high]]
+set nets {}
+foreach net [$block getNets] {
+    if {[string match spare_${group}_* [$net getName]]} { lappend nets $net }
+}
 foreach net $nets { $net setDoNotTouch 0 }
 foreach inst [$block getInsts] {
     if {![string match spare_${group}_* [$inst getName]]} continue
