@@ -605,7 +605,8 @@ offset name          access fields
 ====== ============= ====== =====================================================================
 
 Fields not listed read 0 and ignore writes. Reset values are 0. Status bits reflect
-the core as last reported across the crossing, so they lag the core by a loop time.
+the core as last reported across the crossing, so they lag the core by a loop time
+(``STATUS`` bit 2 by up to two after an arm, see Trigger interrupt).
 
 A command is every write to MODE, SNAP, POP or TRIG_CTRL. Each command is delivered to
 the core exactly once, even when it repeats the last value, because every command word
@@ -617,8 +618,9 @@ before it. "Pending" reads 1 from a command write until the core's answer has cr
 back.
 
 ``apb_irq`` is high while ``CTRL.irq_en`` is set and the core reports a non-empty event
-queue, or while ``CTRL.irq_trigger`` and ``STATUS.trigger_pending`` are both set. It is
-a register, so it follows these bits one pclk cycle later.
+queue, or while ``CTRL.irq_trigger`` and ``STATUS.trigger_pending`` are both set and the
+APB side sees the core ready (``STATUS`` bit 0). It is a register, so it follows these
+bits one pclk cycle later.
 
 Trigger interrupt
 ~~~~~~~~~~~~~~~~~
@@ -636,15 +638,31 @@ The APB side learns of fires only through the status word, the same word that gi
 ``STATUS`` bit 2. A fire is newly seen when a status word arrives that shows the fire
 status set while the last status word before it, since ``presetn``, showed it clear.
 The bit is then set in the next pclk cycle, at most 40 pclk cycles after the fired
-dword's cycle on ``cap_trigger``. Because the fire status is cleared only by an arm,
-these rules follow:
+dword's cycle on ``cap_trigger``.
 
+The fire status is cleared only by an arm, so the core makes sure that the clear
+crosses. From the cycle in which an arm takes effect until its status loop is next
+idle, the status word shows the fire status clear, whatever the trigger does meanwhile.
+The loop then takes a word with the fire status clear before it can take one with the
+fire status set. For example, the event queue turns non-empty while the loop is idle,
+and the loop starts with the old fire status in its word. The arm takes effect two core
+cycles later and the trigger fires three cycles after that, before the loop returns.
+The next word crosses with the fire status clear, and the one after it with the fire
+status set, so the fire is newly seen about two loop times after it happened. These
+rules follow:
+
+- The first fire after each arm sets the bit, whatever else the status word carries.
 - Once the bit has been cleared, the fire that set it never sets it again, although
   ``STATUS`` bit 2 stays set until the next arm and takes several pclk cycles to clear
   after that arm (about 9 in ``func_lo``, more when the status loop is busy).
 - A disarm clears neither the fire status nor the pending bit.
 - With ``TRIG_CTRL.rearm`` set, only the first fire after each arm sets the bit, since
   the fire status stays set after it. Counter 17 counts every fire.
+
+``STATUS`` bit 2 follows the same word, so from release 1.3 it reads 0 for at least one
+status loop after every arm, and a fire within a loop time of its arm shows there up to
+one loop time later than in releases 1.0 to 1.2. A loop takes at most 3 pclk cycles and
+3 core cycles (137 ns in ``func_lo``).
 
 The host clears the bit by writing 1 to ``STATUS`` bit 6. Writes to the other ``STATUS``
 bits, and a write of 0 to bit 6, have no effect. The bit is clear from the pclk edge that
@@ -654,13 +672,10 @@ leaves the bit set, so no fire is lost. A fire seen before that cycle is cleared
 write, because one bit holds any number of fires. A handler should therefore clear the
 bit before it arms the trigger again, and may return at once.
 
-A fire is not seen as new when no status word with the fire status clear reaches the APB
-side between it and the previous fire (or ``presetn``). This happens only when the fire
-follows its arm within about one status loop and the status loop is busy with another
-change of the status word at the arm (the event queue becoming empty or not empty, or a
-mode switch being answered). Such a fire sets
-``STATUS`` bit 2 and is counted, but raises no interrupt. Software that must see every
-fire reads counter 17.
+The trigger term of ``apb_irq`` is off while the APB side does not see the core ready,
+which is exactly when a write that would clear the bit ends with ``apb_pslverr``. The
+bit itself is kept, so the interrupt comes back once accesses to the core are served
+again.
 
 Crossings seen at the ports
 ---------------------------
@@ -697,7 +712,7 @@ Resets
    * - reset alone
      - effect
    * - ``rst_n``
-     - Core, switch sequencer and clock mux reset. The core clock restarts from ``clk_hi``. The lanes read NONE. Both FIFOs flush on both sides, and the write sides drop and count pairs until the table is initialized. APB accesses end with ``apb_pslverr`` until the APB side sees the core ready. Configuration is sent again from the APB registers. The first pair of each direction afterwards is marked. The fire status clears, but ``STATUS.trigger_pending`` and ``CTRL.irq_trigger`` are kept, so the trigger interrupt can stay high until the host clears it once the core is ready again.
+     - Core, switch sequencer and clock mux reset. The core clock restarts from ``clk_hi``. The lanes read NONE. Both FIFOs flush on both sides, and the write sides drop and count pairs until the table is initialized. APB accesses end with ``apb_pslverr`` until the APB side sees the core ready. Configuration is sent again from the APB registers. The first pair of each direction afterwards is marked. The fire status clears, and a fire still crossing may be lost. ``STATUS.trigger_pending`` and ``CTRL.irq_trigger`` are kept, but the trigger term of ``apb_irq`` is low from the first pclk edge after ``rst_n`` falls until the APB side sees the core ready again, and then returns if the bit is still set.
    * - ``presetn``
      - APB registers return to their reset values, and those values cross to the core (CTRL.sata 0, trigger disarmed). The mode and the clock are unchanged and no pair is dropped. During the reset ``apb_pready`` is low. The first access after release is served normally. From release 1.3, ``CTRL.irq_trigger`` and ``STATUS.trigger_pending`` clear. The core keeps its fire status, which crosses back after the reset: a fire status that is set when ``presetn`` ends is not newly seen, and only a fire after a later arm can set the pending bit.
    * - ``rxrst_i_n`` or ``rxrst_t_n``
@@ -706,7 +721,7 @@ Resets
 An access in the first cycle after a reset ends: after ``presetn`` it is served, and
 reads ``CTRL.irq_trigger`` and ``STATUS.trigger_pending`` as 0; after
 ``rst_n`` it ends with ``apb_pslverr``, because the APB side has not yet seen the core
-ready; a pair offered in the first rx cycle after ``rxrst_x_n`` ends is taken (if the
+ready, and the trigger term of ``apb_irq`` stays off until it does; a pair offered in the first rx cycle after ``rxrst_x_n`` ends is taken (if the
 core is ready) and marked.
 
 Where requests meet
@@ -739,7 +754,9 @@ Where requests meet
    * - newly seen fire and the write that clears ``STATUS.trigger_pending``, in one pclk cycle
      - the fire wins and the bit stays set
    * - arm while the fire status is still set from the last fire
-     - the old fire status does not set the pending bit again; the next fire sets it once a status word with the fire status clear has crossed back
+     - the old fire status does not set the pending bit again; the next fire sets it
+   * - arm and a change of the status word in one status loop, then a fire
+     - the word with the fire status clear crosses first, and the fire sets the pending bit within 40 pclk cycles
    * - arm written before a configuration loop completes
      - the arm waits in the APB domain until every configuration loop is idle
    * - reset of one domain alone, and an access in the first cycle after it

@@ -6,10 +6,10 @@
 ECO_IRQ := $(abspath $(BUILD))/eco_trigger_irq
 ECO_IRQ_SRC := $(ECO_IRQ)/src
 ECO_IRQ_PATCH := eco/trigger_irq.patch
-ECO_IRQ_FILES := rtl/lpc_apb_regs.sv tb/haarbank_lpc_tb.sv tb/lpc_ref_model.sv
+ECO_IRQ_FILES := rtl/lpc_apb_regs.sv rtl/lpc_bus_sync.sv tb/haarbank_lpc_tb.sv tb/lpc_ref_model.sv
 ECO_IRQ_CONFIG := signoff/haarbank_lpc_eco1.toml
 
-.PHONY: eco-irq-check test-eco-irq-check eco-irq-copy eco-irq-bench eco-irq-mutants eco-irq-synth
+.PHONY: eco-irq-check test-eco-irq-check eco-irq-copy eco-irq-bench eco-irq-mutants eco-irq-faults eco-irq-synth
 
 # the patch applies exactly to the committed files and changes only its own
 eco-irq-check:
@@ -34,7 +34,7 @@ test-eco-irq-check:
 # The copy is the committed tree with the ECO's own files from the working tree, so that
 # work in progress elsewhere in the tree stays out of it. It is made again only when the
 # commit or those files change, and its build folder is kept.
-ECO_IRQ_OWN := $(wildcard eco/*) $(ECO_IRQ_CONFIG)
+ECO_IRQ_OWN := $(wildcard eco/*) $(ECO_IRQ_CONFIG) $(wildcard tests/cases/eco_patch_*)
 $(ECO_IRQ)/copy.inputs: FORCE
 	@$(call stamp,$@,$(ECO_IRQ_OWN),$(shell git rev-parse HEAD))
 $(ECO_IRQ_SRC)/.applied: $(ECO_IRQ)/copy.inputs
@@ -54,6 +54,10 @@ eco-irq-bench: $(ECO_IRQ_SRC)/.applied
 
 eco-irq-mutants: $(ECO_IRQ_SRC)/.applied
 	cd $(ECO_IRQ_SRC) && signoff run $(ECO_IRQ_CONFIG) --only coverage,mutants -j $(THREADS) --out $(ECO_IRQ)/signoff/mutants
+
+# the wrong interrupt rules of the configuration's [[fault]] list, each planted in a copy
+eco-irq-faults: $(ECO_IRQ_SRC)/.applied
+	cd $(ECO_IRQ_SRC) && signoff run $(ECO_IRQ_CONFIG) --only faults -j $(THREADS) --out $(ECO_IRQ)/signoff/faults
 
 # The ECO's reference netlist, by the flow's synthesis in the copy, against this build's
 # netlist of the frozen RTL. The sources come from the copy's design.json, not from the

@@ -1,5 +1,5 @@
 diff --git a/rtl/lpc_apb_regs.sv b/rtl/lpc_apb_regs.sv
-index ae40124..bbd1d26 100644
+index ae40124..676e843 100644
 --- a/rtl/lpc_apb_regs.sv
 +++ b/rtl/lpc_apb_regs.sv
 @@ -3,7 +3,8 @@
@@ -45,16 +45,19 @@ index ae40124..bbd1d26 100644
        WORD_SNAP:      read_data = {31'b0, snap_pending};
        WORD_POP:       read_data = {30'b0, seen_record_valid, pop_pending};
        WORD_EVENT_LO:  read_data = seen_record[31:0];
-@@ -255,7 +259,7 @@ module lpc_apb_regs
+@@ -255,7 +259,10 @@ module lpc_apb_regs
        apb_irq     <= 1'b0;
      end else begin
        apb_pready <= finish;
 -      apb_irq    <= irq_enable && seen_nonempty;
-+      apb_irq    <= (irq_enable && seen_nonempty) || (irq_trigger && trigger_pending);
++
++      // The trigger term waits for the core to be seen ready, because until then a
++      // write that would clear the pending bit ends with pslverr.
++      apb_irq    <= (irq_enable && seen_nonempty) || (irq_trigger && trigger_pending && core_seen_ready);
        if (finish) begin
          apb_pslverr <= error;
          apb_prdata  <= (apb_pwrite || error) ? 32'b0 : read_data;
-@@ -268,6 +272,7 @@ module lpc_apb_regs
+@@ -268,6 +275,7 @@ module lpc_apb_regs
      if (!apb_rst_n) begin
        ctrl_sata     <= 1'b0;
        irq_enable    <= 1'b0;
@@ -62,7 +65,7 @@ index ae40124..bbd1d26 100644
        mode_written  <= 1'b0;
        mode_sequence <= 1'b0;
        snap_sequence <= 1'b0;
-@@ -279,8 +284,9 @@ module lpc_apb_regs
+@@ -279,8 +287,9 @@ module lpc_apb_regs
        trig_sent     <= 1'b0;
      end else begin
        if (write_now && word == WORD_CTRL) begin
@@ -74,7 +77,43 @@ index ae40124..bbd1d26 100644
        end
  
        if (write_now && word == WORD_MODE) begin
-@@ -597,9 +603,39 @@ module lpc_apb_regs
+@@ -582,24 +591,74 @@ module lpc_apb_regs
+ 
+   // answer crossings
+   logic status_busy_unused;
++  logic status_idle;
+   logic snapshot_busy_unused;
+   logic popped_busy_unused;
+ 
++  // An arm clears the fire status, but while the status loop is busy that clear need
++  // not reach the APB side before a later fire sets it again. So the status word shows
++  // the fire status clear from each arm until the loop is next idle, when it takes that
++  // word, and a fire after the arm always crosses as a new one.
++  logic arm_unreported;
++
++  always_ff @(posedge clk_core or negedge rst_core_n) begin
++    if (!rst_core_n) begin
++      arm_unreported <= 1'b0;
++    end else if (apb_reset) begin
++      arm_unreported <= 1'b0;
++    end else if (control_update && control_arm) begin
++      arm_unreported <= 1'b1;
++    end else if (status_idle) begin
++      arm_unreported <= 1'b0;
++    end
++  end
++
+   lpc_bus_sync #(
+     .WIDTH (5)
+   ) u_status_sync (
+     .src_clk    (clk_core),
+     .src_rst_n  (rst_core_n),
+     .src_clear  (apb_reset),
+-    .src_data   ({mode_lo, trigger_fired, trigger_armed, nonempty, answer_sequence[0]}),
++    .src_data   ({mode_lo, trigger_fired && !arm_unreported, trigger_armed, nonempty, answer_sequence[0]}),
+     .src_busy   (status_busy_unused),
++    .src_idle   (status_idle),
+     .dst_clk    (pclk),
      .dst_rst_n  (apb_rst_n),
      .dst_clear  (core_in_reset),
      .dst_data   (status_seen),
@@ -115,19 +154,45 @@ index ae40124..bbd1d26 100644
    // The snapshot register holds still until the next SNAP, which cannot arrive before
    // this word has been taken, so the crossing needs no copy of its own.
    lpc_bus_sync #(
+diff --git a/rtl/lpc_bus_sync.sv b/rtl/lpc_bus_sync.sv
+index 5c68c9f..da957b0 100644
+--- a/rtl/lpc_bus_sync.sv
++++ b/rtl/lpc_bus_sync.sv
+@@ -15,6 +15,7 @@ module lpc_bus_sync #(
+   input  logic             src_clear,
+   input  logic [WIDTH-1:0] src_data,
+   output logic             src_busy,
++  output logic             src_idle,
+ 
+   input  logic             dst_clk,
+   input  logic             dst_rst_n,
+@@ -79,6 +80,7 @@ module lpc_bus_sync #(
+   end
+ 
+   assign src_busy = !idle || changed;
++  assign src_idle = idle;
+ 
+   lpc_sync u_return_sync (
+     .clk   (src_clk),
 diff --git a/tb/haarbank_lpc_tb.sv b/tb/haarbank_lpc_tb.sv
-index 0aac6ce..b7b662f 100644
+index 0aac6ce..98e62a0 100644
 --- a/tb/haarbank_lpc_tb.sv
 +++ b/tb/haarbank_lpc_tb.sv
-@@ -97,6 +97,7 @@ module haarbank_lpc_tb;
+@@ -97,6 +97,13 @@ module haarbank_lpc_tb;
    int         errors = 0;
    bit         finishing = 0;
    lpc_model   model;
 +  trigger_irq_model trigger_irq = new();
++  bit         arm_unplaced = 0;
++  realtime    fire_time = 0;
++  realtime    ack_time = 0;
++  realtime    notify_time = 0;
++  bit         ack_watch = 0;
++  bit         notify_watch = 0;
    link_source source[2];
    int         stages = 0;
    bit         run_done = 0;
-@@ -364,6 +365,8 @@ module haarbank_lpc_tb;
+@@ -364,6 +371,8 @@ module haarbank_lpc_tb;
      bit          marked[2];
      decoded_t    lanes[4];
      string       lane_names[4];
@@ -136,21 +201,42 @@ index 0aac6ce..b7b662f 100644
      lane_names = '{"i0", "i1", "t0", "t1"};
      for (int n = 0; n < 4; n++)
        got[n] = cap_stream[LANE_BITS * n +: LANE_BITS];
-@@ -384,7 +387,13 @@ module haarbank_lpc_tb;
+@@ -384,7 +393,34 @@ module haarbank_lpc_tb;
        end
        take_pair(d, got[2 * d], got[2 * d + 1], marked[d], lanes[2 * d], lanes[2 * d + 1]);
      end
 +    fired_before = model.trigger.fired;
      model.step(core_cycle, present, marked, lanes, want, hits);
++
++    // An arm written without waiting for STATUS takes effect in the model with its
++    // first fire, since the bench cannot see the cycle in which the core takes it.
++    if (arm_unplaced && cap_trigger !== 4'b0) begin
++      arm_unplaced = 0;
++      model.trigger.arm();
++      fired_before = 0;
++      hits = model.trigger.step(want);
++      model.counter[17] = model.trigger.fires;
++    end
 +    if (model.trigger.fired && !fired_before) begin
++      fire_time = $realtime;
 +      problem = trigger_irq.fire();
 +      if (problem != "")
 +        fail(problem);
 +    end
++    for (int n = 0; n < 4; n++) begin
++      if (ack_watch && got[n][41:36] == CODE_ACK) begin
++        ack_time = $realtime;
++        ack_watch = 0;
++      end
++      if (notify_watch && got[n][41:36] == CODE_NOTIFY) begin
++        notify_time = $realtime;
++        notify_watch = 0;
++      end
++    end
      for (int n = 0; n < 4; n++) begin
        code_cycle[n][got[n][41:36]] = core_cycle;
        if (want[n] !== got[n])
-@@ -421,20 +430,63 @@ module haarbank_lpc_tb;
+@@ -421,20 +457,81 @@ module haarbank_lpc_tb;
    int           apb_served = 0;
    logic [31:0]  apb_answer_data[int];
    bit           apb_answer_error[int];
@@ -177,7 +263,15 @@ index 0aac6ce..b7b662f 100644
 +  longint pclk_count = 0;
 +  longint clear_done_at = 0;
 +  longint irq_rose_at = 0;
++  realtime irq_rose_time = 0;
 +  logic   irq_before = 0;
++  bit     rst_low_before = 0;
++
++  // registers whose access ends with pslverr exactly while the core is not ready
++  function automatic bit core_register(logic [11:0] address);
++    return address inside {REG_CTRL, REG_MODE, REG_STATUS, REG_SNAP, REG_POP, REG_EVENT_LO, REG_EVENT_HI,
++                           REG_TRIG_CTRL};
++  endfunction
 +
 +  function automatic bit ended_at(logic [11:0] address, bit write);
 +    return apb_psel && apb_penable && apb_pready === 1'b1 && apb_pslverr === 1'b0
@@ -187,16 +281,26 @@ index 0aac6ce..b7b662f 100644
 +  always @(negedge pclk) begin
 +    string problem;
 +    pclk_count++;
-+    if (apb_irq === 1'b1 && irq_before !== 1'b1)
++    if (apb_irq === 1'b1 && irq_before !== 1'b1) begin
 +      irq_rose_at = pclk_count;
++      irq_rose_time = $realtime;
++    end
 +    irq_before = apb_irq;
-+    if (!rst_n)
++    // the pin shows rst_n from the pclk edge after it falls
++    if (!rst_n) begin
 +      trigger_irq.reset_core();
++      if (!rst_low_before)
++        trigger_irq.ready = READY_UNKNOWN;
++    end else
++      trigger_irq.core_released();
++    rst_low_before = !rst_n;
 +    if (!presetn) begin
-+      trigger_irq.reset_apb(model.trigger.fired);
++      trigger_irq.reset_apb();
 +      if (presetn_edges > 1 && apb_irq !== 1'b0)
 +        fail("apb_irq is high during presetn");
 +    end else begin
++      if (apb_psel && apb_penable && apb_pready === 1'b1 && core_register({apb_paddr[11:2], 2'b00}))
++        trigger_irq.access_ended(apb_pslverr === 1'b1);
 +      problem = trigger_irq.check_pin(apb_irq);
 +      if (problem != "")
 +        fail(problem);
@@ -222,7 +326,7 @@ index 0aac6ce..b7b662f 100644
    end
  
    task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata,
-@@ -484,8 +536,6 @@ module haarbank_lpc_tb;
+@@ -484,8 +581,6 @@ module haarbank_lpc_tb;
        end
        apb_answer_data[apb_served + 1] = apb_prdata;
        apb_answer_error[apb_served + 1] = apb_pslverr;
@@ -231,7 +335,7 @@ index 0aac6ce..b7b662f 100644
        if (!(request.write && is_command(request.address)) && waits != 1 && !first_after_reset_access)
          fail($sformatf("APB %s of %03h took %0d wait states", request.write ? "write" : "read",
                         request.address, waits));
-@@ -2476,6 +2526,253 @@ module haarbank_lpc_tb;
+@@ -2476,6 +2571,411 @@ module haarbank_lpc_tb;
      check_counters_quiet();
    endtask
  
@@ -313,6 +417,158 @@ index 0aac6ce..b7b662f 100644
 +      expect_irq(1, "after a fire next to a clearing write");
 +      reg_write(REG_STATUS, PENDING_BIT);
 +    end
++  endtask
++
++  // Arm without waiting for STATUS to show it. The model takes the arm with the first
++  // fire, which must come from stage 0 on NOTIFY.
++  task automatic arm_unwatched();
++    for (int k = 0; k < MAX_STAGES; k++) begin
++      model.trigger.value[k] = stage_value[k];
++      model.trigger.mask[k] = stage_mask[k];
++    end
++    model.trigger.last = 0;
++    model.trigger.rearm = 0;
++    if (model.trigger.armed)
++      fail("an unwatched arm written while the model is armed");
++    arm_unplaced = 1;
++    reg_write(REG_TRIG_CTRL, 32'h1);
++  endtask
++
++  // The interrupt of a fire that follows its arm while the status loop carries another
++  // change. ACK in IDLE queues a record, so the loop starts on the queue turning non-empty
++  // with the old fire status in its word. The arm is timed to land 0 to 8 core cycles
++  // after the ACK's record, and NOTIFY follows gap pairs after the ACK, so the fire comes
++  // 1 to 8 cycles after the arm. A calibration fire first measures how long a pushed dword
++  // takes to the pins and an arm to its first fire.
++  task automatic arm_race(bit low);
++    realtime cycle;
++    realtime start;
++    realtime queued;
++    realtime push_lead;
++    realtime arm_lead;
++    realtime shift;
++    realtime closest;
++    realtime farthest;
++    int      cycles;
++    realtime slowest;
++    cycle = low ? 2 * lo_half : 2 * hi_half;
++    reg_write(REG_CTRL, 32'h4);
++    set_stage(0, code_field(CODE_NOTIFY), CODE_MASK);
++    go_idle();
++    arm_notify(0);
++    fire_notify();
++    reg_write(REG_STATUS, PENDING_BIT);
++
++    // calibration: NOTIFY in every pair from before the arm
++    @(posedge clk_core_o);
++    #1;
++    start = $realtime;
++    notify_watch = 1;
++    source[0].prim(PRIM_NOTIFY, 60);
++    both_even();
++    #(8 * cycle);
++    queued = $realtime;
++    arm_unwatched();
++    settle();
++    wait_irq(1, FIRE_CROSSING, cycles);
++    push_lead = notify_time - start;
++    arm_lead = fire_time - queued;
++    reg_write(REG_STATUS, PENDING_BIT);
++
++    closest = 1.0e9;
++    farthest = 0;
++    slowest = 0;
++    for (int trial = 0; trial < 20; trial++) begin
++      int gap;
++      int landing;
++      gap = trial < 10 ? 1 : 4;
++      landing = trial % 10;
++      pop_all();
++      poll(REG_STATUS, 3, 0);
++      wait_pclk(8);
++
++      // the arm's first possible fire lands landing cycles after the ACK on the pins
++      @(posedge clk_core_o);
++      #1;
++      start = $realtime;
++      shift = push_lead + landing * cycle - arm_lead;
++      fork
++        begin
++          if (shift < 0)
++            #(-shift);
++          ack_watch = 1;
++          source[0].prim(PRIM_ACK);
++          source[0].idle(1 + 2 * gap);
++          source[0].prim(PRIM_NOTIFY, 24);
++          both_even();
++        end
++        begin
++          if (shift > 0)
++            #(shift);
++          arm_unwatched();
++        end
++      join
++      settle();
++      if (arm_unplaced) begin
++        fail("an arm written during a status change never fired");
++        arm_unplaced = 0;
++      end
++      wait_irq(1, FIRE_CROSSING, cycles);
++      expect_irq(1, "a fire soon after its arm, with the status loop busy");
++      if (irq_rose_time - fire_time > slowest)
++        slowest = irq_rose_time - fire_time;
++      if (fire_time - ack_time < closest)
++        closest = fire_time - ack_time;
++      if (fire_time - ack_time > farthest)
++        farthest = fire_time - ack_time;
++      reg_write(REG_STATUS, PENDING_BIT);
++    end
++    pop_all();
++    note($sformatf("arm races in %s: fires %0.0f to %0.0f core cycles after the ACK, interrupt up to %0.0f ns after the fire",
++                   low ? "func_lo" : "func_hi", closest / cycle, farthest / cycle, slowest));
++  endtask
++
++  // rst_n alone with a fire pending: the interrupt is low until the core is seen ready,
++  // the pending bit survives, and the clear is taken once accesses are served again
++  task automatic core_reset_pending();
++    logic [31:0] data;
++    bit          error;
++    int          refused;
++    reg_write(REG_CTRL, 32'h4);
++    arm_notify(0);
++    fire_notify();
++    core_reset_begin();
++    wait_pclk(2);
++    expect_irq(0, "rst_n with a trigger fire pending");
++    apb_access(1, REG_STATUS, PENDING_BIT, data, error);
++    if (!error)
++      fail("a clearing write during rst_n was served");
++    #($urandom_range(60, 200));
++    @(posedge pclk);
++    #1;
++    core_reset_end();
++    apb_free_at = $realtime;
++    first_after_reset_access = 1;
++    apb_access(0, REG_STATUS, 0, data, error);
++    if (!error)
++      fail("access in the first cycle after rst_n was served");
++    refused = 1;
++    do begin
++      apb_access(0, REG_STATUS, 0, data, error);
++      refused += error;
++    end while (error && refused < 4000);
++    if (error)
++      fail("core never became ready after rst_n");
++    expect_irq(1, "core ready again with a trigger fire pending");
++    if (!data[6] || data[2] || data[1])
++      fail($sformatf("STATUS reads %03h when the core is ready again after rst_n", data[9:0]));
++    note($sformatf("%0d STATUS reads refused after rst_n with the trigger interrupt low", refused));
++    wait_marks();
++    reg_write(REG_STATUS, PENDING_BIT);
++    expect_irq(0, "the clear after rst_n");
++    arm_notify(0);
++    fire_notify();
++    reg_write(REG_STATUS, PENDING_BIT);
 +  endtask
 +
 +  task automatic test_trigger_irq();
@@ -475,6 +731,12 @@ index 0aac6ce..b7b662f 100644
 +    arm_notify(0);
 +    fire_notify();
 +    reg_write(REG_STATUS, PENDING_BIT);
++
++    core_reset_pending();
++    arm_race(0);
++    switch_mode(1);
++    arm_race(1);
++    switch_mode(0);
 +    reg_write(REG_CTRL, 32'h0);
 +    disarm();
 +    stop_traffic();
@@ -485,7 +747,7 @@ index 0aac6ce..b7b662f 100644
    // register map, errors, crossings, commands
    task automatic test_apb();
      logic [31:0] data;
-@@ -2493,7 +2790,7 @@ module haarbank_lpc_tb;
+@@ -2493,7 +2993,7 @@ module haarbank_lpc_tb;
        fail($sformatf("CTRL resets to %08h", data));
      reg_write(REG_CTRL, 32'hFFFF_FFFE);
      reg_read(REG_CTRL, data);
@@ -494,7 +756,7 @@ index 0aac6ce..b7b662f 100644
        fail($sformatf("CTRL reads %08h after writing FFFFFFFE", data));
      reg_write(REG_CTRL, 32'h0);
      for (int k = 0; k < stages; k++) begin
-@@ -2976,7 +3273,10 @@ module haarbank_lpc_tb;
+@@ -2976,7 +3476,10 @@ module haarbank_lpc_tb;
        "tracker":    test_tracker();
        "frames":     test_frames();
        "table":      test_table();
@@ -507,62 +769,77 @@ index 0aac6ce..b7b662f 100644
        "events":     test_events();
        "unsync_open": test_unsync_open();
 diff --git a/tb/lpc_ref_model.sv b/tb/lpc_ref_model.sv
-index a4c1372..74f62d7 100644
+index a4c1372..028185c 100644
 --- a/tb/lpc_ref_model.sv
 +++ b/tb/lpc_ref_model.sv
-@@ -870,4 +870,141 @@ package lpc_ref_model;
+@@ -870,4 +870,149 @@ package lpc_ref_model;
      endfunction
    endclass
  
-+  // Trigger interrupt on the APB side, one pclk cycle at a time. A status word that shows
-+  // the fire status set after a word that showed it clear sets the pending bit, and the
-+  // bench sees those words only through STATUS reads. The model therefore keeps what it
-+  // can know: whether a clear word has been seen since the last fire, and whether that
-+  // fire may still be crossing. Where it cannot know, it accepts either value and learns
-+  // from the pin or the next read.
++  // Trigger interrupt on the APB side, one pclk cycle at a time. The first fire after
++  // each arm crosses as a new fire and sets the pending bit within FIRE_CROSSING pclk
++  // cycles. Until then the bit may or may not be set, and a clear in that time may or may
++  // not meet it, so the model accepts either value and learns from the pin or the next
++  // STATUS read. The trigger term of the pin also needs the core seen ready, which the
++  // model takes from rst_n and from the outcome of accesses.
 +  // most pclk cycles from a fire on the east pins to the pending bit
 +  localparam int FIRE_CROSSING = 40;
 +
 +  typedef enum {PENDING_CLEAR, PENDING_SET, PENDING_DUE, PENDING_UNKNOWN} pending_t;
-+  typedef enum {CLEAR_WORD_NOT_SEEN, CLEAR_WORD_SEEN, CLEAR_WORD_MAYBE} clear_word_t;
++  typedef enum {READY_NO, READY_YES, READY_UNKNOWN} ready_t;
 +
 +  class trigger_irq_model;
-+    bit          enabled;
-+    bit          queue_enabled;
-+    pending_t    pending;
-+    clear_word_t clear_word;
-+    int          crossing;
-+    bit          watched;
-+    bit          armed_since_fire;
++    bit       enabled;
++    bit       queue_enabled;
++    pending_t pending;
++    ready_t   ready;
++    int       crossing;
++    bit       watched;
++    bit       armed_since_fire;
 +
 +    function new();
-+      reset_apb(0);
++      ready = READY_YES;
++      reset_apb();
 +    endfunction
 +
-+    // presetn: a fire status that is already set belongs to an old fire
-+    function void reset_apb(bit core_fired);
++    // presetn: it also disarms the trigger, so the next new fire needs a new arm
++    function void reset_apb();
 +      enabled = 0;
 +      queue_enabled = 0;
 +      pending = PENDING_CLEAR;
-+      clear_word = core_fired ? CLEAR_WORD_NOT_SEEN : CLEAR_WORD_MAYBE;
 +      crossing = 0;
 +      watched = 0;
++      armed_since_fire = 0;
 +    endfunction
 +
-+    // rst_n: the fire status clears, and a fire still crossing is lost with the core
++    // rst_n: the pending bit stays, a fire still crossing may be lost with the core,
++    // and the trigger term is off until the core is seen ready again
 +    function void reset_core();
 +      if (pending == PENDING_DUE)
 +        pending = PENDING_UNKNOWN;
-+      if (clear_word == CLEAR_WORD_NOT_SEEN)
-+        clear_word = CLEAR_WORD_MAYBE;
 +      crossing = 0;
++      watched = 0;
++      armed_since_fire = 0;
++      ready = READY_NO;
 +    endfunction
 +
-+    // an arm written over APB clears the fire status once it reaches the core
++    function void core_released();
++      if (ready == READY_NO)
++        ready = READY_UNKNOWN;
++    endfunction
++
++    // an access other than to ID ended, with or without pslverr
++    function void access_ended(bit error);
++      ready = error ? READY_NO : READY_YES;
++    endfunction
++
++    // an arm written over APB: the next fire is new
 +    function void arm();
-+      if (clear_word == CLEAR_WORD_NOT_SEEN)
-+        clear_word = CLEAR_WORD_MAYBE;
 +      armed_since_fire = 1;
++    endfunction
++
++    function bit shown();
++      return enabled && !queue_enabled && ready == READY_YES;
 +    endfunction
 +
 +    // The core's fire status rose. A fire still due from before, with the pin watched all
@@ -572,15 +849,11 @@ index a4c1372..74f62d7 100644
 +      problem = "";
 +      if (pending == PENDING_DUE && watched)
 +        problem = "a fire raised no trigger interrupt before the next fire";
-+      if (pending != PENDING_SET) begin
-+        if (clear_word == CLEAR_WORD_SEEN)
-+          pending = PENDING_DUE;
-+        else if (clear_word == CLEAR_WORD_MAYBE)
-+          pending = PENDING_UNKNOWN;
++      if (armed_since_fire && pending != PENDING_SET) begin
++        pending = PENDING_DUE;
++        crossing = FIRE_CROSSING;
++        watched = shown();
 +      end
-+      clear_word = CLEAR_WORD_NOT_SEEN;
-+      crossing = FIRE_CROSSING;
-+      watched = enabled && !queue_enabled;
 +      armed_since_fire = 0;
 +      return problem;
 +    endfunction
@@ -592,13 +865,19 @@ index a4c1372..74f62d7 100644
 +      if (pin && !queue_enabled) begin
 +        if (!enabled)
 +          return "apb_irq is high with irq_en and irq_trigger clear";
++        if (ready == READY_NO)
++          return "apb_irq is high for a trigger fire while the core is not ready";
 +        if (pending == PENDING_CLEAR)
 +          return "apb_irq is high with no trigger fire pending";
 +        pending = PENDING_SET;
++        ready = READY_YES;
 +      end
-+      if (!pin && enabled && pending == PENDING_SET)
-+        return "apb_irq is low with irq_trigger set and a trigger fire pending";
-+      if (!pin && enabled && !queue_enabled && pending == PENDING_UNKNOWN && crossing == 0)
++      if (!pin && enabled && pending == PENDING_SET) begin
++        if (ready == READY_YES)
++          return "apb_irq is low with irq_trigger set, a trigger fire pending and the core ready";
++        ready = READY_NO;
++      end
++      if (!pin && shown() && pending == PENDING_UNKNOWN && crossing == 0)
 +        pending = PENDING_CLEAR;
 +      return "";
 +    endfunction
@@ -607,16 +886,13 @@ index a4c1372..74f62d7 100644
 +    // yet was not seen before the write, so it must still set the bit.
 +    function void clear();
 +      case (pending)
-+        PENDING_DUE:     pending = (enabled && !queue_enabled) ? PENDING_DUE : PENDING_UNKNOWN;
++        PENDING_DUE:     pending = shown() ? PENDING_DUE : PENDING_UNKNOWN;
 +        PENDING_UNKNOWN: pending = crossing > 0 ? PENDING_UNKNOWN : PENDING_CLEAR;
 +        default:         pending = PENDING_CLEAR;
 +      endcase
 +    endfunction
 +
-+    // A STATUS read ended at this edge. A word from the core (armed, records queued or
-+    // the low mode shown, unlike the zero word after a reset) with the fire status clear
-+    // makes the next fire new. Before any arm since the last fire, that fire may still be
-+    // crossing, and the word then makes that fire new instead.
++    // a STATUS read ended at this edge without pslverr
 +    function string status_read(logic [31:0] data);
 +      if (data[6] !== 1'b1 && pending == PENDING_SET)
 +        return "STATUS bit 6 is clear with a trigger fire pending";
@@ -626,18 +902,12 @@ index a4c1372..74f62d7 100644
 +        pending = PENDING_SET;
 +      else if (pending == PENDING_UNKNOWN && crossing == 0)
 +        pending = PENDING_CLEAR;
-+      if (data[2] === 1'b0 && (data[1] || data[3] || data[8])) begin
-+        if (crossing == 0 || armed_since_fire)
-+          clear_word = CLEAR_WORD_SEEN;
-+        else if (pending == PENDING_UNKNOWN)
-+          pending = PENDING_DUE;
-+      end
 +      return "";
 +    endfunction
 +
 +    // end of a pclk cycle
 +    function string tick();
-+      if (!enabled || queue_enabled)
++      if (!shown())
 +        watched = 0;
 +      if (crossing > 0) begin
 +        crossing--;

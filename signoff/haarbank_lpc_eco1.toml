@@ -24,6 +24,15 @@ start = "build/release_1_2/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["met5", "via4"]
 
+# every cell of the change is a spare already in place
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 [[mode]]
 name = "func_hi"
 sdc = ["constraints/func_hi.sdc"]
@@ -120,3 +129,28 @@ plusargs = ["+test=counters"]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "apb_paddr is a byte address whose bits 1:0 are ignored, since every register is a 32-bit word (Haarbank-LPC interface, section Ports)"
+
+# Wrong interrupt rules, each of which the trigger run must catch
+[[fault]]
+patch = "tests/cases/eco_patch_irq_from_status.patch"
+fails = "bench:run/test=trigger"
+
+[[fault]]
+patch = "tests/cases/eco_patch_pending_level.patch"
+fails = "bench:run/test=trigger"
+
+[[fault]]
+patch = "tests/cases/eco_patch_clear_wins.patch"
+fails = "bench:run/test=trigger"
+
+[[fault]]
+patch = "tests/cases/eco_patch_pending_kept_presetn.patch"
+fails = "bench:run/test=trigger"
+
+[[fault]]
+patch = "tests/cases/eco_patch_arm_unmarked.patch"
+fails = "bench:run/test=trigger"
+
+[[fault]]
+patch = "tests/cases/eco_patch_irq_ungated.patch"
+fails = "bench:run/test=trigger"
