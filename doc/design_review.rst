@@ -165,8 +165,8 @@ The plans for releases 1.1 to 1.3 (the release of the closed layout, spare cells
 the clock trunk rule, and a metal-only change that adds a trigger interrupt) were read
 against each other, and the new sections of the plan, the interface and the ECO's logic
 plan were then read by reviewers who had no part in them, each working cases through
-them before any layout run with the changes. Rows marked open have their fix planned
-for the release that needs it, and stay listed until a run covers them.
+them before any layout run with the changes. Where a row says open, its fix waits for
+the release that needs it, and the row stays until a run covers it.
 
 .. list-table::
    :header-rows: 1
@@ -220,17 +220,17 @@ for the release that needs it, and stay listed until a run covers them.
    * - R34
      - A fire that follows its arm while the status loop is busy with another change never raises the interrupt: the pclk side sees no word with the fire status clear in between, and no rule on the pclk side alone can tell.
      - high
-     - Open. A core-domain bit that marks an arm until the status loop is idle, so that every arm sends a word with the fire status clear (one more spare flop in the core domain and about three gates).
-     - A directed case in the ``trigger`` run with a status change 0 to 8 core cycles before the arm and a fire 1 to 8 cycles after it
+     - A core-domain bit marks an arm until the status crossing is idle, and the status word shows the fire status clear meanwhile, so every arm is reported before a later fire (one more spare flop in the core domain and four gates). ``STATUS`` bit 2 therefore reads 0 for at least one status loop after an arm from release 1.3 on, as the interface states.
+     - The ``trigger`` run on the patched RTL (``make eco-irq-bench``): 20 arm races in each mode, a queue change 0 to 9 core cycles before the arm and a fire 1 to 8 after it, every one raising the interrupt within 257 ns; the planted rule without the mark fails it (``make eco-irq-faults``)
    * - R35
      - With ``rst_n`` alone, a pending trigger interrupt stays high through the core's reset and table initialisation, and every write that would clear it ends with ``pslverr`` while the core is not ready.
      - medium
-     - Open. The trigger term is gated with the core-ready status, so the interrupt drops while the core is not ready and returns once the clear can be accepted.
-     - A directed case in the ``trigger`` run: ``rst_n`` alone with an interrupt pending
+     - The trigger term is gated with the core-ready status, so the interrupt drops while the core is not ready and returns once the clear can be accepted. The pending bit survives ``rst_n``.
+     - The ``trigger`` run on the patched RTL: ``rst_n`` alone with an interrupt pending (low while 111 reads were refused, back with the first served read, then cleared); the planted ungated rule fails it
    * - R36
      - The change's new wires to a distant group add 1.2 to 1.8 ns at ss to the APB read paths from ``apb_paddr`` to ``apb_prdata[2]`` and ``[6]`` (slack +1.6 ns before), with slews over the limit.
      - high
-     - Partly fixed: the ``apb`` group now stands beside the read data registers. Open: the read gates of the change go next to the read multiplexer, register outputs carry the long distances, and the ECO's plan gives each touched path a budget.
+     - The ``apb`` group stands beside the read data registers, the change's read gates come from the band groups next to the read multiplexer cells (51 and 128 um), register outputs carry the long distances, and the ECO's plan gives each touched path a budget (1.0 ns on each read path against +2.4 ns at placement). Open until release 1.2's database exists.
      - Timing of the planned connections on release 1.2's database before the layout change, then the ECO's sign-off slack and electrical checks
    * - R37
      - Neither ``make signoff`` nor CI ran any step of the ECO, so a change to a patched line would leave the patch stale with CI green.
@@ -240,5 +240,5 @@ for the release that needs it, and stay listed until a run covers them.
    * - R38
      - The ECO's configuration has no targets of its own, and the wrong interrupt rules that stood in for mutants were not kept.
      - low
-     - Open. Goals of 0 for cells added and moved, and the wrong rules kept as planted faults of the ECO's configuration.
-     - The ECO's sign-off run
+     - Goals of 0 for cells added and moved, and six wrong rules kept as planted faults of the ECO's configuration.
+     - ``make eco-irq-faults`` (6 of 6 caught by the ``trigger`` run); the goals with the ECO's layout
