@@ -12,6 +12,7 @@
 # ("invalid command name NULL"). Sessions of the other modes follow each repair, and each
 # session reports its mode's slack before and after, into ECO_REPORT.
 source flow/common.tcl
+source flow/clock_trunk.tcl
 
 set step $::env(ECO_STEP)
 load_checkpoint $::env(ECO_INPUT)
@@ -402,9 +403,9 @@ proc limit_violations {} {
 # the largest of its family already (eco-3: nand4_4, o211ai_4 and o41ai_4 into long single
 # loads) gets a buffer beside it, sized by the same rule. Ports and macros keep their
 # drivers (SRAM outputs are buffered next).
-proc buffer_driver {inst_name master need ratio} {
-    set inst [$::block findInst $inst_name]
-    set outputs [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"]
+proc buffer_driver {inst cell master need ratio} {
+    set inst_name [$inst getName]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
     if {[llength $outputs] != 1} {
         puts "driver $inst_name ($master) has [llength $outputs] outputs; left to repair_design"
         return 0
@@ -433,6 +434,7 @@ proc size_from_signoff_load {} {
     set violations [limit_violations]
     puts "pins over a slew or load limit on sign-off's parasitics: [dict size $violations]"
     set drivers [dict create]
+    set cells [dict create]
     dict for {pin_name ratio} $violations {
         set pin [get_pins -quiet $pin_name]
         if {$pin eq {}} {
@@ -449,7 +451,11 @@ proc size_from_signoff_load {} {
             puts "net [get_full_name $net] of $pin_name has no cell driver; left to repair_design"
             continue
         }
-        set inst_name [get_full_name [get_cells -of_objects $driver]]
+        # by the database's own name, which keeps the escapes that the timer's drops
+        # (u_link_i.s3_ftype[6]$_DFF_PN0_ is not found by findInst as the timer prints it)
+        set cell [get_cells -of_objects $driver]
+        set inst_name [[sta::sta_to_db_inst $cell] getName]
+        dict set cells $inst_name $cell
         if {![dict exists $drivers $inst_name] || [dict get $drivers $inst_name] < $ratio} {
             dict set drivers $inst_name $ratio
         }
@@ -463,7 +469,9 @@ proc size_from_signoff_load {} {
             puts "driver $inst_name ($master) has no drive family; left to repair_design"
             continue
         }
-        set need [expr {2.0 * $drive * $ratio}]
+        # a drive number of 0 is the weakest of a family (o21ai_0 is below o21ai_1)
+        set strength [expr {$drive == 0 ? 0.5 : $drive}]
+        set need [expr {2.0 * $strength * $ratio}]
         set sizes {}
         foreach cell [get_lib_cells -quiet ${family}_*] {
             set name [get_name $cell]
@@ -477,11 +485,11 @@ proc size_from_signoff_load {} {
         set sizes [lsort -integer -unique $sizes]
         set choice [lindex $sizes end]
         foreach size $sizes {
-            if {$size >= $need} { set choice $size; break }
+            if {$size > $drive && $size >= $need} { set choice $size; break }
         }
         if {$choice <= $drive} {
             # the largest of its family already: a buffer beside the driver takes the wire
-            incr buffered [buffer_driver $inst_name $master [expr {min(16, $need)}] $ratio]
+            incr buffered [buffer_driver $inst [dict get $cells $inst_name] $master [expr {min(16, $need)}] $ratio]
             continue
         }
         lappend ::eco_pending_swaps $inst_name ${family}_$choice
@@ -602,6 +610,7 @@ if {$step eq "repair"} {
     set_global_routing_layer_adjustment met1 0.45
     set_global_routing_layer_adjustment met2 0.35
     set_global_routing_layer_adjustment met3-met4 0.1
+    remove_trunk_rule
     global_route -start_incremental
     # leaves levelled on sign-off's parasitics, in the first session only, ahead of the
     # repairs that follow the new arrivals
@@ -772,6 +781,11 @@ proc drc_count {report} {
     close $fh
     return $count
 }
+
+# The repair sessions took the trunk rule off for their incremental global routes. It goes
+# back on every net between tree drivers, the leaf levelling's new ones too, and the
+# detailed router routes those still without wires at the rule's width.
+assign_trunk_rule
 
 set drc_report $build/reports/5_3_eco_drc.rpt
 file delete $drc_report
