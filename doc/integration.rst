@@ -10,22 +10,24 @@ seen at the ports and registers is specified in the interface description (Haarb
 interface), and how the block is built in the plan (Haarbank-LPC plan). This document
 gives what the chip needs to place, power, clock, reset and test the block.
 
-The figures below come from the final layout ``eco-4`` (the detailed route ``route-2``
-followed by two rounds of the timing ECO, each of which also sizes or buffers the
-drivers that sign-off's extraction shows over a slew or load limit) and its sign-off run
-``signoff-6``. The figures read from the hand-off views (clock latencies, port slack and
-the timing-model arc) come from ``eco-4``'s views. Each figure names its run, except the
-outline, pin, supply and macro figures, which were read on ``eco-4`` apart from the pin
-windows (see Outline and pins). A figure from an older run says so where it stands.
+These notes describe the block as released in release 1.1, commit 35d23cc. Its release
+run ``release-3`` was one uninterrupted ``make signoff`` from a clean checkout, and
+sign-off gave SIGNOFF PASS for ``haarbank_lpc`` in ``func_hi``, ``func_lo`` and
+``scan_shift``, with every own check passing. Release 1.0 (commit 11c3948, run
+``release-1``) had setup and electrical open, as listed under Sign-off state.
 
-Note that ``eco-4`` is not a build from a clean checkout. It is the clean-checkout build
-of ``release-1`` (commit 11c3948) continued at commit b4dc210. The stages up to the
-detailed route were reused unchanged, because their inputs had not changed, and the two
-ECO rounds, the final database, the views and sign-off were run again. The
-clean-checkout run ``release-2`` later rebuilt a final database equal to ``eco-4``'s, and
-its sign-off gave SIGNOFF PASS. Pin positions, supply pins, macro
-placement and scan chains were compared in the files with those of ``eco-2`` (the layout
-of ``release-1``) and are the same.
+The final database of ``release-3`` is the same file as that of ``eco-4``, the layout on
+which those misses were closed. ``eco-4`` is the detailed route ``route-2`` followed by
+two rounds of the timing ECO, each of which also sizes or buffers the drivers that
+sign-off's extraction shows over a slew or load limit. It was ``release-1``'s build
+continued at commit b4dc210, whereas ``release-3`` rebuilt every stage from synthesis.
+
+Every measured figure below was read from ``release-3``: its final database, its
+hand-off views, its sign-off run and its own checks. Each figure names its run, except
+the outline, pin, supply and macro figures, which are all from ``release-3``. A figure
+from an older run says so where it stands. Pin positions, supply pins, macro placement
+and scan chains were compared in the files between ``eco-4`` and ``eco-2`` (the layout
+of release 1.0) and are the same, so the chip sees no change in them from release 1.0.
 
 Outline and pins
 ----------------
@@ -44,7 +46,7 @@ macro rows, and the pins are placed inside it.
      - layer
      - pins
      - window (um along the edge)
-     - pins placed (um, ``eco-4``)
+     - pins placed (um, ``release-3``)
    * - west
      - ``rx_i_data``, ``rx_i_k``, ``rx_i_cv``, ``rx_i_valid``
      - met3
@@ -77,10 +79,11 @@ macro rows, and the pins are placed inside it.
      - x 1,996.6 to 2,014.1
 
 The west windows lie between the two macro rows, the north window between the two
-halves of the event queue, and the south window east of the connection table. The window
-figures are those given for ``eco-2`` and were not read again, but ``eco-4`` reuses the
-same floorplan database unchanged. The position of every pin, by bus, is in the view
-``haarbank_lpc_pins.txt``, and its exact shape in the abstract.
+halves of the event queue, and the south window east of the connection table. The
+windows are those that the floorplan stage of ``release-3`` logged when it placed the
+pins. The placed spans were read from its abstract and its pin map, which agree with
+each other and with the pins of its final DEF. The position of every pin, by bus, is in
+the view ``haarbank_lpc_pins.txt``, and its exact shape in the abstract.
 
 The abstract
 ~~~~~~~~~~~~
@@ -92,7 +95,7 @@ signal pin carries the antenna gate and diffusion areas of the cells on its port
 check sees what a wire into the pin is connected to. The metal of the block's own side of
 the port net is not stated as a partial area. Every port has a buffer or an output
 driver right behind its pin, except ``apb_paddr[1:0]``, which are not read
-(``eco-4``, ``signoff-6``).
+(``release-3``).
 
 Supply
 ------
@@ -138,13 +141,13 @@ macro. The specification's limit is 3% per rail.
      - run
    * - power, ``workload`` (estimate, typical SRAM views)
      - 95.4 mW, of which 43.6 mW in the macros
-     - ``signoff-6``
+     - ``release-3``
    * - static drop, ``VPWR``
      - 0.27% (4.9 mV)
-     - ``signoff-6``
+     - ``release-3``
    * - static drop, ``VGND``
      - 0.27% (4.9 mV)
-     - ``signoff-6``
+     - ``release-3``
 
 These drops are the block's own, from its pins inward. The chip's grid adds its drop up
 to those pins, so the two must be budgeted together at the chip level.
@@ -196,10 +199,10 @@ its own clock to release, so a stopped clock stalls a switch or the release of
 port budgets of the east pins count from the mean clock arrival at our registers, so the
 capture buffer must be balanced to that mean, not to ``clk_core_o``. The forwarded clock
 arrives slightly after the mean. The figures below are rising edges with the ports
-driven by a ``buf_4`` and ``clk_core_o`` loaded with 10 fF, taken from the headers of the
-hand-off SDCs of ``eco-4`` (the first row from ``scan_shift``, where the shift clock takes
-the same path from the ``clk_hi`` pin). The second and the last row are differences of
-those header figures.
+driven by a ``buf_4`` and ``clk_core_o`` loaded with 10 fF, taken from the headers of
+the hand-off SDCs of ``release-3`` (the first row from ``scan_shift``, where the shift
+clock takes the same path from the ``clk_hi`` pin). The second and the last row are
+differences of those header figures.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +307,7 @@ and the pins then take their test values. Whatever the core clock does while
 
    * - chain (``scan_in`` to ``scan_out`` bit)
      - clock tree
-     - flip-flops (``eco-4``)
+     - flip-flops (``release-3``)
    * - 0, 1, 2
      - ``clk_core``
      - 1,635 each
@@ -383,7 +386,7 @@ part of the period that the outside takes, and the minimum is 0 ns everywhere.
 In ``scan_shift`` every port is timed against the one shift clock. The hand-off SDCs
 carry these budgets as plain numbers, with the mean arrival of each clock at that corner
 folded in. Read alone with the hand-off netlist and SPEF in OpenSTA, they give this
-worst slack at the ports (in ns, ``eco-4``).
+worst slack at the ports (in ns, ``release-3``).
 
 .. list-table::
    :header-rows: 1
@@ -419,16 +422,91 @@ worst slack at the ports (in ns, ``eco-4``).
      - +11.997
      - +0.243
 
-Sign-off's own figures differ from these. Over every port group they differed by up to
-0.13 ns at ss and 0.05 ns at ff on ``route-1``, and that full comparison was not made
-again. On ``eco-4`` only the port figures that sign-off's report names were compared.
-Sign-off's worst input setup in ``func_lo`` at ss is +0.865 ns (``apb_paddr[5]``), its
-worst output setup in ``func_hi`` at ss +4.737 ns (``cap_stream[86]``) and its worst
-output hold in ``func_hi`` at ff +0.227 ns (``apb_prdata[5]``), all from ``signoff-6``.
-The hand-off SDCs give +0.993, +4.647 and +0.177 ns for the same worst cases.
-Sign-off's SDC names a reference register near the mean instead of a number, and the 5%
-OCV derate then applies to that register's clock path as well. In ``scan_shift`` every
-port meets hold in ``signoff-6``, the closest being ``scan_in`` at +0.048 ns (ff).
+Sign-off's own port figures differ from these. For ``release-3`` we compared them over
+every port group, in ``func_hi``, ``func_lo`` and ``scan_shift`` at ss and ff, for setup
+and for hold. The hand-off side is the worst slack per group that each of the six SDCs
+gives when read alone (``logs/7_sdc_check_*.txt``), and that of the four timing models,
+whose constraint and delay tables were evaluated by a short script with the same port
+delays and 10 fF on each output, not by a timer. The sign-off side is
+the worst of the per-endpoint slacks that sign-off's timing check wrote for that mode and
+corner, taking the paths that start at an input of the group or end at an output of it.
+Sign-off keeps only the worst path to each endpoint, so a port path that is not the
+worst at its register is not in its list. The table gives the view's slack less
+sign-off's, in ns, so a positive figure means that the view is the more optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - SDC, ss
+     - SDC, ff
+     - model, ss
+     - model, ff
+   * - ``rx_i`` in
+     - +0.094 to +0.132
+     - +0.032 to +0.055
+     - +0.292 to +0.294
+     - +0.099 to +0.129
+   * - ``rx_t`` in
+     - +0.094 to +0.154
+     - +0.048 to +0.051
+     - +0.088 to +0.368
+     - +0.032 to +0.148
+   * - ``apb`` in
+     - +0.128 to +0.132
+     - +0.050 to +0.051
+     - +0.049 to +0.794
+     - +0.035 to +0.204
+   * - ``apb`` out
+     - -0.132 to -0.128
+     - -0.051 to -0.050
+     - -0.124 to +0.125
+     - -0.048 to +0.040
+   * - ``cap`` out
+     - -0.132 to -0.090
+     - -0.051 to -0.036
+     - -0.232 to +0.247 (``func_hi``)
+     - -0.087 to +0.085 (``func_hi``)
+   * - ``scan_in``, ``scan_en``, ``scan_mode`` in
+     - +0.090 to +0.132
+     - +0.036 to +0.055
+     - +0.090 to +0.297 (``func_hi``)
+     - +0.046 to +0.123 (``func_hi``)
+   * - ``scan_out`` out (``scan_shift``)
+     - -0.132
+     - -0.051
+     - no model
+     - no model
+   * - resets, setup side (``func_hi`` and ``func_lo``)
+     - 0.000
+     - 0.000
+     - not compared
+     - not compared
+
+The SDCs are optimistic on every input, by at most 0.154 ns at ss (``rx_t`` hold) and
+0.055 ns at ff, and pessimistic on every output, by at most 0.132 ns at ss and 0.051 ns
+at ff. That is about 5% of each clock's mean arrival, because sign-off's SDC names a
+reference register near the mean instead of a number, and the 5% OCV derate then applies
+to that register's clock path as well. The mean arrivals in the SDC headers are the same
+as sign-off's own clock arrival figures, to the 0.1 ps that the headers give, for every
+clock at ss and ff. Sign-off's port skew check finds the port registers at most 0.211 ns
+from the mean in the functional modes (``rxclk_t`` at ss) and 0.509 ns in
+``scan_shift``. The reset figures are the same because neither side sets a delay on
+those ports.
+
+The models carry no OCV derate and no driving cell, so they depart further, most on long
+input paths. The largest group difference is 0.794 ns on the APB inputs in ``func_lo``
+at ss, where the model's worst is +1.660 ns (``apb_paddr[8]``) and sign-off's +0.865 ns
+(``apb_paddr[5]`` to the read data register). For ``apb_paddr[5]`` itself the model
+gives +1.977 ns, 1.112 ns above sign-off. The models refer the core-clock ports
+(``cap_*`` and the scan inputs of the core chains) to ``clk_hi`` or ``clk_lo`` rather
+than ``clk_core``. We compared them in ``func_hi`` only, adding the ``clk_hi`` to mux
+output delay of the ``scan_shift`` SDC headers, because no view gives that delay on the
+``clk_lo`` side. The chip must apply its own OCV derate to the models.
+
+Sign-off meets setup and hold at every port in all three modes. The closest port holds
+are ``scan_in[3]`` at +0.048 ns in ``scan_shift`` at ff and ``rx_t_data[26]`` at
++0.059 ns in ``func_hi`` at ff (``release-3``).
 
 Memories
 --------
@@ -492,7 +570,8 @@ Hand-off views
 
 ``make views`` builds every view into ``build/flow/handoff/`` (``BUILD`` selects another
 build) from ``6_final.odb``, the database that ``make signoff`` signs. No view is
-committed.
+committed. The views of release 1.1 are those that ``release-3`` built at commit 35d23cc.
+Later commits change the flow, so a build of a later checkout is not release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -528,12 +607,15 @@ committed.
 
 There is one SDC for each mode and corner, because each port delay includes the mean
 clock arrival at that corner (1.80 ns for the core clock at ss and 0.72 ns at ff,
-``eco-4``). Each file states those arrivals in its header and sets its units. It names
-ports and leaf pins of the hand-off netlist, and it needs the kit's Liberty of its corner
-and the SRAMs' Liberty for its library cell names. Latencies are those of OpenSTA, which
-counts the core clock's from the mux output, where the SDC creates it. A tool that adds
-a generated clock's source latency will place the core clock later (0.93 ns at ss,
-``eco-4``) and must be told so.
+``release-3``). Each file states those arrivals in its header and sets its units. It
+names ports and leaf pins of the hand-off netlist, and it needs the kit's Liberty of its
+corner and the SRAMs' Liberty for its library cell names. Latencies are those of
+OpenSTA, which counts the core clock's from the mux output, where the SDC creates it. A
+tool that adds a generated clock's source latency will place the core clock later (0.93
+ns at ss, ``release-3``) and must be told so. OpenSTA itself prints warning 1062 when it
+times a functional SDC (the generated clock ``clk_core`` has no path from its master
+clock), and starts the core clock at the mux output for that reason. Sign-off's timing
+prints the same warning.
 
 ``make views`` reads each SDC alone in OpenSTA with the hand-off netlist and fails on any
 message, an unmatched object included, and it reads each timing model alone as well.
@@ -544,9 +626,9 @@ through the macros' typical views reach a port. They are written without a drivi
 cell, so each arc starts from a sharp edge at its pin, and the chip's own drivers add
 the effect of their slew. With a ``buf_4`` on ``clk_hi`` and 10 fF on ``clk_core_o``,
 for example, the path to ``clk_core_o`` takes 3.16 ns at ss (the ``scan_shift`` SDC
-header, ``eco-4``). The rising-edge arc from ``clk_hi`` to ``clk_core_o`` in the
+header, ``release-3``). The rising-edge arc from ``clk_hi`` to ``clk_core_o`` in the
 ``func_hi`` model at ss gives 2.87 ns at 6.68 fF and 2.93 ns at 24.4 fF, the two table
-loads either side of 10 fF (``eco-4``). The model's arc was not evaluated at 10 fF
+loads either side of 10 fF (``release-3``). The model's arc was not evaluated at 10 fF
 itself.
 
 ``clk_core_o`` appears in the models as an output launched by ``clk_hi`` (``func_hi``)
@@ -558,17 +640,11 @@ and SPEF.
 Sign-off state
 --------------
 
-The sign-off run ``signoff-6`` of ``eco-4`` ended in SIGNOFF FAIL, and the only items that
-failed were
-the pending rows for slack and electrical. Sign-off reported both as stale, because
-nothing failed under them any more. With the two rows removed (commit 9754c2b), the full
-sign-off ``signoff-7`` of the same final database gave SIGNOFF PASS for ``haarbank_lpc``
-in ``func_hi``, ``func_lo`` and ``scan_shift``. Note that ``eco-4`` was not built by a
-``make signoff`` from a clean checkout, which is what the project counts as a release, and
-the clean-checkout run ``release-2`` rebuilt the same final database, whose sign-off
-gave SIGNOFF PASS.
+The sign-off of ``release-3`` gave SIGNOFF PASS for ``haarbank_lpc`` in ``func_hi``,
+``func_lo`` and ``scan_shift``, with 28 checks passed and no pending row. The project's
+own checks all passed on the same final database.
 
-The two misses of ``eco-2`` compare as follows:
+The two misses of release 1.0 (its layout ``eco-2``) compare as follows:
 
 .. list-table::
    :header-rows: 1
@@ -576,7 +652,7 @@ The two misses of ``eco-2`` compare as follows:
 
    * - item
      - ``eco-2`` (``signoff-3``)
-     - ``eco-4`` (``signoff-6``)
+     - ``release-3``
    * - setup, ``func_hi``, ss
      - -0.268 ns on 23 endpoints (TNS -3.98 ns), worst from ``u_tracker.ev_lane_valid[0]`` to ``u_evq.g_entry[3].entry[44]``
      - +0.057 ns, worst from ``u_link_i.s3_mark`` to ``u_tracker.s4_detail[4]``
@@ -588,11 +664,11 @@ The two misses of ``eco-2`` compare as follows:
      - 0 pins over in every mode and corner, worst ``u_tracker.u_table_lo.u_sram/dout0[15]`` at 15.34 fF (ss) against 27.56 fF
 
 Setup in ``func_lo`` at ss is met by +0.865 ns, and hold is met in every mode at every
-corner, the closest being +0.031 ns in ``scan_shift`` at ff (both ``signoff-6``). The
-project's clock report passes on ``eco-4`` with sign-off's ss SPEF, with a core clock
-insertion delay of 3.050 ns to the farthest register and a skew of 0.416 ns. The
-``scan_shift`` constraints hold the four resets inactive, as the tester does, so that
-mode has no removal check from the resets. The macro figures rest on typical views, as
-said above, and DRC and LVS do not look inside the macros. The clock switch itself is
-checked only by simulation without delays, not by static timing (see the run record
-Clock switching).
+corner, the closest being +0.031 ns in ``scan_shift`` at ff (both ``release-3``). The
+project's clock report passes on the final database of ``release-3`` with sign-off's ss
+SPEF, with a core clock insertion delay of 3.050 ns to the farthest register and a skew
+of 0.416 ns. The ``scan_shift`` constraints hold the four resets inactive, as the tester
+does, so that mode has no removal check from the resets. The macro figures rest on
+typical views, as said above, and DRC and LVS do not look inside the macros. The clock
+switch itself is checked only by simulation without delays, not by static timing (see
+the run record Clock switching).
