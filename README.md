@@ -72,6 +72,9 @@ clock trees, scan chains with their shift check, the GDS, the hand-off views
   on a scratch copy) and a ring push match that needs 256 waiting results (runs/tests.rst).
   `release-3` counted the `counters` extra bench, which catches the counter carry, and
   `signoff-6` on the same sources did not; the cause was not found (runs/release_1_1.rst).
+- The hand-off views are optimistic at the ports against sign-off: the plain SDCs by up to
+  0.154 ns on inputs, the timing models (no OCV derate) by up to 1.11 ns on one APB path
+  (doc/integration.rst, port budgets).
 - The SAS primitive values were typed from the SAS primitive table and not compared with
   the standard's text here (runs/tests.rst).
 - Outstanding-frame records are exact only while EOFs are at least 3 cycles apart, and an
