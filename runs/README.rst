@@ -303,6 +303,51 @@ the stage was not reached, so the figure does not exist yet.
      - n/a
      - 0 (DRC and LVS clean)
      - SIGNOFF PASS, 28 checks passed; every own check passes; final database equal to ``eco-4``'s; record in ``release_1_1.rst``
+   * - ``trunk-1``
+     - the flow of b68196e without the spare cells (trunk rule, free mux enables, ECO fixes), 8 threads
+     - detailed route; ECO rounds still running at the commit
+     - -0.323 at global route
+     - -2.45 at global route
+     - ff +0.045 at global route
+     - 0 (met3 22.08%, met4 10.69%)
+     - 0
+     - 245 trunks under the rule, 5,777 met3/met4 segments at its width; ECO's first session stopped on an escaped flop name, fixed
+   * - ``size-probe-2``
+     - ECO script of b68196e on ``release-3``'s routed database
+     - sizing step only, no change written
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``o21ai_0`` sized to ``o21ai_2`` where ``release-3`` buffered it
+   * - ``spares-1``
+     - first spare script, on ``release-3``'s placement checkpoint, 4 threads
+     - placement and scan stage
+     - +0.091 at placement
+     - 0
+     - +0.053
+     - n/a
+     - n/a
+     - 993 spares in 106 groups, 141.3 um reach (channels left out), 43.8% utilization
+   * - ``spares-probe-2``
+     - present spare script on ``release-3``'s placed database, no timing
+     - spare step and legalization
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,063 spares and 231 ties in 112 groups, 141.4 um reach with the channel cells
+   * - ``spares-2``
+     - the merged flow (spares, trunk rule, free enables, ECO fixes), 8 threads
+     - detailed route at the commit
+     - -0.180 at global route
+     - -1.22 at global route
+     - +0.263 (ss) at global route
+     - 0 (met4 10.68%)
+     - n/r
+     - 1,063 spares in 112 groups, 140.7 um reach; picture ``spares.png``
 
 How the closed layout came to its release: ``eco-4`` is ``release-1``'s clean-checkout
 build of 11c3948 continued at 99f4708 and b4dc210, which reused the stages up to the
@@ -316,7 +361,8 @@ passed, but its own checks had not finished when the session ended, and a contin
 does not count as a release record. ``release-3`` then rebuilt the same database in one
 run and is the record of release 1.1.
 
-Records: ``release_1_1.rst`` (the release 1.1 run), ``synth_count.rst`` (cell counts and the stage count), ``place.rst`` (the
+Records: ``release_1_1.rst`` (the release 1.1 run), ``trunk_rule.rst`` (the trunk rule,
+the timed mux enables and the ECO's sizing on the way to release 1.2), ``synth_count.rst`` (cell counts and the stage count), ``place.rst`` (the
 placed design against the 5% criterion), ``cts_trial.rst`` (the first clock trees and
 their insertion delay), ``grt_trial.rst`` (the first global route and why antenna repair
 did not finish), ``first_pass.rst`` (placement at the 45% outline, scan chains, the

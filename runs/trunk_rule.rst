@@ -1,0 +1,143 @@
+Clock trunk rule, timed mux enables and the ECO's sizing: trials for release 1.2
+==============================================================================
+
+Run ``trunk-1`` is ``make gds THREADS=8`` of the release 1.1 flow with three changes and no
+spare cells: the trunk rule kept into the layout (flow/clock_trunk.tcl, the global route
+stage and the ECO), the clock mux enables left free in the functional SDCs, and the ECO's
+sizing step with a drive number of 0 counted as the weakest. It ran in a build folder of
+its own beside ``release-3``, so its stage times are longer than that run's. It started
+from synthesis, and its netlist, placement and trees came out as ``release-3``'s: the free
+enables changed no repair (same slack at placement and after the trees).
+
+Global route
+------------
+
+The global route stage takes the rule off for its repairs under incremental routing, puts
+it back on the nets between tree drivers and routes the whole design again.
+
+.. code-block:: text
+
+   non-default rules removed: 243 nets
+   step repair on global routes: 290 s
+   clock nets under the trunk rule: 245
+   met3   602329   133006   22.08%   0 / 0 / 0
+   met4   381676    40789   10.69%   0 / 0 / 0
+   Total 2079403   424211   20.40%   0 / 0 / 0
+   step global route with the trunk rule: 67 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - first global route, no rule
+     - global route with the rule
+   * - met3 / met4 usage
+     - 21.45% / 9.10%
+     - 22.08% / 10.69%
+   * - overflowed edges
+     - 0
+     - 0
+   * - wire length
+     - 3,946,772 um
+     - 4,000,288 um
+   * - setup ``func_hi`` ss, global-route estimate
+     - -0.493 ns (``release-3``, after repair)
+     - -0.323 ns (TNS -2.45 ns)
+
+The earlier trial that kept the rule (runs/cts_redesign.rst) had 5 overflowed met4 edges.
+Its congestion report went with that build folder, so where those edges were could not be
+read again. With the present trees and the global route stage's layer adjustments the
+route with the rule has none. ``trunk-1`` ran no repair with the rule on, so GRT-0183 was
+not met; the earlier record places it under the repairs' incremental routing. The antenna
+rounds of the detailed route stage route incrementally with the rule on, and they passed
+(74 and 7 nets rerouted), so the rule alone does not bring the error.
+
+Detailed route and the clock report
+-----------------------------------
+
+The detailed route ended at 0 violations (2,906 s, against 2,216 s in ``release-3`` with
+the two runs sharing the machine), and two antenna rounds took 927 s and 701 s. The clock
+report's new items, with placement estimates on the routed database:
+
+.. code-block:: text
+
+   PASS  trunk rule: all 245 nets between tree drivers under clock_trunk
+   PASS  trunk wires: 5777 met3 and met4 segments, all at the rule's width
+   clock report: all passed
+
+The same report on ``release-3``'s routed database (5_2_route.odb, no rule) fails, as it
+must:
+
+.. code-block:: text
+
+   FAIL  trunk rule: 245 of 245 nets between tree drivers have the default rule, ...
+   FAIL  trunk wires: 193 nets between tree drivers have met3 or met4 segments at the default width ...
+
+The query of the nets first missed 100 of the tree stage's 243: repair had resized tree
+inverters to plain ``inv`` and ``buf`` cells, and antenna diodes on a net broke the rule
+that every load is a tree driver. Tree drivers now include those cells and every delay
+cell, and diodes are passed over.
+
+ECO with the rule
+-----------------
+
+The first ECO session stopped in the sizing step with ``invalid command name "NULL"``:
+the timer prints a flop's name without the escapes that the database keeps
+(``u_link_i.s3_ftype\[6\]$_DFF_PN0_``), so ``findInst`` found nothing. The step now takes
+each driver from the timer's own cell object. ``release-3`` had no such driver over a
+limit and did not meet the fault. Started again, the first round took the rule off 245
+nets, levelled two rx leaves (a ``clkbuf_8`` in front of ``rxclk_i_level1_7`` and
+``rxclk_t_level1_9``), sized 38 drivers and buffered one, and changed 460 cells in its
+first pass and none in its second. Its route step put the rule on 247 nets (the two new
+ones included) and needed five starts because of DRT-1231 at pins whose nets were
+untouched, as in earlier ECO runs. The second round and the final database had not
+finished when this record was written; the clock report on the final database is the
+check that the rule survived both rounds.
+
+Sizing a drive-0 cell
+---------------------
+
+``size-probe-2`` ran the sizing step of the present ECO script on ``release-3``'s routed
+database with that run's own first-round parasitics, and stopped before any change. The
+``o21ai_0`` that the release 1.1 flow buffered is now sized instead:
+
+.. code-block:: text
+
+   release-3:    driver _38718_ (sky130_fd_sc_hd__o21ai_0, largest of its family): worst ratio to limit 1.11, buf_4 eco_load_buffer__38718_23751 beside it
+   size-probe-2: driver _38718_: sky130_fd_sc_hd__o21ai_0 to sky130_fd_sc_hd__o21ai_2 (worst ratio to limit 1.11, drive wanted 1.1)
+
+Enable timing of the clock mux
+------------------------------
+
+With the case analysis off the gates' enable pins, both gates are timed against their own
+clocks in both functional modes. On ``trunk-1``'s tree database with placement estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - path (setup / hold, ns)
+     - ``func_hi`` ss
+     - ``func_hi`` ff
+     - ``func_lo`` ss
+     - ``func_lo`` ff
+   * - ``hi_enabled`` to ``u_gate_hi`` GATE
+     - +2.893 / +9.013
+     - +4.964 / +7.277
+     - +2.543 / +9.013
+     - +4.614 / +7.277
+   * - ``lo_enabled`` to ``u_gate_lo`` GATE
+     - +9.017 / +15.716
+     - +11.248 / +13.780
+     - +8.667 / +15.716
+     - +10.898 / +13.780
+
+Sign-off's slack check has not timed these paths yet. The switching record's enable table
+comes from the release 1.2 run, which has not been made.
+
+Not run
+-------
+
+Sign-off was not run on ``trunk-1``. Its routed insertion delay and skew with the rule,
+against release 1.1's, need sign-off's extraction of its final database.
