@@ -59,13 +59,36 @@ netlist with its constants swept, placement and routing at the frozen outline, t
 clock trees, scan chains with their shift check, the GDS, the hand-off views
 (`make views`, doc/integration.rst) and CI. `signoff/pending` is empty.
 
+## After release 1.1
+
+Release 1.1 is built from its commit, 35d23cc. The flow on main has moved on towards
+release 1.2 and builds a different layout:
+
+- spare cell groups placed after global placement (doc/plan.rst, section on spare cells;
+  `make spares`), 1,063 spares in 112 groups within 150 um of every logic cell;
+- the clock trees' trunk rule kept into the layout, through the global route stage's
+  repairs and both ECO rounds, and a clock report that fails on a trunk without it;
+- the clock mux's gate enables timed in both functional modes;
+- the ECO's sizing step with a drive number of 0 counted as the weakest, and drivers taken
+  by their database names.
+
+Run `trunk-1` carried the rule through the detailed route with 0 overflow and 0 violations,
+and `spares-2` (the whole of it) reached the detailed route with setup at -0.180 ns at
+global route; neither has an extracted sign-off yet (runs/trunk_rule.rst). Release 1.3's
+trigger interrupt is specified (doc/interface.rst, doc/eco_trigger_irq.rst) as a patch in
+eco/ for a metal-only ECO of release 1.2's layout, which does not exist yet.
+
 ## Open items and known weaknesses
 
 - The double-width rule for the clock trees' inner nets is not in the release 1.1 layout,
   since the global route stage takes it off (GRT-0183, review finding R24; runs/cts_redesign.rst).
 - Release 1.1 has no spare cells, so a logic fix needs every mask again.
-- The ECO's sizing step counts a drive number of 0 as the largest of its family, so an
-  `o21ai_0` got a buffer beside it where a larger `o21ai` would have served (runs/eco.rst).
+- The spare groups' distance to their anchor registers, a dry run that maps a change onto
+  free spares and one that releases a single spare are not checked yet (review findings
+  R29 to R32).
+- In the release 1.1 flow, the ECO's sizing step counts a drive number of 0 as the largest
+  of its family, so an `o21ai_0` got a buffer beside it where a larger `o21ai` would have
+  served (runs/eco.rst). Main sizes it (`size-probe-2`, runs/trunk_rule.rst).
 - A rerun of the ECO in a working build once stopped with a Tcl error whose cause was not
   shown, most likely the script changing during the run (runs/eco.rst).
 - Two mutants survive: a pending-connection bit that no input reaches (a k-induction proof
