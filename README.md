@@ -133,8 +133,9 @@ The test command is the sign-off of the sources:
 
 CI runs it through `bash .ci/run`, which adds coverage and the mutant check, the flow
 through the first global placement and scan stitching (`make global-place global-scan`),
-`signoff run ... --early` on that database, and the project's own checks with their
-failure tests. It takes about 20 minutes on 15 cores and ends with a line counting the
+`signoff run ... --early` on that database, the project's own checks with their
+failure tests (the spare check among them), and the trigger interrupt patch's check and
+the bench on the patched RTL (`make eco-irq-check eco-irq-bench`, eco/eco.mk). It takes about 20 minutes on 15 cores and ends with a line counting the
 steps passed and failed.
 
 The stages, in order: `make synth`, `make floorplan`, `make place` (timing-driven
@@ -155,9 +156,10 @@ extraction of it. `make signoff` builds the final database from the second round
 `ROUTED_ODB=build/flow/5_2_route.odb` skips the ECO). Every stage redoes itself when the content of its inputs changes.
 
 The project's own checks: `make check-floorplan` (utilization, macros, pins, halos,
-channels), `make clock-report` (insertion delay and skew at ss on the tree stage's
+channels), `make spares` (the spare groups' count, reach, ties and dont_touch), `make clock-report` (insertion delay and skew at ss on the tree stage's
 database, or with `CLOCK_ODB` and `CLOCK_SPEF` on another one with its extracted
-parasitics, as `make signoff` runs it on the final database), `make scan-shift` (a pattern through every chain of a gate-level
+parasitics, as `make signoff` runs it on the final database; it also fails on a clock
+trunk without its rule or with default-width met3 and met4 wires), `make scan-shift` (a pattern through every chain of a gate-level
 netlist), `make reset-check` (a four-state Icarus simulation in which no control
 output is unknown after reset) and `make bench-figures` (latency and clock switching
 from the testbench's own runs). Each has a `test-` target that runs it on a bad input
