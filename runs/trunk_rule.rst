@@ -91,9 +91,26 @@ nets, levelled two rx leaves (a ``clkbuf_8`` in front of ``rxclk_i_level1_7`` an
 ``rxclk_t_level1_9``), sized 38 drivers and buffered one, and changed 460 cells in its
 first pass and none in its second. Its route step put the rule on 247 nets (the two new
 ones included) and needed five starts because of DRT-1231 at pins whose nets were
-untouched, as in earlier ECO runs. The second round and the final database had not
-finished when this record was written; the clock report on the final database is the
-check that the rule survived both rounds.
+untouched, as in earlier ECO runs. It ended with 0 routing violations after one antenna
+round. The clock report on the first round's database, with placement estimates since
+sign-off had not extracted it:
+
+.. code-block:: text
+
+   PASS  clk_core  farthest register   3.149 ns  limit 3.50
+   PASS  clk_core  register skew       0.417 ns  limit 0.60
+   PASS  rxclk_i   register skew       0.438 ns  limit 0.50
+   PASS  rxclk_t   register skew       0.409 ns  limit 0.50
+   PASS  pclk      register skew       0.291 ns  limit 0.50
+   PASS  trunk rule: all 247 nets between tree drivers under clock_trunk
+   PASS  trunk wires: 3820 met3 and met4 segments, all at the rule's width
+
+The same 192 trunks have met3 or met4 wire as after the detailed route. The segment
+count fell from 5,777 because the router writes every net's wire back in fewer pieces,
+also on nets that the ECO did not touch. These skews are estimates and cannot be set
+against ``release-3``'s extracted 0.381 and 0.365 ns. The second round had not finished
+when this record was written, so the rule's survival of both rounds and the routed
+insertion and skew with sign-off's extraction are still open.
 
 Sizing a drive-0 cell
 ---------------------
