@@ -417,7 +417,9 @@ proc buffer_driver {inst cell master need ratio} {
     }
     set box [$inst getBBox]
     set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    set tag [string map {/ _ . _ \[ _ \] _} $inst_name]
+    # plain characters only: a flop's escaped name (s3_ftype\[6\]$_DFF_PN0_) carried into a
+    # net name made sign-off's SPEF unreadable (STA-1670 in trunk-1's second round)
+    regsub -all {[^A-Za-z0-9_]} $inst_name _ tag
     if {[llength [get_ports -quiet -of_objects $net]]} {
         puts "driver $inst_name ($master) drives a port; left to repair_design"
         return 0
@@ -538,7 +540,7 @@ proc restore_sram_receivers {} {
             set net [get_nets -of_objects [get_pins [$inst getName]/$pin_name]]
             set load [$net capacitance $scene max]
             if {$load <= 20e-15} continue
-            set tag [string map {/ _ . _ \[ _ \] _} [$inst getName]_$pin_name]
+            regsub -all {[^A-Za-z0-9_]} [$inst getName]_$pin_name _ tag
             set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_full_name $net] \
                 -location [sram_pin_site [$inst getBBox] [$iterm getBBox]] \
                 -buffer_name eco_sram_receiver_$tag -net_name eco_sram_data_$tag]

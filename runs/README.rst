@@ -305,7 +305,7 @@ the stage was not reached, so the figure does not exist yet.
      - SIGNOFF PASS, 28 checks passed; every own check passes; final database equal to ``eco-4``'s; record in ``release_1_1.rst``
    * - ``trunk-1``
      - the flow of b68196e without the spare cells (trunk rule, free mux enables, ECO fixes), 8 threads
-     - detailed route; ECO rounds still running at the commit
+     - first ECO round; the second stopped at extraction (STA-1670 on a buffer name with escapes, fixed)
      - -0.323 at global route
      - -2.45 at global route
      - ff +0.045 at global route

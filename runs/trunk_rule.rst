@@ -108,8 +108,21 @@ sign-off had not extracted it:
 The same 192 trunks have met3 or met4 wire as after the detailed route. The segment
 count fell from 5,777 because the router writes every net's wire back in fewer pieces,
 also on nets that the ECO did not touch. These skews are estimates and cannot be set
-against ``release-3``'s extracted 0.381 and 0.365 ns. The second round had not finished
-when this record was written, so the rule's survival of both rounds and the routed
+against ``release-3``'s extracted 0.381 and 0.365 ns.
+
+The second round stopped before its first session. Sign-off's extraction of the first
+round's database wrote a SPEF that its own reader refused:
+
+.. code-block:: text
+
+   ERROR parasitics   0 of 1 items passed, 40 s
+   error run: openroad exited with 1: [ERROR STA-1670] .../parasitics/ss_100C_1v60.spef line 50650, syntax error
+
+The line holds ``*51570 eco_load_net_u_link_i_s3_ftype\_6\_\$_DFF_PN0_23744``, the net of
+the buffer that the sizing step put beside an ``sdfrtp_4`` flop. Since drivers are taken
+by their database names, the escapes of the flop's name went into the new buffer's and
+net's names. The ECO now builds those names from letters, digits and underscores only.
+``trunk-1`` was not run again, so the rule's survival of the second round and the routed
 insertion and skew with sign-off's extraction are still open.
 
 Sizing a drive-0 cell
