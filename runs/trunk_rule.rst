@@ -121,7 +121,9 @@ round's database wrote a SPEF that its own reader refused:
 The line holds ``*51570 eco_load_net_u_link_i_s3_ftype\_6\_\$_DFF_PN0_23744``, the net of
 the buffer that the sizing step put beside an ``sdfrtp_4`` flop. Since drivers are taken
 by their database names, the escapes of the flop's name went into the new buffer's and
-net's names. The ECO now builds those names from letters, digits and underscores only.
+net's names. The ECO now builds those names from letters, digits and underscores only: its
+sizing step on ``trunk-1``'s routed database, run alone, names the buffer
+``eco_load_buffer_u_link_i_s3_ftype__6____DFF_PN0_23744``.
 ``trunk-1`` was not run again, so the rule's survival of the second round and the routed
 insertion and skew with sign-off's extraction are still open.
 
