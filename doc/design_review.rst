@@ -216,7 +216,7 @@ the release that needs it, and the row stays until a run covers it.
      - The ECO's route step routes the rerouted trunks on guides made without the rule, and no ECO round had run with the rule kept.
      - low
      - The detailed router draws the trunks at the rule's width within those guides. The ECO record reports the trunks' wires.
-     - Run ``trunk-1``'s ECO rounds and the clock report's wire check on its final database
+     - Run ``trunk-1``: its first ECO round kept the rule on all 247 trunks with every met3/met4 segment at its width; its second round stopped at extraction on a buffer name (fixed), so both rounds and sign-off's extraction are still open
    * - R34
      - A fire that follows its arm while the status loop is busy with another change never raises the interrupt: the pclk side sees no word with the fire status clear in between, and no rule on the pclk side alone can tell.
      - high
