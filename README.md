@@ -72,9 +72,10 @@ release 1.2 and builds a different layout:
 - the ECO's sizing step with a drive number of 0 counted as the weakest, and drivers taken
   by their database names.
 
-Run `trunk-1` carried the rule through the detailed route with 0 overflow and 0 violations,
-and `spares-2` (the whole of it) reached the detailed route with setup at -0.180 ns at
-global route; neither has an extracted sign-off yet (runs/trunk_rule.rst). Release 1.3's
+Run `trunk-1` carried the rule through the detailed route (0 overflow, 0 violations) and
+the first ECO round; its second round stopped at a buffer name with escapes, since fixed.
+`spares-2` (the whole of it) reached the ECO with setup at -0.180 ns at global route.
+Neither has an extracted sign-off yet (runs/trunk_rule.rst). Release 1.3's
 trigger interrupt is specified (doc/interface.rst, doc/eco_trigger_irq.rst) as a patch in
 eco/ for a metal-only ECO of release 1.2's layout, which does not exist yet.
 
