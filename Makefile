@@ -165,7 +165,7 @@ scan: $(BUILD)/3_scan.odb
 
 # 4: clock trees, the SDC read again with propagated clocks, setup and hold repair
 $(BUILD)/4_cts.inputs: FORCE $(BUILD)/3_scan.odb
-	@$(call stamp,$@,flow/common.tcl flow/cts.tcl $(SDC_DIR)/*.sdc $(BUILD)/3_scan.odb,$(THREADS))
+	@$(call stamp,$@,flow/common.tcl flow/clock_trunk.tcl flow/cts.tcl $(SDC_DIR)/*.sdc $(BUILD)/3_scan.odb,$(THREADS))
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs
 	BUILD=$(BUILD) $(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
 
@@ -186,8 +186,11 @@ test-clock-report: $(BUILD)/3_place.odb
 	  echo "the clock report passed a database without clock trees" >&2; exit 1; fi
 	grep -c "^FAIL" $(LOGS)/clock_report_untreed.log
 
-# the clock report must fail where a net between tree drivers lost the trunk rule
+# the clock report must fail where a net between tree drivers lost the trunk rule, and
+# pass it on the tree stage's own database
 test-clock-rule: $(BUILD)/4_cts.odb
+	CHECK_ODB=$< BUILD=$(BUILD) $(OPENROAD) -log $(LOGS)/clock_report_trunk_rule_kept.log scripts/clock_report.tcl || true
+	grep "^PASS  trunk rule" $(LOGS)/clock_report_trunk_rule_kept.log
 	CHECK_SOURCE=$< BUILD=$(BUILD) $(OPENROAD) -log $(LOGS)/trunk_rule_removed.log tests/cases/trunk_rule_removed.tcl
 	if CHECK_ODB=$(BUILD)/tests/trunk_rule_removed.odb BUILD=$(BUILD) $(OPENROAD) \
 	    -log $(LOGS)/clock_report_trunk_rule.log scripts/clock_report.tcl; then \

@@ -840,20 +840,10 @@ puts "clock tree drivers: [dict size $drivers]"
 step_done {latencies}
 
 # Nets between tree drivers run on met3 and met4 at twice the width and spacing; leaf
-# nets keep the default rule for pin access.
-create_ndr -name clock_trunk -width {met3:met4 0.6} -spacing {met3:met4 0.6}
-set ndr_nets 0
-dict for {name info} $drivers {
-    set net [output_net [$block findInst $name]]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && ![dict exists $drivers [[$iterm getInst] getName]] && ![is_gate [$iterm getInst]]} { set leaf 1 }
-    }
-    if {$leaf} continue
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr ndr_nets
-}
-puts "clock nets under the trunk rule: $ndr_nets"
+# nets keep the default rule for pin access. The query is the one that the global route
+# stage, the ECO and the clock report use.
+source flow/clock_trunk.tcl
+assign_trunk_rule
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -74,6 +74,18 @@ must:
    FAIL  trunk rule: 245 of 245 nets between tree drivers have the default rule, ...
    FAIL  trunk wires: 193 nets between tree drivers have met3 or met4 segments at the default width ...
 
+The tree stage had its own list of trunks (243 nets), which left out the two nets from
+the ``clk_hi`` and ``clk_lo`` pin buffers, so the clock report failed on its database. It
+now uses the same query: run alone on ``trunk-1``'s scan database it puts the rule on 245
+nets with the same slack as before, and ``make test-clock-rule`` passes the report on that
+database and fails it once one trunk loses the rule:
+
+.. code-block:: text
+
+   PASS  trunk rule: all 245 nets between tree drivers under clock_trunk
+   trunk rule removed from clk_hi_pin23347
+   FAIL  trunk rule: 1 of 245 nets between tree drivers have the default rule, 0 another rule (clk_hi_pin23347)
+
 The query of the nets first missed 100 of the tree stage's 243: repair had resized tree
 inverters to plain ``inv`` and ``buf`` cells, and antenna diodes on a net broke the rule
 that every load is a tree driver. Tree drivers now include those cells and every delay

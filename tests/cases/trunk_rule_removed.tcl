@@ -3,11 +3,11 @@
 read_db $::env(CHECK_SOURCE)
 source flow/clock_trunk.tcl
 
-set trunk [clock_trunk_nets]
-if {![llength $trunk]} {
-    error "no net between tree drivers in $::env(CHECK_SOURCE)"
+set ruled [lmap net [clock_trunk_nets] { expr {[$net getNonDefaultRule] eq "NULL" ? [continue] : $net} }]
+if {![llength $ruled]} {
+    error "no net between tree drivers carries the trunk rule in $::env(CHECK_SOURCE)"
 }
-set net [lindex $trunk 0]
+set net [lindex $ruled 0]
 $net setNonDefaultRule NULL
 puts "trunk rule removed from [$net getName]"
 
