@@ -91,6 +91,37 @@ inverters to plain ``inv`` and ``buf`` cells, and antenna diodes on a net broke 
 that every load is a tree driver. Tree drivers now include those cells and every delay
 cell, and diodes are passed over.
 
+Routed slack before the ECO
+---------------------------
+
+The ECO's first session times the routed database with sign-off's own extraction of it
+(``func_hi``). That is the first extracted figure of each layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - routed database (``func_hi``, sign-off's SPEFs)
+     - ``release-3``
+     - ``trunk-1``
+     - ``spares-2``
+   * - setup WNS / TNS at ss
+     - -0.161 / -0.546 ns
+     - -0.189 / -0.460 ns
+     - -0.102 / -0.102 ns
+   * - hold WNS at ff
+     - +0.031 ns
+     - +0.013 ns
+     - -0.002 ns
+   * - pins over a slew or load limit
+     - 353
+     - 427
+     - 484
+
+Neither the rule nor the spares cost setup before the ECO. More pins are over a limit,
+which the ECO's sizing step and ``repair_design`` take on (``spares-2``'s first session
+sized 52 drivers and buffered one). Which nets the extra pins sit on was not read.
+
 ECO with the rule
 -----------------
 
