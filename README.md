@@ -74,7 +74,8 @@ release 1.2 and builds a different layout:
 
 Run `trunk-1` carried the rule through the detailed route (0 overflow, 0 violations) and
 the first ECO round; its second round stopped at a buffer name with escapes, since fixed.
-`spares-2` (the whole of it) reached the ECO with setup at -0.180 ns at global route.
+`spares-2` (the whole of it) reached the ECO, with setup at -0.102 ns and hold at -0.002 ns
+on sign-off's extraction of its routed database (`release-3`: -0.161 and +0.031 ns there).
 Neither has an extracted sign-off yet (runs/trunk_rule.rst). Release 1.3's
 trigger interrupt is specified (doc/interface.rst, doc/eco_trigger_irq.rst) as a patch in
 eco/ for a metal-only ECO of release 1.2's layout, which does not exist yet.
