@@ -146,7 +146,7 @@ SPARES_ODB ?= $(PLACED_ODB)
 spares: $(SPARES_ODB)
 	CHECK_ODB=$(SPARES_ODB) BUILD=$(BUILD) $(OPENROAD) -log $(LOGS)/check_spares.log scripts/check_spares.tcl
 
-# the spare check must fail with a group removed and a spare output connected
+# the spare check must fail with a group removed, a spare output connected and a domain group moved off its anchors
 test-spares: $(SPARES_ODB)
 	CHECK_SOURCE=$(SPARES_ODB) BUILD=$(BUILD) $(OPENROAD) -log $(LOGS)/wrong_spares.log tests/cases/wrong_spares.tcl
 	if CHECK_ODB=$(BUILD)/tests/wrong_spares.odb BUILD=$(BUILD) $(OPENROAD) \
@@ -154,6 +154,7 @@ test-spares: $(SPARES_ODB)
 	  echo "the spare check passed a wrong database" >&2; exit 1; fi
 	grep "^FAIL  reach" $(LOGS)/check_wrong_spares.log
 	grep "^FAIL  connections" $(LOGS)/check_wrong_spares.log
+	grep "^FAIL  anchors" $(LOGS)/check_wrong_spares.log
 
 # 3b: scan chains stitched by location, one clock tree per chain
 $(BUILD)/3_scan.inputs: FORCE $(BUILD)/3_place.odb

@@ -795,7 +795,9 @@ set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -or_seed 1 
 route_or_restart {*}$route_args
 step_done {detailed_route}
 
-# Rerouted long nets can break antenna rules again
+# Rerouted long nets can break antenna rules again. Their diodes keep the tie cells'
+# padding, which the detailed placer inside repair_antennas takes from this session.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10

@@ -39,6 +39,10 @@ proc diode_nets {} {
     return $nets
 }
 
+# The diodes are legalized by the detailed placer inside repair_antennas, which keeps the
+# tie cells' padding only when it is set in this session: without it a diode landed
+# against a tie cell, and the next ECO session's placement check failed (spares-2).
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     set before [diode_nets]
@@ -71,6 +75,7 @@ if {[file exists $build/reports/5_2_route_drc.rpt]} {
     close $fh
 }
 puts "routing violations: $drc_count"
+check_placement -verbose
 step_done {checks}
 
 global_connect

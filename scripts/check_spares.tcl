@@ -3,7 +3,10 @@
 
 set ::env(BUILD) [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
 source flow/common.tcl
-read_db $::env(CHECK_ODB)
+# the views and a mode's clocks, to find each domain group's anchor registers
+load_checkpoint $::env(CHECK_ODB)
+file mkdir $::build/logs
+read_mode_sdc func_hi
 
 set block [ord::get_db_block]
 set failures 0
@@ -154,6 +157,65 @@ foreach point $logic {
 verdict [expr {[llength $logic] > 0 && $worst <= $reach}] reach [format \
     "%d logic cells (%d in channel blockages), the farthest (at %.0f, %.0f um) %.1f um (Manhattan) from a group centre, limit %.0f" \
     [llength $logic] $channel_cells {*}$worst_point $worst $reach]
+
+# anchors: each domain group stands among the registers that a fix in that domain would
+# touch, as the placement script chose them (rx registers with a reset, the registers
+# behind the APB read data and interrupt, the status crossing, the pclk registers),
+# with at least one of them within the reach of its centre
+proc reset_registers {clock} {
+    set insts {}
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"} { lappend insts $inst }
+    }
+    return $insts
+}
+proc port_register {bterm} {
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[[$driver getMaster] isSequential]} { return $driver }
+        set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $inputs] != 1} { return "" }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+set apb_registers {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(apb_prdata\[[0-9]+\]|apb_irq)$} [$bterm getName]]} continue
+    set inst [port_register $bterm]
+    if {$inst ne ""} { lappend apb_registers $inst }
+}
+set pclk_registers [lmap cell [all_registers -clock [get_clocks pclk] -cells] { sta::sta_to_db_inst $cell }]
+set anchor_sets [dict create \
+    rxi [reset_registers rxclk_i] \
+    rxt [reset_registers rxclk_t] \
+    apb $apb_registers \
+    status [lmap inst $pclk_registers { expr {[string match *u_status_sync* [$inst getName]] ? $inst : [continue]} }] \
+    pclk $pclk_registers]
+set far {}
+set lines {}
+dict for {group anchors} $anchor_sets {
+    if {![dict exists $centres $group]} { lappend far "$group missing"; continue }
+    lassign [dict get $centres $group] cx cy
+    set nearest ""
+    set within 0
+    foreach inst $anchors {
+        lassign [centre $inst] x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance <= $reach} { incr within }
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest eq ""} { lappend far "$group has no anchor registers"; continue }
+    lappend lines [format "%s %d of %d within %.0f um, nearest %.1f um" $group $within [llength $anchors] $reach $nearest]
+    if {!$within} { lappend far $group }
+}
+verdict [expr {![llength $far]}] anchors "[join $lines {; }]; out of reach: [expr {[llength $far] ? [join $far {, }] : {none}}]"
 
 # Connections: every input of a spare on its own group's tie (RESET_B high, every
 # other input low), outputs and diode pins open, the tie nets on nothing else, supplies

@@ -1,6 +1,7 @@
 # Wrong spare cells for the spare check: the band group nearest the core's centre
-# removed, and a spare inverter of another group driving a logic cell's input, as a
-# metal-only change would leave it. The check must fail on both.
+# removed, a spare inverter of another group driving a logic cell's input, as a
+# metal-only change would leave it, and the rxclk_i group moved to the core's
+# south-west corner, away from its anchor registers. The check must fail on all three.
 read_db $::env(CHECK_SOURCE)
 set block [ord::get_db_block]
 
@@ -48,6 +49,27 @@ set net [odb::dbNet_create $block wrong_spare_output]
 [$load findITerm A] connect $net
 $inverter setDoNotTouch 1
 puts "[$inverter getName]/Y drives [$load getName]/A"
+
+# the rxclk_i group, kept in shape, to the core's south-west corner
+set moved 0
+set low_x ""
+set low_y ""
+foreach inst [$block getInsts] {
+    if {![string match spare_rxi_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$low_x eq "" || $x < $low_x} { set low_x $x }
+    if {$low_y eq "" || $y < $low_y} { set low_y $y }
+}
+if {$low_x eq ""} { error "no rxi group of spare cells in $::env(CHECK_SOURCE)" }
+set row_height 2720
+set shift_y [expr {(([$core yMin] - $low_y) / $row_height) * $row_height}]
+foreach inst [$block getInsts] {
+    if {![string match spare_rxi_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x - $low_x + [$core xMin] + 20000}] [expr {$y + $shift_y}]
+    incr moved
+}
+puts "moved $moved cells of group rxi to the core's south-west corner"
 
 file mkdir $::env(BUILD)/tests
 write_db $::env(BUILD)/tests/wrong_spares.odb
