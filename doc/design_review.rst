@@ -201,7 +201,7 @@ the release that needs it, and the row stays until a run covers it.
      - The rx groups landed among the FIFO storage, which has no reset, and none of the rx registers with a reset was within 150 um of its group.
      - medium
      - Each rx group is anchored on its clock's registers that have a reset.
-     - ``spares-probe-2`` (group positions); a check item on the distance from each domain group to its anchors is open
+     - ``spares-probe-2`` (group positions); the spare check's ``anchors`` item, at least one anchor register within 150 um of each domain group's centre (``spares-2``'s placement: 71 of 91 rx registers with a reset within reach of each rx group, nearest 5.2 and 7.1 um), failing on a group moved to the core's corner in ``make test-spares``
    * - R31
      - The reach check left out the cells in the channel blockages, and 66 of the 74 (SRAM pin drivers among them) were 90 to 362 um from any group.
      - medium

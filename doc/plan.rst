@@ -494,9 +494,11 @@ database (``SPARES_ODB``, by default the placed one) and the largest distance fr
 logic cell (the SRAM pin drivers in the channels included) to a group centre. It fails
 when that distance is over 150 um, when a spare other than a channel group's lies in a
 channel blockage, when a spare input is anywhere but on a tie cell of its own group or
-an output or diode pin is connected, or when a spare lacks dont_touch. ``make
-test-spares`` removes the band group nearest the core's centre and lets a spare inverter
-drive a logic cell's input, and the check must fail on both.
+an output or diode pin is connected, when a spare lacks dont_touch, or when a domain
+group (``rxi``, ``rxt``, ``apb``, ``status``, ``pclk``) has none of its anchor registers
+within 150 um of its centre. ``make test-spares`` removes the band group nearest the
+core's centre, lets a spare inverter drive a logic cell's input and moves the ``rxi``
+group to the core's south-west corner, and the check must fail on all three.
 
 Run ``spares-1`` placed the design with the first version of the spares (106 groups of
 993 spares, the domain groups at the densest register clusters of each clock, one tie

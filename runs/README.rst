@@ -341,7 +341,7 @@ the stage was not reached, so the figure does not exist yet.
      - 1,063 spares and 231 ties in 112 groups, 141.4 um reach with the channel cells
    * - ``spares-2``
      - the merged flow (spares, trunk rule, free enables, ECO fixes), 8 threads
-     - detailed route at the commit
+     - first ECO session, stopped in its legalization (DPL-0033: a route-stage diode against a tie cell, fixed in 1ef8f31)
      - -0.180 at global route
      - -1.22 at global route
      - +0.263 (ss) at global route

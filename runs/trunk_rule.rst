@@ -182,6 +182,32 @@ database with that run's own first-round parasitics, and stopped before any chan
    release-3:    driver _38718_ (sky130_fd_sc_hd__o21ai_0, largest of its family): worst ratio to limit 1.11, buf_4 eco_load_buffer__38718_23751 beside it
    size-probe-2: driver _38718_: sky130_fd_sc_hd__o21ai_0 to sky130_fd_sc_hd__o21ai_2 (worst ratio to limit 1.11, drive wanted 1.1)
 
+Diode against a tie cell
+------------------------
+
+``spares-2`` stopped in its first ECO session, at the placement check after legalization:
+
+.. code-block:: text
+
+   [WARNING DPL-0011] Padding check failed (1).
+    u_tracker.u_table_hi.u_sram_23342
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The flagged cell is a tie cell of the design (``conb_1``), not the SRAM. A probe that ran
+the same session with the check caught found the diode ``ANTENNA_4409`` abutting its left
+edge. The route stage's antenna rounds had put it there: ``repair_antennas`` legalizes
+its diodes with the detailed placer, which keeps the tie cells' padding only when it is
+set in the same session, and the route stage never set it. Release 1.1 had the same gap
+and no diode happened to land beside a tie cell. The 231 spare tie cells made it likely.
+
+The route stage and the ECO's route step now set the padding before their antenna
+rounds, and the route stage runs the placement check after them, so such a diode stops
+the stage that placed it (1ef8f31). A second probe on ``spares-2``'s routed database took
+that diode out and let ``repair_antennas`` place one again, with and without the padding.
+Both placed it elsewhere and passed the check, so the probe shows neither way, and the
+fix rests on the placer's use of the session's padding, as the tool's own antenna tests
+set it. The release 1.2 run is the first with the fix.
+
 Enable timing of the clock mux
 ------------------------------
 
