@@ -1,6 +1,7 @@
 """Picture of a placed design from flow/picture.tcl's boxes: macros grey, logic
 shaded by its density over 16 um squares (darker where flops dominate), spare cells
-orange, signal pins red, at 2 um a pixel."""
+orange, signal pins red, at 2 um a pixel. Paths, where given, are drawn cell to cell in
+the colours of PATH_COLOURS, in the order of their file."""
 import sys
 import struct
 import zlib
@@ -16,6 +17,12 @@ width, height = int(x1) // scale + 1, int(y1) // scale + 1
 cells = numpy.zeros((height, width))
 flops = numpy.zeros((height, width))
 image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
+
+paths = {}
+for kind, *values in rows[1:]:
+    if kind == "path":
+        paths.setdefault(int(values[0]), []).append((int(values[1]) // scale, int(values[2]) // scale))
+rows = [row for row in rows if row[0] != "path"]
 
 for kind, *box in rows[1:]:
     left, bottom, right, top = (int(value) // scale for value in box)
@@ -48,6 +55,16 @@ for kind, *box in rows[1:]:
         image[max(bottom - 1, 0):top + 2, max(left - 1, 0):right + 2] = (255, 140, 0)
     elif kind == "pin":
         image[max(bottom - 2, 0):top + 3, max(left - 2, 0):right + 3] = (220, 0, 0)
+
+PATH_COLOURS = [(200, 0, 200), (110, 0, 110), (0, 150, 0), (0, 80, 0), (0, 120, 220), (0, 60, 120)]
+for index, points in sorted(paths.items()):
+    colour = PATH_COLOURS[index % len(PATH_COLOURS)]
+    for (x0, y0), (x1, y1) in zip(points, points[1:]):
+        steps = max(abs(x1 - x0), abs(y1 - y0), 1)
+        for x, y in zip(numpy.linspace(x0, x1, steps + 1).round().astype(int), numpy.linspace(y0, y1, steps + 1).round().astype(int)):
+            image[max(y - 1, 0):y + 2, max(x - 1, 0):x + 2] = colour
+    for x, y in (points[0], points[-1]):
+        image[max(y - 4, 0):y + 5, max(x - 4, 0):x + 5] = colour
 
 image = image[::-1]
 raw = b"".join(b"\x00" + row.tobytes() for row in image)
