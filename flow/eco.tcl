@@ -816,7 +816,10 @@ if {$drc_count} {
     error "$drc_count routing violations after the ECO; see $drc_report"
 }
 
-# fill as the finishing stage does it; that stage then finds the rows full
+# fill as the finishing stage does it; that stage then finds the rows full. The tie
+# padding comes off first: filler cells may abut a tie cell, and the placement check
+# would count each of them against the padding.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 set fillers [lmap size {12 8 6 4 3} { string cat sky130_fd_sc_hd__decap_ $size }]
 lappend fillers sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 filler_placement $fillers
