@@ -348,6 +348,15 @@ the stage was not reached, so the figure does not exist yet.
      - 0 (met4 10.68%)
      - n/r
      - 1,063 spares in 112 groups, 140.7 um reach; picture ``spares.png``
+   * - ``release-4``
+     - 1ef8f31, ``make signoff`` from a clean checkout, 8 threads
+     - first ECO round's route step, stopped at its placement check after the fill (DPL-0033: 161 filler cells beside tie cells counted against the padding, fixed in cdaaefa)
+     - -0.102 on sign-off's extraction of the routed database; +0.067 after the first repair session
+     - -0.102 there
+     - ff -0.002 there, +0.030 (``scan_shift``) after repair
+     - 0 (met4 10.68%)
+     - 0 router violations after the ECO's route
+     - placement equal to ``spares-2``'s (md5 b4e13cd9); route stage 0 violations with the placement check; 4 ECO route starts stopped at DRT-1231 before the fifth routed clean
 
 How the closed layout came to its release: ``eco-4`` is ``release-1``'s clean-checkout
 build of 11c3948 continued at 99f4708 and b4dc210, which reused the stages up to the
