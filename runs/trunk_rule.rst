@@ -206,7 +206,27 @@ the stage that placed it (1ef8f31). A second probe on ``spares-2``'s routed data
 that diode out and let ``repair_antennas`` place one again, with and without the padding.
 Both placed it elsewhere and passed the check, so the probe shows neither way, and the
 fix rests on the placer's use of the session's padding, as the tool's own antenna tests
-set it. The release 1.2 run is the first with the fix.
+set it.
+
+The clean-checkout run ``release-4`` (1ef8f31) was the first with the fix. Its route stage
+passed the new placement check, and the first ECO session, which had stopped
+``spares-2``, legalized its 444 changed cells and passed. The ECO's route step then
+stopped at its own placement check after the fill:
+
+.. code-block:: text
+
+   [INFO DPL-0001] Placed 238848 filler instances.
+   [WARNING DPL-0011] Padding check failed (161).
+    spare_apb_tie_3
+    spare_apb_tie_6
+   Error: eco.tcl, 823 DPL-0033
+
+With the padding now in force in that session, ``filler_placement`` filled the sites
+beside the tie cells and the check counted each filler there. Fillers beside tie cells
+are in every earlier layout, whose DRC was clean, so the step now takes the padding off
+before the fill (cdaaefa). A probe on ``release-4``'s routed database filled it with the
+padding set and then cleared, and the check passed. ``release-4``'s build was continued
+at cdaaefa as ``spares-3``, which reuses every stage up to the ECO's parasitics.
 
 Enable timing of the clock mux
 ------------------------------
