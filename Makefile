@@ -219,6 +219,9 @@ route: $(BUILD)/5_2_route.odb
 # and the sign-off configuration, with that database in place of files.odb, runs the
 # parasitics check there. Its slow and fast SPEFs are the ECO's. ECO_INPUT and ECO_SPEF_DIR
 # point the ECO at another routed database and its SPEFs (ss_100C_1v60.spef, ff_n40C_1v95.spef).
+# The route step starts again in a fresh session each time the router stops at DRT-1231, with
+# the wires of that pin's net removed: release-4 stopped four times before its fifth start
+# routed clean, so a start limit of 16 leaves room.
 ECO_PRE := $(BUILD)/eco_pre
 ECO_SIGNOFF := signoff/haarbank_lpc.toml
 ECO_INPUT ?= $(BUILD)/5_2_route.odb
@@ -273,7 +276,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs
 	  echo "ECO pass $$pass: $$changed cells added, changed or removed"; \
 	  if [ $$changed -eq 0 ]; then break; fi; \
 	done; \
-	for start in 1 2 3 4 5 6 7 8; do \
+	for start in $$(seq 16); do \
 	  status=0; \
 	  ECO_STEP=route ECO_PASS_CHANGED=$$changed ECO_INPUT=$$input ECO_OUTPUT=$@ \
 	    ECO_RESTART=$(BUILD)/eco/route_$$start.odb \
