@@ -66,3 +66,50 @@ eco-irq-synth: $(ECO_IRQ_SRC)/.applied $(BUILD)/1_synth.v
 	unset RTL_FILES TRIGGER_STAGES; $(MAKE) -C $(ECO_IRQ_SRC) synth BUILD=build/flow THREADS=$(THREADS)
 	python3 eco/cell_difference.py $(BUILD)/1_synth.stat $(ECO_IRQ_SRC)/build/flow/1_synth.stat \
 	  | tee $(ECO_IRQ)/cell_difference.txt
+
+# The change in a routed database, from its spare cells and by metal only. The base is
+# release 1.2's final database, or another routed database with spares (ECO_IRQ_BASE).
+ECO_IRQ_BASE ?= $(BUILD)/6_final.odb
+ECO_IRQ_LAYOUT := $(ECO_IRQ)/layout
+.PHONY: eco-irq-layout
+
+$(ECO_IRQ_LAYOUT)/layout.inputs: FORCE $(ECO_IRQ_BASE) $(SRAM_LEFS) $(SRAM_LIBS)
+	@$(call stamp,$@,flow/common.tcl flow/clock_trunk.tcl eco/trigger_irq_layout.tcl $(ECO_IRQ_BASE),$(THREADS))
+$(ECO_IRQ_LAYOUT)/trigger_irq.odb: $(ECO_IRQ_LAYOUT)/layout.inputs
+	rm -f $(ECO_IRQ_LAYOUT)/edited.odb $(ECO_IRQ_LAYOUT)/restart_*.odb
+	export BUILD=$(BUILD) ECO_IRQ_OUTPUT=$(ECO_IRQ_LAYOUT); \
+	ECO_IRQ_STEP=edit ECO_IRQ_INPUT=$(ECO_IRQ_BASE) \
+	  $(OPENROAD) -log $(ECO_IRQ_LAYOUT)/edit.log eco/trigger_irq_layout.tcl; \
+	input=$(ECO_IRQ_LAYOUT)/edited.odb; \
+	for start in 1 2 3 4 5 6 7 8; do \
+	  status=0; \
+	  ECO_IRQ_STEP=route ECO_IRQ_INPUT=$$input ECO_IRQ_RESTART=$(ECO_IRQ_LAYOUT)/restart_$$start.odb \
+	    $(OPENROAD) -log $(ECO_IRQ_LAYOUT)/route_$$start.log eco/trigger_irq_layout.tcl || status=$$?; \
+	  if [ $$status -ne 3 ]; then break; fi; \
+	  input=$(ECO_IRQ_LAYOUT)/restart_$$start.odb; \
+	done; \
+	test $$status -eq 0
+	rm -f $(ECO_IRQ_LAYOUT)/restart_*.odb
+
+# the layout's own checks (routing, antennas, placement) must all pass
+eco-irq-layout: $(ECO_IRQ_LAYOUT)/trigger_irq.odb
+	cat $(ECO_IRQ_LAYOUT)/report.txt
+	grep -q '^layout ECO: 0 checks failed' $(ECO_IRQ_LAYOUT)/report.txt
+
+# used spares exactly as listed and wired, every other spare still tied
+ECO_IRQ_SPARES := eco/trigger_irq_spares.txt
+.PHONY: eco-irq-spares test-eco-irq-spares
+eco-irq-spares: $(ECO_IRQ_LAYOUT)/trigger_irq.odb
+	CHECK_ODB=$< USED_SPARES=$(ECO_IRQ_SPARES) $(OPENROAD) -log $(ECO_IRQ_LAYOUT)/check_used_spares.log \
+	  scripts/check_used_spares.tcl
+
+# the used spare check must fail with one used spare back on its tie
+test-eco-irq-spares: $(ECO_IRQ_LAYOUT)/trigger_irq.odb
+	@mkdir -p $(ECO_IRQ)/cases
+	CHECK_SOURCE=$< CHECK_OUTPUT=$(ECO_IRQ)/cases/used_spare_on_tie.odb $(OPENROAD) \
+	  -log $(ECO_IRQ)/cases/used_spare_on_tie.log tests/cases/used_spare_on_tie.tcl
+	if CHECK_ODB=$(ECO_IRQ)/cases/used_spare_on_tie.odb USED_SPARES=$(ECO_IRQ_SPARES) $(OPENROAD) \
+	    -log $(ECO_IRQ)/cases/check_used_spare_on_tie.log scripts/check_used_spares.tcl; then \
+	  echo "the used spare check passed a used spare left on its tie" >&2; exit 1; fi
+	grep '^FAIL  connections .*spare_band101_nand2_1/B is on spare_band101_low' $(ECO_IRQ)/cases/check_used_spare_on_tie.log
+
