@@ -113,3 +113,13 @@ test-eco-irq-spares: $(ECO_IRQ_LAYOUT)/trigger_irq.odb
 	  echo "the used spare check passed a used spare left on its tie" >&2; exit 1; fi
 	grep '^FAIL  connections .*spare_band101_nand2_1/B is on spare_band101_low' $(ECO_IRQ)/cases/check_used_spare_on_tie.log
 
+# Paths of the timing budgets at the slow corner in func_hi, on parasitics that OpenRCX
+# extracts from the base and from the changed database, each path against its budget
+.PHONY: eco-irq-timing
+eco-irq-timing: $(ECO_IRQ_LAYOUT)/trigger_irq.odb
+	@mkdir -p $(ECO_IRQ)/timing
+	BUILD=$(BUILD) TIMING_ODB=$(ECO_IRQ_BASE) TIMING_OUTPUT=$(ECO_IRQ)/timing TIMING_LABEL=base \
+	  $(OPENROAD) -log $(ECO_IRQ)/timing/base.log eco/trigger_irq_timing.tcl
+	BUILD=$(BUILD) TIMING_ODB=$< TIMING_OUTPUT=$(ECO_IRQ)/timing TIMING_LABEL=eco TIMING_BEFORE=$(ECO_IRQ)/timing/base.tsv \
+	  $(OPENROAD) -log $(ECO_IRQ)/timing/eco.log eco/trigger_irq_timing.tcl
+	grep -q '^timing budgets: 0 of' $(ECO_IRQ)/timing/budgets.txt
