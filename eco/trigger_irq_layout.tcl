@@ -669,8 +669,9 @@ set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -or_seed 1 
 route_or_restart {*}$route_args
 step_done {detailed_route}
 
-# A new wire that breaks the antenna rule gets a spare diode of the group nearest its
-# gates, connected by metal, since repair_antennas would add a cell.
+# A new wire that breaks the antenna rule gets a spare diode of the group nearest the
+# gates that the report names (all the net's gates if it names none), connected by metal,
+# since repair_antennas would add a cell.
 set spare_groups [dict create]
 dict for {key items} $spares {
     lassign $key group kind
@@ -681,24 +682,34 @@ while 1 {
     set violations [check_antennas -report_file $output/antennas.rpt]
     if {!$violations || $rounds == 3} break
     incr rounds
+    # violated nets, each with the gates that the report names under it
     set fh [open $output/antennas.rpt]
     set nets {}
-    foreach {match name} [regexp -all -inline -line {^Net\s*[-:]\s*(\S+)} [read $fh]] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "trigger irq ECO: the antenna report names an unknown net $name" }
-        if {[check_antennas -net $name]} { lappend nets $net }
+    set gates [dict create]
+    foreach line [split [read $fh] \n] {
+        if {[regexp {^Net\s*[-:]\s*(\S+)} $line -> name]} {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { error "trigger irq ECO: the antenna report names an unknown net $name" }
+            if {[check_antennas -net $name]} { lappend nets $net }
+        } elseif {[regexp {^\s+Pin:\s+(\S+)/[^/\s]+\s} $line -> inst_name] && [set inst [$block findInst $inst_name]] ne "NULL"} {
+            dict lappend gates $name $inst
+        }
     }
     close $fh
     if {![llength $nets]} { error "trigger irq ECO: $violations antenna violations, but no violated net in the report" }
     remove_trunk_rule
     global_route -start_incremental
     foreach net $nets {
-        set gates [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+        if {[dict exists $gates [$net getName]]} {
+            set violated [dict get $gates [$net getName]]
+        } else {
+            set violated [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+        }
         set order {}
         dict for {group points} $spare_groups {
             set best ""
             foreach point $points {
-                foreach gate $gates {
+                foreach gate $violated {
                     set gap [distance $gate $point]
                     if {$best eq "" || $gap < $best} { set best $gap }
                 }
@@ -753,11 +764,31 @@ global_connect
 check_supply_pins
 step_done {checks}
 
-# wire of every new net
+# Wire of every new net, summed over the routed paths' segments (dbWire getLength
+# comes back as an unusable pointer in Tcl)
+proc wire_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0.0 }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set last {}
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+            set last {}
+        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [expr {$opcode == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+            if {[llength $last]} {
+                incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        }
+    }
+    return [um $length]
+}
 note "new nets, routed wire length:"
 foreach net $new_nets {
-    set wire [$net getWire]
-    note [format "  %-36s %8.1f um, %d pins" [$net getName] [expr {$wire eq "NULL" ? 0.0 : [um [$wire length]]}] [llength [$net getITerms]]]
+    note [format "  %-36s %8.1f um, %d pins" [$net getName] [wire_length $net] [llength [$net getITerms]]]
 }
 
 # scan chains as now stitched, in the scan stage's format
