@@ -14,8 +14,10 @@ never counts, and the interrupt is held low while the core is not ready.
 The change is built into release 1.2's layout by metal only, from its spare cells. The
 frozen RTL, testbench and scripts stay as they are, so make still rebuilds the frozen
 database. The RTL and testbench change is ``eco/trigger_irq.patch``, and ``eco/eco.mk``
-applies it to a copy of the committed project. The layout script is not written yet,
-because its base database does not exist yet.
+applies it to a copy of the committed project. The layout script,
+``eco/trigger_irq_layout.tcl``, wires the spares into a routed database (section Layout
+script). Release 1.2's final database does not exist yet, so the script has only been
+tried on the routed database of ``spares-2``.
 
 How the pending bit works
 -------------------------
@@ -125,6 +127,10 @@ target                  what it does
 ``eco-irq-mutants``     ``signoff run --only coverage,mutants`` from the copy's root
 ``eco-irq-faults``      ``signoff run --only faults`` from the copy's root
 ``eco-irq-synth``       the flow's synthesis of the patched RTL in the copy, and its cell counts against ``$(BUILD)/1_synth.v``
+``eco-irq-layout``      the change wired into ``ECO_IRQ_BASE`` from its spares, routed, checked, in ``$(BUILD)/eco_trigger_irq/layout``
+``eco-irq-spares``      the used spares exactly as ``eco/trigger_irq_spares.txt`` lists them, every other spare still tied
+``test-eco-irq-spares`` the same check with one used spare back on its tie, which must fail
+``eco-irq-timing``      the budget table's paths on the base and the changed database, against their budgets
 ======================= ============================================================
 
 The ECO's sign-off configuration is ``signoff/haarbank_lpc_eco1.toml``. It includes the
@@ -386,6 +392,241 @@ the core's readiness, through the existing placement buffer ``place21606``, and 
 address-decoded net runs further than about 120 um. The one exception is the branch of
 ``apb_pwdata[6]`` to ``band101``, an input that is not on a read path, whose length the
 route must report.
+
+Layout script
+-------------
+
+``eco/trigger_irq_layout.tcl`` builds the change into a routed database in two OpenROAD
+steps, run by ``make eco-irq-layout`` with the base database in ``ECO_IRQ_BASE`` (by
+default the frozen build's ``6_final.odb``) and every output in
+``$(BUILD)/eco_trigger_irq/layout``.
+
+The edit step finds each net of the table above from a flip-flop's Q or a named cell's
+output, and checks the cell's function and, where the table names them, the registers
+that its inputs come from. A synthesis net number is used only when the cell has gone,
+and then only if its driver has the expected function. A net that a placement or repair
+buffer has split counts with all its branches: the script takes the branch of the buffer
+that the table names (``place17972``, ``place21606``), else the branch with a load nearest
+the spare group that reads it. The pins that the change takes over (``place16063/A``,
+``place16059/A``, ``_70666_/A``, ``_70676_/B`` and the D of the ``apb_irq`` flip-flop)
+must sit on the expected net or one of its branches. Anything not found stops the step
+with a message that names the function, the cell and the net number.
+
+Each spare is the first free one of its kind in its group, free meaning every input still
+on one of the group's ties and every output open. Its inputs leave the ties and are wired
+as the spare cell table says, its dont_touch is cleared, and the five flip-flops are
+renamed to the patched netlist's registers (``u_apb.irq_trigger$_DFFE_PN0P_`` and so on,
+as ``make eco-irq-synth`` names them). A flip-flop takes the clock leaf net nearest to it
+(a net below ``pclk``, or below the core clock mux ``u_clock_mux.u_or``, reached through
+buffers and pairs of inverters and never through a clock gate), the nearest branch of
+``u_apb.apb_rst_n`` or ``rst_core_n`` and the nearest branch of ``scan_en``. The script
+walks every scan chain from its ``scan_in`` pin and puts each new flip-flop between the
+two neighbours nearest to it, on chain 6 for the pclk flops and on the nearest of chains
+0 to 3 for ``arm_unreported``, by moving one SCD pin. No cell is added, moved or removed.
+The inverter ``_66075_`` keeps its input and is left without a load, and the step lists
+any other cell that the change leaves without one.
+
+Every net that gains or loses a pin (the tie nets included) loses its wires inside an
+incremental global route on met1 to met4, with the trunk rule off while the global router
+works (GRT-0183) and back on before the detailed route, as in the timing ECO. The step
+stops if a touched net is left without a global route.
+
+The route step runs the detailed router on the nets without wires. Like the timing ECO,
+it writes a restart database and ends with status 3 when the router stops at DRT-1231,
+and make starts it again, up to eight times. Antennas are then checked. Each net that
+breaks the rule gets a free spare ``diode_2`` of the group nearest the gates that the
+antenna report names, connected by metal, and only that net is routed again, for up to
+three rounds. ``repair_antennas`` is never called, since it adds cells. The step reports the routing violations, the antenna
+result, whether the touched nets are routed, the placement check before and after the
+change (with the flow's tie padding), and the routed length of every new net. It writes
+``trigger_irq.odb``, ``trigger_irq.v`` (without taps, decap and fill), ``scan_chains.txt``
+for the scan shift check, and ``report.txt``, whose last line counts the failed checks.
+``make eco-irq-layout`` fails unless that count is 0.
+
+``make eco-irq-spares`` checks the used spares against ``eco/trigger_irq_spares.txt``
+(``scripts/check_used_spares.tcl``). Every listed spare must be found, of its kind, and
+each flip-flop under its register name among its group's cells. Every input of a used
+spare must be on a logic net, except the two multiplexer inputs that stay on the low tie,
+every output must drive a load, and no used spare may keep dont_touch. Every other spare
+must still be on its own group's ties, open and dont_touch, except diodes that an antenna
+round connected.
+``make test-eco-irq-spares`` moves the write side's NAND2 input B back to its tie and
+passes only if the check fails on ``connections``. ``make eco-irq-timing`` times the
+paths of the budget table at ss in ``func_hi`` on the base and on the changed database,
+with parasitics that OpenRCX extracts from each, and fails when a path loses more than
+its budget.
+
+Trial on spares-2 (irq-layout-1)
+--------------------------------
+
+Run ``irq-layout-1`` took the routed database of ``spares-2`` (``5_2_route.odb``, before
+the timing ECO rounds), with 4 threads. Every net of the table was found from its cell or
+register, and every synthesis number still matched, since this database is the one that
+the plan was written from. The branches taken were ``net17972`` (``place17972``) for the
+``STATUS`` decode, ``net21606`` (``place21606``) for the core's readiness, ``net21439``
+for the event queue term at the ``apb`` group, ``net35`` and ``net41`` for
+``apb_pwdata[2]`` and ``[6]``, and the nearest branches of ``_33885_``, ``_32236_``,
+``_04116_`` and ``_04112_``. The 27 spares of the table were taken, each the first of its
+kind in its group. The pclk flip-flops were clocked from ``pclk_level1_40_net``,
+``_45_net`` and ``_46_net``, ``arm_unreported`` from ``clk_core_level1_236_net``, and the
+chains grew to 1,099 flops (chain 6) and 1,635 (chain 3). The change touched 77 nets, 27
+of them new.
+
+The detailed route stopped four times at DRT-1231, each time at a ``RESET_B`` pin on a
+branch of ``u_apb.apb_rst_n`` or ``rst_core_n`` that the change had not touched
+(``net21303``, ``net21275``, ``net18916`` with ``net21261``, ``net18755``), and each
+restart routed those nets again. The fifth session ended with 0 routing violations after
+860 s. The antenna check then found three nets, one of them new:
+
+.. code-block:: text
+
+   antenna round 1: eco_irq_pending_far (touched by the change) gets spare_band090_diode_1
+   antenna round 1: rxclk_i_branch5_net (not touched by the change) gets spare_band065_diode_1
+   antenna round 1: clk_core_branch4_net (not touched by the change) gets spare_band147_diode_1
+   PASS  routing            0 violations after detailed route
+   PASS  antennas           0 violating nets after 1 diode rounds of this session
+   PASS  routed             touched nets without wires: 0
+   FAIL  placement          after the change failed (DPL-0033, see placement.rpt); base failed (DPL-0033, see placement_base.rpt)
+
+The two clock nets were not edited, but the router had moved their wires while it
+cleared the 2,278 violations of its first pass. The placement check fails in the same
+way before and after the change, on the padding of the route stage's diode
+``u_tracker.u_table_hi.u_sram_23342`` beside a tie cell. That fault belongs to the
+``spares-2`` database and the flow has kept the tie padding in force since, so the
+change is not its cause. Against the base, 315 of the 55,771 nets have a different wire
+length.
+
+The new nets' routed lengths, read from the written database (the run's own report
+printed a count of wire codes instead, since fixed):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - net
+     - length (um)
+     - from, to
+   * - ``eco_irq_pending_far``
+     - 514.7
+     - ``status`` buffer to ``band090`` and ``apb``
+   * - ``eco_irq_trigger_far``
+     - 416.1
+     - ``band101`` buffer to ``band090`` and ``apb``
+   * - ``u_apb.trigger_pending``
+     - 152.1
+     - flop to its buffer, its D gate and ``band101``
+   * - ``eco_irq_pending_kept_low``
+     - 145.4
+     - ``band101`` O21AI to the ``status`` O21AI
+   * - ``eco_irq_word_fired``
+     - 135.2
+     - ``band091`` MUX2 to ``_70666_`` and ``_70676_``
+   * - ``eco_irq_read2_low``
+     - 123.8
+     - ``band090`` MUX2 to ``place16063``
+   * - ``eco_irq_irq_next``
+     - 74.2
+     - ``apb`` O21AI to the ``apb_irq`` flop
+   * - ``eco_irq_read6_low``
+     - 58.5
+     - ``band090`` A21OI to ``place16059``
+   * - the other 19
+     - 1.7 to 35.7
+     - inside their groups
+
+Existing nets that gained a branch grew as planned: ``_30402_`` by 138 um, ``_33901_`` by
+112 um, ``_31216_`` by 116 um, ``net17972`` by 237 um, ``net21606`` by 258 um,
+``net35`` (``apb_pwdata[2]``) by 261 um and ``net41`` (``apb_pwdata[6]``) by 187 um.
+
+``make eco-irq-timing`` timed the budget table's paths at ss in ``func_hi`` on OpenRCX
+extraction of both databases, with the kit's RC rules rather than sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - path
+     - slack before (ns)
+     - after (ns)
+     - change (ns)
+     - budget (ns)
+   * - ``apb_paddr`` to ``apb_prdata[2]``
+     - 1.991
+     - 1.582
+     - -0.409
+     - 1.0
+   * - ``apb_paddr`` to ``apb_prdata[6]``
+     - 2.001
+     - 1.541
+     - -0.460
+     - 1.0
+   * - other reads (worst, bit 3)
+     - 1.657
+     - 1.661
+     - +0.004
+     - 0.3
+   * - CTRL write to ``irq_trigger`` D (before: ``irq_enable`` D)
+     - 2.479
+     - 1.795
+     - -0.684
+     - 1.0
+   * - STATUS write to ``trigger_pending`` D (before: the plan's +2.9)
+     - 2.9
+     - 1.853
+     - -1.047
+     - 1.5
+   * - ``apb_irq`` D
+     - 16.956
+     - 16.608
+     - -0.348
+     - 5.0
+   * - ``fired`` to the status source's hold register
+     - 7.824
+     - 7.276
+     - -0.548
+     - 1.5
+   * - ``arm_unreported`` D
+     - new
+     - 8.984
+     -
+     - 5 ns to spare
+
+Every path stays within its budget. The slew limit does not hold: the two address-decoded
+and status nets that reach a spare group about 120 um away now exceed the SDC's 0.75 ns.
+
+.. code-block:: text
+
+   spare_band090_nand2_1/A                 0.75    1.00   -0.25 (VIOLATED)
+   spare_band091_inv_1/A                   0.75    0.91   -0.16 (VIOLATED)
+
+Those are the CTRL decode ``_30402_`` from NOR2 ``_66055_`` and the status source's idle
+term ``_33901_`` from XNOR2 ``_70673_``, with the other loads of both nets: 9 pins more
+than the 437 of the base, 302 of which are the route stage's diodes that the timing ECO
+rounds repair. A buffer in the far group would not help, since the driver still sees the
+long wire. The nearest group to ``_66055_`` is ``band090`` itself (122 um), and the
+nearest to ``_70673_`` is ``status`` (34 um), whose second ``inv_2`` could take the idle
+term's inverter and drive the 120 um to ``band091``. For the CTRL decode a stronger
+source has still to be found. Either fix changes the spare cell table, so it is open and
+has not been tried.
+
+``make eco-irq-spares`` passed on the result (27 of 27 used spares found, none on a tie
+or dont_touch, 1,033 spares still tied and 3 spare diodes on signal nets), and
+``make test-eco-irq-spares`` failed as it should, with ``FAIL  connections`` naming
+``spare_band101_nand2_1/B is on spare_band101_low``. ``make scan-shift`` on the run's
+netlist and chain file passed every chain (9,449 flops, chain 6 with a delay of 1,098
+cycles, as expected with its falling-edge flops first).
+
+The run was not one uninterrupted make. Its fifth route session stopped after the
+detailed route, because the antenna report in this OpenROAD names a net as ``Net:`` and
+the script read only ``Net -``. With that fixed, the route step was started again from the
+fourth restart database. The antenna diode for ``eco_irq_pending_far`` went to
+``band090``, the group nearest any gate of the net, while the violating gate was
+``spare_apb_nand2_1/B``. The script now takes the gates that the report names.
+
+Not checked on this run: hold in any mode, the new scan links' hold in ``scan_shift`` at
+ff included, ``func_lo``, timing on sign-off's extraction, equivalence with the reference
+netlist, the ``[frozen]`` check and sign-off's layout checks (DRC, LVS, antennas), and
+the release database, which did not exist during the run.
 
 What the layout ECO must still show
 -----------------------------------

@@ -348,6 +348,15 @@ the stage was not reached, so the figure does not exist yet.
      - 0 (met4 10.68%)
      - n/r
      - 1,063 spares in 112 groups, 140.7 um reach; picture ``spares.png``
+   * - ``irq-layout-1``
+     - 5e1f238
+     - trigger interrupt wired from spares into ``spares-2``'s detailed route, routed again
+     - +0.130 (OpenRCX)
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - no cell added or moved; 27 spares and 3 spare diodes used
 
 How the closed layout came to its release: ``eco-4`` is ``release-1``'s clean-checkout
 build of 11c3948 continued at 99f4708 and b4dc210, which reused the stages up to the
@@ -371,3 +380,5 @@ closure pass, ``synth-2`` to ``signoff-2``), ``cts_redesign.rst`` (the clock tre
 ``eco_trial.rst`` (the first timing ECO trial), ``eco.rst`` (the ECO stage on route-2 and
 the release run), ``tests.rst`` and ``switching.rst``. The picture of ``place-2`` is
 ``place.png``, and that of the final layout (``release-3``'s GDS, the same as ``eco-4``'s) ``route.png``.
+The trigger interrupt's layout trial ``irq-layout-1`` is recorded in the document
+"Haarbank-LPC trigger interrupt ECO", section Trial on spares-2.

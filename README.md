@@ -78,7 +78,13 @@ the first ECO round; its second round stopped at a buffer name with escapes, sin
 on sign-off's extraction of its routed database (`release-3`: -0.161 and +0.031 ns there).
 Neither has an extracted sign-off yet (runs/trunk_rule.rst). Release 1.3's
 trigger interrupt is specified (doc/interface.rst, doc/eco_trigger_irq.rst) as a patch in
-eco/ for a metal-only ECO of release 1.2's layout, which does not exist yet.
+eco/ for a metal-only ECO of release 1.2's layout, which does not exist yet. Its layout
+script (`make eco-irq-layout`) was tried on `spares-2`'s routed database (`irq-layout-1`):
+27 spares wired with no cell added or moved, 0 routing violations, antennas fixed with 3
+spare diodes, every path within its timing budget, and the scan chains shifting with the
+5 new flops. Two new branches exceed the slew limit (1.00 and 0.91 ns against 0.75 ns), which
+needs a change of the plan's spare cell table, and the placement check fails there on
+`spares-2`'s own diode against a tie cell.
 
 ## Open items and known weaknesses
 
@@ -163,8 +169,9 @@ database, or with `CLOCK_ODB` and `CLOCK_SPEF` on another one with its extracted
 parasitics, as `make signoff` runs it on the final database; it also fails on a clock
 trunk without its rule or with default-width met3 and met4 wires), `make scan-shift` (a pattern through every chain of a gate-level
 netlist), `make reset-check` (a four-state Icarus simulation in which no control
-output is unknown after reset) and `make bench-figures` (latency and clock switching
-from the testbench's own runs). Each has a `test-` target that runs it on a bad input
+output is unknown after reset), `make bench-figures` (latency and clock switching
+from the testbench's own runs) and `make eco-irq-spares` (the spares that the trigger
+interrupt's layout uses, exactly as listed and wired, and every other spare still tied). Each has a `test-` target that runs it on a bad input
 and passes only if it fails there. `make power-sources` writes sign-off's supply feed
 points (`signoff/power.toml`) from the floorplan. `make counts` gives the cell counts at
 2, 4 and 6 trigger stages, and `make -C model model` runs the Murphi models (Debian's
