@@ -114,7 +114,8 @@ test-eco-irq-spares: $(ECO_IRQ_LAYOUT)/trigger_irq.odb
 	grep '^FAIL  connections .*spare_band101_nand2_1/B is on spare_band101_low' $(ECO_IRQ)/cases/check_used_spare_on_tie.log
 
 # Paths of the timing budgets at the slow corner in func_hi, on parasitics that OpenRCX
-# extracts from the base and from the changed database, each path against its budget
+# extracts from the base and from the changed database, each path against its budget,
+# and no pin over a slew or load limit that the base did not have
 .PHONY: eco-irq-timing
 eco-irq-timing: $(ECO_IRQ_LAYOUT)/trigger_irq.odb
 	@mkdir -p $(ECO_IRQ)/timing
@@ -123,3 +124,4 @@ eco-irq-timing: $(ECO_IRQ_LAYOUT)/trigger_irq.odb
 	BUILD=$(BUILD) TIMING_ODB=$< TIMING_OUTPUT=$(ECO_IRQ)/timing TIMING_LABEL=eco TIMING_BEFORE=$(ECO_IRQ)/timing/base.tsv \
 	  $(OPENROAD) -log $(ECO_IRQ)/timing/eco.log eco/trigger_irq_timing.tcl
 	grep -q '^timing budgets: 0 of' $(ECO_IRQ)/timing/budgets.txt
+	grep -q '^new slew or load violations: 0$$' $(ECO_IRQ)/timing/budgets.txt

@@ -1,11 +1,4 @@
 # Trigger interrupt of release 1.3, built from spare cells into a routed database by metal only
-#
-#   ECO_IRQ_STEP=edit   the plan's nets and spares found, the spares wired, the touched nets'
-#                       wires removed and routed globally
-#   ECO_IRQ_STEP=route  detailed route, antenna diodes from the spares, checks, outputs
-#
-# The route step may end with status 3 and a database to start again from (DRT-1231, as in
-# flow/eco.tcl); the make target then runs it again.
 source flow/common.tcl
 source flow/clock_trunk.tcl
 
@@ -177,6 +170,7 @@ proc chain_flops {index} {
     }
 }
 
+# Edit step: nets and spares found, spares wired, the touched nets routed globally
 if {$step eq "edit"} {
     puts $report "base database: $::env(ECO_IRQ_INPUT)"
 
@@ -620,6 +614,8 @@ if {$step eq "edit"} {
     exit 0
 }
 
+# Route step: detailed route, antenna diodes from the spares, checks and outputs. It may
+# end with status 3 and a database to start again from, which make then runs again.
 if {$step ne "route"} {
     error "ECO_IRQ_STEP must be edit or route, not $step"
 }

@@ -1,5 +1,4 @@
-# Paths of the trigger interrupt's timing budgets, at the slow corner in func_hi, on wire
-# parasitics that OpenRCX extracts from the routed database
+# Paths of the trigger interrupt's timing budgets on a routed database
 source flow/common.tcl
 
 load_checkpoint $::env(TIMING_ODB)
@@ -156,6 +155,19 @@ if {[info exists ::env(TIMING_BEFORE)]} {
             $start $slack [expr {[string is double -strict $slack] && [string is double -strict $start] ? [format %.3f [expr {$slack - $start}]] : "-"}] $budget]
     }
     puts $fh "timing budgets: $failed of [expr {[llength $budgets] / 3}] paths over"
+
+    # pins over a slew or load limit that the base did not have
+    set fh_base [open [file rootname $::env(TIMING_BEFORE)]_limits.rpt]
+    set old_pins [regexp -all -inline -line {^\S+(?=\s.*\(VIOLATED\))} [read $fh_base]]
+    close $fh_base
+    set new_pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin] && $pin ni $old_pins} { lappend new_pins [string trim $line] }
+    }
+    puts $fh "new slew or load violations: [llength $new_pins]"
+    foreach line $new_pins {
+        puts $fh "  $line"
+    }
     close $fh
     puts [exec cat $output/budgets.txt]
 }
