@@ -453,11 +453,11 @@ round connected.
 ``make test-eco-irq-spares`` moves the write side's NAND2 input B back to its tie and
 passes only if the check fails on ``connections``. ``make eco-irq-timing`` times the
 paths of the budget table at ss in ``func_hi`` on the base and on the changed database,
-with parasitics that OpenRCX extracts from each, and fails when a path loses more than
-its budget.
+with parasitics that OpenRCX extracts from each. It fails when a path loses more than its
+budget, or when a pin is over a slew or load limit that it was not over in the base.
 
-Trial on spares-2 (irq-layout-1)
---------------------------------
+Trial on spares-2
+-----------------
 
 Run ``irq-layout-1`` took the routed database of ``spares-2`` (``5_2_route.odb``, before
 the timing ECO rounds), with 4 threads. Every net of the table was found from its cell or
@@ -476,7 +476,7 @@ The detailed route stopped four times at DRT-1231, each time at a ``RESET_B`` pi
 branch of ``u_apb.apb_rst_n`` or ``rst_core_n`` that the change had not touched
 (``net21303``, ``net21275``, ``net18916`` with ``net21261``, ``net18755``), and each
 restart routed those nets again. The fifth session ended with 0 routing violations after
-860 s. The antenna check then found three nets, one of them new:
+860 s. The antenna check then found three nets, one of them a new net:
 
 .. code-block:: text
 
@@ -488,8 +488,8 @@ restart routed those nets again. The fifth session ended with 0 routing violatio
    PASS  routed             touched nets without wires: 0
    FAIL  placement          after the change failed (DPL-0033, see placement.rpt); base failed (DPL-0033, see placement_base.rpt)
 
-The two clock nets were not edited, but the router had moved their wires while it
-cleared the 2,278 violations of its first pass. The placement check fails in the same
+The two clock nets were not edited. The base had no antenna violation, so the router
+must have moved their wires while it cleared the 2,278 violations of its first pass. The placement check fails in the same
 way before and after the change, on the padding of the route stage's diode
 ``u_tracker.u_table_hi.u_sram_23342`` beside a tie cell. That fault belongs to the
 ``spares-2`` database and the flow has kept the tie padding in force since, so the
@@ -514,7 +514,7 @@ printed a count of wire codes instead, since fixed):
      - ``band101`` buffer to ``band090`` and ``apb``
    * - ``u_apb.trigger_pending``
      - 152.1
-     - flop to its buffer, its D gate and ``band101``
+     - flop to its buffer, ``band101``'s O21AI and the next flop of chain 6
    * - ``eco_irq_pending_kept_low``
      - 145.4
      - ``band101`` O21AI to the ``status`` O21AI
@@ -620,8 +620,19 @@ The run was not one uninterrupted make. Its fifth route session stopped after th
 detailed route, because the antenna report in this OpenROAD names a net as ``Net:`` and
 the script read only ``Net -``. With that fixed, the route step was started again from the
 fourth restart database. The antenna diode for ``eco_irq_pending_far`` went to
-``band090``, the group nearest any gate of the net, while the violating gate was
-``spare_apb_nand2_1/B``. The script now takes the gates that the report names.
+``band090``, the group nearest any gate of the net, although the first gate that the
+report named on that net was ``spare_apb_nand2_1/B``.
+
+Run ``irq-layout-2`` repeated the trial in one uninterrupted ``make eco-irq-layout`` at
+f2ae67a, where the script takes the gates that the antenna report names and sums the new
+nets' lengths from their routed paths. It stopped at the same four DRT-1231 pins, routed
+to 0 violations, needed the same three diodes and wrote the same netlist and chain file.
+Its report's lengths equal the table above. The diode for ``eco_irq_pending_far`` again
+went to ``band090``, so the report must have named a gate there too. Which gates it
+named was not kept, because the final antenna check writes over the round's report. The
+make ended with status 2 on the placement check alone. ``make eco-irq-spares``,
+``make test-eco-irq-spares`` and ``make scan-shift`` gave the results above again, and
+``make eco-irq-timing`` gave the same slacks and failed on the 9 new slew violations.
 
 Not checked on this run: hold in any mode, the new scan links' hold in ``scan_shift`` at
 ff included, ``func_lo``, timing on sign-off's extraction, equivalence with the reference

@@ -357,6 +357,15 @@ the stage was not reached, so the figure does not exist yet.
      - n/r
      - 0
      - no cell added or moved; 27 spares and 3 spare diodes used
+   * - ``irq-layout-2``
+     - f2ae67a
+     - the same in one make, equal netlist and chains
+     - +0.130 (OpenRCX)
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - as ``irq-layout-1``
 
 How the closed layout came to its release: ``eco-4`` is ``release-1``'s clean-checkout
 build of 11c3948 continued at 99f4708 and b4dc210, which reused the stages up to the
@@ -380,5 +389,5 @@ closure pass, ``synth-2`` to ``signoff-2``), ``cts_redesign.rst`` (the clock tre
 ``eco_trial.rst`` (the first timing ECO trial), ``eco.rst`` (the ECO stage on route-2 and
 the release run), ``tests.rst`` and ``switching.rst``. The picture of ``place-2`` is
 ``place.png``, and that of the final layout (``release-3``'s GDS, the same as ``eco-4``'s) ``route.png``.
-The trigger interrupt's layout trial ``irq-layout-1`` is recorded in the document
-"Haarbank-LPC trigger interrupt ECO", section Trial on spares-2.
+The trigger interrupt's layout trials ``irq-layout-1`` and ``irq-layout-2`` are recorded
+in the document "Haarbank-LPC trigger interrupt ECO", section Trial on spares-2.
