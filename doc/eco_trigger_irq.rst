@@ -494,7 +494,9 @@ way before and after the change, on the padding of the route stage's diode
 ``u_tracker.u_table_hi.u_sram_23342`` beside a tie cell. That fault belongs to the
 ``spares-2`` database and the flow has kept the tie padding in force since, so the
 change is not its cause. Against the base, 315 of the 55,771 nets have a different wire
-length.
+length. A comparison of ``irq-layout-2``'s database with the base by instance name,
+master, location and orientation (a query made for this record, not a project check)
+found all 103,705 instances, 103,700 unchanged and the five flip-flops renamed in place.
 
 The new nets' routed lengths, read from the written database (the run's own report
 printed a count of wire codes instead, since fixed):
