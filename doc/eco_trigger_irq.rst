@@ -636,8 +636,12 @@ make ended with status 2 on the placement check alone. ``make eco-irq-spares``,
 ``make test-eco-irq-spares`` and ``make scan-shift`` gave the results above again, and
 ``make eco-irq-timing`` gave the same slacks and failed on the 9 new slew violations.
 
-Not checked on this run: hold in any mode, the new scan links' hold in ``scan_shift`` at
-ff included, ``func_lo``, timing on sign-off's extraction, equivalence with the reference
+Hold in ``scan_shift`` at the fast corner on the eight scan links into and out of the
+new flip-flops, timed on ``irq-layout-2``'s database with its OpenRCX extraction taken for
+both corners, is +0.267 ns at worst (into ``arm_unreported``) and +0.422 ns at best. This
+was run as a session of its own, not through ``make eco-irq-timing``.
+
+Not checked on these runs: hold in the functional modes, ``func_lo``, timing on sign-off's extraction, equivalence with the reference
 netlist, the ``[frozen]`` check and sign-off's layout checks (DRC, LVS, antennas), and
 the release database, which did not exist during the run.
 

@@ -115,7 +115,8 @@ test-eco-irq-spares: $(ECO_IRQ_LAYOUT)/trigger_irq.odb
 
 # Paths of the timing budgets at the slow corner in func_hi, on parasitics that OpenRCX
 # extracts from the base and from the changed database, each path against its budget,
-# and no pin over a slew or load limit that the base did not have
+# no pin over a slew or load limit that the base did not have, and hold in scan_shift
+# at the fast corner on the new scan links
 .PHONY: eco-irq-timing
 eco-irq-timing: $(ECO_IRQ_LAYOUT)/trigger_irq.odb
 	@mkdir -p $(ECO_IRQ)/timing
@@ -123,5 +124,8 @@ eco-irq-timing: $(ECO_IRQ_LAYOUT)/trigger_irq.odb
 	  $(OPENROAD) -log $(ECO_IRQ)/timing/base.log eco/trigger_irq_timing.tcl
 	BUILD=$(BUILD) TIMING_ODB=$< TIMING_OUTPUT=$(ECO_IRQ)/timing TIMING_LABEL=eco TIMING_BEFORE=$(ECO_IRQ)/timing/base.tsv \
 	  $(OPENROAD) -log $(ECO_IRQ)/timing/eco.log eco/trigger_irq_timing.tcl
+	BUILD=$(BUILD) TIMING_ODB=$< TIMING_OUTPUT=$(ECO_IRQ)/timing TIMING_LABEL=eco TIMING_MODE=scan_shift \
+	  $(OPENROAD) -log $(ECO_IRQ)/timing/eco_scan.log eco/trigger_irq_timing.tcl
+	grep -q '^scan links: [0-9]*, 0 below zero' $(ECO_IRQ)/timing/eco_scan_hold.txt
 	grep -q '^timing budgets: 0 of' $(ECO_IRQ)/timing/budgets.txt
 	grep -q '^new slew or load violations: 0$$' $(ECO_IRQ)/timing/budgets.txt

@@ -15,13 +15,44 @@ write_spef $output/$label.spef
 read_spef -corner slow $output/$label.spef
 step_done {extraction}
 
+set mode [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "func_hi"}]
 set ::clock_tree_built 1
-read_mode_sdc func_hi 0
+read_mode_sdc $mode 0
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
 }
 sta::set_analysis_type_cmd on_chip_variation
 step_done {constraints}
+
+# Shift mode: hold at the fast corner on the scan links into and out of the change's
+# flip-flops, which no repair has seen. The fast corner takes the same extraction.
+if {$mode eq "scan_shift"} {
+    read_spef -corner fast $output/$label.spef
+    set links {}
+    foreach name {u_apb.irq_trigger u_apb.u_status_sync.dst_update u_apb.fire_clear_seen u_apb.trigger_pending u_apb.arm_unreported} {
+        set inst [$block findInst [lindex [lmap item [$block getInsts] {
+            expr {[string match "$name\$_*" [$item getName]] ? [$item getName] : [continue]} }] 0]]
+        if {$inst eq "NULL"} { error "no register $name" }
+        dict set links [$inst getName] [get_pins [$inst getName]/SCD]
+        foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                dict set links [[$iterm getInst] getName] [get_pins [[$iterm getInst] getName]/SCD]
+            }
+        }
+    }
+    set fh [open $output/${label}_scan_hold.txt w]
+    set short 0
+    foreach pin [dict values $links] {
+        set path [lindex [find_timing_paths -path_delay min -corner fast -to $pin] 0]
+        set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+        if {![string is double -strict $slack] || $slack < 0} { incr short }
+        puts $fh [format "  %-56s %8s" [get_full_name $pin] $slack]
+    }
+    puts $fh "scan links: [dict size $links], $short below zero or untimed (hold, fast corner, scan_shift)"
+    close $fh
+    puts [exec cat $output/${label}_scan_hold.txt]
+    exit 0
+}
 
 # registers by RTL name, and the register behind an output port
 proc register {name} {
