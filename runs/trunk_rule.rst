@@ -228,8 +228,37 @@ before the fill (cdaaefa). A probe on ``release-4``'s routed database filled it 
 padding set and then cleared, and the check passed. ``release-4``'s build was continued
 at cdaaefa as ``spares-3``, which reuses every stage up to the ECO's parasitics.
 
-Enable timing of the clock mux
-------------------------------
+Open trunks after the ECO's route
+---------------------------------
+
+``spares-3`` passed the first ECO round's route step (five starts, the first four stopped
+at DRT-1231 as in ``release-4``, 0 routing violations, two antenna rounds, fill and
+placement check passing). The second round then stopped at sign-off's extraction of the
+first round's database:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 142 s
+           fail ss_100C_1v60: 121 of 55796 loaded nets have no or partial parasitics
+           (unrouted or open?): clk_core_level2_46_net, clk_core_level2_51_net, ...
+
+A short script that walks each net's resistor network in that SPEF from its first pin
+found the same 121 nets, every one of them an inner tree net under the rule. In
+``clk_core_level3_0_net`` the input of the levelling cell ``clk_core_level2_2_delay5_0``
+hangs on its own via stack, and the met3 wire at y = 817.02 um stops 9.2 um short of it.
+The same walk gives 129 such nets in ``trunk-1``'s first-round database, whose second
+round had stopped at that extraction on a name before this count was read, and none in
+``release-3``'s (no rule) or in ``release-4``'s routed database before the ECO, whose
+global route had the rule in force.
+
+The repair sessions take the rule off for their incremental global routes, so every
+trunk that they reroute gets guides at the default width. The route step puts the rule
+back and the detailed router routes those trunks at double width inside them. It left
+gaps where the wider wire did not fit and reported no violation, and the route step's
+own check only asks that each net has a wire. The route step now runs a full global
+route with the rule in force before its detailed route, as the global route stage ends,
+so every rerouted trunk gets guides for its width (525c62f). ``spares-3`` was continued
+again with it; sign-off's extraction before the second round is the test.
 
 With the case analysis off the gates' enable pins, both gates are timed against their own
 clocks in both functional modes. On ``trunk-1``'s tree database with placement estimates:
