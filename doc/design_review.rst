@@ -196,7 +196,7 @@ the release that needs it, and the row stays until a run covers it.
      - The pclk group sat at the densest pclk cluster (the trigger configuration), 208 to 562 um from every net that the trigger interrupt's change touches, and held 3 ``nand2`` and 2 ``a21oi`` against the 4 and 3 that the change needs.
      - high
      - An ``apb`` group at the registers behind ``apb_prdata`` and ``apb_irq``, sized for that change with a margin, and a ``status`` group at the pclk side of the status crossing.
-     - ``make spares`` (group positions) on ``spares-probe-2`` and on the next placement; a dry run that maps the change onto free spares is open
+     - ``make spares`` (group positions) on ``spares-probe-2`` and on the next placement; the trigger interrupt's layout script mapped the change onto free spares of ``spares-2``'s routed database (``irq-layout-1`` and ``irq-layout-2``: 27 spares and 3 spare diodes, no cell added or moved, every budget path met), with two new branches over the slew limit still open
    * - R30
      - The rx groups landed among the FIFO storage, which has no reset, and none of the rx registers with a reset was within 150 um of its group.
      - medium
@@ -211,7 +211,7 @@ the release that needs it, and the row stays until a run covers it.
      - One tie cell a group: taking one spare flop meant rewiring the tie nets of all 30 other spares of the group, which the metal-only recipe reroutes.
      - low
      - Every spare flop has a tie cell of its own, and an ECO sets dont_touch again on what stays tied.
-     - ``make spares`` (every input on a tie of its own group); a dry run that releases one spare is open
+     - ``make spares`` (every input on a tie of its own group); ``irq-layout-2`` took 27 spares off their ties and ``make eco-irq-spares`` found every other spare still tied, failing on a used spare left on its tie in ``make test-eco-irq-spares``
    * - R33
      - The ECO's route step routes the rerouted trunks on guides made without the rule, and no ECO round had run with the rule kept.
      - low

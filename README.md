@@ -91,9 +91,9 @@ needs a change of the plan's spare cell table, and the placement check fails the
 - The double-width rule for the clock trees' inner nets is not in the release 1.1 layout,
   since the global route stage takes it off (GRT-0183, review finding R24; runs/cts_redesign.rst).
 - Release 1.1 has no spare cells, so a logic fix needs every mask again.
-- A dry run that maps a change onto free spares and one that releases a single spare are
-  not made yet (review findings R29 and R32). The spare check now fails a domain group
-  with no anchor register within reach (R30).
+- The trigger interrupt's layout trial on `spares-2` (review findings R29 and R32) leaves
+  two new branches over the slew limit. The spare check now fails a domain group with no
+  anchor register within reach (R30).
 - In the release 1.1 flow, the ECO's sizing step counts a drive number of 0 as the largest
   of its family, so an `o21ai_0` got a buffer beside it where a larger `o21ai` would have
   served (runs/eco.rst). Main sizes it (`size-probe-2`, runs/trunk_rule.rst).
