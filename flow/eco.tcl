@@ -789,17 +789,6 @@ proc drc_count {report} {
 # detailed router routes those still without wires at the rule's width.
 assign_trunk_rule
 
-# Guides for the rule. The incremental routes made the rerouted trunks' guides at the
-# default width, and within them the detailed router left 121 trunks of release-4 open
-# with no violation reported, which only sign-off's extraction showed. A full global
-# route, as the global route stage ends, gives every net guides with the rule in force;
-# nets that keep their wires keep them.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3-met4 0.1
-global_route -allow_congestion
-step_done {global route with the trunk rule}
-
 set drc_report $build/reports/5_3_eco_drc.rpt
 file delete $drc_report
 set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -or_seed 1 -verbose 1]
