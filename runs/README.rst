@@ -357,6 +357,15 @@ the stage was not reached, so the figure does not exist yet.
      - 0 (met4 10.68%)
      - 0 router violations after the ECO's route
      - placement equal to ``spares-2``'s (md5 b4e13cd9); route stage 0 violations with the placement check; 4 ECO route starts stopped at DRT-1231 before the fifth routed clean
+   * - ``spares-3``
+     - ``release-4``'s build continued at cdaaefa, then at 525c62f
+     - at cdaaefa: first ECO round complete, second round stopped at sign-off's extraction of it (121 open trunks); at 525c62f: first round's route step stopped in antenna repair (GRT-0232)
+     - +0.066 after the first round's repairs
+     - 0 there
+     - ``scan_shift`` ff +0.030 there
+     - congestion in the route step's full global route at 525c62f
+     - 0 router violations after the first round's route (cdaaefa)
+     - fill check passes with the padding off; 121 of 251 trunks open after the first round, found by sign-off's parasitics check
    * - ``irq-layout-1``
      - 5e1f238
      - trigger interrupt wired from spares into ``spares-2``'s detailed route, routed again

@@ -258,7 +258,33 @@ gaps where the wider wire did not fit and reported no violation, and the route s
 own check only asks that each net has a wire. The route step now runs a full global
 route with the rule in force before its detailed route, as the global route stage ends,
 so every rerouted trunk gets guides for its width (525c62f). ``spares-3`` was continued
-again with it; sign-off's extraction before the second round is the test.
+again with it, and the fix did not hold:
+
+.. code-block:: text
+
+   [WARNING GRT-0115] Global routing finished with congestion.
+   step global route with the trunk rule: 58 s
+   step detailed_route: 1013 s
+   [INFO GRT-0012] Found 50 antenna violations.
+   [INFO GRT-0015] Inserted 154 diodes.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_core_branch4_net
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The full route came out congested on the routed database (the global route stage's own
+full route of the same nets had no overflow), the detailed route then left 50 antenna
+violations instead of 21, and the antenna repair, which works in that router state, took
+the rule off three trunks and stopped. Its guides could not be judged, since the session
+stopped before the extraction. The change is taken out again (8eca497), so the flow on
+main routes the rerouted trunks as ``release-4`` did, and sign-off's extraction before
+the second round fails on their opens.
+
+Two ways are left for the next attempt. One is to give only the rerouted trunks new
+guides with the rule, in an incremental global route of their own after the rule is back
+and before any other net is touched, where GRT-0183 has to be watched for. The other is
+to keep the rule on the trunks in the repair sessions and take it off only the nets that
+the leaf levelling reroutes, so that far fewer trunks need new guides. Either must be
+judged by sign-off's extraction of the first round's database, which is the only check
+that sees an open.
 
 With the case analysis off the gates' enable pins, both gates are timed against their own
 clocks in both functional modes. On ``trunk-1``'s tree database with placement estimates:
