@@ -76,7 +76,14 @@ Run `trunk-1` carried the rule through the detailed route (0 overflow, 0 violati
 the first ECO round; its second round stopped at a buffer name with escapes, since fixed.
 `spares-2` (the whole of it) reached the ECO, with setup at -0.102 ns and hold at -0.002 ns
 on sign-off's extraction of its routed database (`release-3`: -0.161 and +0.031 ns there).
-Neither has an extracted sign-off yet (runs/trunk_rule.rst). Release 1.3's
+The release 1.2 run `release-4` (1ef8f31) and its continuation `spares-3` then closed the
+first ECO round (setup +0.066 ns, hold +0.030 ns on the repair sessions' timing, 0 routing
+violations), after two padding faults around the tie cells were fixed. Sign-off's
+extraction of that round's database found 121 of the 251 ruled trunks open: the trunks
+that the ECO reroutes get guides at the default width and the router leaves gaps in them
+without a violation. A full global route in the route step did not cure it (GRT-0232 in
+the antenna repair) and was taken out again, so release 1.2 is not made and this is the
+open item that stops it (runs/trunk_rule.rst). Release 1.3's
 trigger interrupt is specified (doc/interface.rst, doc/eco_trigger_irq.rst) as a patch in
 eco/ for a metal-only ECO of release 1.2's layout, which does not exist yet. Its layout
 script (`make eco-irq-layout`) was tried on `spares-2`'s routed database (`irq-layout-1`):
@@ -87,6 +94,10 @@ needs a change of the plan's spare cell table, and the placement check fails the
 `spares-2`'s own diode against a tie cell.
 
 ## Open items and known weaknesses
+
+- Release 1.2 is not made: with the trunk rule, the ECO's route step leaves the trunks
+  that it reroutes open (121 in `spares-3`), which only sign-off's extraction shows
+  (runs/trunk_rule.rst). The flow's own route checks look for wires, not opens.
 
 - The double-width rule for the clock trees' inner nets is not in the release 1.1 layout,
   since the global route stage takes it off (GRT-0183, review finding R24; runs/cts_redesign.rst).
