@@ -496,11 +496,21 @@ if {$step eq "edit"} {
     wire [$read6_pin getInst] [[$read6_pin getMTerm] getName] [set read6 [new_net eco_irq_read6_low]]
     wire $gate Y $read6
 
-    # Read data bit 2: CTRL.irq_trigger. The multiplexer's A0 stays on its group's low tie,
+    # Read data bit 2: CTRL.irq_trigger. The CTRL decode is made again in band090 from the
+    # inputs of its NOR2, since that NOR2 took 1.00 ns of slew when it drove the 120 um to
+    # band090 itself (irq-layout-2). The multiplexer's A0 stays on its group's low tie,
     # which is the value read while the field is selected and set.
+    set decode_gate [driver_of $ctrl_decode]
+    set decode_inputs {}
+    foreach pin {A B} {
+        set net [[$decode_gate findITerm $pin] getNet]
+        if {$net eq "NULL"} { error "trigger irq ECO: CTRL address decode: [$decode_gate getName]/$pin is open" }
+        lappend decode_inputs [near_branch "CTRL address decode, input $pin" $net [at band090]]
+    }
+    set gate [take_spare band090 nor2]
+    wire $gate A [lindex $decode_inputs 0] B [lindex $decode_inputs 1] Y [set ctrl_decode_near [new_net eco_irq_ctrl_decode]]
     set gate [take_spare band090 nand2]
-    wire $gate A [near_branch "CTRL address decode" $ctrl_decode [at band090]] B $irq_trigger_far \
-        Y [set read2_select [new_net eco_irq_read2_select]]
+    wire $gate A $ctrl_decode_near B $irq_trigger_far Y [set read2_select [new_net eco_irq_read2_select]]
     set multiplexer [take_spare band090 mux2]
     wire [$read2_pin getInst] [[$read2_pin getMTerm] getName] [set read2 [new_net eco_irq_read2_low]]
     wire $multiplexer A1 $read2_low S $read2_select X $read2
@@ -556,8 +566,11 @@ if {$step eq "edit"} {
     foreach pin $word_fired_pins {
         wire [$pin getInst] [[$pin getMTerm] getName] $word_fired
     }
-    set inverter [take_spare band091 inv]
-    wire $inverter A [near_branch "status source idle" $status_idle [at band091]] Y [set busy [new_net eco_irq_status_busy]]
+
+    # The idle term is inverted in the status group beside its XNOR2, so that an inv_2
+    # drives the 120 um to band091 and the XNOR2 keeps its short net.
+    set inverter [take_spare status inv]
+    wire $inverter A [near_branch "status source idle" $status_idle [at status]] Y [set busy [new_net eco_irq_status_busy]]
     set gate [take_spare band091 nand2]
     wire $gate A [q $arm_unreported] B $busy Y [set arm_kept_low [new_net eco_irq_arm_kept_low]]
     set gate [take_spare band091 o21ai]

@@ -2,6 +2,7 @@
 # the flip-flop that the spare becomes, and tied= a pin that stays on its group's low tie.
 band090 inv 1
 band090 a21oi 1
+band090 nor2 1
 band090 nand2 1
 band090 mux2 1 tied=A0
 band101 sdfrtp 1 register=u_apb.irq_trigger
@@ -17,6 +18,7 @@ status nor2 2
 status a21oi 1
 status nand2 1
 status inv 1
+status inv 2
 status o21ai 1
 status buf 1
 apb nand2 1
@@ -24,6 +26,5 @@ apb inv 1
 apb o21ai 1
 band091 sdfrtp 1 register=u_apb.arm_unreported
 band091 mux2 1 tied=A1
-band091 inv 1
 band091 nand2 1
 band091 o21ai 1

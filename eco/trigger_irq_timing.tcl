@@ -136,6 +136,36 @@ foreach line [split $text \n] {
     }
 }
 
+# worst slew on each logic net into a used spare or a new flip-flop
+set reached [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_|u_apb\.(irq_trigger|trigger_pending|fire_clear_seen|arm_unreported|u_status_sync\.dst_update)\$)} [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [string match spare_* [$net getName]] ||
+                [[$iterm getMTerm] getName] in {CLK RESET_B SCE}} continue
+        dict set reached [$net getName] $net
+    }
+}
+set net_slews {}
+dict for {name net} $reached {
+    set worst 0.0
+    set at ""
+    set driver ""
+    foreach iterm [$net getITerms] {
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} continue
+        if {[$iterm isOutputSignal]} { set driver "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])" }
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $worst} {
+            set worst $slew
+            set at [get_full_name $pin]
+        }
+    }
+    lappend net_slews [list $name $driver [format %.3f $worst] $at]
+}
+set net_slews [lsort -real -decreasing -index 2 $net_slews]
+
 set fh [open $output/$label.tsv w]
 foreach line $lines {
     puts $fh [join $line \t]
@@ -149,6 +179,10 @@ foreach line $lines {
 puts $fh "pins of spare or new cells over a slew or load limit: [llength $limits]"
 foreach line $limits {
     puts $fh "  $line"
+}
+puts $fh "worst slew on the nets into used spares and new flip-flops ([llength $net_slews] nets, worst 12):"
+foreach item [lrange $net_slews 0 11] {
+    puts $fh [format "  %-32s %6s ns at %-36s from %s" [lindex $item 0] [lindex $item 2] [lindex $item 3] [lindex $item 1]]
 }
 puts $fh "design: setup wns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, [regexp -all -line {VIOLATED} $text] slew or load violations"
 close $fh
