@@ -43,6 +43,14 @@ proc plain {name} {
     return $name
 }
 
+# Timing repair swaps clock and plain inverters and buffers (clkinv_1 to inv_4 in
+# spares-3's first ECO round), so they count as one function.
+proc same_function {inst kind} {
+    regsub {^clk(inv|buf)$} [family $inst] {\1} own
+    regsub {^clk(inv|buf)$} $kind {\1} wanted
+    return [expr {$own eq $wanted}]
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -215,12 +223,13 @@ if {$step eq "edit"} {
     proc cell_output {what cell kind number {sources {}}} {
         set inst [$::block findInst $cell]
         set how "$cell/Y"
-        if {$inst ne "NULL" && [family $inst] eq $kind} {
+        if {$inst ne "NULL" && [same_function $inst $kind]} {
             set net [[$inst getFirstOutput] getNet]
         } else {
+            set seen [expr {$inst eq "NULL" ? "no cell $cell" : "$cell is a [family $inst]"}]
             set net [$::block findNet $number]
-            if {$net eq "NULL" || [set inst [driver_of $net]] eq "NULL" || [family $inst] ne $kind} {
-                error "trigger irq ECO: $what not found: no $kind $cell and no net $number driven by one"
+            if {$net eq "NULL" || [set inst [driver_of $net]] eq "NULL" || ![same_function $inst $kind]} {
+                error "trigger irq ECO: $what not found: $seen, not a $kind, and no net $number driven by a $kind"
             }
             set how "net $number ([$inst getName])"
         }
