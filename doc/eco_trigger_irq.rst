@@ -220,6 +220,9 @@ the one nearest its new cells.
    * - ``CTRL`` address decode
      - read mux and ``CTRL`` write
      - ``_30402_`` (NOR2 ``_66055_``)
+   * - inputs of the ``CTRL`` address decode
+     - pins A and B of ``_66055_``, each taken at the branch nearest ``band090``; in ``spares-2`` the nets of placement buffers ``place19303`` and ``place17976``
+     - ``_30284_`` (CLKBUF ``_65937_``) and ``_30377_`` (INV ``_66030_``)
    * - ``STATUS`` address decode
      - read mux, and after placement the branch of buffer ``place17972``
      - ``_30399_`` (NOR2 ``_66052_``)
@@ -254,7 +257,7 @@ the one nearest its new cells.
 Spare cells
 -----------
 
-The change needs 5 flip-flops and 20 gates, plus buffers and diodes as the route needs.
+The change needs 5 flip-flops and 21 gates, plus buffers and diodes as the route needs.
 Every flip-flop is a scan flip-flop with asynchronous reset (``sdfrtp_1``). The four on
 pclk are reset by ``u_apb.apb_rst_n`` and join pclk's scan chain 6 by metal, with
 ``SCE`` on ``scan_en``. ``arm_unreported`` is clocked from a core clock leaf net, reset by
@@ -262,14 +265,25 @@ pclk are reset by ``u_apb.apb_rst_n`` and join pclk's scan chain 6 by metal, wit
 
 The groups come from the placement of ``spares-probe-2`` (centres in um). The read gates
 go to ``band090``, the group nearest the read multiplexer cells ``_66903_`` (128 um) and
-``_67070_`` (51 um), so that the address decode runs only about 120 um to them and the
-long way to the read data flip-flops is the existing wire after the placement buffers.
-The register outputs ``irq_trigger`` and ``trigger_pending`` cover the long distances,
-each through its group's ``buf_4``. The write side goes to ``band101`` beside the
-``CTRL`` write enable (114 um), the fire detection to the ``status`` group at the status
-crossing, the interrupt's gate to the ``apb`` group at the ``apb_irq`` flip-flop, and the
-core flop with its gates to ``band091`` beside ``control_update`` (41 um) and the
-trigger's ``fired`` (39 um).
+``_67070_`` (51 um), so that the long way to the read data flip-flops is the existing
+wire after the placement buffers. The register outputs ``irq_trigger`` and
+``trigger_pending`` cover the long distances, each through its group's ``buf_4``. The
+write side goes to ``band101`` beside the ``CTRL`` write enable (114 um), the fire
+detection to the ``status`` group at the status crossing, the interrupt's gate to the
+``apb`` group at the ``apb_irq`` flip-flop, and the core flop with its gates to
+``band091`` beside ``control_update`` (41 um) and the trigger's ``fired`` (39 um).
+
+No gate of the frozen netlist may drive a new branch of about 120 um, because the
+SDC's slew limit of 0.75 ns does not hold there. In ``irq-layout-2`` the CTRL decode's
+NOR2 ``_66055_`` reached 1.00 ns with its branch to ``band090``, and the idle term's
+XNOR2 ``_70673_`` 0.91 ns with its branch to ``band091``. No spare group lies within
+110 um of ``_66055_``, and a buffer at the far end would leave the long wire on the
+NOR2, so ``band090``'s own NOR2 makes the CTRL decode again from the two inputs of
+``_66055_``. Those are driven by ``buf_2`` placement buffers, and one of them already
+passes ``band090`` on its way south. The idle term is inverted by the ``status``
+group's second ``inv_2``, 34 um from the XNOR2, and that inverter drives the 120 um to
+``band091``, whose own inverter stays free. The STATUS decode already reaches
+``band090`` through its placement buffer ``place17972``.
 
 .. list-table::
    :header-rows: 1
@@ -282,8 +296,8 @@ trigger's ``fired`` (39 um).
      - ``inv_2``, ``a21oi_2``
      - read data bit 6: INV of ``_31379_``, A21OI (A1 ``STATUS`` decode, A2 ``trigger_pending``, B1 the INV) into buffer ``place16059``
    * -
-     - ``nand2_2``, ``mux2_2``
-     - read data bit 2: NAND2 (``_30402_``, ``irq_trigger``), MUX2 (A0 on the low tie, A1 ``_31216_``, S the NAND2) into buffer ``place16063``
+     - ``nor2_2``, ``nand2_2``, ``mux2_2``
+     - read data bit 2: the CTRL decode again as NOR2 (the inputs of ``_66055_``), NAND2 (that NOR2, ``irq_trigger``), MUX2 (A0 on the low tie, A1 ``_31216_``, S the NAND2) into buffer ``place16063``
    * - ``band101`` (1,549, 1,341)
      - ``sdfrtp_1``, ``mux2_2``
      - ``irq_trigger``, with D from MUX2 (A0 ``apb_pwdata[2]``, A1 ``irq_trigger``, S ``_30492_``)
@@ -305,6 +319,9 @@ trigger's ``fired`` (39 um).
    * -
      - ``buf_4``
      - ``trigger_pending`` to ``band090`` and the ``apb`` group
+   * -
+     - second ``inv_2``
+     - status source idle inverted (INV of ``_33901_``), beside ``_70673_``, to ``band091``
    * - ``apb`` (1,482, 1,457)
      - ``nand2_2``, ``inv_2``, ``o21ai_2``
      - ``apb_irq`` D: O21AI (A1 NAND2 (``irq_trigger``, ``trigger_pending``), A2 INV (core seen ready), B1 ``_30418_``), in place of INV ``_66075_``, which is left without a load
@@ -315,23 +332,25 @@ trigger's ``fired`` (39 um).
      - ``mux2_2``
      - the word's fire status: MUX2 (A0 ``fired``, A1 on the low tie, S ``arm_unreported``) to ``_70666_`` pin A and ``_70676_`` pin B
    * -
-     - ``inv_2``, ``nand2_2``, ``o21ai_2``
-     - ``arm_unreported`` D: O21AI (A1 ``_04116_``, A2 NAND2 (``arm_unreported``, INV (``_33901_``)), B1 ``_04112_``)
+     - ``nand2_2``, ``o21ai_2``
+     - ``arm_unreported`` D: O21AI (A1 ``_04116_``, A2 NAND2 (``arm_unreported``, the ``status`` group's INV of ``_33901_``), B1 ``_04112_``)
    * - every group used
      - ``diode_2``
      - on each new input wire that the antenna check flags
 
-That takes from ``band090`` its inverter, nand2, a21oi and mux2, from ``band101`` its
-flip-flop, nand2, o21ai, mux2 and buffer, from ``band091`` its flip-flop, inverter,
-nand2, o21ai and mux2, all three flip-flops of the ``status`` group with 2 nor2, its
-a21oi, o21ai, a nand2, an inverter and its buffer, and from the ``apb`` group a nand2,
-an inverter and an o21ai. The ``apb`` group keeps 6 flip-flops, 3 inverters, 4 nand2,
+That takes 28 spares. From ``band090`` it takes its inverter, nor2, nand2, a21oi and
+mux2 (5), from ``band101`` its flip-flop, nand2, o21ai, mux2 and buffer (5), from
+``band091`` its flip-flop, nand2, o21ai and mux2 (4), from the ``status`` group all three
+flip-flops, 2 nor2, both inverters, its a21oi, o21ai, a nand2 and its buffer (11), and
+from the ``apb`` group a nand2, an inverter and an o21ai (3). The ``apb`` group keeps 6 flip-flops, 3 inverters, 4 nand2,
 3 nor2, 4 a21oi, 2 o21ai, 2 mux2, its xor2 and 4 buffers for the layout's repairs.
 
 By the cells' Liberty functions, ``trigger_pending`` D is ``fire_new | (trigger_pending
 & !clear)``, with ``fire_new = dst_update & status_seen[3] & fire_clear_seen`` and
 ``!h = trigger_pending & !clear``, and ``arm_unreported`` D is ``!_04112_ |
 (!_04116_ & arm_unreported & !idle)``, the RTL's priority of APB reset, arm and idle.
+The NOR2 in ``band090`` has the same inputs as ``_66055_``, so its output is the CTRL
+decode.
 This mapping has not been proved against the patched RTL yet. The ECO's equivalence
 check will do that, and the flip-flops are named after the patched netlist's registers
 (``u_apb.irq_trigger``, ``u_apb.trigger_pending``, ``u_apb.fire_clear_seen``,
@@ -356,7 +375,7 @@ difference between placement estimates and the extracted route.
      - budget
    * - ``apb_paddr`` to ``apb_prdata[2]``
      - +2.44 ns
-     - MUX2 on the read data, about 260 um more wire from ``_66903_`` to ``band090`` and back, a CTRL decode branch of about 120 um to the NAND2
+     - MUX2 on the read data, about 260 um more wire from ``_66903_`` to ``band090`` and back, the CTRL decode made again in ``band090`` (NOR2 and NAND2), its two inputs with branches of about 60 and 100 um
      - 1.0 ns
    * - ``apb_paddr`` to ``apb_prdata[6]``
      - +2.46 ns
@@ -364,7 +383,7 @@ difference between placement estimates and the extracted route.
      - 1.0 ns
    * - other reads through the CTRL and STATUS decodes (bits 0, 1, 3 to 8)
      - +2.31 ns (bit 5)
-     - the load of the new decode branches, and for bit 0 the branch of ``place21606``
+     - the load of the new branches on the STATUS decode and on the CTRL decode's inputs, and for bit 0 the branch of ``place21606``
      - 0.3 ns
    * - CTRL write enable to ``irq_trigger`` D
      - +2.88 ns (``irq_enable`` D, the same enable)
@@ -384,14 +403,15 @@ difference between placement estimates and the extracted route.
      - 1.5 ns
    * - core: ``arm_unreported`` D
      - new
-     - INV, NAND2 and O21AI beside the flop, ``_33901_`` about 120 um away
+     - NAND2 and O21AI beside the flop, the idle term's inverter in the ``status`` group about 120 um away
      - inside the 12.8 ns core period with 5 ns to spare
 
-New wires over about 150 um are register outputs driven through a ``buf_4``, or, for
-the core's readiness, through the existing placement buffer ``place21606``, and no
-address-decoded net runs further than about 120 um. The one exception is the branch of
-``apb_pwdata[6]`` to ``band101``, an input that is not on a read path, whose length the
-route must report.
+New wires of about 100 um or more are driven by a buffer or an ``inv_2``. Register
+outputs go through a ``buf_4``, the core's readiness through the placement buffer
+``place21606``, the STATUS decode and the CTRL decode's inputs through their placement
+buffers (``buf_2``), and the idle term through the ``status`` group's inverter. The
+branches of ``apb_pwdata[2]`` and ``[6]`` to ``band101`` hang on the input buffers
+(``buf_4``) and are not on a read path.
 
 Layout script
 -------------
@@ -407,7 +427,10 @@ that its inputs come from. A synthesis net number is used only when the cell has
 and then only if its driver has the expected function. A net that a placement or repair
 buffer has split counts with all its branches: the script takes the branch of the buffer
 that the table names (``place17972``, ``place21606``), else the branch with a load nearest
-the spare group that reads it. The pins that the change takes over (``place16063/A``,
+the spare group that reads it. The CTRL decode's inputs are the nets on pins A and B of
+the decode's NOR2, whatever their names, each taken at its branch nearest ``band090``.
+Inverters and buffers count as the same function in their clock and plain versions,
+since timing repair swaps them. The pins that the change takes over (``place16063/A``,
 ``place16059/A``, ``_70666_/A``, ``_70676_/B`` and the D of the ``apb_irq`` flip-flop)
 must sit on the expected net or one of its branches. Anything not found stops the step
 with a message that names the function, the cell and the net number.
@@ -470,7 +493,8 @@ for the event queue term at the ``apb`` group, ``net35`` and ``net41`` for
 kind in its group. The pclk flip-flops were clocked from ``pclk_level1_40_net``,
 ``_45_net`` and ``_46_net``, ``arm_unreported`` from ``clk_core_level1_236_net``, and the
 chains grew to 1,099 flops (chain 6) and 1,635 (chain 3). The change touched 77 nets, 27
-of them new.
+of them new. This was the spare cell table as it stood before the slew fix, with 27
+spares, ``band091``'s inverter on the idle term and no NOR2 in ``band090``.
 
 The detailed route stopped four times at DRT-1231, each time at a ``RESET_B`` pin on a
 branch of ``u_apb.apb_rst_n`` or ``rst_core_n`` that the change had not touched
@@ -607,9 +631,8 @@ than the 437 of the base, 302 of which are the route stage's diodes that the tim
 rounds repair. A buffer in the far group would not help, since the driver still sees the
 long wire. The nearest group to ``_66055_`` is ``band090`` itself (122 um), and the
 nearest to ``_70673_`` is ``status`` (34 um), whose second ``inv_2`` could take the idle
-term's inverter and drive the 120 um to ``band091``. For the CTRL decode a stronger
-source has still to be found. Either fix changes the spare cell table, so it is open and
-has not been tried.
+term's inverter and drive the 120 um to ``band091``. Both fixes are now in the spare
+cell table and were tried as ``irq-layout-3`` (section Slew fix on spares-2).
 
 ``make eco-irq-spares`` passed on the result (27 of 27 used spares found, none on a tie
 or dont_touch, 1,033 spares still tied and 3 spare diodes on signal nets), and
@@ -640,6 +663,207 @@ Hold in ``scan_shift`` at the fast corner on the eight scan links into and out o
 new flip-flops, timed on ``irq-layout-2``'s database with its OpenRCX extraction taken for
 both corners, is +0.267 ns at worst (into ``arm_unreported``) and +0.422 ns at best. This
 was run as a session of its own, not through ``make eco-irq-timing``.
+
+Slew fix on spares-2
+--------------------
+
+Run ``irq-layout-3`` took a fresh copy of ``spares-2``'s ``5_2_route.odb`` with the spare
+cell table as it now stands (398ff5c): the CTRL decode made again by ``band090``'s NOR2
+from the inputs of ``_66055_`` (``net19303`` and ``net17976``), and the idle term inverted
+by ``status``'s second ``inv_2``. It ran ``make eco-irq-layout``, ``eco-irq-timing``,
+``eco-irq-spares``, ``test-eco-irq-spares`` and ``scan-shift`` with 4 threads. The
+route stopped at the same four DRT-1231 pins as before and ended with 0 routing
+violations. The antenna round needed five spare diodes this time, none of them on a net
+that the change touched:
+
+.. code-block:: text
+
+   antenna round 1: net16984 (not touched by the change) gets spare_band145_diode_1
+   antenna round 1: rxclk_t_branch6_net (not touched by the change) gets spare_band045_diode_1
+   antenna round 1: rxclk_i_branch5_net (not touched by the change) gets spare_band065_diode_1
+   antenna round 1: clk_core_branch4_net (not touched by the change) gets spare_band147_diode_1
+   antenna round 1: clk_core_branch2_net (not touched by the change) gets spare_band090_diode_1
+   PASS  routing            0 violations after detailed route
+   PASS  antennas           0 violating nets after 1 diode rounds of this session
+   PASS  routed             touched nets without wires: 0
+   FAIL  placement          after the change failed (DPL-0033, see placement.rpt); base failed (DPL-0033, see placement_base.rpt)
+
+The placement check fails as in the base, on the route stage's diode beside a tie cell,
+so the make ended with status 2 on it alone. The change touched 79 nets, 28 of them new.
+The two nets of the fix, read from the databases (lengths in um, slew at ss in
+``func_hi`` on OpenRCX parasitics, worst pin of the net):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - net (driver)
+     - length, base
+     - ``irq-layout-2``
+     - ``irq-layout-3``
+     - slew, base
+     - ``irq-layout-2``
+     - ``irq-layout-3``
+   * - ``_30402_`` (NOR2 ``_66055_``)
+     - 52.1
+     - 189.6
+     - 56.3
+     - 0.430
+     - 1.00
+     - 0.422
+   * - ``_33901_`` (XNOR2 ``_70673_``)
+     - 7.1
+     - 119.3
+     - 38.1
+     - 0.206
+     - 0.91
+     - 0.591
+   * - ``net19303`` (``place19303``, ``buf_2``)
+     - 59.6
+     - 59.6
+     - 173.2
+     - 0.409
+     -
+     - 0.607
+   * - ``net17976`` (``place17976``, ``buf_2``)
+     - 165.9
+     - 165.9
+     - 227.6
+     - 0.469
+     -
+     - 0.566
+   * - ``eco_irq_status_busy`` (``status`` ``inv_2``)
+     - new
+     -
+     - 226.7
+     -
+     -
+     - 0.294
+   * - ``eco_irq_ctrl_decode`` (``band090`` NOR2)
+     - new
+     -
+     - 2.4
+     -
+     -
+     - small
+
+Every pin of the two old branches is now within the limit, the worst at 0.59 ns. The
+inverter's net is routed at 226.7 um for a distance of about 120 um, so the router took
+a long way round, but an ``inv_2`` drives it at 0.29 ns. The other new nets kept their
+lengths within a few um of ``irq-layout-2``, except ``eco_irq_pending_far`` (563.0 um
+against 514.7) and ``eco_irq_read6_low`` (48.2 against 58.5).
+
+The fix did not close the timing check. Its budgets and its new slew pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - path
+     - before (ns)
+     - ``irq-layout-2``
+     - ``irq-layout-3``
+     - change
+     - budget
+   * - ``apb_paddr`` to ``apb_prdata[2]``
+     - 1.991
+     - 1.582
+     - 1.343
+     - -0.648
+     - 1.0
+   * - ``apb_paddr`` to ``apb_prdata[6]``
+     - 2.001
+     - 1.541
+     - 1.334
+     - -0.667
+     - 1.0
+   * - other reads (worst, bit 3)
+     - 1.657
+     - 1.661
+     - 1.668
+     - +0.011
+     - 0.3
+   * - CTRL write to ``irq_trigger`` D
+     - 2.479
+     - 1.795
+     - 1.444
+     - -1.035 (FAIL)
+     - 1.0
+   * - STATUS write to ``trigger_pending`` D
+     - 2.9
+     - 1.853
+     - 1.611
+     - -1.289
+     - 1.5
+   * - ``apb_irq`` D
+     - 16.956
+     - 16.608
+     - 16.605
+     - -0.351
+     - 5.0
+   * - ``fired`` to the status source
+     - 7.824
+     - 7.276
+     - 7.305
+     - -0.519
+     - 1.5
+   * - ``arm_unreported`` D
+     - new
+     - 8.984
+     - 8.986
+     -
+     - 5 ns to spare
+
+.. code-block:: text
+
+   FAIL  CTRL write to irq_trigger D          before   2.479  after   1.444  change  -1.035  budget  1.0
+   timing budgets: 1 of 8 paths over
+   new slew or load violations: 33
+     u_apb.g_stage[1].value_high[6]$_DFF_PN0_/D    0.75    0.76   -0.01 (VIOLATED)
+     ...
+     input41/X                               0.75    0.75   -0.00 (VIOLATED)
+
+The CTRL write path now runs through ``place19303``, whose net carries the new 114 um
+branch to ``band090``. That stage went from 0.546 to 0.692 ns, and the path also carries
+the branch of ``_30492_`` to ``band101`` that ``irq-layout-2`` already had (the stage of
+``_66154_`` takes 0.251 ns in the base, 0.556 in ``irq-layout-2`` and 0.588 now). The existing ``irq_enable`` D lost 0.784 ns against 0.455 in
+``irq-layout-2``, and the two changed read paths lost about 0.2 ns more than there,
+since ``net19303`` also feeds the STATUS decode's NOR2 ``_66052_``. Rebuilding the decode moved the cost from slew to delay,
+and the CTRL write budget is missed by 35 ps.
+
+The 33 new slew pins are on two nets, each only just over 0.75 ns. Eleven are on
+``net41`` (``apb_pwdata[6]`` after its input buffer ``input41``), whose branch to
+``band101`` was routed 59 um longer than in ``irq-layout-2`` (813.6 um, 567.9 in the
+base), which took it from 0.729 to 0.758 ns. The other 22 are on ``net14674``
+(``place14674``), a net that the change did not touch, which went from 0.7455 to
+0.7526 ns, so the new wires beside it must have added coupling. Neither is caused by the
+two branches that the fix removed, but both count against the change. The setup WNS of
+the whole design stayed at +0.130 ns, and the design has 470 slew or load violations
+against the base's 437.
+
+The other checks passed. ``make eco-irq-spares`` found 28 of 28 used spares, 1,030
+spares still tied and 5 spare diodes on signal nets, and ``make test-eco-irq-spares``
+failed as it should on ``spare_band101_nand2_1/B is on spare_band101_low``. Hold in
+``scan_shift`` at the fast corner on the eight new scan links, now part of
+``make eco-irq-timing``, is +0.273 ns at worst (into ``arm_unreported``).
+``make scan-shift`` on the run's netlist and chain file passed all 9 chains (chain 6
+with 1,099 flops, chain 3 with 1,635).
+
+What is left open: the CTRL write path needs about 40 ps back, and ``net41`` and
+``net14674`` need their slew back under the limit. The CTRL decode's inputs have no
+spare within 110 um, so a next trial has to take load off the write path instead, for
+example by giving ``band101``'s multiplexer select its own buffer. The branch of
+``apb_pwdata[6]`` to ``band101`` would need a buffer of its own near ``input41``. Neither
+has been tried.
+
+The newer routed and repaired database of ``spares-3`` did not appear while this was
+done, because that build stopped in its ECO stage, so no layout run was made on it. Only
+the edit step was tried, on the database of its first ECO round (``5_3_eco.odb``), in a
+scratch folder. It first stopped with a clear message, since that round had resized the
+APB reset's inverter ``_35817_`` from ``clkinv`` to ``inv_4``. With clock and plain
+inverters and buffers counted as one function, it found every net of the table under its
+synthesis name and the same branches, clock leaves, chain positions and spares as on
+``spares-2``. Its route step, antennas and timing were not run there.
 
 Not checked on these runs: hold in the functional modes, ``func_lo``, timing on sign-off's extraction, equivalence with the reference
 netlist, the ``[frozen]`` check and sign-off's layout checks (DRC, LVS, antennas), and

@@ -366,6 +366,15 @@ the stage was not reached, so the figure does not exist yet.
      - n/r
      - 0
      - as ``irq-layout-1``
+   * - ``irq-layout-3``
+     - 398ff5c
+     - the slew fix (CTRL decode made again in ``band090``, idle term inverted in ``status``) on a fresh copy of ``spares-2``'s detailed route; CTRL write budget missed by 35 ps, 33 pins just over the slew limit
+     - +0.130 (OpenRCX)
+     - n/r
+     - +0.273 on the new scan links (ff, ``scan_shift``)
+     - n/r
+     - 0
+     - no cell added or moved; 28 spares and 5 spare diodes used
 
 How the closed layout came to its release: ``eco-4`` is ``release-1``'s clean-checkout
 build of 11c3948 continued at 99f4708 and b4dc210, which reused the stages up to the
@@ -390,4 +399,6 @@ closure pass, ``synth-2`` to ``signoff-2``), ``cts_redesign.rst`` (the clock tre
 the release run), ``tests.rst`` and ``switching.rst``. The picture of ``place-2`` is
 ``place.png``, and that of the final layout (``release-3``'s GDS, the same as ``eco-4``'s) ``route.png``.
 The trigger interrupt's layout trials ``irq-layout-1`` and ``irq-layout-2`` are recorded
-in the document "Haarbank-LPC trigger interrupt ECO", section Trial on spares-2.
+in the document "Haarbank-LPC trigger interrupt ECO", section Trial on spares-2, and
+``irq-layout-3`` in its section Slew fix on spares-2. No ``irq-layout-4`` was run, because
+``spares-3``'s final database did not appear.
