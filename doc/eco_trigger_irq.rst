@@ -273,14 +273,15 @@ detection to the ``status`` group at the status crossing, the interrupt's gate t
 ``apb`` group at the ``apb_irq`` flip-flop, and the core flop with its gates to
 ``band091`` beside ``control_update`` (41 um) and the trigger's ``fired`` (39 um).
 
-No gate of the frozen netlist may drive a new branch of about 120 um, because the
-SDC's slew limit of 0.75 ns does not hold there. In ``irq-layout-2`` the CTRL decode's
+A small NOR2 or XNOR2 of the frozen netlist cannot drive a new branch of about 120 um
+within the SDC's slew limit of 0.75 ns. In ``irq-layout-2`` the CTRL decode's
 NOR2 ``_66055_`` reached 1.00 ns with its branch to ``band090``, and the idle term's
 XNOR2 ``_70673_`` 0.91 ns with its branch to ``band091``. No spare group lies within
 110 um of ``_66055_``, and a buffer at the far end would leave the long wire on the
 NOR2, so ``band090``'s own NOR2 makes the CTRL decode again from the two inputs of
 ``_66055_``. Those are driven by ``buf_2`` placement buffers, and one of them already
-passes ``band090`` on its way south. The idle term is inverted by the ``status``
+runs south about 50 um east of ``band090``. The extra load on those buffers costs delay
+on the CTRL write and read paths (section Slew fix on spares-2). The idle term is inverted by the ``status``
 group's second ``inv_2``, 34 um from the XNOR2, and that inverter drives the 120 um to
 ``band091``, whose own inverter stays free. The STATUS decode already reaches
 ``band090`` through its placement buffer ``place17972``.
