@@ -1,5 +1,5 @@
 Clock trunk rule, timed mux enables and the ECO's sizing: trials for release 1.2
-==============================================================================
+================================================================================
 
 Run ``trunk-1`` is ``make gds THREADS=8`` of the release 1.1 flow with three changes and no
 spare cells: the trunk rule kept into the layout (flow/clock_trunk.tcl, the global route
