@@ -58,7 +58,7 @@ LOGS := $(BUILD)/logs
 stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } | sha256sum > $(1).new && \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: all signoff route-picture synth counts floorplan global-place global-scan place spares test-spares scan cts eco eco-round2 eco-parasitics power-sources clock-report test-clock-report grt route check-floorplan test-check-floorplan clean FORCE
+.PHONY: all signoff route-picture synth counts floorplan global-place global-scan place spares test-spares scan cts eco eco-round2 eco-parasitics power-sources clock-report test-clock-report test-trunk-opens grt route check-floorplan test-check-floorplan clean FORCE
 all: place
 
 # run-time copies of the SRAM views
@@ -222,6 +222,17 @@ route: $(BUILD)/5_2_route.odb
 # The route step starts again in a fresh session each time the router stops at DRT-1231, with
 # the wires of that pin's net removed: release-4 stopped four times before its fifth start
 # routed clean, so a start limit of 16 leaves room.
+# the clock report must fail where a pin of a routed net between tree drivers is off its
+# wire, and pass the final database's trunks
+test-trunk-opens: $(BUILD)/6_final.odb
+	CHECK_ODB=$< BUILD=$(BUILD) $(OPENROAD) -log $(LOGS)/clock_report_trunk_opens_kept.log scripts/clock_report.tcl || true
+	grep "^PASS  trunk opens" $(LOGS)/clock_report_trunk_opens_kept.log
+	CHECK_SOURCE=$< BUILD=$(BUILD) $(OPENROAD) -log $(LOGS)/trunk_pin_moved.log tests/cases/trunk_pin_moved.tcl
+	if CHECK_ODB=$(BUILD)/tests/trunk_pin_moved.odb BUILD=$(BUILD) $(OPENROAD) \
+	    -log $(LOGS)/clock_report_trunk_opens.log scripts/clock_report.tcl; then \
+	  echo "the clock report passed a net between tree drivers with a pin off its wire" >&2; exit 1; fi
+	grep "^FAIL  trunk opens" $(LOGS)/clock_report_trunk_opens.log
+
 ECO_PRE := $(BUILD)/eco_pre
 ECO_SIGNOFF := signoff/haarbank_lpc.toml
 ECO_INPUT ?= $(BUILD)/5_2_route.odb
@@ -255,7 +266,7 @@ $(ECO_PRE)/signoff/parasitics/ss_100C_1v60.spef $(ECO_PRE)/signoff/parasitics/ff
 eco-parasitics: $(ECO_PRE)/signoff/parasitics/ss_100C_1v60.spef
 
 $(BUILD)/5_3_eco.inputs: FORCE $(ECO_INPUT) $(ECO_SPEFS) $(SRAM_LIBS)
-	@$(call stamp,$@,flow/common.tcl flow/clock_trunk.tcl flow/eco.tcl $(SDC_DIR)/*.sdc $(ECO_INPUT) $(ECO_SPEFS) $(SRAM_LIBS),$(THREADS) $(ECO_SETTINGS))
+	@$(call stamp,$@,flow/common.tcl flow/clock_trunk.tcl flow/trunk_opens.tcl flow/eco.tcl $(SDC_DIR)/*.sdc $(ECO_INPUT) $(ECO_SPEFS) $(SRAM_LIBS),$(THREADS) $(ECO_SETTINGS))
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs
 	@mkdir -p $(LOGS) $(BUILD)/eco $(BUILD)/reports
 	rm -f $(BUILD)/eco/*.odb $(BUILD)/reports/5_3_eco.tsv
@@ -279,7 +290,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs
 	for start in $$(seq 16); do \
 	  status=0; \
 	  ECO_STEP=route ECO_PASS_CHANGED=$$changed ECO_INPUT=$$input ECO_OUTPUT=$@ \
-	    ECO_RESTART=$(BUILD)/eco/route_$$start.odb \
+	    ECO_RESTART=$(BUILD)/eco/route_$$start.odb ECO_START=$$start \
 	    $(OPENROAD) -log $(LOGS)/5_3_eco_route_$$start.log flow/eco.tcl || status=$$?; \
 	  if [ $$status -ne 3 ]; then break; fi; \
 	  input=$(BUILD)/eco/route_$$start.odb; \
@@ -338,7 +349,7 @@ test-check-floorplan: $(PLACED_ODB)
 
 # Every result from a clean checkout, then the full sign-off and the project's own
 # checks on the final netlist. Every check runs, and the target fails if any failed.
-OWN_CHECKS := check-floorplan test-check-floorplan spares test-spares test-clock-report test-clock-rule \
+OWN_CHECKS := check-floorplan test-check-floorplan spares test-spares test-clock-report test-clock-rule test-trunk-opens \
 	reset-check test-reset-check test-scan-shift bench-figures test-bench-figures
 SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
 signoff: $(BUILD)/6_final.gds views

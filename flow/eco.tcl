@@ -13,6 +13,7 @@
 # session reports its mode's slack before and after, into ECO_REPORT.
 source flow/common.tcl
 source flow/clock_trunk.tcl
+source flow/trunk_opens.tcl
 
 set step $::env(ECO_STEP)
 load_checkpoint $::env(ECO_INPUT)
@@ -789,6 +790,29 @@ proc drc_count {report} {
 # detailed router routes those still without wires at the rule's width.
 assign_trunk_rule
 
+# Every net between tree drivers is routed again from its guides. Where the detailed router
+# ripped up part of such a net's old wire under the rule and routed it again, it left the
+# new part short of the old one without a violation: 121 opens in spares-3's first round,
+# none of them on the two trunks that the repairs had rerouted from scratch. A first start
+# takes the wires off every such net; a start after DRT-1231 (ECO_START above 1) finds them
+# routed from scratch already or still without wires.
+set trunk_nets [clock_trunk_nets]
+set unguided [lmap net $trunk_nets { if {[llength [$net getGuides]]} continue; $net getName }]
+if {[llength $unguided]} {
+    error "[llength $unguided] nets between tree drivers have no global-route guides: [join [lrange $unguided 0 9] { }]"
+}
+set start_number [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : 1}]
+if {$start_number == 1} {
+    set destroyed 0
+    foreach net $trunk_nets {
+        if {[$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+    puts "nets between tree drivers routed again from their guides: $destroyed of [llength $trunk_nets]"
+}
+step_done {trunk wires}
+
 set drc_report $build/reports/5_3_eco_drc.rpt
 file delete $drc_report
 set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -or_seed 1 -verbose 1]
@@ -809,6 +833,21 @@ check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
 
 if {![design_is_routed]} {
     error "unrouted nets remain after the ECO"
+}
+
+# Every pin of the nets between tree drivers on its wire. Nets that the router left open go
+# without wires to a new start, as after DRT-1231, which routes them from their guides.
+set open [trunk_open_nets [clock_trunk_nets]]
+puts "nets between tree drivers with a pin off their wire: [llength $open]"
+if {[llength $open]} {
+    puts "open: [join [lrange $open 0 9] {; }]"
+    foreach item $open {
+        set net [$block findNet [lindex $item 0]]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "wires of [llength $open] open nets between tree drivers removed; starting again from $::env(ECO_RESTART)"
+    write_db $::env(ECO_RESTART)
+    exit 3
 }
 set drc_count [drc_count $drc_report]
 puts "routing violations: $drc_count"

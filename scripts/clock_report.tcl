@@ -211,6 +211,7 @@ foreach {name limit} $limits {
 
 # trunk rule on every net between tree drivers
 source flow/clock_trunk.tcl
+source flow/trunk_opens.tcl
 set trunk [clock_trunk_nets]
 set default_rule [lmap net $trunk { expr {[$net getNonDefaultRule] eq "NULL" ? [$net getName] : [continue]} }]
 set other_rule [lmap net $trunk {
@@ -240,6 +241,25 @@ if {[llength $plain]} {
     incr failures
 } else {
     puts "PASS  trunk wires: $ruled met3 and met4 segments, all at the rule's width"
+}
+
+# and every pin of those nets joined by its wire, where the database is routed: the
+# detailed router left such opens without a violation (spares-3), and only an extraction
+# showed them
+set wired [lmap net $trunk { expr {[$net getWire] eq "NULL" ? [continue] : $net} }]
+if {[llength $wired]} {
+    set open [trunk_open_nets $trunk]
+    if {[llength $open]} {
+        puts "FAIL  trunk opens: [llength $open] of [llength $trunk] nets between tree drivers leave a pin off their wire ([join [lrange $open 0 2] {; }])"
+        incr failures
+    } else {
+        puts "PASS  trunk opens: every pin of all [llength $trunk] nets between tree drivers joined by its wire"
+    }
+} elseif {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    puts "FAIL  trunk opens: no net between tree drivers has a wire, in a database read with extracted parasitics"
+    incr failures
+} else {
+    puts "NOTE  trunk opens: not checked, no net between tree drivers has a wire in this unrouted database"
 }
 
 if {$failures} {
