@@ -58,7 +58,7 @@ LOGS := $(BUILD)/logs
 stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } | sha256sum > $(1).new && \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: all signoff route-picture synth counts floorplan global-place global-scan place spares test-spares scan cts eco eco-round2 eco-parasitics power-sources clock-report test-clock-report test-trunk-opens grt route check-floorplan test-check-floorplan clean FORCE
+.PHONY: all signoff route-picture synth counts floorplan global-place global-scan place spares test-spares scan cts eco eco-round2 eco-round3 eco-parasitics power-sources clock-report test-clock-report test-trunk-opens grt route check-floorplan test-check-floorplan clean FORCE
 all: place
 
 # run-time copies of the SRAM views
@@ -273,7 +273,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs
 	export BUILD=$(BUILD) ECO_REPORT=$(BUILD)/reports/5_3_eco.tsv ECO_SETUP_MODES="$(ECO_SETUP_MODES)" \
 	  ECO_SPEF_SLOW=$(word 1,$(ECO_SPEFS)) ECO_SPEF_FAST=$(word 2,$(ECO_SPEFS)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_PASSES=$(ECO_MAX_PASSES); \
-	input=$(ECO_INPUT); round=0; \
+	input=$(ECO_INPUT); round=0; total=0; \
 	for pass in $$(seq $(ECO_PASSES)); do \
 	  changed=0; \
 	  for mode in $(ECO_MODES); do \
@@ -285,8 +285,13 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs
 	    changed=$$((changed + $$(awk -F'\t' -v label=$$pass.$$round '$$1 == label && $$3 == "cells" { print $$4 + $$5 }' $$ECO_REPORT))); \
 	  done; \
 	  echo "ECO pass $$pass: $$changed cells added, changed or removed"; \
+	  total=$$((total + changed)); \
 	  if [ $$changed -eq 0 ]; then break; fi; \
 	done; \
+	if [ $$total -eq 0 ]; then \
+	  echo "ECO: no cell changed in any session, so the round's database is its input"; \
+	  cp $(ECO_INPUT) $@; rm -f $(BUILD)/eco/*.odb; exit 0; \
+	fi; \
 	for start in $$(seq 16); do \
 	  status=0; \
 	  ECO_STEP=route ECO_PASS_CHANGED=$$changed ECO_INPUT=$$input ECO_OUTPUT=$@ \
@@ -315,10 +320,26 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb FORCE
 
 eco-round2: $(BUILD)/5_4_eco.odb
 
-# 6 and 7: fill, final database, GDS and hand-off views, from the second ECO round's
+# 5.5: a third round on the second one's database, with sign-off's parasitics of it. Each
+# round's repairs route the nets that they touch again under incremental global routing,
+# and nothing times those routes before the next round's extraction. In spares-4 the second
+# round's global route took a 30 um net of a ring result flop round a congested patch to
+# 300 um of wire, and sign-off found 6 pins over the slew limit (up to 1.018 ns) on the
+# final database. The third round sizes or buffers such drivers on sign-off's parasitics.
+# Where no session changes a cell, the round ends with its input as its database and routes
+# nothing.
+ECO_ROUND3 := $(BUILD)/eco_round3
+$(BUILD)/5_5_eco.odb: $(BUILD)/5_4_eco.odb FORCE
+	$(MAKE) eco BUILD=$(ECO_ROUND3) VIEWS=$(VIEWS) ECO_INPUT=$(BUILD)/5_4_eco.odb \
+	  ECO_SPEF_DIR=$(ECO_ROUND3)/eco_pre/signoff/parasitics ECO_BALANCE=0
+	if ! cmp -s $(ECO_ROUND3)/5_3_eco.odb $@; then cp $(ECO_ROUND3)/5_3_eco.odb $@; fi
+
+eco-round3: $(BUILD)/5_5_eco.odb
+
+# 6 and 7: fill, final database, GDS and hand-off views, from the third ECO round's
 # database. The first round's is taken with ROUTED_ODB=$(BUILD)/5_3_eco.odb, the detailed
 # route's with ROUTED_ODB=$(BUILD)/5_2_route.odb.
-ROUTED_ODB ?= $(BUILD)/5_4_eco.odb
+ROUTED_ODB ?= $(BUILD)/5_5_eco.odb
 include flow/finish.mk
 
 # picture of the routed layout from the GDS

@@ -6,7 +6,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: finish gds views
 
 # 6: filler and decap cells, final database, DEF and netlist
-ROUTED_ODB ?= $(BUILD)/5_4_eco.odb
+ROUTED_ODB ?= $(BUILD)/5_5_eco.odb
 $(BUILD)/6_final.inputs: FORCE $(ROUTED_ODB)
 	@$(call stamp,$@,flow/common.tcl flow/finish.tcl $(ROUTED_ODB),$(ROUTED_ODB))
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/6_final.inputs

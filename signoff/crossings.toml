@@ -48,10 +48,10 @@ reason = "FIFO storage is written on the rx clock and read into S0 only below th
 # clock mux
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_mux.lo_enabled", "u_switch.select_lo"]
-to = ["u_clock_mux.hi_sampled", "u_switch.u_enable_sync.stage1"]
+from = ["u_clock_mux.lo_enabled", "u_clock_mux.hi_enabled", "u_switch.select_lo"]
+to = ["u_clock_mux.hi_sampled", "u_clock_mux.lo_sampled", "u_switch.u_enable_sync.stage1"]
 gated_by = ["u_switch.select_lo"]
-reason = "each side of the mux samples 'this side selected and the other side's enable low' on a two-stage synchronizer of its own falling edge, and the enables go back into the core through another. The select is settled before the other side's enable falls, so the AND changes once for each switch (Haarbank-LPC plan, section Clock mux)"
+reason = "each side of the mux samples 'this side selected and the other side's enable low' on a two-stage synchronizer of its own falling edge, and the enables go back into the core through another. The select is settled before the other side's enable falls, so the AND changes once for each switch. Both sides are listed: with the case analysis off the gates' enable pins, the functional modes time the clk_hi side's enable into the clk_lo side as well (Haarbank-LPC plan, section Clock mux)"
 
 # resets
 [[crossing]]
