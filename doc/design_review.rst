@@ -181,7 +181,7 @@ the release that needs it, and the row stays until a run covers it.
      - The trunk rule is put back after the last repair at global route, but both timing ECO rounds run after the detailed route: the leaf levelling adds nets in front of leaf drivers, the nets above them are routed again under incremental global routing, and new nets start with the default rule, so the final database loses the rule again.
      - high
      - Every ECO session takes the rule off for its incremental route, and its route step puts it back on every trunk, old and new, before the detailed route.
-     - The clock report on the final database (rule and met3/met4 wires of every trunk), seen failing on the release 1.1 layout; ``make test-clock-rule``; run ``trunk-1``'s ECO rounds
+     - The clock report on the final database (rule and met3/met4 wires of every trunk), seen failing on the release 1.1 layout; ``make test-clock-rule``; run ``trunk-1``'s ECO rounds; ``spares-5`` (all three ECO rounds with the rule): 251 trunks ruled, 5,798 segments at its width on the final database, SIGNOFF PASS (runs/trunk_rule.rst)
    * - R27
      - A new wire into a spare input can need an antenna diode, which a metal-only change cannot add, and a plain spare flop cannot join a scan chain, so a used flop would leave the block short of full scan while a name exemption hides it.
      - high
@@ -215,8 +215,8 @@ the release that needs it, and the row stays until a run covers it.
    * - R33
      - The ECO's route step routes the rerouted trunks on guides made without the rule, and no ECO round had run with the rule kept.
      - low
-     - The detailed router draws the trunks at the rule's width within those guides. The ECO record reports the trunks' wires.
-     - Run ``trunk-1``: its first ECO round kept the rule on all 247 trunks with every met3/met4 segment at its width; its second round stopped at extraction on a buffer name (fixed), so both rounds and sign-off's extraction are still open
+     - The detailed router draws the trunks at the rule's width within those guides. The ECO record reports the trunks' wires. Where the router rips up part of a ruled trunk's old wire and routes the part again, it can leave the trunk open without a violation (121 nets in ``spares-3``), so the route step lays every trunk again from its guides on its first start, and a wire walk sends any trunk with a pin off its wire to a new start.
+     - Run ``trunk-1``: its first ECO round kept the rule on all 247 trunks with every met3/met4 segment at its width. ``spares-4`` and ``spares-5``: 0 open trunks after every round's route step, and sign-off's parasitics check passed on each round's extraction; the clock report's trunk opens item on the final database, failing when a trunk load is moved off its wire (``make test-trunk-opens``)
    * - R34
      - A fire that follows its arm while the status loop is busy with another change never raises the interrupt: the pclk side sees no word with the fire status clear in between, and no rule on the pclk side alone can tell.
      - high

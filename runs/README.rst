@@ -366,6 +366,33 @@ the stage was not reached, so the figure does not exist yet.
      - congestion in the route step's full global route at 525c62f
      - 0 router violations after the first round's route (cdaaefa)
      - fill check passes with the padding off; 121 of 251 trunks open after the first round, found by sign-off's parasitics check
+   * - ``spares-4``
+     - ``release-4``'s build continued at b0506e4 (trunks laid again from their guides in the ECO's route step, open check)
+     - sign-off of the final database: 26 checks passed, crossings and electrical failed
+     - +0.114
+     - 0
+     - ``scan_shift`` ff +0.022
+     - n/r
+     - clean; 0 router violations, 0 antennas
+     - every round's route step 0 trunk opens; sign-off's parasitics check passed on both rounds' extraction; 6 pins over the slew limit (1.018 ns) on one net that the second round's global route took 300 um; clock report with the rule: ``clk_core`` 3.272 / 0.508 ns
+   * - ``release-5``
+     - b0506e4, ``make signoff`` from a clean checkout, 8 threads
+     - sign-off; the run was stopped by hand during sign-off's DRC, after its crossings and electrical checks had failed as in ``spares-4`` (the fixes were already on main)
+     - +0.114
+     - 0
+     - ``scan_shift`` ff +0.022
+     - n/r
+     - not finished (stopped)
+     - final database the same file as ``spares-4``'s (md5 05de3620906a), placement md5 b4e13cd9: the flow from synthesis gives the continued build's layout
+   * - ``spares-5``
+     - ``spares-4``'s build continued at 9905d3e (third ECO round, the mux crossing listed both ways)
+     - ``make signoff``: SIGNOFF PASS, 28 checks, every own check passing
+     - +0.111
+     - 0
+     - +0.030 (``scan_shift``)
+     - n/r
+     - clean; 0 router violations, 0 antennas
+     - a continued build, not a release; third round 10 cells, 0 open trunks; clock report with the rule ``clk_core`` 3.269 / 0.506 ns; picture ``spares5.png``
    * - ``irq-layout-1``
      - 5e1f238
      - trigger interrupt wired from spares into ``spares-2``'s detailed route, routed again

@@ -255,7 +255,8 @@ The repair sessions take the rule off for their incremental global routes, so ev
 trunk that they reroute gets guides at the default width. The route step puts the rule
 back and the detailed router routes those trunks at double width inside them. It left
 gaps where the wider wire did not fit and reported no violation, and the route step's
-own check only asks that each net has a wire. The route step now runs a full global
+own check only asks that each net has a wire. (This cause was taken without a count of
+the rerouted trunks, and it is wrong: see the next section.) The route step now runs a full global
 route with the rule in force before its detailed route, as the global route stage ends,
 so every rerouted trunk gets guides for its width (525c62f). ``spares-3`` was continued
 again with it, and the fix did not hold:
@@ -317,3 +318,269 @@ Not run
 
 Sign-off was not run on ``trunk-1``. Its routed insertion delay and skew with the rule,
 against release 1.1's, need sign-off's extraction of its final database.
+
+The opens' cause: partial reroutes of ruled trunks
+--------------------------------------------------
+
+The cause given above does not hold. The repair sessions of ``spares-3``'s first round
+(rerun unchanged at 525c62f, whose repair outputs were left in the build folder) leave
+only two of the 251 trunks without wires: ``rxclk_i_level2_1_net`` and
+``eco_skew_net_124036``, the parent and the new net of the one levelling buffer that the
+round put in. Neither is among the 121 open nets. The other trunks came to the route step
+with their wires whole, drawn under the rule, and with their global-route guides from the
+global route stage, which had the rule in force.
+
+DEF written from the last repair session's database and from the round's final database
+show what the route step did. Of 55,935 nets, 3,157 have other wires after it: the 1,278
+that the repairs had rerouted, and about 1,900 that the detailed router ripped up around
+them. 171 of the 251 trunks are among those, far more than their share, and the 121 open
+ones are all of them. In each, the new part of the wire ends in a zero-length met3 stub
+short of the old part that was kept: in ``clk_core_level3_0_net`` the met3 wire from
+x = 948.06 to 967.15 um at y = 817.02 um, which reached the levelling cell's input, is
+gone, and the reroute stops at x = 957.95 um, 9.2 um short of the input's via stack. In
+``clk_core_level2_46_net`` two such gaps leave 5 of its 6 pins apart from the driver.
+The route stage's own detailed route, which lays every trunk from its guides, left none
+open, and neither did the route step on the two trunks that came to it without wires.
+
+So the router goes wrong where it rips up part of a ruled trunk's wire and routes the
+part again, and it reports no violation. The route step now takes the wires off every
+trunk on its first start, before the detailed route, so that each is laid whole from its
+guides as in the route stage (b0506e4). A start after DRT-1231 finds them laid in full
+already or still without wires. After the antenna rounds, a walk over each trunk's wire
+(flow/trunk_opens.tcl: the wire's segments and vias and the pins' shapes as boxes on
+their layers, joined where they touch) looks for a pin that the driver does not reach. A
+trunk with such a pin loses its wire and goes to a new start, as after DRT-1231. The walk
+finds the same 121 nets as the SPEF walk on ``spares-3``'s first-round database, and none
+on ``release-4``'s routed database, in 0.4 s. The clock report carries it as its trunk
+opens item. ``make test-trunk-opens`` moves one load of a trunk 20 um off its wire and must
+see the item fail; on ``release-4``'s routed database it failed with the two nets of the
+moved cell:
+
+.. code-block:: text
+
+   moved 20 um east: clk_hi_flop_delay1 of clk_hi_pin23347
+   FAIL  trunk opens: 2 of 250 nets between tree drivers leave a pin off their wire
+         (clk_hi_pin23347 (clk_hi_flop_delay1/A); clk_hi_flop_delay1_net (clk_hi_flop_delay2/A))
+   PASS  trunk opens: every pin of all 250 nets between tree drivers joined by its wire   (unmoved)
+
+``spares-4`` and ``release-5``: the rule through both ECO rounds
+-----------------------------------------------------------------
+
+``spares-4`` is ``release-4``'s build continued at b0506e4; every stage up to the ECO's
+parasitics was reused. ``release-5`` is ``make signoff THREADS=8`` of b0506e4 in a fresh
+clone with an empty build folder. Both made the same final database (md5 05de3620906a,
+placement md5 b4e13cd9 as in ``spares-2``), so the figures below hold for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - first round
+     - second round
+   * - cells added, changed or removed by the repairs
+     - 582 (444 in the first session)
+     - 69
+   * - trunks laid again from their guides
+     - 249 of 251 (2 had no wire)
+     - 251 of 251
+   * - route starts (DRT-1231 before the last)
+     - 4
+     - 2
+   * - trunks with a pin off their wire after the antenna rounds
+     - 0
+     - 0
+   * - router violations, antennas left
+     - 0, 0
+     - 0, 0
+   * - sign-off's parasitics check on the round's extraction
+     - passed (no partial net)
+     - passed (final database)
+
+The repair sessions' own timing before the second round's route: ``func_hi`` setup
++0.124 ns at ss, hold +0.031 ns (``scan_shift``, ff). Sign-off of the final database
+(``spares-4``) passed 26 checks, among them slack (setup ``func_hi`` ss +0.114 ns,
+``func_lo`` ss +0.984 ns, worst hold ``scan_shift`` ff +0.022 ns), parasitics, routing,
+antenna, DRC, LVS, clocks and IR. Two failed:
+
+.. code-block:: text
+
+   FAIL  crossings    14 of 16 items passed
+           fail unlisted/func_hi: 2 crossings with no [[crossing]] entry: u_clock_mux.hi_enabled (clk_hi)
+           to u_clock_mux.lo_sampled (clk_lo), u_switch.select_lo (clk_hi) to u_clock_mux.lo_sampled (clk_lo)
+           fail unlisted/func_lo: 2 crossings with no [[crossing]] entry: u_clock_mux.hi_enabled (clk_hi)
+           to u_switch.u_enable_sync.stage1[0] (clk_lo)
+   FAIL  electrical   25 of 28 items passed
+           fail slew/func_hi/ss_100C_1v60: 6 pins over; worst _45129_/B1 1.018 ns (at most 0.75)
+
+The crossings are the clock mux's enable synchronizers on its ``clk_lo`` side. With the
+case analysis off the gates' enable pins, the functional modes now time the ``clk_hi``
+side's enable into the ``clk_lo`` side too, and the crossing table listed only the other
+side. The entry now lists both sides (9905d3e); sign-off's crossings check alone on
+``spares-4``'s database then passed, 16 of 16 items.
+
+The six slew pins are all on the net of ``u_tracker.u_ring_i.result[82]``, a
+``sdfrtp_1`` whose three loads lie within 30 um. After the first round it had 42 um of
+wire and 8.2 fF at ss. The second round's repairs touched it, and their incremental global
+route took it round a congested patch: 56 guides up to 100 um north, 302 um of wire, 65.8
+fF, and 1.018 ns of slew at its loads. Nothing times a round's new routes before the next
+round's extraction, and there was none after the second. A third round (5_5, 9905d3e) now
+runs on sign-off's extraction of the second round's database, and a round whose sessions
+change no cell ends with its input and routes nothing. ``spares-5`` continues ``spares-4``'s
+build with it, reusing both rounds.
+
+Insertion delay and skew at ss from the clock report on ``spares-4``'s final database with
+sign-off's SPEF, against release 1.1 (``release-3``, no rule):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - clock (farthest register / register skew, ns)
+     - ``release-3``
+     - ``spares-4``
+   * - ``clk_core``
+     - 3.050 / 0.416
+     - 3.272 / 0.508
+   * - ``rxclk_i``
+     - 2.446 / 0.381
+     - 2.452 / 0.394
+   * - ``rxclk_t``
+     - 2.773 / 0.365
+     - 2.493 / 0.341
+   * - ``pclk``
+     - skew 0.289
+     - skew 0.275
+
+The report's rule items passed there: 251 trunks under the rule, 5,801 met3 and met4
+segments all at its width, and every pin of every trunk joined by its wire.
+
+``spares-5``: a closed layout with the spares and the rule
+----------------------------------------------------------
+
+``spares-5`` is ``spares-4``'s build continued at 9905d3e: both ECO rounds were reused and
+the third round ran. Its sessions changed 10 cells in the first pass (6 for the slew pins,
+4 for hold in ``scan_shift``) and none in the second. Its route step laid all 251 trunks
+again, routed clean in one start (7 passes, 381 s), needed no antenna round and left no
+trunk open. ``make signoff THREADS=8`` then ended with status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS haarbank_lpc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   PASS  crossings    16 of 16 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  trunk rule: all 251 nets between tree drivers under clock_trunk
+   PASS  trunk wires: 5798 met3 and met4 segments, all at the rule's width
+   PASS  trunk opens: every pin of all 251 nets between tree drivers joined by its wire
+
+Every own check passed on its final database (md5 fc32b4d95525, GDS md5 985102e3b36d),
+and each failure test failed on its bad input. This is a continued build, not a release:
+release 1.2 still needs one uninterrupted clean-checkout ``make signoff`` of the flow that
+made it.
+
+Against release 1.1, from scripts/release_compare.py on both runs' sign-off outputs and
+build folders (the ECO route figures list every start of each round's route step; a start
+that DRT-1231 stopped counts the passes it had run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``release-3``
+     - ``spares-5``
+   * - setup WNS / TNS, ``func_hi`` ss (ns)
+     - +0.057 / 0.000
+     - +0.111 / 0.000
+   * - setup WNS / TNS, ``func_lo`` ss (ns)
+     - +0.865 / 0.000
+     - +0.984 / 0.000
+   * - setup WNS / TNS, ``scan_shift`` ss (ns)
+     - +11.680 / 0.000
+     - +11.585 / 0.000
+   * - hold WNS, ``func_hi`` ff (ns)
+     - +0.053
+     - +0.035
+   * - hold WNS, ``func_lo`` ff (ns)
+     - +0.053
+     - +0.035
+   * - hold WNS, ``scan_shift`` ff (ns)
+     - +0.031
+     - +0.030
+   * - ``clk_core`` farthest register / skew, ss (ns)
+     - 3.050 / 0.416
+     - 3.269 / 0.506
+   * - ``rxclk_i`` farthest register / skew, ss (ns)
+     - 2.446 / 0.381
+     - 2.454 / 0.397
+   * - ``rxclk_t`` farthest register / skew, ss (ns)
+     - 2.773 / 0.365
+     - 2.493 / 0.340
+   * - ``pclk`` farthest register / skew, ss (ns)
+     - 2.803 / 0.289
+     - 2.715 / 0.274
+   * - detailed route: passes (violations left), each run of the route stage
+     - 13 (0), 9 (0), 7 (0)
+     - 15 (0), 8 (0)
+   * - detailed route of each ECO round's route step, start by start: passes (violations left)
+     - round 1: stopped before a pass, stopped before a pass, 8 (0), 6 (0), 4 (0); round 2: 2 (328), 8 (0), 4 (0)
+     - round 1: stopped before a pass, stopped before a pass, stopped before a pass, 10 (0), 5 (0), 14 (0); round 2: 2 (369), 5 (0), 4 (0); round 3: 7 (0)
+   * - wire length and vias
+     - 2.942 m, 475,708 vias
+     - 2.981 m, 482,353 vias
+   * - router, DRC and LVS
+     - 0 router, 0 DRC, LVS pass
+     - 0 router, 0 DRC, LVS pass
+   * - power (``workload``) and IR drop
+     - 95.4 mW, IR 0.27%
+     - 95.3 mW, IR 0.27%
+   * - sign-off checks
+     - 28 passed
+     - 28 passed
+   * - sign-off verdict
+     - PASS
+     - PASS
+
+Setup in ``func_hi`` gained 54 ps. Hold lost 18 ps in the functional modes and stands at
+the ECO's 30 ps margin in ``scan_shift``. ``clk_core`` is 0.22 ns later and its skew 0.09 ns
+wider, within the specification's 3.5 and 0.6 ns; ``rxclk_t`` is 0.28 ns earlier. Wire
+length grew 1.3%. How much of each change is the rule's and how much the spares' or the
+third round's was not separated.
+
+The clock mux enables, now timed by sign-off in both functional modes (worst slack in ns
+of each mode and corner, from ``spares-5``'s timing tables by scripts/switching_record.py;
+runs/switching.rst stays release 1.1's record):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 22
+
+   * - mode
+     - corner
+     - ``u_gate_hi`` GATE, setup / hold
+     - ``u_gate_lo`` GATE, setup / hold
+   * - ``func_hi``
+     - ss_100C_1v60
+     - +2.838 / +9.068
+     - +8.923 / +15.813
+   * - ``func_hi``
+     - ff_n40C_1v95
+     - +4.960 / +7.284
+     - +11.242 / +13.790
+   * - ``func_lo``
+     - ss_100C_1v60
+     - +2.488 / +9.068
+     - +8.573 / +15.813
+   * - ``func_lo``
+     - ff_n40C_1v95
+     - +4.610 / +7.284
+     - +10.892 / +13.790
+
+The layout picture (runs/spares5.png, flow/picture.tcl and flow/picture.py on the final
+database) shows the spare cells in orange and the worst path of each mode from
+scripts/worst_paths.py: ``func_hi`` setup (magenta, +0.111 ns, ``u_link_i.s3_mark`` to
+``u_tracker.s4_detail[5]``, 49 cells), ``func_lo`` setup (green, +0.984 ns, from
+``apb_paddr[8]`` to ``u_apb.apb_prdata[26]``), ``scan_shift`` setup (blue, from
+``scan_in[7]`` to the mux's ``hi_enabled``), and the hold paths in the darker shades
+(+0.035 ns in both functional modes, +0.030 ns in ``scan_shift``, each 2 to 6 cells).
+
+.. image:: spares5.png

@@ -66,10 +66,16 @@ def read_run(spec):
             sys.exit(f"{clock} missing from {build}/flow/logs/clock_report.log")
         run[f"clock {clock}"] = f"{farthest:.3f} / {skew:.3f}"
     route = router_passes(f"{build}/flow/logs/5_2_route.log")
-    eco = [passes for log in sorted(glob.glob(f"{build}/flow/logs/5_3_eco_route_*.log")) for passes in router_passes(log)]
     describe = lambda runs: ", ".join("stopped before a pass" if left is None else f"{passes} ({left})" for passes, left in runs)
     run["route"] = describe(route)
-    run["eco route"] = describe(eco) if eco else "none"
+    # each ECO round's route step, its starts in order (a start after DRT-1231 stops before a pass)
+    start = lambda log: int(re.search(r"_route_(\d+)\.log$", log).group(1))
+    rounds = []
+    for number, folder in enumerate(("flow/logs", "flow/eco_round2/logs", "flow/eco_round3/logs"), 1):
+        logs = sorted(glob.glob(f"{build}/{folder}/5_3_eco_route_*.log"), key=start)
+        if logs:
+            rounds.append(f"round {number}: " + describe([passes for log in logs for passes in router_passes(log)]))
+    run["eco route"] = "; ".join(rounds) if rounds else "none"
     run["wire"] = f"{figures['wire_length_um'] / 1e6:.3f} m, {int(figures['vias']):,} vias"
     run["violations"] = f"{int(figures['router_violations'])} router, {int(figures['drc_violations'])} DRC, LVS {report['checks']['lvs']['status']}"
     run["power"] = f"{figures['power_mw']:.1f} mW, IR {figures['ir_drop_pct']:.2f}%"
@@ -86,7 +92,7 @@ ROWS = [
     ("hold scan_shift", "hold WNS, ``scan_shift`` ff (ns)"),
 ] + [(f"clock {clock}", f"``{clock}`` farthest register / skew, ss (ns)") for clock in CLOCKS] + [
     ("route", "detailed route: passes (violations left), each run of the route stage"),
-    ("eco route", "detailed route of the ECO rounds: passes (violations left)"),
+    ("eco route", "detailed route of each ECO round's route step, start by start: passes (violations left)"),
     ("wire", "wire length and vias"),
     ("violations", "router, DRC and LVS"),
     ("power", "power (``workload``) and IR drop"),

@@ -67,23 +67,24 @@ release 1.2 and builds a different layout:
 - spare cell groups placed after global placement (doc/plan.rst, section on spare cells;
   `make spares`), 1,063 spares in 112 groups within 150 um of every logic cell;
 - the clock trees' trunk rule kept into the layout, through the global route stage's
-  repairs and both ECO rounds, and a clock report that fails on a trunk without it;
+  repairs and the three ECO rounds, and a clock report that fails on a trunk without it or with a pin off its wire;
 - the clock mux's gate enables timed in both functional modes;
 - the ECO's sizing step with a drive number of 0 counted as the weakest, and drivers taken
   by their database names.
 
 Run `trunk-1` carried the rule through the detailed route (0 overflow, 0 violations) and
-the first ECO round; its second round stopped at a buffer name with escapes, since fixed.
-`spares-2` (the whole of it) reached the ECO, with setup at -0.102 ns and hold at -0.002 ns
-on sign-off's extraction of its routed database (`release-3`: -0.161 and +0.031 ns there).
-The release 1.2 run `release-4` (1ef8f31) and its continuation `spares-3` then closed the
-first ECO round (setup +0.066 ns, hold +0.030 ns on the repair sessions' timing, 0 routing
-violations), after two padding faults around the tie cells were fixed. Sign-off's
-extraction of that round's database found 121 of the 251 ruled trunks open: the trunks
-that the ECO reroutes get guides at the default width and the router leaves gaps in them
-without a violation. A full global route in the route step did not cure it (GRT-0232 in
-the antenna repair) and was taken out again, so release 1.2 is not made and this is the
-open item that stops it (runs/trunk_rule.rst). Release 1.3's
+the first ECO round. The release 1.2 run `release-4` and its continuation `spares-3` then
+showed 121 trunks open after the first ECO round, which only sign-off's extraction saw: the
+detailed router had ripped up parts of ruled trunks and routed them again short of the old
+wire. The ECO's route step now lays every trunk again from its guides and walks each
+trunk's wire for a pin off it (`spares-4`: 0 open trunks in every round). A third ECO round
+on sign-off's extraction of the second repairs what the second round's global routes spoil
+(6 slew pins in `spares-4`), and the clock mux crossing is listed for both sides. With these,
+`spares-5` (a continued build of 9905d3e) gave SIGNOFF PASS in all three modes with every
+own check passing, on a layout with the spares and the rule: setup +0.111 ns, hold +0.030 ns,
+`clk_core` 3.269 ns / 0.506 ns skew (runs/trunk_rule.rst). `release-5`, a clean-checkout
+run of b0506e4, built the same final database as `spares-4`. Release 1.2 itself, one
+uninterrupted clean-checkout `make signoff` of the present flow, has not been run. Release 1.3's
 trigger interrupt is specified (doc/interface.rst, doc/eco_trigger_irq.rst) as a patch in
 eco/ for a metal-only ECO of release 1.2's layout, which does not exist yet. Its layout
 script (`make eco-irq-layout`) was tried on `spares-2`'s routed database (`irq-layout-1`):
@@ -95,9 +96,12 @@ needs a change of the plan's spare cell table, and the placement check fails the
 
 ## Open items and known weaknesses
 
-- Release 1.2 is not made: with the trunk rule, the ECO's route step leaves the trunks
-  that it reroutes open (121 in `spares-3`), which only sign-off's extraction shows
-  (runs/trunk_rule.rst). The flow's own route checks look for wires, not opens.
+- Release 1.2 is not declared: its flow closed on the continued build `spares-5`, and the
+  clean-checkout release run of that flow (about 4 hours with the third ECO round) has not
+  been made (runs/trunk_rule.rst).
+- The detailed router can leave a ruled trunk open without a violation where it reroutes
+  part of it. The ECO's route step works round this by laying every trunk again and by
+  its own wire walk; the cause inside the router was not found.
 
 - The double-width rule for the clock trees' inner nets is not in the release 1.1 layout,
   since the global route stage takes it off (GRT-0183, review finding R24; runs/cts_redesign.rst).
@@ -170,15 +174,20 @@ sign-off's own parasitics of it: it levels the clock trees' leaves, sizes or buf
 driver that sign-off's extraction shows over a slew or load limit, repairs slew, load,
 setup and hold in every mode and routes the changed nets again. `make eco-round2` runs
 the same rules, without the leaf levelling, on the first round's database with sign-off's
-extraction of it. `make signoff` builds the final database from the second round's output
-(`ROUTED_ODB=build/flow/5_3_eco.odb` takes the first round's, and
+extraction of it, and `make eco-round3` on the second round's (a round whose sessions
+change no cell keeps its input and routes nothing). Each round's route step lays the clock
+trunks again from their guides and fails over to a new start on a trunk with a pin off
+its wire. `make signoff` builds the final database from the third round's output
+(`ROUTED_ODB=build/flow/5_4_eco.odb` takes the second round's,
+`ROUTED_ODB=build/flow/5_3_eco.odb` the first round's, and
 `ROUTED_ODB=build/flow/5_2_route.odb` skips the ECO). Every stage redoes itself when the content of its inputs changes.
 
 The project's own checks: `make check-floorplan` (utilization, macros, pins, halos,
 channels), `make spares` (the spare groups' count, reach, ties and dont_touch), `make clock-report` (insertion delay and skew at ss on the tree stage's
 database, or with `CLOCK_ODB` and `CLOCK_SPEF` on another one with its extracted
 parasitics, as `make signoff` runs it on the final database; it also fails on a clock
-trunk without its rule or with default-width met3 and met4 wires), `make scan-shift` (a pattern through every chain of a gate-level
+trunk without its rule, with default-width met3 and met4 wires or with a pin off its wire;
+`make test-clock-rule` and `make test-trunk-opens` are its failure tests), `make scan-shift` (a pattern through every chain of a gate-level
 netlist), `make reset-check` (a four-state Icarus simulation in which no control
 output is unknown after reset), `make bench-figures` (latency and clock switching
 from the testbench's own runs) and `make eco-irq-spares` (the spares that the trigger
