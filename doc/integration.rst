@@ -637,6 +637,55 @@ clock through it. At the chip level, create a generated clock on our ``clk_core_
 with the latency given under Clocks, or time the capture buffer flat with our netlist
 and SPEF.
 
+Spare cells (release 1.2's flow, not in release 1.1)
+----------------------------------------------------
+
+Release 1.1's layout has no spare cells. The flow for release 1.2 places them after
+global placement (Haarbank-LPC plan, section on spare cells), and this section gives them
+for a metal-only fix of that layout. Its figures are from ``spares-5``, a continued build
+of that flow that passed sign-off; release 1.2's own run has not been made, so they are to
+be read again from it.
+
+The layout carries 1,063 spare cells in 112 groups and 231 tie cells (``conb_1``) that
+hold their inputs, each flop on a tie of its own. All 1,294 carry dont_touch on the final
+database. Every logic cell, the SRAM pin drivers in the channels included, is within
+150 um (Manhattan) of a group's centre, at most 140.7 um. A spare is named
+``spare_<group>_<kind>_<n>`` and its tie ``spare_<group>_tie_<n>``; outputs are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 40 28
+
+   * - groups
+     - number
+     - cells in each group
+     - where
+   * - ``band001`` and on
+     - 101
+     - one each of ``sdfrtp_1``, ``inv_2``, ``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``buf_4``, ``diode_2``
+     - on a lattice over the logic band, points without logic dropped
+   * - ``rxi``, ``rxt``
+     - 2
+     - 22 cells: 3 ``sdfrtp_1``, 2 ``inv_2``, 2 ``nand2_2``, 2 ``nor2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``, ``buf_4``, 4 ``diode_2``, and their ties
+     - among each rx clock's registers with a reset (1,046, 1,228 um and 1,183, 1,152 um)
+   * - ``status``, ``pclk``
+     - 2
+     - 22 cells, as ``rxi``
+     - the pclk side of the status crossing (1,620, 1,280 um) and the densest pclk registers (1,627, 1,083 um)
+   * - ``apb``
+     - 1
+     - 47 cells with their ties, sized for the trigger interrupt's change
+     - beside the registers behind ``apb_prdata`` and ``apb_irq`` (1,482, 1,457 um)
+   * - ``chan138`` to ``chan143``
+     - 6
+     - 8 cells each with their ties
+     - on rows inside the channels between the SRAMs, beside their pin drivers
+
+In all: 119 ``sdfrtp_1``, 119 ``inv_2``, 120 ``nand2_2``, 112 ``nor2_2``, 109 ``a21oi_2``,
+108 ``o21ai_2``, 113 ``mux2_2``, 5 ``xor2_2``, 121 ``buf_4`` and 137 ``diode_2``. A used
+spare is taken off its tie, and a used flop joins its domain's scan chain through its scan
+input. ``make spares`` prints the groups, their centres, kinds and reach.
+
 Sign-off state
 --------------
 
