@@ -393,6 +393,24 @@ the stage was not reached, so the figure does not exist yet.
      - n/r
      - clean; 0 router violations, 0 antennas
      - a continued build, not a release; third round 10 cells, 0 open trunks; clock report with the rule ``clk_core`` 3.269 / 0.506 ns; picture ``spares5.png``
+   * - ``clock-stages-1``
+     - e201feb (scripts/clock_report.tcl)
+     - clock report at ss on each saved stage of ``release-3`` and ``spares-5``
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``clk_core`` +0.178 ns against ``release-3`` at the trees, +0.219 ns on the final database; ECO rounds within 5 ps (runs/trunk_rule.rst)
+   * - ``tree-probe-1``
+     - e201feb (flow/cts.tcl, 3 threads)
+     - tree stage on ``release-3``'s scan database with the present SDCs, and on ``spares-5``'s with release 1.1's SDCs
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - trees equal to ``release-3``'s and to ``spares-5``'s: the sixth ``clk_core`` level follows the placement only
    * - ``irq-layout-1``
      - 5e1f238
      - trigger interrupt wired from spares into ``spares-2``'s detailed route, routed again

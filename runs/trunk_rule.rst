@@ -543,8 +543,9 @@ that DRT-1231 stopped counts the passes it had run):
 Setup in ``func_hi`` gained 54 ps. Hold lost 18 ps in the functional modes and stands at
 the ECO's 30 ps margin in ``scan_shift``. ``clk_core`` is 0.22 ns later and its skew 0.09 ns
 wider, within the specification's 3.5 and 0.6 ns; ``rxclk_t`` is 0.28 ns earlier. Wire
-length grew 1.3%. How much of each change is the rule's and how much the spares' or the
-third round's was not separated.
+length grew 1.3%. Where the ``clk_core`` change comes from is measured in the section
+on the core clock's insertion delay below (``clock-stages-1``, ``tree-probe-1``): most of
+it is a sixth tree level, built on ``spares-5``'s placement before any routing.
 
 The clock mux enables, now timed by sign-off in both functional modes (worst slack in ns
 of each mode and corner, from ``spares-5``'s timing tables by scripts/switching_record.py;
@@ -584,3 +585,97 @@ scripts/worst_paths.py: ``func_hi`` setup (magenta, +0.111 ns, ``u_link_i.s3_mar
 (+0.035 ns in both functional modes, +0.030 ns in ``scan_shift``, each 2 to 6 cells).
 
 .. image:: spares5.png
+
+The core clock's insertion delay, stage by stage
+------------------------------------------------
+
+``spares-5``'s ``clk_core`` tree is 0.22 ns later than ``release-3``'s, and its skew is
+0.09 ns wider. Run ``clock-stages-1`` separates the causes. It ran the clock report
+(scripts/clock_report.tcl, ``func_hi`` at ss) on each saved stage of both builds. The
+tree stage was read with placement estimates. Each routed stage was read with sign-off's
+ss extraction of that database, the one that the next ECO round read. Figures are in ns,
+as farthest register / register skew:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - stage
+     - ``release-3``
+     - ``spares-5``
+     - difference
+   * - trees (4_cts.odb), placement estimates
+     - 3.084 / 0.427
+     - 3.262 / 0.473
+     - +0.178 / +0.046
+   * - detailed route (5_2_route.odb)
+     - 3.050 / 0.415
+     - 3.267 / 0.500
+     - +0.217 / +0.085
+   * - after ECO round 1 (5_3_eco.odb)
+     - 3.049 / 0.415
+     - 3.270 / 0.501
+     - +0.221 / +0.086
+   * - after ECO round 2 (5_4_eco.odb)
+     - not read (its last round; the final database below)
+     - 3.272 / 0.508
+     - none read
+   * - final database (6_final.odb)
+     - 3.050 / 0.416
+     - 3.269 / 0.506
+     - +0.219 / +0.090
+
+Of the +0.219 ns, +0.178 ns is present in the trees before any wire is routed. The
+routed trunks add +0.039 ns: from tree to route, ``release-3``'s insertion fell by
+0.034 ns, while ``spares-5``'s, on ruled trunks, rose by 0.005 ns. The ECO rounds changed
+the insertion by at most 5 ps, and the third round by -3 ps.
+
+Run ``tree-probe-1`` ran the present tree stage (flow/cts.tcl at e201feb, 3 threads, in
+build folders of its own) on two inputs:
+
+- ``release-3``'s scan database with the present SDCs: 3.084 / 0.427 ns, the same as
+  ``release-3``'s own trees;
+- ``spares-5``'s scan database with release 1.1's SDCs (the case analysis on the GATE
+  pins back): a database byte for byte equal to ``spares-5``'s 4_cts.odb.
+
+Neither the free gate enables nor the tree stage's trunk query changes the trees. Only the
+placement does. Against ``release-3``'s placement, ``spares-5``'s has the 1,294 spare cells
+and ties. Of the other 96,414 cells, 613 moved in legalisation, by 16.3 um at most. 39 of
+them are registers, and so clock sinks.
+
+The tree builder groups sinks from the leaves up until one driver takes the rest. With
+the same 5,282 sinks, it made these drivers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``clk_core`` tree drivers
+     - ``release-3``
+     - ``spares-5``
+   * - level 1 / level 2 / level 3
+     - 252 / 58 / 11
+     - 253 / 54 / 12
+   * - level 4 / level 5 / level 6
+     - 3 / 1 / none
+     - 4 / 2 / 1
+   * - trunk inverters
+     - 1
+     - 2
+   * - levels (4_cts log)
+     - 5
+     - 6
+
+Level 4 went from three groups to four under the 0.45 pF limit, so level 5 needed two
+drivers, and the tree got a sixth level. The trunk then needed a second inverter to keep
+the polarity. On the path to ``u_evq.pop_record[32]``, the farthest register, those two
+inverters add 0.27 ns at ss. The levelling delays then bring the other branches level
+with it.
+
+The cause is therefore a threshold in the tree builder's grouping. A few registers moved
+by the spares' legalisation were enough to cross it. It is neither the rule nor the third
+round. The result stays within the specification's 3.5 ns and 0.6 ns.
+
+Not done: a tree builder that would pick the lower level count near its limit. That
+change would give a different layout from the release run's, so it is listed as an open
+item.
