@@ -10,32 +10,72 @@ seen at the ports and registers is specified in the interface description (Haarb
 interface), and how the block is built in the plan (Haarbank-LPC plan). This document
 gives what the chip needs to place, power, clock, reset and test the block.
 
-These notes describe the block as released in release 1.1, commit 35d23cc. Its release
-run ``release-3`` was one uninterrupted ``make signoff`` from a clean checkout, and
-sign-off gave SIGNOFF PASS for ``haarbank_lpc`` in ``func_hi``, ``func_lo`` and
-``scan_shift``, with every own check passing. Release 1.0 (commit 11c3948, run
-``release-1``) had setup and electrical open, as listed under Sign-off state.
+These notes describe release 1.2, the flow of commit e201feb on main. Against release
+1.1 it carries spare cells for metal-only fixes, keeps the trunk rule (double-width
+wires on the clock trees' inner nets) into the final layout, times the clock mux's gate
+enables in both functional modes and runs a third timing ECO round. Its release run
+``release-6``, one uninterrupted ``make signoff`` from a clean checkout, has not ended
+yet. Every measured figure below is therefore from ``spares-5`` and is labelled so.
+``spares-5`` is a continued build of the same flow (the clean-checkout build of
+``release-4``, continued at later commits up to 9905d3e, whose flow e201feb leaves
+unchanged). It gave SIGNOFF PASS for ``haarbank_lpc`` in ``func_hi``, ``func_lo`` and
+``scan_shift``, with every own check passing (run record Clock trunk rule, timed mux
+enables and the ECO's sizing, section on ``spares-5``), and its final database has md5
+fc32b4d95525. ``release-6`` is expected to build the same database byte for byte, and
+every figure is to be read again from ``release-6`` when it has ended. ``python3
+scripts/integration_figures.py BUILD`` prints each measured figure of these notes from a
+build folder, section by section, and exits with an error on any figure that it cannot
+read.
 
-The final database of ``release-3`` is the same file as that of ``eco-4``, the layout on
-which those misses were closed. ``eco-4`` is the detailed route ``route-2`` followed by
-two rounds of the timing ECO, each of which also sizes or buffers the drivers that
-sign-off's extraction shows over a slew or load limit. It was ``release-1``'s build
-continued at commit b4dc210, whereas ``release-3`` rebuilt every stage from synthesis.
+Release 1.1 (commit 35d23cc, run ``release-3``) remains the released layout until then.
+What changes for the chip between the two is listed first.
 
-Every measured figure below was read from ``release-3``: its final database, its
-hand-off views, its sign-off run and its own checks. Each figure names its run, except
-the outline, pin, supply and macro figures, which are all from ``release-3``. A figure
-from an older run says so where it stands. Pin positions, supply pins, macro placement
-and scan chains were compared in the files between ``eco-4`` and ``eco-2`` (the layout
-of release 1.0) and are the same, so the chip sees no change in them from release 1.0.
+Changes from release 1.1
+------------------------
+
+We compared the hand-off files of ``spares-5`` with those of ``release-3``
+(``integration_figures.py --against``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - release 1.2 (``spares-5``) against release 1.1 (``release-3``)
+   * - outline, pins, supply pins
+     - The same. The pin maps are equal, and the abstracts have the same outline, pin
+       shapes and obstructions.
+   * - antenna areas in the abstract
+     - Differ on 34 signal pins (23 of them ``rx_t_*`` inputs, the others
+       ``apb_paddr[5:2]``, ``apb_pwdata[0]``, ``[1]``, ``[5]``, ``cap_stream[130]``,
+       ``rx_i_data[23]`` and ``scan_in[3:2]``), since the cells on those port nets differ.
+       The chip's antenna check must read the release 1.2 abstract.
+   * - macros
+     - The same masters, orientations and places.
+   * - scan chains
+     - The same flip-flops in each chain, with the same lengths and clocks, but 13 of
+       them stand at another place in their chain's order (chains 0, 2, 3, 4, 5 and 6).
+       Patterns must be made from the release 1.2 chain file.
+   * - hand-off SDCs
+     - The functional SDCs no longer hold the clock mux's gate enables by case analysis
+       (see Clocks). Apart from that the commands are the same and only the numbers differ.
+   * - core clock
+     - About 0.2 ns later. The mean arrival at the core registers is 1.97 ns at ss
+       against 1.80 ns (see Clocks).
+   * - spare cells
+     - 1,063 spares and 231 tie cells, where release 1.1 has none (see Spare cells).
+
+The netlist, the GDS, the parasitics and the timing models belong to a new layout, placed
+with the spares and routed afresh, so none of release 1.1's views can stand in for them.
 
 Outline and pins
 ----------------
 
 The die is 2,737 x 1,812.6 um (4.961 mm2) with its origin at the lower left corner. The
-core sits 10 um inside it. Pins are on met2 on the north and south edges and on met3 on
-the west and east edges. Each edge has a window that the floorplan derives from the
-macro rows, and the pins are placed inside it.
+core sits 10 um inside it (10.12 um west and east, 10.88 um south and 11.96 um north,
+on the row grid). Pins are on met2 on the north and south edges and on met3 on the west
+and east edges. Each edge has a window that the floorplan derives from the macro rows,
+and the pins are placed inside it.
 
 .. list-table::
    :header-rows: 1
@@ -46,18 +86,18 @@ macro rows, and the pins are placed inside it.
      - layer
      - pins
      - window (um along the edge)
-     - pins placed (um, ``release-3``)
+     - pins placed (um, ``spares-5``)
    * - west
      - ``rx_i_data``, ``rx_i_k``, ``rx_i_cv``, ``rx_i_valid``
      - met3
      - 81
-     - y 913.3 to 1,377.6
+     - y 913.25 to 1,377.6
      - y 914.3 to 1,023.1
    * - west
      - ``rx_t_data``, ``rx_t_k``, ``rx_t_cv``, ``rx_t_valid``
      - met3
      - 81
-     - y 448.9 to 913.3
+     - y 448.9 to 913.25
      - y 537.5 to 740.2
    * - east
      - ``cap_stream``, ``cap_trigger``, ``cap_flush``, ``clk_core_o``
@@ -75,15 +115,15 @@ macro rows, and the pins are placed inside it.
      - ``scan_en``, ``scan_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - met2
      - 20
-     - x 1,996.1 to 2,706.9
+     - x 1,996.1 to 2,706.88
      - x 1,996.6 to 2,014.1
 
 The west windows lie between the two macro rows, the north window between the two
 halves of the event queue, and the south window east of the connection table. The
-windows are those that the floorplan stage of ``release-3`` logged when it placed the
-pins. The placed spans were read from its abstract and its pin map, which agree with
-each other and with the pins of its final DEF. The position of every pin, by bus, is in
-the view ``haarbank_lpc_pins.txt``, and its exact shape in the abstract.
+windows are those that the floorplan stage logged when it placed the pins. The placed
+spans were read from the pin map, and the abstract's pin shapes and the final database's
+pins give the same span and count for every bus. The position of every pin, by bus, is
+in the view ``haarbank_lpc_pins.txt``, and its exact shape in the abstract.
 
 The abstract
 ~~~~~~~~~~~~
@@ -95,7 +135,7 @@ signal pin carries the antenna gate and diffusion areas of the cells on its port
 check sees what a wire into the pin is connected to. The metal of the block's own side of
 the port net is not stated as a partial area. Every port has a buffer or an output
 driver right behind its pin, except ``apb_paddr[1:0]``, which are not read
-(``release-3``).
+(``spares-5``, sign-off's port table).
 
 Supply
 ------
@@ -103,7 +143,7 @@ Supply
 The rails are ``VPWR`` and ``VGND`` at 1.8 V nominal. The block's grid has met1 rails,
 met4 straps and met5 straps, and the macros' ``vccd1`` and ``vssd1`` join it. The supply
 pins are the ends of the horizontal met5 straps on the west and east edges, 1.6 um wide
-and 4 um deep, every 27.2 um per net:
+and 4 um deep, every 27.2 um per net (``spares-5``, the same as in release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -140,14 +180,14 @@ macro. The specification's limit is 3% per rail.
      - value
      - run
    * - power, ``workload`` (estimate, typical SRAM views)
-     - 95.4 mW, of which 43.6 mW in the macros
-     - ``release-3``
+     - 95.3 mW, of which 43.6 mW in the macros
+     - ``spares-5``
    * - static drop, ``VPWR``
-     - 0.27% (4.9 mV)
-     - ``release-3``
+     - 0.27% (4.87 mV)
+     - ``spares-5``
    * - static drop, ``VGND``
-     - 0.27% (4.9 mV)
-     - ``release-3``
+     - 0.27% (4.85 mV)
+     - ``spares-5``
 
 These drops are the block's own, from its pins inward. The chip's grid adds its drop up
 to those pins, so the two must be budgeted together at the chip level.
@@ -176,8 +216,8 @@ Clocks
      - 20 MHz shift clock
    * - ``rxclk_i``, ``rxclk_t``
      - front end, spread downward
-     - 75 MHz
-     - 37.5 MHz
+     - 75 MHz (13.33 ns)
+     - 37.5 MHz (26.67 ns)
      - 20 MHz shift clock
    * - ``pclk``
      - host
@@ -200,36 +240,57 @@ port budgets of the east pins count from the mean clock arrival at our registers
 capture buffer must be balanced to that mean, not to ``clk_core_o``. The forwarded clock
 arrives slightly after the mean. The figures below are rising edges with the ports
 driven by a ``buf_4`` and ``clk_core_o`` loaded with 10 fF, taken from the headers of
-the hand-off SDCs of ``release-3`` (the first row from ``scan_shift``, where the shift
-clock takes the same path from the ``clk_hi`` pin). The second and the last row are
-differences of those header figures.
+the hand-off SDCs (the first row from ``scan_shift``, where the shift clock takes the
+same path from the ``clk_hi`` pin). The second and the last row are differences of those
+header figures. The last column gives release 1.1 for comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ss_100C_1v60
-     - ff_n40C_1v95
+     - ss_100C_1v60 (``spares-5``)
+     - ff_n40C_1v95 (``spares-5``)
+     - ss_100C_1v60 (``release-3``)
    * - ``clk_hi`` pin to ``clk_core_o`` pin
+     - 3.38 ns
+     - 1.31 ns
      - 3.16 ns
-     - 1.22 ns
    * - ``clk_hi`` pin to the mux output
-     - 0.93 ns
+     - 0.95 ns
      - 0.34 ns
+     - 0.93 ns
    * - mux output to ``clk_core_o`` pin
+     - 2.43 ns
+     - 0.97 ns
      - 2.23 ns
-     - 0.88 ns
    * - mux output to the mean of the core registers
+     - 1.97 ns
+     - 0.79 ns
      - 1.80 ns
-     - 0.72 ns
    * - ``clk_core_o`` after that mean
+     - 0.46 ns
+     - 0.18 ns
      - 0.43 ns
-     - 0.16 ns
 
 A capture buffer clocked from ``clk_core_o`` therefore sees its clock at least this much
 later than our registers, plus its own tree. That adds to its setup margin and takes from
 its hold margin, and the hold slack at the east pins below says how much is left. In
 ``func_lo`` the figures from the mux output on are the same.
+
+The core clock is later than in release 1.1, mostly because its tree has a sixth level
+on the placement with the spares, and a little because its inner nets keep the trunk
+rule. The project's clock report on the final database with sign-off's ss SPEF gives an
+insertion delay of 3.269 ns to the farthest core register and a skew of 0.506 ns
+(``spares-5``), against 3.050 and 0.416 ns in ``release-3``, within the specification's
+3.5 and 0.6 ns. The run record Clock trunk rule, timed mux enables and the ECO's sizing
+traces the difference stage by stage.
+
+The clock mux's gate enables are now timed by sign-off in both functional modes, since
+the functional SDCs no longer set case analysis on the gates' GATE pins. The closest is
+the ``clk_hi`` side's gate, with setup +2.488 ns in ``func_lo`` at ss and hold +7.284 ns
+at ff (``spares-5``). The run record Clock trunk rule, timed mux enables and the ECO's
+sizing gives the table of both gates in both modes and corners. A chip-level run with the
+hand-off SDCs times these paths as well.
 
 Switching the core clock
 ------------------------
@@ -247,17 +308,18 @@ the mode, and ``rst_n`` returns the block to ``func_hi``.
 
 During the switch the capture buffer sees the following. ``clk_core_o`` stops low after
 a whole high phase of the old clock and starts again with a whole high phase of the new
-one, so no phase is shorter than 6.4 ns. The pause is at most about 102 ns from
-``func_hi`` to ``func_lo`` and 90 ns the other way. Pairs that arrive while the FIFOs
-are full are dropped and counted (counters 10 and 11). Once the new clock runs, both
-FIFOs flush, and the first pair of each direction written after its flush leaves with
-its bit of ``cap_flush[1:0]`` set (bit 0 for ``i``, bit 1 for ``t``) in the cycle of
-its lanes. The two bits come in different cycles, because the directions are
-independent. From the marked pair on, nothing of that direction is lost, and the
-direction's frame, descrambler, CRC and CONT state start afresh at it, as after reset.
-A frame that was open across the switch is therefore cut, and the capture buffer should
-treat each ``cap_flush`` bit as the restart of its direction's stream. The run record
-Clock switching gives the figures of 50 switches each way.
+one, so no phase is shorter than 6.4 ns (sign-off's bench run ``switch``, ``spares-5``).
+The pause is at most about 102 ns from ``func_hi`` to ``func_lo`` and 90 ns the other
+way. Pairs that arrive while the FIFOs are full are dropped and counted (counters 10 and
+11). Once the new clock runs, both FIFOs flush, and the first pair of each direction
+written after its flush leaves with its bit of ``cap_flush[1:0]`` set (bit 0 for ``i``,
+bit 1 for ``t``) in the cycle of its lanes. The two bits come in different cycles,
+because the directions are independent. From the marked pair on, nothing of that
+direction is lost, and the direction's frame, descrambler, CRC and CONT state start
+afresh at it, as after reset. A frame that was open across the switch is therefore cut,
+and the capture buffer should treat each ``cap_flush`` bit as the restart of its
+direction's stream. The run record Clock switching gives the figures of 50 switches each
+way for release 1.1 (``release-3``).
 
 Resets
 ------
@@ -307,7 +369,7 @@ and the pins then take their test values. Whatever the core clock does while
 
    * - chain (``scan_in`` to ``scan_out`` bit)
      - clock tree
-     - flip-flops (``release-3``)
+     - flip-flops (``spares-5``)
    * - 0, 1, 2
      - ``clk_core``
      - 1,635 each
@@ -334,8 +396,11 @@ A full load takes 1,635 shift cycles, 81.75 us at 20 MHz, for 9,444 flip-flops. 
 chain ends on a rising-edge flip-flop, so ``scan_out`` changes after the rising edge of
 the shift clock. The chain order, which the tester's patterns need, is in the view
 ``haarbank_lpc_scan_chains.txt``, one flip-flop a line from ``scan_in`` to
-``scan_out``. Capture cycles with ``scan_mode`` high are not a mode of their own in
-sign-off, so their timing at 20 MHz is not checked.
+``scan_out``. The order differs from release 1.1's, as listed above. The 119 spare
+flip-flops are in no chain while their clock pin is tied, and a fix that uses one adds
+it to its domain's chain (see Spare cells), which changes that chain's length and order.
+Capture cycles with ``scan_mode`` high are not a mode of their own in sign-off, so their
+timing at 20 MHz is not checked.
 
 Port budgets
 ------------
@@ -386,7 +451,7 @@ part of the period that the outside takes, and the minimum is 0 ns everywhere.
 In ``scan_shift`` every port is timed against the one shift clock. The hand-off SDCs
 carry these budgets as plain numbers, with the mean arrival of each clock at that corner
 folded in. Read alone with the hand-off netlist and SPEF in OpenSTA, they give this
-worst slack at the ports (in ns, ``release-3``).
+worst slack at the ports (in ns, ``spares-5``).
 
 .. list-table::
    :header-rows: 1
@@ -397,42 +462,43 @@ worst slack at the ports (in ns, ``release-3``).
      - ``func_lo`` setup, ss
      - ``func_lo`` hold, ff
    * - ``rx_i`` in
-     - +4.757
+     - +4.727
      - +0.325
-     - +11.747
+     - +11.717
      - +0.325
    * - ``rx_t`` in
-     - +4.386
-     - +0.107
-     - +11.376
-     - +0.107
+     - +4.581
+     - +0.083
+     - +11.571
+     - +0.083
    * - ``apb`` in
-     - +1.343
-     - +0.179
-     - +0.993
-     - +0.179
+     - +1.458
+     - +0.193
+     - +1.108
+     - +0.193
    * - ``apb`` out
-     - +8.946
-     - +0.177
-     - +8.596
-     - +0.177
+     - +8.879
+     - +0.175
+     - +8.529
+     - +0.175
    * - ``cap`` out
-     - +4.647
-     - +0.243
-     - +11.997
-     - +0.243
+     - +4.288
+     - +0.256
+     - +11.638
+     - +0.256
 
-Sign-off's own port figures differ from these. For ``release-3`` we compared them over
-every port group, in ``func_hi``, ``func_lo`` and ``scan_shift`` at ss and ff, for setup
-and for hold. The hand-off side is the worst slack per group that each of the six SDCs
-gives when read alone (``logs/7_sdc_check_*.txt``), and that of the four timing models,
-whose constraint and delay tables were evaluated by a short script with the same port
-delays and 10 fF on each output, not by a timer. The sign-off side is
-the worst of the per-endpoint slacks that sign-off's timing check wrote for that mode and
-corner, taking the paths that start at an input of the group or end at an output of it.
-Sign-off keeps only the worst path to each endpoint, so a port path that is not the
-worst at its register is not in its list. The table gives the view's slack less
-sign-off's, in ns, so a positive figure means that the view is the more optimistic.
+Sign-off's own port figures differ from these. We compared them over every port group,
+in ``func_hi``, ``func_lo`` and ``scan_shift`` at ss and ff, for setup and for hold. The
+hand-off side is the worst slack per group that each of the six SDCs gives when read
+alone (``logs/7_sdc_check_*.txt``), and that of the four timing models. The models'
+constraint and delay tables are evaluated by ``integration_figures.py`` with the same
+port delays as the SDC of the mode and corner and 10 fF on each output, not by a timer.
+The sign-off side is the worst of the per-endpoint slacks that sign-off's timing check
+wrote for that mode and corner, taking the paths that start at an input of the group or
+end at an output of it. Sign-off keeps only the worst path to each endpoint, so a port
+path that is not the worst at its register is not in its list. The table gives the
+view's slack less sign-off's, in ns, so a positive figure means that the view is the
+more optimistic (``spares-5``).
 
 .. list-table::
    :header-rows: 1
@@ -443,38 +509,38 @@ sign-off's, in ns, so a positive figure means that the view is the more optimist
      - model, ss
      - model, ff
    * - ``rx_i`` in
-     - +0.094 to +0.132
-     - +0.032 to +0.055
-     - +0.292 to +0.294
-     - +0.099 to +0.129
+     - +0.097 to +0.149
+     - +0.042 to +0.053
+     - +0.292 to +0.301
+     - +0.110 to +0.118
    * - ``rx_t`` in
-     - +0.094 to +0.154
-     - +0.048 to +0.051
-     - +0.088 to +0.368
-     - +0.032 to +0.148
+     - +0.115 to +0.149
+     - +0.044 to +0.053
+     - -0.076 to +0.388
+     - -0.022 to +0.144
    * - ``apb`` in
-     - +0.128 to +0.132
-     - +0.050 to +0.051
-     - +0.049 to +0.794
-     - +0.035 to +0.204
+     - +0.124 to +0.149
+     - +0.049 to +0.053
+     - +0.001 to +0.609
+     - +0.023 to +0.203
    * - ``apb`` out
-     - -0.132 to -0.128
-     - -0.051 to -0.050
-     - -0.124 to +0.125
-     - -0.048 to +0.040
+     - -0.149 to -0.124
+     - -0.053 to -0.049
+     - -0.117 to +0.128
+     - -0.045 to +0.041
    * - ``cap`` out
-     - -0.132 to -0.090
-     - -0.051 to -0.036
-     - -0.232 to +0.247 (``func_hi``)
-     - -0.087 to +0.085 (``func_hi``)
+     - -0.149 to -0.098
+     - -0.053 to -0.040
+     - -0.250 to +0.258 (``func_hi``)
+     - -0.088 to +0.089 (``func_hi``)
    * - ``scan_in``, ``scan_en``, ``scan_mode`` in
-     - +0.090 to +0.132
-     - +0.036 to +0.055
-     - +0.090 to +0.297 (``func_hi``)
-     - +0.046 to +0.123 (``func_hi``)
+     - +0.099 to +0.149
+     - +0.040 to +0.055
+     - +0.151 to +0.298 (``func_hi``)
+     - +0.068 to +0.124 (``func_hi``)
    * - ``scan_out`` out (``scan_shift``)
-     - -0.132
-     - -0.051
+     - -0.149 to -0.126
+     - -0.053
      - no model
      - no model
    * - resets, setup side (``func_hi`` and ``func_lo``)
@@ -483,36 +549,39 @@ sign-off's, in ns, so a positive figure means that the view is the more optimist
      - not compared
      - not compared
 
-The SDCs are optimistic on every input, by at most 0.154 ns at ss (``rx_t`` hold) and
-0.055 ns at ff, and pessimistic on every output, by at most 0.132 ns at ss and 0.051 ns
-at ff. That is about 5% of each clock's mean arrival, because sign-off's SDC names a
-reference register near the mean instead of a number, and the 5% OCV derate then applies
-to that register's clock path as well. The mean arrivals in the SDC headers are the same
-as sign-off's own clock arrival figures, to the 0.1 ps that the headers give, for every
-clock at ss and ff. Sign-off's port skew check finds the port registers at most 0.211 ns
-from the mean in the functional modes (``rxclk_t`` at ss) and 0.509 ns in
-``scan_shift``. The reset figures are the same because neither side sets a delay on
-those ports.
+The SDCs are optimistic on every input, by at most 0.149 ns at ss and 0.055 ns at ff,
+and pessimistic on every output, by at most 0.149 ns at ss and 0.053 ns at ff. That is
+about 5% of each clock's mean arrival, because sign-off's SDC names a reference register
+near the mean instead of a number, and the 5% OCV derate then applies to that register's
+clock path as well. The mean arrivals in the SDC headers are the same as sign-off's own
+clock arrival figures, to the 0.1 ps that the headers give, for every clock at ss and
+ff. Sign-off's port skew check finds the port registers at most 0.156 ns from the mean
+in the functional modes (``pclk`` at ss) and 0.651 ns in ``scan_shift``. The reset
+figures are the same because neither side sets a delay on those ports.
 
 The models carry no OCV derate and no driving cell, so they depart further, most on long
-input paths. The largest group difference is 0.794 ns on the APB inputs in ``func_lo``
-at ss, where the model's worst is +1.660 ns (``apb_paddr[8]``) and sign-off's +0.865 ns
-(``apb_paddr[5]`` to the read data register). For ``apb_paddr[5]`` itself the model
-gives +1.977 ns, 1.112 ns above sign-off. The models refer the core-clock ports
-(``cap_*`` and the scan inputs of the core chains) to ``clk_hi`` or ``clk_lo`` rather
-than ``clk_core``. We compared them in ``func_hi`` only, adding the ``clk_hi`` to mux
-output delay of the ``scan_shift`` SDC headers, because no view gives that delay on the
-``clk_lo`` side. The chip must apply its own OCV derate to the models.
+input paths. The largest group difference is 0.609 ns on the APB inputs in ``func_lo``
+at ss, where the model's worst is +1.593 ns and sign-off's +0.984 ns, both on
+``apb_paddr[8]`` (sign-off's path ends at the read data register ``apb_prdata[26]``). On
+the ``rx_t`` hold side the models are the more pessimistic, by up to 0.076 ns at ss
+(``rx_t_cv[6]``), and at ff the model leaves ``rx_t_cv[6]`` only +0.017 ns of hold. The
+models refer the core-clock ports (``cap_*`` and the scan inputs of the core chains) to
+``clk_hi`` or ``clk_lo`` rather than ``clk_core``. We compared them in ``func_hi`` only,
+adding the ``clk_hi`` to mux output delay of the ``scan_shift`` SDC headers, because no
+view gives that delay on the ``clk_lo`` side. The chip must apply its own OCV derate to
+the models.
 
-Sign-off meets setup and hold at every port in all three modes. The closest port holds
-are ``scan_in[3]`` at +0.048 ns in ``scan_shift`` at ff and ``rx_t_data[26]`` at
-+0.059 ns in ``func_hi`` at ff (``release-3``).
+Sign-off meets setup and hold at every port in all three modes. The closest port hold is
+``rx_t_data[2]`` at +0.039 ns in ``func_hi`` and ``func_lo`` at ff, and in
+``scan_shift`` it is ``apb_prdata[5]`` at +0.144 ns at ff (``spares-5``). In release 1.1
+the closest were ``scan_in[3]`` at +0.048 ns (``scan_shift``) and ``rx_t_data[26]`` at
++0.059 ns (``func_hi``), so the ``rx_t`` inputs leave 20 ps less hold margin now.
 
 Memories
 --------
 
 The six macros are sky130 OpenRAM macros on the core clock. Only port 0 is used, and
-port 1 is held off.
+port 1 is held off. They stand where release 1.1 has them (``spares-5``).
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +629,8 @@ The macros' views limit what can be claimed about them:
   10% derate, so every figure that involves a macro is an estimate, and so is the power
   figure above. No port path goes through a macro.
 - The Liberty limits the address and mask pins to 40 ps of slew, which no cell meets.
-  Sign-off holds them to the SDC's 0.75 ns instead (``[[timing.macro_pin]]``).
+  Sign-off holds these pins (both ports' address pins and the write masks, 128 in all)
+  to the SDC's 0.75 ns instead (``[[timing.macro_pin]]``).
 - The kit's LEF has no antenna values, so the flow uses a copy with a gate area on every
   input pin.
 - DRC and LVS take the macros as the kit's black boxes.
@@ -570,8 +640,10 @@ Hand-off views
 
 ``make views`` builds every view into ``build/flow/handoff/`` (``BUILD`` selects another
 build) from ``6_final.odb``, the database that ``make signoff`` signs. No view is
-committed. The views of release 1.1 are those that ``release-3`` built at commit 35d23cc.
-Later commits change the flow, so a build of a later checkout is not release 1.1.
+committed. The views of release 1.2 are those that ``release-6`` builds at commit
+e201feb. Until it has ended, the views of ``spares-5`` stand in for them, and every
+figure in this section is from those. A build of a later checkout whose flow has changed
+is not release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -594,7 +666,7 @@ Later commits change the flow, so a build of a later checkout is not release 1.1
      - the chains as the scan stage stitched them (``flow/scan.tcl``)
    * - ``haarbank_lpc.v``, ``haarbank_lpc.pg.v``
      - 
-     - sign-off's netlist of the final database, without and with supply pins; taps, decap and fill are left out
+     - sign-off's netlist of the final database, without and with supply pins, with the spare cells and their ties but without taps, decap and fill
    * - ``haarbank_lpc_ss_100C_1v60.spef``, ``_tt_025C_1v80.spef``, ``_ff_n40C_1v95.spef``
      - each extraction corner
      - sign-off's own extraction with the kit's maximum, nominal and minimum rules, from ``signoff run ... --only parasitics`` on this database (``flow/handoff_parasitics.py`` checks that sign-off read this very file)
@@ -606,30 +678,29 @@ Later commits change the flow, so a build of a later checkout is not release 1.1
      - ``write_timing_model`` in a session with that corner alone, on its SPEF, with the clocks and case analysis of the mode's SDC and no driving cell (``flow/handoff_liberty.tcl``)
 
 There is one SDC for each mode and corner, because each port delay includes the mean
-clock arrival at that corner (1.80 ns for the core clock at ss and 0.72 ns at ff,
-``release-3``). Each file states those arrivals in its header and sets its units. It
-names ports and leaf pins of the hand-off netlist, and it needs the kit's Liberty of its
-corner and the SRAMs' Liberty for its library cell names. Latencies are those of
-OpenSTA, which counts the core clock's from the mux output, where the SDC creates it. A
-tool that adds a generated clock's source latency will place the core clock later (0.93
-ns at ss, ``release-3``) and must be told so. OpenSTA itself prints warning 1062 when it
-times a functional SDC (the generated clock ``clk_core`` has no path from its master
-clock), and starts the core clock at the mux output for that reason. Sign-off's timing
-prints the same warning.
+clock arrival at that corner (1.97 ns for the core clock at ss and 0.79 ns at ff). Each
+file states those arrivals in its header and sets its units. It names ports and leaf
+pins of the hand-off netlist, and it needs the kit's Liberty of its corner and the
+SRAMs' Liberty for its library cell names. Latencies are those of OpenSTA, which counts
+the core clock's from the mux output, where the SDC creates it. A tool that adds a
+generated clock's source latency will place the core clock later (0.95 ns at ss) and
+must be told so. OpenSTA itself prints warning 1062 when it times a functional SDC (the
+generated clock ``clk_core`` has no path from its master clock), and starts the core
+clock at the mux output for that reason. Sign-off's timing prints the same warning.
 
 ``make views`` reads each SDC alone in OpenSTA with the hand-off netlist and fails on any
 message, an unmatched object included, and it reads each timing model alone as well.
-Their reports are ``logs/7_sdc_check_*.txt`` and ``logs/7_lib_check_*.txt``.
+Their reports are ``logs/7_sdc_check_*.txt`` and ``logs/7_lib_check_*.txt``. Each of the
+six SDCs and four models of ``spares-5`` was read with no message.
 
 The timing models have no OCV derate, since the chip applies its own, and no arcs
 through the macros' typical views reach a port. They are written without a driving
 cell, so each arc starts from a sharp edge at its pin, and the chip's own drivers add
 the effect of their slew. With a ``buf_4`` on ``clk_hi`` and 10 fF on ``clk_core_o``,
-for example, the path to ``clk_core_o`` takes 3.16 ns at ss (the ``scan_shift`` SDC
-header, ``release-3``). The rising-edge arc from ``clk_hi`` to ``clk_core_o`` in the
-``func_hi`` model at ss gives 2.87 ns at 6.68 fF and 2.93 ns at 24.4 fF, the two table
-loads either side of 10 fF (``release-3``). The model's arc was not evaluated at 10 fF
-itself.
+for example, the path to ``clk_core_o`` takes 3.38 ns at ss (the ``scan_shift`` SDC
+header). The rising-edge arc from ``clk_hi`` to ``clk_core_o`` in the ``func_hi`` model
+at ss gives 3.106 ns at 10 fF, interpolated between the table's 3.09 ns at 6.68 fF and
+3.16 ns at 24.4 fF.
 
 ``clk_core_o`` appears in the models as an output launched by ``clk_hi`` (``func_hi``)
 or ``clk_lo`` (``func_lo``), not as a clock, so a chip-level tool does not propagate a
@@ -637,87 +708,132 @@ clock through it. At the chip level, create a generated clock on our ``clk_core_
 with the latency given under Clocks, or time the capture buffer flat with our netlist
 and SPEF.
 
-Spare cells (release 1.2's flow, not in release 1.1)
-----------------------------------------------------
+Spare cells
+-----------
 
-Release 1.1's layout has no spare cells. The flow for release 1.2 places them after
-global placement (Haarbank-LPC plan, section on spare cells), and this section gives them
-for a metal-only fix of that layout. Its figures are from ``spares-5``, a continued build
-of that flow that passed sign-off; release 1.2's own run has not been made, so they are to
-be read again from it.
-
-The layout carries 1,063 spare cells in 112 groups and 231 tie cells (``conb_1``) that
-hold their inputs, each flop on a tie of its own. All 1,294 carry dont_touch on the final
-database. Every logic cell, the SRAM pin drivers in the channels included, is within
-150 um (Manhattan) of a group's centre, at most 140.7 um. A spare is named
-``spare_<group>_<kind>_<n>`` and its tie ``spare_<group>_tie_<n>``; outputs are open.
+The layout carries groups of unused cells so that a logic fix after tape-out costs only
+metal masks (Haarbank-LPC plan, section Spare cells). The flow places them after the
+timing-driven global placement, and detailed placement legalizes them with everything
+else. In ``spares-5`` there are 1,063 spare cells in 112 groups and 231 tie cells
+(``conb_1``) that hold their inputs. All 1,294 carry dont_touch on the final database,
+no spare is used, and every output and diode pin is open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 40 28
+   :widths: 20 8 44 28
 
    * - groups
      - number
-     - cells in each group
-     - where
-   * - ``band001`` and on
+     - cells in each group (``sky130_fd_sc_hd__``)
+     - where (group centre)
+   * - ``band002`` to ``band170``
      - 101
-     - one each of ``sdfrtp_1``, ``inv_2``, ``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``buf_4``, ``diode_2``
+     - one each of ``sdfrtp_1``, ``inv_2``, ``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``buf_4``, ``diode_2``, and 2 ties
      - on a lattice over the logic band, points without logic dropped
    * - ``rxi``, ``rxt``
      - 2
-     - 22 cells: 3 ``sdfrtp_1``, 2 ``inv_2``, 2 ``nand2_2``, 2 ``nor2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``, ``buf_4``, 4 ``diode_2``, and their ties
-     - among each rx clock's registers with a reset (1,046, 1,228 um and 1,183, 1,152 um)
+     - 22 cells: 3 ``sdfrtp_1``, 2 ``inv_2``, 2 ``nand2_2``, 2 ``nor2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``, ``buf_4``, 4 ``diode_2`` and 4 ties
+     - among each rx clock's registers with a reset (1,047, 1,227 um and 1,183, 1,151 um)
    * - ``status``, ``pclk``
      - 2
      - 22 cells, as ``rxi``
      - the pclk side of the status crossing (1,620, 1,280 um) and the densest pclk registers (1,627, 1,083 um)
    * - ``apb``
      - 1
-     - 47 cells with their ties, sized for the trigger interrupt's change
+     - 47 cells: 6 ``sdfrtp_1``, 4 ``inv_2``, 5 ``nand2_2``, 3 ``nor2_2``, 4 ``a21oi_2``, 3 ``o21ai_2``, 2 ``mux2_2``, ``xor2_2``, 4 ``buf_4``, 8 ``diode_2`` and 7 ties, sized for the trigger interrupt's change
      - beside the registers behind ``apb_prdata`` and ``apb_irq`` (1,482, 1,457 um)
    * - ``chan138`` to ``chan143``
      - 6
-     - 8 cells each with their ties
+     - 8 cells: ``inv_2``, ``nand2_2``, ``mux2_2``, 2 ``buf_4``, 2 ``diode_2`` and a tie
      - on rows inside the channels between the SRAMs, beside their pin drivers
 
-In all: 119 ``sdfrtp_1``, 119 ``inv_2``, 120 ``nand2_2``, 112 ``nor2_2``, 109 ``a21oi_2``,
-108 ``o21ai_2``, 113 ``mux2_2``, 5 ``xor2_2``, 121 ``buf_4`` and 137 ``diode_2``. A used
-spare is taken off its tie, and a used flop joins its domain's scan chain through its scan
-input. ``make spares`` prints the groups, their centres, kinds and reach.
+In all there are 119 ``sdfrtp_1``, 119 ``inv_2``, 120 ``nand2_2``, 112 ``nor2_2``, 109
+``a21oi_2``, 108 ``o21ai_2``, 113 ``mux2_2``, 5 ``xor2_2``, 121 ``buf_4`` and 137
+``diode_2``. A spare is named ``spare_<group>_<kind>_<n>`` (for example
+``spare_band012_nand2_1`` or ``spare_apb_sdfrtp_4``) and its tie ``spare_<group>_tie_<n>``.
+Each group's gates share one tie, and each of the 119 spare flops has a tie of its own,
+so a fix that takes a flop changes no other spare's tie net. Every input is tied,
+``RESET_B`` high and every other input (``CLK``, ``D``, ``SCD`` and ``SCE`` included)
+low.
+
+A metal-only fix uses them as follows. It clears dont_touch on the spares that it takes
+and on the tie nets that it changes, since odb refuses to disconnect a pin of a
+dont_touch cell or net, takes those inputs off their tie and wires them to the logic,
+and sets dont_touch again on what stays tied. A new wire should stay within about 150 um
+of the spare. A used flop takes its clock from a leaf net of its domain's tree and joins
+that domain's scan chain through ``SCD`` and ``SCE``, so the chain file and the tester's
+patterns change with the fix. A new input wire that breaks the antenna rule takes one of
+the group's diodes, because a metal-only change cannot add a cell. The base layers, the
+grid on met5 and the ports stay as they are, so the abstract's outline and pin shapes do
+not change. The trigger interrupt of release 1.3 is planned as such a fix
+(Haarbank-LPC trigger interrupt ECO).
+
+The plan gives every logic cell a group centre within 150 um (Manhattan), and
+``make spares`` checks that on the placed database: there the farthest of 53,387 logic
+cells is 140.7 um from a centre (``spares-5``). Cells added after placement are not held
+to it. On the final database of ``spares-5``, 5 of its 55,071 logic cells lie beyond
+150 um: three hold delay cells that the tree stage added near the west edge
+(``hold23503``, ``hold23508`` and ``hold23515``, ``dlygate4sd3_1`` at about 160, 680 um,
+up to 173.2 um from a centre) and two wire repeaters that the scan stage added
+(``wire23177`` and ``wire23194``, ``buf_16`` near 1,660, 600 um, up to 159.6 um). A fix on
+those nets needs a longer wire to its spare.
 
 Sign-off state
 --------------
 
-The sign-off of ``release-3`` gave SIGNOFF PASS for ``haarbank_lpc`` in ``func_hi``,
-``func_lo`` and ``scan_shift``, with 28 checks passed and no pending row. The project's
-own checks all passed on the same final database.
-
-The two misses of release 1.0 (its layout ``eco-2``) compare as follows:
+The sign-off of ``spares-5`` gave SIGNOFF PASS for ``haarbank_lpc`` in ``func_hi``,
+``func_lo`` and ``scan_shift``, with 28 checks passed and lock, frozen, rebuilt, levels,
+faults and record not applicable. The project's own checks all passed on the same final
+database (run record Clock trunk rule, timed mux enables and the ECO's sizing, section on
+``spares-5``). Against release 1.1:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 41 41
+   :widths: 22 39 39
 
    * - item
-     - ``eco-2`` (``signoff-3``)
-     - ``release-3``
+     - ``release-3`` (release 1.1)
+     - ``spares-5`` (release 1.2)
    * - setup, ``func_hi``, ss
-     - -0.268 ns on 23 endpoints (TNS -3.98 ns), worst from ``u_tracker.ev_lane_valid[0]`` to ``u_evq.g_entry[3].entry[44]``
      - +0.057 ns, worst from ``u_link_i.s3_mark`` to ``u_tracker.s4_detail[4]``
+     - +0.111 ns, worst from ``u_link_i.s3_mark`` to ``u_tracker.s4_detail[5]``
+   * - setup, ``func_lo``, ss
+     - +0.865 ns, from ``apb_paddr[5]``
+     - +0.984 ns, from ``apb_paddr[8]``
+   * - hold, ff
+     - +0.059 ns in the functional modes, +0.031 ns in ``scan_shift``
+     - +0.035 ns in the functional modes, +0.030 ns in ``scan_shift``
+   * - removal, ff (functional modes)
+     - +0.053 ns
+     - +0.068 ns
    * - slew
-     - 56 pins over 0.75 ns at ss (worst ``_66872_/C1``, 2.015 ns) and 5 at tt
+     - 0 pins over in every mode and corner, worst ``u_evq.u_ram_hi.u_sram/addr0[8]`` at 0.125 ns (ss) against 0.75 ns
      - 0 pins over in every mode and corner, worst ``u_evq.u_ram_hi.u_sram/addr0[8]`` at 0.125 ns (ss) against 0.75 ns
    * - capacitance
-     - 2 pins at ss, ``rebuffer23651/X`` (219.8 fF against 198.7 fF) and ``_66871_/Y`` (59.2 fF against 43.0 fF)
      - 0 pins over in every mode and corner, worst ``u_tracker.u_table_lo.u_sram/dout0[15]`` at 15.34 fF (ss) against 27.56 fF
+     - 0 pins over in every mode and corner, worst ``u_tracker.u_table_lo.u_sram/dout0[10]`` at 18.16 fF (ss) against 27.56 fF
+   * - ``clk_core``, farthest register / skew (clock report, ss, sign-off's SPEF)
+     - 3.050 / 0.416 ns
+     - 3.269 / 0.506 ns
+   * - ``rxclk_i``, the same
+     - 2.446 / 0.381 ns
+     - 2.454 / 0.397 ns
+   * - ``rxclk_t``, the same
+     - 2.773 / 0.365 ns
+     - 2.493 / 0.340 ns
+   * - ``pclk`` skew, the same
+     - 0.289 ns
+     - 0.274 ns
+   * - clock trunks (clock report)
+     - no trunk rule
+     - all 251 nets between tree drivers under the rule, every pin joined by its wire
 
-Setup in ``func_lo`` at ss is met by +0.865 ns, and hold is met in every mode at every
-corner, the closest being +0.031 ns in ``scan_shift`` at ff (both ``release-3``). The
-project's clock report passes on the final database of ``release-3`` with sign-off's ss
-SPEF, with a core clock insertion delay of 3.050 ns to the farthest register and a skew
-of 0.416 ns. The ``scan_shift`` constraints hold the four resets inactive, as the tester
-does, so that mode has no removal check from the resets. The macro figures rest on
-typical views, as said above, and DRC and LVS do not look inside the macros. The clock
-switch itself is checked only by simulation without delays, not by static timing (see
-the run record Clock switching).
+The ``scan_shift`` constraints hold the four resets inactive, as the tester does, so
+that mode has no removal check from the resets. The macro figures rest on typical
+views, as said above, and DRC and LVS do not look inside the macros. Static timing now
+covers the enable paths into the clock mux's gates, but the switch itself is checked
+only by simulation without delays, so a glitch or a short pulse that the gates' and
+the OR's own delays could make where one clock stops and the other starts is not covered
+(see the run record Clock switching). ``spares-5`` is a continued build, so release 1.2
+stands only once ``release-6`` has ended with the same verdict and its figures have
+been read again.
