@@ -216,7 +216,7 @@ the release that needs it, and the row stays until a run covers it.
      - The ECO's route step routes the rerouted trunks on guides made without the rule, and no ECO round had run with the rule kept.
      - low
      - The detailed router draws the trunks at the rule's width within those guides. The ECO record reports the trunks' wires. Where the router rips up part of a ruled trunk's old wire and routes the part again, it can leave the trunk open without a violation (121 nets in ``spares-3``), so the route step lays every trunk again from its guides on its first start, and a wire walk sends any trunk with a pin off its wire to a new start.
-     - Run ``trunk-1``: its first ECO round kept the rule on all 247 trunks with every met3/met4 segment at its width. ``spares-4`` and ``spares-5``: 0 open trunks after every round's route step, and sign-off's parasitics check passed on each round's extraction; the clock report's trunk opens item on the final database, failing when a trunk load is moved off its wire (``make test-trunk-opens``)
+     - Run ``trunk-1``: its first ECO round kept the rule on all 247 trunks with every met3/met4 segment at its width. ``spares-4``, ``spares-5`` and ``release-6``: 0 open trunks after every round's route step, and sign-off's parasitics check passed on each round's extraction; the clock report's trunk opens item on the final database, failing when a trunk load is moved off its wire (``make test-trunk-opens``)
    * - R34
      - A fire that follows its arm while the status loop is busy with another change never raises the interrupt: the pclk side sees no word with the fire status clear in between, and no rule on the pclk side alone can tell.
      - high

@@ -14,26 +14,22 @@ These notes describe release 1.2, the flow of commit e201feb on main. Against re
 1.1 it carries spare cells for metal-only fixes, keeps the trunk rule (double-width
 wires on the clock trees' inner nets) into the final layout, times the clock mux's gate
 enables in both functional modes and runs a third timing ECO round. Its release run
-``release-6``, one uninterrupted ``make signoff`` from a clean checkout, has not ended
-yet. Every measured figure below is therefore from ``spares-5`` and is labelled so.
-``spares-5`` is a continued build of the same flow (the clean-checkout build of
-``release-4``, continued at later commits up to 9905d3e, whose flow e201feb leaves
-unchanged). It gave SIGNOFF PASS for ``haarbank_lpc`` in ``func_hi``, ``func_lo`` and
-``scan_shift``, with every own check passing (run record Clock trunk rule, timed mux
-enables and the ECO's sizing, section on ``spares-5``), and its final database has md5
-fc32b4d95525. ``release-6`` is expected to build the same database byte for byte, and
-every figure is to be read again from ``release-6`` when it has ended. ``python3
+``release-6`` was one uninterrupted ``make signoff`` from a clean checkout, and sign-off
+gave SIGNOFF PASS for ``haarbank_lpc`` in ``func_hi``, ``func_lo`` and ``scan_shift``,
+with every own check passing (run record Release 1.2). Its final database (md5
+fc32b4d95525) is the same file as that of ``spares-5``, the continued build on which the
+flow closed. Every measured figure below was read from ``release-6``. ``python3
 scripts/integration_figures.py BUILD`` prints each measured figure of these notes from a
 build folder, section by section, and exits with an error on any figure that it cannot
 read.
 
-Release 1.1 (commit 35d23cc, run ``release-3``) remains the released layout until then.
+Release 1.1 (commit 35d23cc, run ``release-3``) stays buildable from its commit.
 What changes for the chip between the two is listed first.
 
 Changes from release 1.1
 ------------------------
 
-We compared the hand-off files of ``spares-5`` with those of ``release-3``
+We compared the hand-off files of ``release-6`` with those of ``release-3``
 (``integration_figures.py --against``):
 
 .. list-table::
@@ -41,7 +37,7 @@ We compared the hand-off files of ``spares-5`` with those of ``release-3``
    :widths: 24 76
 
    * - item
-     - release 1.2 (``spares-5``) against release 1.1 (``release-3``)
+     - release 1.2 (``release-6``) against release 1.1 (``release-3``)
    * - outline, pins, supply pins
      - The same. The pin maps are equal, and the abstracts have the same outline, pin
        shapes and obstructions.
@@ -86,7 +82,7 @@ and the pins are placed inside it.
      - layer
      - pins
      - window (um along the edge)
-     - pins placed (um, ``spares-5``)
+     - pins placed (um, ``release-6``)
    * - west
      - ``rx_i_data``, ``rx_i_k``, ``rx_i_cv``, ``rx_i_valid``
      - met3
@@ -135,7 +131,7 @@ signal pin carries the antenna gate and diffusion areas of the cells on its port
 check sees what a wire into the pin is connected to. The metal of the block's own side of
 the port net is not stated as a partial area. Every port has a buffer or an output
 driver right behind its pin, except ``apb_paddr[1:0]``, which are not read
-(``spares-5``, sign-off's port table).
+(``release-6``, sign-off's port table).
 
 Supply
 ------
@@ -143,7 +139,7 @@ Supply
 The rails are ``VPWR`` and ``VGND`` at 1.8 V nominal. The block's grid has met1 rails,
 met4 straps and met5 straps, and the macros' ``vccd1`` and ``vssd1`` join it. The supply
 pins are the ends of the horizontal met5 straps on the west and east edges, 1.6 um wide
-and 4 um deep, every 27.2 um per net (``spares-5``, the same as in release 1.1):
+and 4 um deep, every 27.2 um per net (``release-6``, the same as in release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -181,13 +177,13 @@ macro. The specification's limit is 3% per rail.
      - run
    * - power, ``workload`` (estimate, typical SRAM views)
      - 95.3 mW, of which 43.6 mW in the macros
-     - ``spares-5``
+     - ``release-6``
    * - static drop, ``VPWR``
      - 0.27% (4.87 mV)
-     - ``spares-5``
+     - ``release-6``
    * - static drop, ``VGND``
      - 0.27% (4.85 mV)
-     - ``spares-5``
+     - ``release-6``
 
 These drops are the block's own, from its pins inward. The chip's grid adds its drop up
 to those pins, so the two must be budgeted together at the chip level.
@@ -248,8 +244,8 @@ header figures. The last column gives release 1.1 for comparison.
    :header-rows: 1
 
    * - figure
-     - ss_100C_1v60 (``spares-5``)
-     - ff_n40C_1v95 (``spares-5``)
+     - ss_100C_1v60 (``release-6``)
+     - ff_n40C_1v95 (``release-6``)
      - ss_100C_1v60 (``release-3``)
    * - ``clk_hi`` pin to ``clk_core_o`` pin
      - 3.38 ns
@@ -281,14 +277,14 @@ The core clock is later than in release 1.1, mostly because its tree has a sixth
 on the placement with the spares, and a little because its inner nets keep the trunk
 rule. The project's clock report on the final database with sign-off's ss SPEF gives an
 insertion delay of 3.269 ns to the farthest core register and a skew of 0.506 ns
-(``spares-5``), against 3.050 and 0.416 ns in ``release-3``, within the specification's
+(``release-6``), against 3.050 and 0.416 ns in ``release-3``, within the specification's
 3.5 and 0.6 ns. The run record Clock trunk rule, timed mux enables and the ECO's sizing
 traces the difference stage by stage.
 
 The clock mux's gate enables are now timed by sign-off in both functional modes, since
 the functional SDCs no longer set case analysis on the gates' GATE pins. The closest is
 the ``clk_hi`` side's gate, with setup +2.488 ns in ``func_lo`` at ss and hold +7.284 ns
-at ff (``spares-5``). The run record Clock trunk rule, timed mux enables and the ECO's
+at ff (``release-6``). The run record Clock trunk rule, timed mux enables and the ECO's
 sizing gives the table of both gates in both modes and corners. A chip-level run with the
 hand-off SDCs times these paths as well.
 
@@ -308,7 +304,7 @@ the mode, and ``rst_n`` returns the block to ``func_hi``.
 
 During the switch the capture buffer sees the following. ``clk_core_o`` stops low after
 a whole high phase of the old clock and starts again with a whole high phase of the new
-one, so no phase is shorter than 6.4 ns (sign-off's bench run ``switch``, ``spares-5``).
+one, so no phase is shorter than 6.4 ns (sign-off's bench run ``switch``, ``release-6``).
 The pause is at most about 102 ns from ``func_hi`` to ``func_lo`` and 90 ns the other
 way. Pairs that arrive while the FIFOs are full are dropped and counted (counters 10 and
 11). Once the new clock runs, both FIFOs flush, and the first pair of each direction
@@ -369,7 +365,7 @@ and the pins then take their test values. Whatever the core clock does while
 
    * - chain (``scan_in`` to ``scan_out`` bit)
      - clock tree
-     - flip-flops (``spares-5``)
+     - flip-flops (``release-6``)
    * - 0, 1, 2
      - ``clk_core``
      - 1,635 each
@@ -451,7 +447,7 @@ part of the period that the outside takes, and the minimum is 0 ns everywhere.
 In ``scan_shift`` every port is timed against the one shift clock. The hand-off SDCs
 carry these budgets as plain numbers, with the mean arrival of each clock at that corner
 folded in. Read alone with the hand-off netlist and SPEF in OpenSTA, they give this
-worst slack at the ports (in ns, ``spares-5``).
+worst slack at the ports (in ns, ``release-6``).
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +494,7 @@ wrote for that mode and corner, taking the paths that start at an input of the g
 end at an output of it. Sign-off keeps only the worst path to each endpoint, so a port
 path that is not the worst at its register is not in its list. The table gives the
 view's slack less sign-off's, in ns, so a positive figure means that the view is the
-more optimistic (``spares-5``).
+more optimistic (``release-6``).
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +569,7 @@ the models.
 
 Sign-off meets setup and hold at every port in all three modes. The closest port hold is
 ``rx_t_data[2]`` at +0.039 ns in ``func_hi`` and ``func_lo`` at ff, and in
-``scan_shift`` it is ``apb_prdata[5]`` at +0.144 ns at ff (``spares-5``). In release 1.1
+``scan_shift`` it is ``apb_prdata[5]`` at +0.144 ns at ff (``release-6``). In release 1.1
 the closest were ``scan_in[3]`` at +0.048 ns (``scan_shift``) and ``rx_t_data[26]`` at
 +0.059 ns (``func_hi``), so the ``rx_t`` inputs leave 20 ps less hold margin now.
 
@@ -581,7 +577,7 @@ Memories
 --------
 
 The six macros are sky130 OpenRAM macros on the core clock. Only port 0 is used, and
-port 1 is held off. They stand where release 1.1 has them (``spares-5``).
+port 1 is held off. They stand where release 1.1 has them (``release-6``).
 
 .. list-table::
    :header-rows: 1
@@ -640,9 +636,8 @@ Hand-off views
 
 ``make views`` builds every view into ``build/flow/handoff/`` (``BUILD`` selects another
 build) from ``6_final.odb``, the database that ``make signoff`` signs. No view is
-committed. The views of release 1.2 are those that ``release-6`` builds at commit
-e201feb. Until it has ended, the views of ``spares-5`` stand in for them, and every
-figure in this section is from those. A build of a later checkout whose flow has changed
+committed. The views of release 1.2 are those that ``release-6`` built at commit
+e201feb, and every figure in this section is from those. A build of a later checkout whose flow has changed
 is not release 1.2.
 
 .. list-table::
@@ -691,7 +686,7 @@ clock at the mux output for that reason. Sign-off's timing prints the same warni
 ``make views`` reads each SDC alone in OpenSTA with the hand-off netlist and fails on any
 message, an unmatched object included, and it reads each timing model alone as well.
 Their reports are ``logs/7_sdc_check_*.txt`` and ``logs/7_lib_check_*.txt``. Each of the
-six SDCs and four models of ``spares-5`` was read with no message.
+six SDCs and four models of ``release-6`` was read with no message.
 
 The timing models have no OCV derate, since the chip applies its own, and no arcs
 through the macros' typical views reach a port. They are written without a driving
@@ -714,7 +709,7 @@ Spare cells
 The layout carries groups of unused cells so that a logic fix after tape-out costs only
 metal masks (Haarbank-LPC plan, section Spare cells). The flow places them after the
 timing-driven global placement, and detailed placement legalizes them with everything
-else. In ``spares-5`` there are 1,063 spare cells in 112 groups and 231 tie cells
+else. In ``release-6`` there are 1,063 spare cells in 112 groups and 231 tie cells
 (``conb_1``) that hold their inputs. All 1,294 carry dont_touch on the final database,
 no spare is used, and every output and diode pin is open.
 
@@ -770,8 +765,8 @@ not change. The trigger interrupt of release 1.3 is planned as such a fix
 
 The plan gives every logic cell a group centre within 150 um (Manhattan), and
 ``make spares`` checks that on the placed database: there the farthest of 53,387 logic
-cells is 140.7 um from a centre (``spares-5``). Cells added after placement are not held
-to it. On the final database of ``spares-5``, 5 of its 55,071 logic cells lie beyond
+cells is 140.7 um from a centre (``release-6``). Cells added after placement are not held
+to it. On the final database of ``release-6``, 5 of its 55,071 logic cells lie beyond
 150 um: three hold delay cells that the tree stage added near the west edge
 (``hold23503``, ``hold23508`` and ``hold23515``, ``dlygate4sd3_1`` at about 160, 680 um,
 up to 173.2 um from a centre) and two wire repeaters that the scan stage added
@@ -781,11 +776,10 @@ those nets needs a longer wire to its spare.
 Sign-off state
 --------------
 
-The sign-off of ``spares-5`` gave SIGNOFF PASS for ``haarbank_lpc`` in ``func_hi``,
+The sign-off of ``release-6`` gave SIGNOFF PASS for ``haarbank_lpc`` in ``func_hi``,
 ``func_lo`` and ``scan_shift``, with 28 checks passed and lock, frozen, rebuilt, levels,
 faults and record not applicable. The project's own checks all passed on the same final
-database (run record Clock trunk rule, timed mux enables and the ECO's sizing, section on
-``spares-5``). Against release 1.1:
+database (run record Release 1.2). Against release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -793,7 +787,7 @@ database (run record Clock trunk rule, timed mux enables and the ECO's sizing, s
 
    * - item
      - ``release-3`` (release 1.1)
-     - ``spares-5`` (release 1.2)
+     - ``release-6`` (release 1.2)
    * - setup, ``func_hi``, ss
      - +0.057 ns, worst from ``u_link_i.s3_mark`` to ``u_tracker.s4_detail[4]``
      - +0.111 ns, worst from ``u_link_i.s3_mark`` to ``u_tracker.s4_detail[5]``
@@ -834,6 +828,4 @@ views, as said above, and DRC and LVS do not look inside the macros. Static timi
 covers the enable paths into the clock mux's gates, but the switch itself is checked
 only by simulation without delays, so a glitch or a short pulse that the gates' and
 the OR's own delays could make where one clock stops and the other starts is not covered
-(see the run record Clock switching). ``spares-5`` is a continued build, so release 1.2
-stands only once ``release-6`` has ended with the same verdict and its figures have
-been read again.
+(see the run record Clock switching).

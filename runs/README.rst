@@ -393,6 +393,15 @@ the stage was not reached, so the figure does not exist yet.
      - n/r
      - clean; 0 router violations, 0 antennas
      - a continued build, not a release; third round 10 cells, 0 open trunks; clock report with the rule ``clk_core`` 3.269 / 0.506 ns; picture ``spares5.png``
+   * - ``release-6``
+     - e201feb, ``make signoff`` from a clean checkout, 8 threads, 16,851 s
+     - ``make signoff``: SIGNOFF PASS, 28 checks, every own check passing; release 1.2
+     - +0.111
+     - 0
+     - +0.030 (``scan_shift``)
+     - n/r
+     - clean; 0 router violations, 0 antennas
+     - every stage's database equal to ``spares-5``'s, final md5 fc32b4d95525; mutants 28 of 30 (mutant 22 survives, new in this draw); runs/release_1_2.rst
    * - ``clock-stages-1``
      - e201feb (scripts/clock_report.tcl)
      - clock report at ss on each saved stage of ``release-3`` and ``spares-5``
@@ -451,7 +460,7 @@ passed, but its own checks had not finished when the session ended, and a contin
 does not count as a release record. ``release-3`` then rebuilt the same database in one
 run and is the record of release 1.1.
 
-Records: ``release_1_1.rst`` (the release 1.1 run), ``trunk_rule.rst`` (the trunk rule,
+Records: ``release_1_1.rst`` (the release 1.1 run), ``release_1_2.rst`` (the release 1.2 run), ``trunk_rule.rst`` (the trunk rule,
 the timed mux enables and the ECO's sizing on the way to release 1.2), ``synth_count.rst`` (cell counts and the stage count), ``place.rst`` (the
 placed design against the 5% criterion), ``cts_trial.rst`` (the first clock trees and
 their insertion delay), ``grt_trial.rst`` (the first global route and why antenna repair
@@ -460,7 +469,7 @@ own clock trees, routing and the first full sign-off run), ``closure.rst`` (the
 closure pass, ``synth-2`` to ``signoff-2``), ``cts_redesign.rst`` (the clock trees),
 ``eco_trial.rst`` (the first timing ECO trial), ``eco.rst`` (the ECO stage on route-2 and
 the release run), ``tests.rst`` and ``switching.rst``. The picture of ``place-2`` is
-``place.png``, and that of the final layout (``release-3``'s GDS, the same as ``eco-4``'s) ``route.png``.
+``place.png``, that of release 1.1's final layout (``release-3``'s GDS, the same as ``eco-4``'s) ``route.png``, and that of release 1.2's (``spares-5`` and ``release-6``) ``spares5.png``.
 The trigger interrupt's layout trials ``irq-layout-1`` and ``irq-layout-2`` are recorded
 in the document "Haarbank-LPC trigger interrupt ECO", section Trial on spares-2, and
 ``irq-layout-3`` in its section Slew fix on spares-2. No ``irq-layout-4`` was run, because

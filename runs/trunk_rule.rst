@@ -311,7 +311,7 @@ clocks in both functional modes. On ``trunk-1``'s tree database with placement e
      - +10.898 / +13.780
 
 Sign-off's slack check has not timed these paths yet. The switching record's enable table
-comes from the release 1.2 run, which has not been made.
+comes from the release 1.2 run, ``release-6`` (runs/switching.rst, regenerated from it).
 
 Not run
 -------

@@ -8,21 +8,23 @@ sequencer, queues event records and counts statistics for the host over APB. The
 stream leaves on the east edge 8 core cycles later. The block is one flat level in
 sky130hd at 78.125 MHz, with six SRAM macros.
 
-![routed layout](runs/route.png)
+![routed layout of release 1.2](runs/spares5.png)
 
-**Status: release 1.1, signed off.** Release 1.1 is commit 35d23cc. Its run `release-3`,
+**Status: release 1.2, signed off.** Release 1.2 is commit e201feb. Its run `release-6`,
 one uninterrupted `make signoff` from a clean checkout, gave SIGNOFF PASS for
 `haarbank_lpc` in `func_hi`, `func_lo` and `scan_shift`, and every own check passed on its
-final database (runs/release_1_1.rst).
+final database, which holds 1,063 spare cells and the clock trees' trunk rule
+(runs/release_1_2.rst).
 
 | release | commit | run | state |
 |---|---|---|---|
 | 1.0 | 11c3948 | `release-1` | setup (`func_hi` ss -0.268 ns) and electrical (56 slew and 2 load pins) open |
 | 1.1 | 35d23cc | `release-3` | SIGNOFF PASS, every own check passing |
+| 1.2 | e201feb | `release-6` | SIGNOFF PASS, every own check passing; spare cells, trunk rule, timed clock mux enables |
 
 ## Targets and results
 
-Every figure is from the release 1.1 run `release-3` (35d23cc): its sign-off run, its own
+Every figure is from the release 1.2 run `release-6` (e201feb): its sign-off run, its own
 checks and its final database. runs/README.rst lists the runs.
 
 | target (the specification's) | limit | measured | from |
@@ -34,22 +36,25 @@ checks and its final database. runs/README.rst lists the runs.
 | dwords lost after the flush mark | none | none | runs/switching.rst |
 | cells | 38,000 planned | 46,278 synthesized at 2 trigger stages | sign-off `size` |
 | die | at most 4,961,087 um2 | 2,737 x 1,812.6 um (4,961,086 um2) | sign-off |
-| setup, `func_hi`, ss, extracted | 0 | +0.057 ns | sign-off `slack` |
-| setup, `func_lo`, ss, extracted | 0 | +0.865 ns | sign-off `slack` |
-| hold, every mode and corner | 0 | met, worst `scan_shift` ff +0.031 ns | sign-off `slack` |
-| insertion delay, core clock, routed | at most 3.5 ns | 3.050 ns | own clock report with sign-off's ss SPEF |
-| skew, core clock, routed | 0.6 ns | 0.416 ns | same |
-| rx clocks, routed | 3.0 ns, skew 0.5 ns | 2.446 / 2.773 ns; skew 0.381 / 0.365 ns | same |
+| setup, `func_hi`, ss, extracted | 0 | +0.111 ns | sign-off `slack` |
+| setup, `func_lo`, ss, extracted | 0 | +0.984 ns | sign-off `slack` |
+| hold, every mode and corner | 0 | met, worst `scan_shift` ff +0.030 ns | sign-off `slack` |
+| insertion delay, core clock, routed | at most 3.5 ns | 3.269 ns | own clock report with sign-off's ss SPEF |
+| skew, core clock, routed | 0.6 ns | 0.506 ns | same |
+| rx clocks, routed | 3.0 ns, skew 0.5 ns | 2.454 / 2.493 ns; skew 0.397 / 0.340 ns | same |
+| clock trees' inner nets, routed | twice the width and spacing on met3 and met4 | 251 nets ruled, 5,798 segments at the rule's width, none open | own clock report |
+| clock mux gate enables | timed to their latches in both functional modes | worst setup +2.488 ns (`func_lo` ss), hold +7.284 ns | sign-off `slack`; runs/trunk_rule.rst |
+| spare cells | about 1 to 2% of instances, a group within about 150 um | 1,063 spares and 231 ties in 112 groups; reach 140.7 um on the placed database, 173.2 um on the final one (see open items) | `make spares`; scripts/integration_figures.py |
 | sign-off clock checks (slew, port skew, latency) | pass | pass | sign-off `clocks` |
 | slew and load | Liberty and SDC limits | 0 pins over in every mode and corner | sign-off `electrical` |
 | scan chains | every flop, one clock tree a chain | 9,444 flops in 9 chains, all shift on the final netlist | `make scan-shift` |
 | no control output unknown after reset | none | none on the final netlist | `make reset-check` |
 | line and branch coverage | 90% | 100% and 100% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
 | detailed route | no violation | 0 router violations, 0 antennas | sign-off `routing`, `antenna` |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off `lvs` |
 | DRC | clean | clean (SRAMs as black boxes, density not checked) | sign-off `drc` |
-| power, `workload` | (estimate, typical SRAM views) | 95.4 mW | sign-off `power` |
+| power, `workload` | (estimate, typical SRAM views) | 95.3 mW | sign-off `power` |
 | static IR drop | 3% per rail | 0.27% (4.9 mV) at the feed points of `signoff/power.toml` | sign-off `ir` |
 | full sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off, `--record` (runs/signoff.csv) |
 
@@ -59,68 +64,68 @@ netlist with its constants swept, placement and routing at the frozen outline, t
 clock trees, scan chains with their shift check, the GDS, the hand-off views
 (`make views`, doc/integration.rst) and CI. `signoff/pending` is empty.
 
-## After release 1.1
+## Release 1.2
 
-Release 1.1 is built from its commit, 35d23cc. The flow on main has moved on towards
-release 1.2 and builds a different layout:
+Release 1.2 keeps release 1.1's RTL, netlist and outline and changes the layout:
 
 - spare cell groups placed after global placement (doc/plan.rst, section on spare cells;
-  `make spares`), 1,063 spares in 112 groups within 150 um of every logic cell;
-- the clock trees' trunk rule kept into the layout, through the global route stage's
-  repairs and the three ECO rounds, and a clock report that fails on a trunk without it or with a pin off its wire;
-- the clock mux's gate enables timed in both functional modes;
-- the ECO's sizing step with a drive number of 0 counted as the weakest, and drivers taken
-  by their database names.
+  `make spares`), 1,063 spares and 231 ties in 112 groups, for metal-only fixes
+  (doc/integration.rst, spare cells);
+- the clock trees' trunk rule kept into the final layout, through the global route
+  stage's repairs and three ECO rounds, each of which lays every trunk again from its
+  guides and walks its wires for a pin left off them;
+- the clock mux's gate enables timed by sign-off in both functional modes;
+- the ECO's sizing step with a drive number of 0 counted as the weakest.
 
-Run `trunk-1` carried the rule through the detailed route (0 overflow, 0 violations) and
-the first ECO round. The release 1.2 run `release-4` and its continuation `spares-3` then
-showed 121 trunks open after the first ECO round, which only sign-off's extraction saw: the
-detailed router had ripped up parts of ruled trunks and routed them again short of the old
-wire. The ECO's route step now lays every trunk again from its guides and walks each
-trunk's wire for a pin off it (`spares-4`: 0 open trunks in every round). A third ECO round
-on sign-off's extraction of the second repairs what the second round's global routes spoil
-(6 slew pins in `spares-4`), and the clock mux crossing is listed for both sides. With these,
-`spares-5` (a continued build of 9905d3e) gave SIGNOFF PASS in all three modes with every
-own check passing, on a layout with the spares and the rule: setup +0.111 ns, hold +0.030 ns,
-`clk_core` 3.269 ns / 0.506 ns skew (runs/trunk_rule.rst). `release-5`, a clean-checkout
-run of b0506e4, built the same final database as `spares-4`. Release 1.2 itself, one
-uninterrupted clean-checkout `make signoff` of the present flow, has not been run. Release 1.3's
-trigger interrupt is specified (doc/interface.rst, doc/eco_trigger_irq.rst) as a patch in
-eco/ for a metal-only ECO of release 1.2's layout, which does not exist yet. Its layout
-script (`make eco-irq-layout`) was tried on `spares-2`'s routed database (`irq-layout-1`):
-27 spares wired with no cell added or moved, 0 routing violations, antennas fixed with 3
+The flow closed first on the continued build `spares-5`, and `release-6` rebuilt the
+same final database from a clean checkout (runs/release_1_2.rst). Against release 1.1,
+setup in `func_hi` gained 54 ps and the core clock's insertion grew by 0.22 ns, most of
+it a sixth tree level that the tree builder made on the spares' placement
+(runs/trunk_rule.rst). Release 1.1 stays buildable from 35d23cc.
+
+Release 1.3's trigger interrupt is specified (doc/interface.rst, doc/eco_trigger_irq.rst)
+as a patch in eco/ for a metal-only ECO of release 1.2's layout. Its layout script
+(`make eco-irq-layout`) was tried on `spares-2`'s routed database (`irq-layout-1`): 27
+spares wired with no cell added or moved, 0 routing violations, antennas fixed with 3
 spare diodes, every path within its timing budget, and the scan chains shifting with the
-5 new flops. Two new branches exceed the slew limit (1.00 and 0.91 ns against 0.75 ns), which
-needs a change of the plan's spare cell table, and the placement check fails there on
-`spares-2`'s own diode against a tie cell.
+5 new flops. Two new branches exceed the slew limit (1.00 and 0.91 ns against 0.75 ns),
+which needs a change of the plan's spare cell table, and the placement check fails there
+on `spares-2`'s own diode against a tie cell. It has not been run on release 1.2's
+database.
 
 ## Open items and known weaknesses
 
-- Release 1.2 is not declared: its flow closed on the continued build `spares-5`, and the
-  clean-checkout release run of that flow (about 4 hours with the third ECO round) has not
-  been made (runs/trunk_rule.rst).
 - The detailed router can leave a ruled trunk open without a violation where it reroutes
-  part of it. The ECO's route step works round this by laying every trunk again and by
-  its own wire walk; the cause inside the router was not found.
-
-- The double-width rule for the clock trees' inner nets is not in the release 1.1 layout,
-  since the global route stage takes it off (GRT-0183, review finding R24; runs/cts_redesign.rst).
-- Release 1.1 has no spare cells, so a logic fix needs every mask again.
+  part of it. The ECO's route step works round this by laying every trunk again, which
+  makes the router rip up about 1,900 other nets a round, and by its own wire walk; the
+  cause inside the router was not found (runs/trunk_rule.rst).
+- The tree builder groups sinks against fixed load limits, so a small change of placement
+  can add a level: on the spares' placement `clk_core` got a sixth level and 0.18 ns more
+  insertion (3.269 ns against the limit of 3.5 ns). A builder that keeps the lower level
+  count near a limit was not tried (runs/trunk_rule.rst).
+- The spare groups are placed against the placed database, where every logic cell is
+  within 140.7 um of one. Cells added later are not: on the final database 5 of 55,071
+  lie beyond 150 um, 3 hold cells of the tree stage and 2 scan repeaters, at most
+  173.2 um away (scripts/integration_figures.py). `make spares` reads only the placed
+  database.
+- Release 1.1's layout has neither the trunk rule nor spare cells, and its ECO counts a
+  drive number of 0 as the largest of a family (runs/eco.rst).
 - The trigger interrupt's layout trial on `spares-2` (review findings R29 and R32) leaves
   two new branches over the slew limit. The spare check now fails a domain group with no
   anchor register within reach (R30).
-- In the release 1.1 flow, the ECO's sizing step counts a drive number of 0 as the largest
-  of its family, so an `o21ai_0` got a buffer beside it where a larger `o21ai` would have
-  served (runs/eco.rst). Main sizes it (`size-probe-2`, runs/trunk_rule.rst).
 - A rerun of the ECO in a working build once stopped with a Tcl error whose cause was not
   shown, most likely the script changing during the run (runs/eco.rst).
-- Two mutants survive: a pending-connection bit that no input reaches (a k-induction proof
-  on a scratch copy) and a ring push match that needs 256 waiting results (runs/tests.rst).
-  `release-3` counted the `counters` extra bench, which catches the counter carry, and
-  `signoff-6` on the same sources did not; the cause was not found (runs/release_1_1.rst).
+- Three mutants survive in `release-6`'s draw: a pending-connection bit that no input
+  reaches (a k-induction proof on a scratch copy), a ring push match that needs 256
+  waiting results (runs/tests.rst), and mutant 22, which drops the reset of the receive
+  pipeline's `frame_type` register. Mutant 22 was not in `spares-5`'s draw of the same
+  sources; it has no test yet. Reading the RTL, every SOF clears the register
+  before it is read, so it looks equivalent, but no proof was run (runs/release_1_2.rst). `release-3` counted the `counters` extra bench, which
+  catches the counter carry, and `signoff-6` on the same sources did not; the cause was
+  not found (runs/release_1_1.rst).
 - The hand-off views are optimistic at the ports against sign-off: the plain SDCs by up to
-  0.154 ns on inputs, the timing models (no OCV derate) by up to 1.11 ns on one APB path
-  (doc/integration.rst, port budgets).
+  0.149 ns on inputs, the timing models (no OCV derate) by up to 0.609 ns on the APB
+  inputs in `func_lo` (release 1.2; doc/integration.rst, port budgets).
 - The SAS primitive values were typed from the SAS primitive table and not compared with
   the standard's text here (runs/tests.rst).
 - Outstanding-frame records are exact only while EOFs are at least 3 cycles apart, and an
