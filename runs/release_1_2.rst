@@ -163,18 +163,25 @@ The mutant check
 
 The mutant check passed: 28 of 30 caught (at least 85%), and 19 of 20 in the control
 draw. In ``spares-5``, on the same sources, it was 29 of 30. The draw differs between the
-two runs: ``release-6`` proved 3 mutants equivalent against ``spares-5``'s 4, and drew
+two runs, for a reason that was not found: ``release-6`` proved 3 mutants equivalent against ``spares-5``'s 4, and drew
 mutant 22, which takes the reset off ``u_link_i.frame_type`` (the receive pipeline's frame
 type register in the link receiver). That mutant survived. The other survivors are those
 of release 1.1, mutant 5 and mutant 110 in the control draw.
 
-Mutant 22 has no test yet. Reading the RTL suggests that it cannot have one. The
-register is read only for a lane that the primitive decoder marks as framed, and a lane
-is framed only after an SOF or SOAF since reset or the last flush mark. Each SOF or SOAF
-lane clears the register in the same cycle (``s1_restart``), and the lanes are taken in
-order within the cycle. So its reset value would be overwritten before any read. No proof
-or simulation of this was run, so the mutant is listed as open in the README, not as
-equivalent.
+No input of the block reaches mutant 22, and no test is written for it. The register is
+read only for a lane that the primitive decoder marks as framed, and a lane is framed
+only after an SOF or SOAF since reset or the last flush mark. Each SOF or SOAF lane
+clears the register in the same cycle (``s1_restart``), and the lanes are taken in order
+within the cycle, so the reset value is overwritten before any read. We checked this in
+a scratch copy of ``lpc_link_rx`` (with ``lpc_prim_decode`` giving its frame position as
+an output). A second register follows the same next-state logic but takes an
+unconstrained value at every reset. SymbiYosys proved by k-induction (depth 12, yices,
+one helper invariant) that the frame type of both lanes and the open candidates are the
+same for both registers in every cycle out of reset. These are the register's only
+readers. The helper invariant says the two registers differ only while no lane is
+framed and the decoder is out of a frame, or while an SOF in the S1 register is about
+to clear them. A copy whose second register is not cleared at SOF failed bounded model
+checking at step 2, as it must.
 
 What was not run
 ----------------

@@ -191,6 +191,11 @@ model checking found a read that takes the mutated bit within 40 cycles of a sho
 initialization. A simulation copy with the same second bit counted 92 accepts in
 ``READY`` over the twelve bench runs, and no read that took the bit.
 
+The mutant check of ``release-6`` drew mutant 22, which takes the reset off the link
+receiver's ``frame_type`` register, and it survived. No input reaches it either, since
+every SOF clears the register before a framed lane reads it. A k-induction proof on a
+scratch copy shows this (run record Release 1.2, section The mutant check).
+
 Mutant 110 changes behaviour only where the interface does not define it. In the RTL as
 Yosys reads it, the mutation removes the whole match of a retirement against a push from
 an earlier lane of the same cycle (a frame ACKed or NAKed in the cycle of its EOF). The

@@ -115,14 +115,15 @@ database.
   anchor register within reach (R30).
 - A rerun of the ECO in a working build once stopped with a Tcl error whose cause was not
   shown, most likely the script changing during the run (runs/eco.rst).
-- Three mutants survive in `release-6`'s draw: a pending-connection bit that no input
-  reaches (a k-induction proof on a scratch copy), a ring push match that needs 256
-  waiting results (runs/tests.rst), and mutant 22, which drops the reset of the receive
-  pipeline's `frame_type` register. Mutant 22 was not in `spares-5`'s draw of the same
-  sources; it has no test yet. Reading the RTL, every SOF clears the register
-  before it is read, so it looks equivalent, but no proof was run (runs/release_1_2.rst). `release-3` counted the `counters` extra bench, which
-  catches the counter carry, and `signoff-6` on the same sources did not; the cause was
-  not found (runs/release_1_1.rst).
+- Three mutants survive in `release-6`'s draw. A pending-connection bit is reached by no
+  input (a k-induction proof on a scratch copy). A ring push match changes behaviour only
+  with 256 waiting results, where the interface leaves it undefined (runs/tests.rst).
+  Mutant 22 drops the reset of the receive pipeline's `frame_type` register, which every
+  SOF clears before it is read (a k-induction proof on a scratch copy,
+  runs/release_1_2.rst). Mutant 22 was not in
+  `spares-5`'s draw of the same sources, and why the draws differ was not found.
+  `release-3` counted the `counters` extra bench, which catches the counter carry, and
+  `signoff-6` on the same sources did not; the cause was not found (runs/release_1_1.rst).
 - The hand-off views are optimistic at the ports against sign-off: the plain SDCs by up to
   0.149 ns on inputs, the timing models (no OCV derate) by up to 0.609 ns on the APB
   inputs in `func_lo` (release 1.2; doc/integration.rst, port budgets).
