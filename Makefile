@@ -351,7 +351,6 @@ route-picture: $(BUILD)/route.png
 # the project's own checks beside sign-off
 include scripts/checks.mk
 include scripts/release.mk
-include eco/eco.mk
 
 # sign-off's supply feed points, at the met5 strap ends of the floorplan
 power-sources: $(BUILD)/2_floorplan.odb

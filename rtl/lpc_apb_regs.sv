@@ -3,7 +3,8 @@
 // its own closed-loop bus synchronizer. Status, the counter snapshot and the popped
 // record come back the same way. Every command word carries a sequence bit that flips
 // on each write, so the core acts once per command, and a command write holds
-// apb_pready low until its crossing is free.
+// apb_pready low until its crossing is free. From release 1.3 a trigger fire can also
+// raise apb_irq, through a pending bit that follows the crossed fire status.
 module lpc_apb_regs
   import lpc_pkg::*;
 #(
@@ -114,6 +115,9 @@ module lpc_apb_regs
   // register state on pclk
   logic                 ctrl_sata;
   logic                 irq_enable;
+  logic                 irq_trigger;
+  logic                 trigger_pending;
+  logic                 fire_clear_seen;
   logic                 mode_written;
   logic                 mode_sequence;
   logic                 snap_sequence;
@@ -136,7 +140,7 @@ module lpc_apb_regs
   logic [4:0]           status_seen;
   logic [COUNTERS*32:0] snapshot_seen;
   logic [65:0]          popped_seen;
-  logic                 status_update_unused;
+  logic                 status_update;
   logic                 snapshot_update_unused;
   logic                 popped_update_unused;
 
@@ -187,10 +191,10 @@ module lpc_apb_regs
 
     unique case (word)
       WORD_ID:        read_data = BLOCK_ID;
-      WORD_CTRL:      read_data = {30'b0, irq_enable, ctrl_sata};
+      WORD_CTRL:      read_data = {29'b0, irq_trigger, irq_enable, ctrl_sata};
       WORD_MODE:      read_data = {22'b0, mode_pending, seen_mode_lo, 7'b0, mode_written};
-      WORD_STATUS:    read_data = {23'b0, seen_mode_lo, 2'b0, pop_pending, snap_pending,
-                                   seen_nonempty, seen_fired, seen_armed, core_seen_ready};
+      WORD_STATUS:    read_data = {23'b0, seen_mode_lo, 1'b0, trigger_pending, pop_pending,
+                                   snap_pending, seen_nonempty, seen_fired, seen_armed, core_seen_ready};
       WORD_SNAP:      read_data = {31'b0, snap_pending};
       WORD_POP:       read_data = {30'b0, seen_record_valid, pop_pending};
       WORD_EVENT_LO:  read_data = seen_record[31:0];
@@ -255,7 +259,10 @@ module lpc_apb_regs
       apb_irq     <= 1'b0;
     end else begin
       apb_pready <= finish;
-      apb_irq    <= irq_enable && seen_nonempty;
+
+      // The trigger term waits for the core to be seen ready, because until then a
+      // write that would clear the pending bit ends with pslverr.
+      apb_irq    <= (irq_enable && seen_nonempty) || (irq_trigger && trigger_pending && core_seen_ready);
       if (finish) begin
         apb_pslverr <= error;
         apb_prdata  <= (apb_pwrite || error) ? 32'b0 : read_data;
@@ -268,6 +275,7 @@ module lpc_apb_regs
     if (!apb_rst_n) begin
       ctrl_sata     <= 1'b0;
       irq_enable    <= 1'b0;
+      irq_trigger   <= 1'b0;
       mode_written  <= 1'b0;
       mode_sequence <= 1'b0;
       snap_sequence <= 1'b0;
@@ -279,8 +287,9 @@ module lpc_apb_regs
       trig_sent     <= 1'b0;
     end else begin
       if (write_now && word == WORD_CTRL) begin
-        ctrl_sata  <= apb_pwdata[0];
-        irq_enable <= apb_pwdata[1];
+        ctrl_sata   <= apb_pwdata[0];
+        irq_enable  <= apb_pwdata[1];
+        irq_trigger <= apb_pwdata[2];
       end
 
       if (write_now && word == WORD_MODE) begin
@@ -582,8 +591,27 @@ module lpc_apb_regs
 
   // answer crossings
   logic status_busy_unused;
+  logic status_idle;
   logic snapshot_busy_unused;
   logic popped_busy_unused;
+
+  // An arm clears the fire status, but while the status loop is busy that clear need
+  // not reach the APB side before a later fire sets it again. So the status word shows
+  // the fire status clear from each arm until the loop is next idle, when it takes that
+  // word, and a fire after the arm always crosses as a new one.
+  logic arm_unreported;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      arm_unreported <= 1'b0;
+    end else if (apb_reset) begin
+      arm_unreported <= 1'b0;
+    end else if (control_update && control_arm) begin
+      arm_unreported <= 1'b1;
+    end else if (status_idle) begin
+      arm_unreported <= 1'b0;
+    end
+  end
 
   lpc_bus_sync #(
     .WIDTH (5)
@@ -591,14 +619,45 @@ module lpc_apb_regs
     .src_clk    (clk_core),
     .src_rst_n  (rst_core_n),
     .src_clear  (apb_reset),
-    .src_data   ({mode_lo, trigger_fired, trigger_armed, nonempty, answer_sequence[0]}),
+    .src_data   ({mode_lo, trigger_fired && !arm_unreported, trigger_armed, nonempty, answer_sequence[0]}),
     .src_busy   (status_busy_unused),
+    .src_idle   (status_idle),
     .dst_clk    (pclk),
     .dst_rst_n  (apb_rst_n),
     .dst_clear  (core_in_reset),
     .dst_data   (status_seen),
-    .dst_update (status_update_unused)
+    .dst_update (status_update)
   );
+
+  // trigger interrupt
+  //
+  // A fire is new when a status word shows the fire status set and the last word before
+  // it since presetn showed it clear. The core keeps its fire status through an APB
+  // reset, so fire_clear_seen starts at 0, and a fire status that comes back set after
+  // presetn is not taken for a new fire. A fire seen in the cycle of the clearing write
+  // wins, so that it is not lost.
+  logic fire_new;
+  logic pending_clear;
+
+  assign fire_new      = status_update && seen_fired && fire_clear_seen;
+  assign pending_clear = write_now && word == WORD_STATUS && apb_pwdata[6];
+
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      fire_clear_seen <= 1'b0;
+      trigger_pending <= 1'b0;
+    end else begin
+      if (status_update) begin
+        fire_clear_seen <= !seen_fired;
+      end
+
+      if (fire_new) begin
+        trigger_pending <= 1'b1;
+      end else if (pending_clear) begin
+        trigger_pending <= 1'b0;
+      end
+    end
+  end
 
   // The snapshot register holds still until the next SNAP, which cannot arrive before
   // this word has been taken, so the crossing needs no copy of its own.

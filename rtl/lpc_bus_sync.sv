@@ -15,6 +15,7 @@ module lpc_bus_sync #(
   input  logic             src_clear,
   input  logic [WIDTH-1:0] src_data,
   output logic             src_busy,
+  output logic             src_idle,
 
   input  logic             dst_clk,
   input  logic             dst_rst_n,
@@ -79,6 +80,7 @@ module lpc_bus_sync #(
   end
 
   assign src_busy = !idle || changed;
+  assign src_idle = idle;
 
   lpc_sync u_return_sync (
     .clk   (src_clk),

@@ -97,6 +97,13 @@ module haarbank_lpc_tb;
   int         errors = 0;
   bit         finishing = 0;
   lpc_model   model;
+  trigger_irq_model trigger_irq = new();
+  bit         arm_unplaced = 0;
+  realtime    fire_time = 0;
+  realtime    ack_time = 0;
+  realtime    notify_time = 0;
+  bit         ack_watch = 0;
+  bit         notify_watch = 0;
   link_source source[2];
   int         stages = 0;
   bit         run_done = 0;
@@ -364,6 +371,8 @@ module haarbank_lpc_tb;
     bit          marked[2];
     decoded_t    lanes[4];
     string       lane_names[4];
+    bit          fired_before;
+    string       problem;
     lane_names = '{"i0", "i1", "t0", "t1"};
     for (int n = 0; n < 4; n++)
       got[n] = cap_stream[LANE_BITS * n +: LANE_BITS];
@@ -384,7 +393,34 @@ module haarbank_lpc_tb;
       end
       take_pair(d, got[2 * d], got[2 * d + 1], marked[d], lanes[2 * d], lanes[2 * d + 1]);
     end
+    fired_before = model.trigger.fired;
     model.step(core_cycle, present, marked, lanes, want, hits);
+
+    // An arm written without waiting for STATUS takes effect in the model with its
+    // first fire, since the bench cannot see the cycle in which the core takes it.
+    if (arm_unplaced && cap_trigger !== 4'b0) begin
+      arm_unplaced = 0;
+      model.trigger.arm();
+      fired_before = 0;
+      hits = model.trigger.step(want);
+      model.counter[17] = model.trigger.fires;
+    end
+    if (model.trigger.fired && !fired_before) begin
+      fire_time = $realtime;
+      problem = trigger_irq.fire();
+      if (problem != "")
+        fail(problem);
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (ack_watch && got[n][41:36] == CODE_ACK) begin
+        ack_time = $realtime;
+        ack_watch = 0;
+      end
+      if (notify_watch && got[n][41:36] == CODE_NOTIFY) begin
+        notify_time = $realtime;
+        notify_watch = 0;
+      end
+    end
     for (int n = 0; n < 4; n++) begin
       code_cycle[n][got[n][41:36]] = core_cycle;
       if (want[n] !== got[n])
@@ -421,20 +457,81 @@ module haarbank_lpc_tb;
   int           apb_served = 0;
   logic [31:0]  apb_answer_data[int];
   bit           apb_answer_error[int];
-  bit           irq_enabled = 0;
-  int           irq_disabled_for = 0;
   int           presetn_edges = 0;
 
-  // reset and interrupt pins
+  // reset pin
   always @(posedge pclk) begin
     presetn_edges = presetn ? 0 : presetn_edges + 1;
     if (presetn_edges > 1 && apb_pready !== 1'b0)
       fail("apb_pready is high during presetn");
-    if (!presetn)
-      irq_enabled = 0;
-    irq_disabled_for = irq_enabled ? 0 : irq_disabled_for + 1;
-    if (irq_disabled_for > 2 && presetn && apb_irq !== 1'b0)
-      fail("apb_irq is high with irq_en clear");
+  end
+
+  // Interrupt pin and the APB side's interrupt registers against the model. At a falling
+  // pclk edge apb_irq shows the registers as they were before the last rising edge, which
+  // is what the model holds until it takes the accesses that ended at that edge.
+  longint pclk_count = 0;
+  longint clear_done_at = 0;
+  longint irq_rose_at = 0;
+  realtime irq_rose_time = 0;
+  logic   irq_before = 0;
+  bit     rst_low_before = 0;
+
+  // registers whose access ends with pslverr exactly while the core is not ready
+  function automatic bit core_register(logic [11:0] address);
+    return address inside {REG_CTRL, REG_MODE, REG_STATUS, REG_SNAP, REG_POP, REG_EVENT_LO, REG_EVENT_HI,
+                           REG_TRIG_CTRL};
+  endfunction
+
+  function automatic bit ended_at(logic [11:0] address, bit write);
+    return apb_psel && apb_penable && apb_pready === 1'b1 && apb_pslverr === 1'b0
+           && apb_pwrite == write && apb_paddr[11:2] == address[11:2];
+  endfunction
+
+  always @(negedge pclk) begin
+    string problem;
+    pclk_count++;
+    if (apb_irq === 1'b1 && irq_before !== 1'b1) begin
+      irq_rose_at = pclk_count;
+      irq_rose_time = $realtime;
+    end
+    irq_before = apb_irq;
+    // the pin shows rst_n from the pclk edge after it falls
+    if (!rst_n) begin
+      trigger_irq.reset_core();
+      if (!rst_low_before)
+        trigger_irq.ready = READY_UNKNOWN;
+    end else
+      trigger_irq.core_released();
+    rst_low_before = !rst_n;
+    if (!presetn) begin
+      trigger_irq.reset_apb();
+      if (presetn_edges > 1 && apb_irq !== 1'b0)
+        fail("apb_irq is high during presetn");
+    end else begin
+      if (apb_psel && apb_penable && apb_pready === 1'b1 && core_register({apb_paddr[11:2], 2'b00}))
+        trigger_irq.access_ended(apb_pslverr === 1'b1);
+      problem = trigger_irq.check_pin(apb_irq);
+      if (problem != "")
+        fail(problem);
+      if (ended_at(REG_CTRL, 1)) begin
+        trigger_irq.queue_enabled = apb_pwdata[1];
+        trigger_irq.enabled = apb_pwdata[2];
+      end
+      if (ended_at(REG_STATUS, 1) && apb_pwdata[6]) begin
+        trigger_irq.clear();
+        clear_done_at = pclk_count;
+      end
+      if (ended_at(REG_TRIG_CTRL, 1) && apb_pwdata[0])
+        trigger_irq.arm();
+      if (ended_at(REG_STATUS, 0)) begin
+        problem = trigger_irq.status_read(apb_prdata);
+        if (problem != "")
+          fail(problem);
+      end
+      problem = trigger_irq.tick();
+      if (problem != "")
+        fail(problem);
+    end
   end
 
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata,
@@ -484,8 +581,6 @@ module haarbank_lpc_tb;
       end
       apb_answer_data[apb_served + 1] = apb_prdata;
       apb_answer_error[apb_served + 1] = apb_pslverr;
-      if (request.write && request.address == REG_CTRL && apb_pslverr === 1'b0)
-        irq_enabled = request.data[1];
       if (!(request.write && is_command(request.address)) && waits != 1 && !first_after_reset_access)
         fail($sformatf("APB %s of %03h took %0d wait states", request.write ? "write" : "read",
                        request.address, waits));
@@ -2476,6 +2571,411 @@ module haarbank_lpc_tb;
     check_counters_quiet();
   endtask
 
+  // trigger interrupt, from release 1.3
+
+  localparam logic [31:0] PENDING_BIT = 32'h40;
+
+  // Wait up to limit pclk cycles for apb_irq to read value. The step past the edge lets
+  // the pin monitor take that edge first.
+  task automatic wait_irq(bit value, int limit, output int cycles);
+    cycles = 0;
+    while (apb_irq !== value && cycles < limit) begin
+      @(negedge pclk);
+      #1;
+      cycles++;
+    end
+  endtask
+
+  task automatic hold_irq(bit value, int count, string what);
+    for (int n = 1; n <= count; n++) begin
+      @(negedge pclk);
+      if (apb_irq !== value) begin
+        fail($sformatf("%s: apb_irq is %b %0d pclk cycles on, expected %b", what, apb_irq, n, value));
+        break;
+      end
+    end
+  endtask
+
+  task automatic expect_irq(bit value, string what);
+    if (apb_irq !== value)
+      fail($sformatf("%s: apb_irq is %b, expected %b", what, apb_irq, value));
+  endtask
+
+  // stage 0 on NOTIFY, armed, and STATUS read back with the fire status clear
+  task automatic arm_notify(bit rearm);
+    logic [31:0] data;
+    arm(0, rearm);
+    reg_read(REG_STATUS, data);
+    if (!data[1] || data[2])
+      fail($sformatf("STATUS reads %03h after an arm", data[9:0]));
+  endtask
+
+  task automatic fire_notify();
+    int cycles;
+    send_prim(0, PRIM_NOTIFY);
+    wait_irq(1, FIRE_CROSSING, cycles);
+    expect_irq(1, "a fire with irq_trigger set");
+  endtask
+
+  // A fire that the APB side sees in the cycle in which a clearing write ends must stay
+  // pending. The clear is timed from the last fire's delay, at a step of one cycle around
+  // it. Outcome 0: fire seen before the write, 1: in its cycle, 2: after it.
+  task automatic clear_race(int lead, inout int delay, output int outcome);
+    longint pushed;
+    int     cycles;
+    arm_notify(0);
+    @(negedge pclk);
+    #1;
+    pushed = pclk_count;
+    source[0].prim(PRIM_NOTIFY);
+    both_even();
+    fork
+      begin
+        repeat (lead) @(negedge pclk);
+        reg_write(REG_STATUS, PENDING_BIT);
+      end
+      wait_irq(1, lead + 3 * FIRE_CROSSING, cycles);
+    join
+    if (irq_rose_at <= pushed)
+      fail("a fire next to a clearing write raised no interrupt");
+    else
+      delay = int'(irq_rose_at - pushed);
+    outcome = irq_rose_at <= clear_done_at ? 0 : irq_rose_at == clear_done_at + 1 ? 1 : 2;
+    settle();
+    wait_pclk(4);
+    if (outcome == 0)
+      expect_irq(0, "after a clear that followed the fire");
+    else begin
+      expect_irq(1, "after a fire next to a clearing write");
+      reg_write(REG_STATUS, PENDING_BIT);
+    end
+  endtask
+
+  // Arm without waiting for STATUS to show it. The model takes the arm with the first
+  // fire, which must come from stage 0 on NOTIFY.
+  task automatic arm_unwatched();
+    for (int k = 0; k < MAX_STAGES; k++) begin
+      model.trigger.value[k] = stage_value[k];
+      model.trigger.mask[k] = stage_mask[k];
+    end
+    model.trigger.last = 0;
+    model.trigger.rearm = 0;
+    if (model.trigger.armed)
+      fail("an unwatched arm written while the model is armed");
+    arm_unplaced = 1;
+    reg_write(REG_TRIG_CTRL, 32'h1);
+  endtask
+
+  // The interrupt of a fire that follows its arm while the status loop carries another
+  // change. ACK in IDLE queues a record, so the loop starts on the queue turning non-empty
+  // with the old fire status in its word. The arm is timed to land 0 to 8 core cycles
+  // after the ACK's record, and NOTIFY follows gap pairs after the ACK, so the fire comes
+  // 1 to 8 cycles after the arm. A calibration fire first measures how long a pushed dword
+  // takes to the pins and an arm to its first fire.
+  task automatic arm_race(bit low);
+    realtime cycle;
+    realtime start;
+    realtime queued;
+    realtime push_lead;
+    realtime arm_lead;
+    realtime shift;
+    realtime closest;
+    realtime farthest;
+    int      cycles;
+    realtime slowest;
+    cycle = low ? 2 * lo_half : 2 * hi_half;
+    reg_write(REG_CTRL, 32'h4);
+    set_stage(0, code_field(CODE_NOTIFY), CODE_MASK);
+    go_idle();
+    arm_notify(0);
+    fire_notify();
+    reg_write(REG_STATUS, PENDING_BIT);
+
+    // calibration: NOTIFY in every pair from before the arm
+    @(posedge clk_core_o);
+    #1;
+    start = $realtime;
+    notify_watch = 1;
+    source[0].prim(PRIM_NOTIFY, 60);
+    both_even();
+    #(8 * cycle);
+    queued = $realtime;
+    arm_unwatched();
+    settle();
+    wait_irq(1, FIRE_CROSSING, cycles);
+    push_lead = notify_time - start;
+    arm_lead = fire_time - queued;
+    reg_write(REG_STATUS, PENDING_BIT);
+
+    closest = 1.0e9;
+    farthest = 0;
+    slowest = 0;
+    for (int trial = 0; trial < 20; trial++) begin
+      int gap;
+      int landing;
+      gap = trial < 10 ? 1 : 4;
+      landing = trial % 10;
+      pop_all();
+      poll(REG_STATUS, 3, 0);
+      wait_pclk(8);
+
+      // the arm's first possible fire lands landing cycles after the ACK on the pins
+      @(posedge clk_core_o);
+      #1;
+      start = $realtime;
+      shift = push_lead + landing * cycle - arm_lead;
+      fork
+        begin
+          if (shift < 0)
+            #(-shift);
+          ack_watch = 1;
+          source[0].prim(PRIM_ACK);
+          source[0].idle(1 + 2 * gap);
+          source[0].prim(PRIM_NOTIFY, 24);
+          both_even();
+        end
+        begin
+          if (shift > 0)
+            #(shift);
+          arm_unwatched();
+        end
+      join
+      settle();
+      if (arm_unplaced) begin
+        fail("an arm written during a status change never fired");
+        arm_unplaced = 0;
+      end
+      wait_irq(1, FIRE_CROSSING, cycles);
+      expect_irq(1, "a fire soon after its arm, with the status loop busy");
+      if (irq_rose_time - fire_time > slowest)
+        slowest = irq_rose_time - fire_time;
+      if (fire_time - ack_time < closest)
+        closest = fire_time - ack_time;
+      if (fire_time - ack_time > farthest)
+        farthest = fire_time - ack_time;
+      reg_write(REG_STATUS, PENDING_BIT);
+    end
+    pop_all();
+    note($sformatf("arm races in %s: fires %0.0f to %0.0f core cycles after the ACK, interrupt up to %0.0f ns after the fire",
+                   low ? "func_lo" : "func_hi", closest / cycle, farthest / cycle, slowest));
+  endtask
+
+  // rst_n alone with a fire pending: the interrupt is low until the core is seen ready,
+  // the pending bit survives, and the clear is taken once accesses are served again
+  task automatic core_reset_pending();
+    logic [31:0] data;
+    bit          error;
+    int          refused;
+    reg_write(REG_CTRL, 32'h4);
+    arm_notify(0);
+    fire_notify();
+    core_reset_begin();
+    wait_pclk(2);
+    expect_irq(0, "rst_n with a trigger fire pending");
+    apb_access(1, REG_STATUS, PENDING_BIT, data, error);
+    if (!error)
+      fail("a clearing write during rst_n was served");
+    #($urandom_range(60, 200));
+    @(posedge pclk);
+    #1;
+    core_reset_end();
+    apb_free_at = $realtime;
+    first_after_reset_access = 1;
+    apb_access(0, REG_STATUS, 0, data, error);
+    if (!error)
+      fail("access in the first cycle after rst_n was served");
+    refused = 1;
+    do begin
+      apb_access(0, REG_STATUS, 0, data, error);
+      refused += error;
+    end while (error && refused < 4000);
+    if (error)
+      fail("core never became ready after rst_n");
+    expect_irq(1, "core ready again with a trigger fire pending");
+    if (!data[6] || data[2] || data[1])
+      fail($sformatf("STATUS reads %03h when the core is ready again after rst_n", data[9:0]));
+    note($sformatf("%0d STATUS reads refused after rst_n with the trigger interrupt low", refused));
+    wait_marks();
+    reg_write(REG_STATUS, PENDING_BIT);
+    expect_irq(0, "the clear after rst_n");
+    arm_notify(0);
+    fire_notify();
+    reg_write(REG_STATUS, PENDING_BIT);
+  endtask
+
+  task automatic test_trigger_irq();
+    logic [31:0] data;
+    logic [31:0] patterns[4];
+    bit          error;
+    int          cycles;
+    int          delay;
+    int          outcome;
+    int          outcomes[3];
+    longint      pushed;
+
+    // reset values, and the field written alone
+    reg_read(REG_CTRL, data);
+    if (data !== 0)
+      fail($sformatf("CTRL resets to %08h", data));
+    reg_read(REG_STATUS, data);
+    if (data[6])
+      fail("the trigger interrupt is pending after reset");
+    patterns = '{32'h4, 32'hFFFF_FFFA, 32'h6, 32'h0};
+    foreach (patterns[n]) begin
+      reg_write(REG_CTRL, patterns[n]);
+      reg_read(REG_CTRL, data);
+      if (data !== (patterns[n] & 32'h6))
+        fail($sformatf("CTRL reads %08h after writing %08h", data, patterns[n]));
+    end
+
+    // the bit is set without irq_trigger, and irq_trigger then raises it
+    set_stage(0, code_field(CODE_NOTIFY), CODE_MASK);
+    arm_notify(0);
+    send_prim(0, PRIM_NOTIFY);
+    wait_pclk(FIRE_CROSSING);
+    expect_irq(0, "a fire with irq_trigger clear");
+    reg_read(REG_STATUS, data);
+    if (!data[2] || !data[6])
+      fail($sformatf("STATUS reads %03h after a fire", data[9:0]));
+    reg_write(REG_CTRL, 32'h4);
+    expect_irq(1, "irq_trigger set on a pending fire");
+
+    // A handler that clears and returns at once. The fire status stays set until the
+    // next arm, and neither it nor a disarm may raise the interrupt again.
+    reg_write(REG_STATUS, PENDING_BIT);
+    expect_irq(0, "the cycle after the clearing write");
+    hold_irq(0, 60, "after the handler cleared the interrupt");
+    reg_read(REG_STATUS, data);
+    if (!data[2] || data[6])
+      fail($sformatf("STATUS reads %03h after the clear", data[9:0]));
+    disarm();
+    hold_irq(0, 40, "after a disarm");
+
+    // a handler that clears, arms again and returns, while the old fire status crosses back
+    arm_notify(0);
+    fire_notify();
+    reg_write(REG_STATUS, PENDING_BIT);
+    fork
+      arm(0, 0);
+      hold_irq(0, 60, "after a clear and a new arm");
+    join
+    fire_notify();
+    reg_write(REG_STATUS, PENDING_BIT);
+
+    // with rearm only the first fire after the arm raises it, since the fire status stays set
+    arm_notify(1);
+    fire_notify();
+    reg_write(REG_STATUS, PENDING_BIT);
+    send_prim(0, PRIM_NOTIFY, 3);
+    hold_irq(0, FIRE_CROSSING, "a second fire under rearm");
+    disarm();
+
+    // a disarm keeps a pending fire
+    arm_notify(0);
+    fire_notify();
+    disarm();
+    hold_irq(1, 20, "a disarm with a fire pending");
+    reg_write(REG_STATUS, PENDING_BIT);
+
+    // beside irq_en: each enable gates its own source only
+    go_idle();
+    pop_all();
+    reg_write(REG_CTRL, 32'h2);
+    arm_notify(0);
+    send_prim(0, PRIM_NOTIFY);
+    wait_pclk(FIRE_CROSSING);
+    reg_read(REG_STATUS, data);
+    if (data[3] || !data[6])
+      fail($sformatf("STATUS reads %03h with a fire pending and no records", data[9:0]));
+    expect_irq(0, "a pending fire with only irq_en set");
+    reg_write(REG_CTRL, 32'h6);
+    expect_irq(1, "a pending fire with both enables set");
+    send_prim(0, PRIM_ACK, 3);
+    poll(REG_STATUS, 3, 1);
+    reg_write(REG_STATUS, PENDING_BIT);
+    hold_irq(1, 20, "records queued with irq_en set, after the trigger clear");
+    reg_write(REG_CTRL, 32'h4);
+    expect_irq(0, "records queued with only irq_trigger set");
+    pop_all();
+    wait_pclk(FIRE_CROSSING);
+    reg_read(REG_STATUS, data);
+    if (data[3])
+      fail("records left after the queue was emptied");
+
+    // fire in the cycle of the clear
+    arm_notify(0);
+    @(negedge pclk);
+    #1;
+    pushed = pclk_count;
+    fork
+      send_prim(0, PRIM_NOTIFY);
+      wait_irq(1, 3 * FIRE_CROSSING, cycles);
+    join
+    expect_irq(1, "the fire that times the clears");
+    delay = int'(irq_rose_at - pushed);
+    reg_write(REG_STATUS, PENDING_BIT);
+    outcomes = '{0, 0, 0};
+    for (int trial = 0; trial < 12; trial++) begin
+      clear_race(delay - 4 + trial % 5 - 2, delay, outcome);
+      outcomes[outcome]++;
+    end
+    note($sformatf("fires seen before the clearing write %0d, in its cycle %0d, after it %0d", outcomes[0],
+                   outcomes[1], outcomes[2]));
+    if (outcomes[1] == 0)
+      fail("no fire was seen in the cycle of a clearing write");
+
+    // presetn in mid-traffic with a fire pending, and an access in the first cycle after it
+    arm_notify(0);
+    fire_notify();
+    run_done = 0;
+    fork
+      background_traffic();
+      begin
+        #($urandom_range(200, 900));
+        presetn = 0;
+        wait_pclk(3);
+        #($urandom_range(50, 150));
+        @(posedge pclk);
+        #1;
+        presetn = 1;
+        apb_free_at = $realtime;
+        first_after_reset_access = 1;
+        apb_access(1, REG_CTRL, 32'h4, data, error);
+        if (error)
+          fail("first write after presetn ended with pslverr");
+        reg_read(REG_CTRL, data);
+        if (data !== 32'h4)
+          fail($sformatf("CTRL reads %08h after presetn and a write of 4", data));
+        reg_read(REG_STATUS, data);
+        if (data[6])
+          fail("the trigger interrupt is pending after presetn");
+
+        // the core kept its fire status, which comes back across as an old fire
+        poll(REG_STATUS, 2, 1);
+        hold_irq(0, 60, "the fire status from before presetn");
+        model.trigger.armed = 0;
+        run_done = 1;
+      end
+    join
+
+    // the interrupt works again after presetn
+    set_stage(0, code_field(CODE_NOTIFY), CODE_MASK);
+    arm_notify(0);
+    fire_notify();
+    reg_write(REG_STATUS, PENDING_BIT);
+
+    core_reset_pending();
+    arm_race(0);
+    switch_mode(1);
+    arm_race(1);
+    switch_mode(0);
+    reg_write(REG_CTRL, 32'h0);
+    disarm();
+    stop_traffic();
+    pop_all();
+    start_traffic();
+  endtask
+
   // register map, errors, crossings, commands
   task automatic test_apb();
     logic [31:0] data;
@@ -2493,7 +2993,7 @@ module haarbank_lpc_tb;
       fail($sformatf("CTRL resets to %08h", data));
     reg_write(REG_CTRL, 32'hFFFF_FFFE);
     reg_read(REG_CTRL, data);
-    if (data !== 32'h2)
+    if (data !== 32'h6)
       fail($sformatf("CTRL reads %08h after writing FFFFFFFE", data));
     reg_write(REG_CTRL, 32'h0);
     for (int k = 0; k < stages; k++) begin
@@ -2976,7 +3476,10 @@ module haarbank_lpc_tb;
       "tracker":    test_tracker();
       "frames":     test_frames();
       "table":      test_table();
-      "trigger":    test_trigger();
+      "trigger": begin
+        test_trigger_irq();
+        test_trigger();
+      end
       "apb":        test_apb();
       "events":     test_events();
       "unsync_open": test_unsync_open();

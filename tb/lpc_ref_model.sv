@@ -870,4 +870,149 @@ package lpc_ref_model;
     endfunction
   endclass
 
+  // Trigger interrupt on the APB side, one pclk cycle at a time. The first fire after
+  // each arm crosses as a new fire and sets the pending bit within FIRE_CROSSING pclk
+  // cycles. Until then the bit may or may not be set, and a clear in that time may or may
+  // not meet it, so the model accepts either value and learns from the pin or the next
+  // STATUS read. The trigger term of the pin also needs the core seen ready, which the
+  // model takes from rst_n and from the outcome of accesses.
+  // most pclk cycles from a fire on the east pins to the pending bit
+  localparam int FIRE_CROSSING = 40;
+
+  typedef enum {PENDING_CLEAR, PENDING_SET, PENDING_DUE, PENDING_UNKNOWN} pending_t;
+  typedef enum {READY_NO, READY_YES, READY_UNKNOWN} ready_t;
+
+  class trigger_irq_model;
+    bit       enabled;
+    bit       queue_enabled;
+    pending_t pending;
+    ready_t   ready;
+    int       crossing;
+    bit       watched;
+    bit       armed_since_fire;
+
+    function new();
+      ready = READY_YES;
+      reset_apb();
+    endfunction
+
+    // presetn: it also disarms the trigger, so the next new fire needs a new arm
+    function void reset_apb();
+      enabled = 0;
+      queue_enabled = 0;
+      pending = PENDING_CLEAR;
+      crossing = 0;
+      watched = 0;
+      armed_since_fire = 0;
+    endfunction
+
+    // rst_n: the pending bit stays, a fire still crossing may be lost with the core,
+    // and the trigger term is off until the core is seen ready again
+    function void reset_core();
+      if (pending == PENDING_DUE)
+        pending = PENDING_UNKNOWN;
+      crossing = 0;
+      watched = 0;
+      armed_since_fire = 0;
+      ready = READY_NO;
+    endfunction
+
+    function void core_released();
+      if (ready == READY_NO)
+        ready = READY_UNKNOWN;
+    endfunction
+
+    // an access other than to ID ended, with or without pslverr
+    function void access_ended(bit error);
+      ready = error ? READY_NO : READY_YES;
+    endfunction
+
+    // an arm written over APB: the next fire is new
+    function void arm();
+      armed_since_fire = 1;
+    endfunction
+
+    function bit shown();
+      return enabled && !queue_enabled && ready == READY_YES;
+    endfunction
+
+    // The core's fire status rose. A fire still due from before, with the pin watched all
+    // along, was lost.
+    function string fire();
+      string problem;
+      problem = "";
+      if (pending == PENDING_DUE && watched)
+        problem = "a fire raised no trigger interrupt before the next fire";
+      if (armed_since_fire && pending != PENDING_SET) begin
+        pending = PENDING_DUE;
+        crossing = FIRE_CROSSING;
+        watched = shown();
+      end
+      armed_since_fire = 0;
+      return problem;
+    endfunction
+
+    // apb_irq after a pclk edge, against the registers as they were before that edge
+    function string check_pin(logic pin);
+      if (pin !== 1'b0 && pin !== 1'b1)
+        return "apb_irq is unknown";
+      if (pin && !queue_enabled) begin
+        if (!enabled)
+          return "apb_irq is high with irq_en and irq_trigger clear";
+        if (ready == READY_NO)
+          return "apb_irq is high for a trigger fire while the core is not ready";
+        if (pending == PENDING_CLEAR)
+          return "apb_irq is high with no trigger fire pending";
+        pending = PENDING_SET;
+        ready = READY_YES;
+      end
+      if (!pin && enabled && pending == PENDING_SET) begin
+        if (ready == READY_YES)
+          return "apb_irq is low with irq_trigger set, a trigger fire pending and the core ready";
+        ready = READY_NO;
+      end
+      if (!pin && shown() && pending == PENDING_UNKNOWN && crossing == 0)
+        pending = PENDING_CLEAR;
+      return "";
+    endfunction
+
+    // A write of 1 to STATUS bit 6 ended at this edge. A fire that the pin has not shown
+    // yet was not seen before the write, so it must still set the bit.
+    function void clear();
+      case (pending)
+        PENDING_DUE:     pending = shown() ? PENDING_DUE : PENDING_UNKNOWN;
+        PENDING_UNKNOWN: pending = crossing > 0 ? PENDING_UNKNOWN : PENDING_CLEAR;
+        default:         pending = PENDING_CLEAR;
+      endcase
+    endfunction
+
+    // a STATUS read ended at this edge without pslverr
+    function string status_read(logic [31:0] data);
+      if (data[6] !== 1'b1 && pending == PENDING_SET)
+        return "STATUS bit 6 is clear with a trigger fire pending";
+      if (data[6] !== 1'b0 && pending == PENDING_CLEAR)
+        return "STATUS bit 6 is set with no trigger fire pending";
+      if (data[6] === 1'b1)
+        pending = PENDING_SET;
+      else if (pending == PENDING_UNKNOWN && crossing == 0)
+        pending = PENDING_CLEAR;
+      return "";
+    endfunction
+
+    // end of a pclk cycle
+    function string tick();
+      if (!shown())
+        watched = 0;
+      if (crossing > 0) begin
+        crossing--;
+        if (crossing == 0 && pending == PENDING_DUE) begin
+          pending = PENDING_SET;
+          if (watched)
+            return $sformatf("no trigger interrupt within %0d pclk cycles of a fire", FIRE_CROSSING);
+        end
+      end
+      return "";
+    endfunction
+  endclass
+
 endpackage
