@@ -68,8 +68,8 @@ module lpc_apb_regs
 
   // resets seen in each domain
   logic apb_rst_n;
-  logic core_rst_apb_n;
-  logic apb_rst_core_n;
+  logic apb_released;
+  logic core_running;
   logic core_in_reset;
   logic core_seen_ready;
 
@@ -86,31 +86,28 @@ module lpc_apb_regs
     .rst_out_n (apb_rst_n)
   );
 
-  lpc_reset_sync u_core_reset_apb (
-    .clk       (pclk),
-    .rst_in_n  (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (core_rst_apb_n)
-  );
-
-  lpc_reset_sync u_apb_reset_core (
-    .clk       (clk_core),
-    .rst_in_n  (apb_rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (apb_rst_core_n)
-  );
-
-  // Readiness is cleared by the core reset only, because presetn alone leaves the core
+  // Each side takes the other side's reset as data, through a synchronizer that the
+  // other reset does not clear, so that it acts at this side's clock edges only. The
+  // core's state on pclk takes no reset at all, because presetn alone leaves the core
   // ready and the first access after it must be served.
-  lpc_sync u_ready_sync (
+  lpc_sync #(
+    .WIDTH (2)
+  ) u_core_state_sync (
     .clk   (pclk),
-    .rst_n (core_rst_apb_n),
-    .d     (core_ready),
-    .q     (core_seen_ready)
+    .rst_n (1'b1),
+    .d     ({rst_core_n, core_ready}),
+    .q     ({core_running, core_seen_ready})
   );
 
-  assign core_in_reset = !core_rst_apb_n;
-  assign apb_reset     = !apb_rst_core_n;
+  lpc_sync u_apb_reset_seen (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (apb_rst_n),
+    .q     (apb_released)
+  );
+
+  assign core_in_reset = !core_running;
+  assign apb_reset     = !apb_released;
 
   // register state on pclk
   logic                 ctrl_sata;
@@ -570,11 +567,9 @@ module lpc_apb_regs
   // command that was already in the core at that reset is not reported afterwards.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      outstanding     <= '0;
-      answer_sequence <= '0;
+      outstanding <= '0;
     end else if (apb_reset) begin
-      outstanding     <= '0;
-      answer_sequence <= '0;
+      outstanding <= '0;
     end else begin
       for (int c = 0; c < 3; c++) begin
         if (answer_update[c]) begin
@@ -582,6 +577,17 @@ module lpc_apb_regs
         end else if (answer_done[c]) begin
           outstanding[c] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // The answer sequences cross to pclk with no copy of their own, so rst_n clears them
+  // at a core edge and not at once.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n || apb_reset) begin
+      answer_sequence <= '0;
+    end else begin
+      for (int c = 0; c < 3; c++) begin
         if (answer_done[c] && outstanding[c]) begin
           answer_sequence[c] <= !answer_sequence[c];
         end

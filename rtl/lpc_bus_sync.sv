@@ -4,6 +4,11 @@
 // The destination never samples a changing word, because the held word only loads
 // while the loop is idle.
 //
+// The source's reset clears the held word and the request at source clock edges rather
+// than at once, because an asynchronous clear could change the held word while the
+// destination takes it. The source clock must run while its reset is low for the clear
+// to happen; until it does, a loop in flight finishes on the old word.
+//
 // HOLD_REGISTER = 0 is for wide words that the source already keeps stable while busy
 // (a snapshot): there is no second copy, and only bit 0, the sequence bit, is sensed.
 module lpc_bus_sync #(
@@ -42,10 +47,8 @@ module lpc_bus_sync #(
       assign changed = (src_data != hold);
       assign held = hold;
 
-      always_ff @(posedge src_clk or negedge src_rst_n) begin
-        if (!src_rst_n) begin
-          hold <= '0;
-        end else if (src_clear) begin
+      always_ff @(posedge src_clk) begin
+        if (!src_rst_n || src_clear) begin
           hold <= '0;
         end else if (idle && changed) begin
           hold <= src_data;
@@ -57,10 +60,8 @@ module lpc_bus_sync #(
       assign changed = (src_data[0] != sent_sequence);
       assign held = src_data;
 
-      always_ff @(posedge src_clk or negedge src_rst_n) begin
-        if (!src_rst_n) begin
-          sent_sequence <= 1'b0;
-        end else if (src_clear) begin
+      always_ff @(posedge src_clk) begin
+        if (!src_rst_n || src_clear) begin
           sent_sequence <= 1'b0;
         end else if (idle && changed) begin
           sent_sequence <= src_data[0];
@@ -69,10 +70,8 @@ module lpc_bus_sync #(
     end
   endgenerate
 
-  always_ff @(posedge src_clk or negedge src_rst_n) begin
-    if (!src_rst_n) begin
-      request <= 1'b0;
-    end else if (src_clear) begin
+  always_ff @(posedge src_clk) begin
+    if (!src_rst_n || src_clear) begin
       request <= 1'b0;
     end else if (idle && changed) begin
       request <= ~request;

@@ -11,10 +11,8 @@ module lpc_command_pulse (
 
   logic seen;
 
-  // An APB reset can clear the source word while we take it, so clear also cancels an
-  // arrival. The pulse leaves one register later, which keeps a clear that lands near
-  // the edge from reaching the consumer as a half-taken command. Keep it at exactly two
-  // registers: the TRIG_CTRL wait in lpc_apb_regs counts on that depth.
+  // The APB reset, taken on the core clock, also cancels an arrival. Keep the pulse at
+  // exactly two registers: the TRIG_CTRL wait in lpc_apb_regs counts on that depth.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen    <= 1'b0;

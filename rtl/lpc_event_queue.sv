@@ -211,18 +211,21 @@ module lpc_event_queue
       read_wait  <= 1'b0;
       read_ready <= 1'b0;
       pop_done   <= 1'b0;
-      pop_valid  <= 1'b0;
-      pop_record <= '0;
     end else begin
       read_wait  <= ram_enable && !ram_write;
       read_ready <= read_wait;
       pop_done   <= read_ready || serve_empty;
-      if (read_ready) begin
-        pop_valid  <= 1'b1;
-        pop_record <= {ram_rdata_hi, ram_rdata_lo};
-      end else if (serve_empty) begin
-        pop_valid <= 1'b0;
-      end
+    end
+  end
+
+  // The answer takes no reset: the APB side can be taking it when rst_n falls, and it
+  // loads only for a pop, so it is never read before the first one.
+  always_ff @(posedge clk) begin
+    if (read_ready) begin
+      pop_valid  <= 1'b1;
+      pop_record <= {ram_rdata_hi, ram_rdata_lo};
+    end else if (serve_empty) begin
+      pop_valid <= 1'b0;
     end
   end
 

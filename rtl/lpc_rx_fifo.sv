@@ -190,26 +190,44 @@ module lpc_rx_fifo (
     // verilator lint_on PINCONNECTEMPTY
   );
 
-  // The read side is reset together with the write side, so that its pointers and the
-  // write pointer's synchronizer return to 0 at the same moment as the write pointer.
-  lpc_reset_sync u_rx_reset_seen (
-    .clk       (clk),
-    .rst_in_n  (rxrst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rx_released)
+  // The read side takes rxrst_n as data, so that the pin never clears S0 or the read
+  // pointers between core edges. The write pointer's synchronizer is one stage longer
+  // than this one: the pointer that the pin clears then reaches the read logic no
+  // earlier than the reset itself, even when the reset's first stage resolves late, and
+  // the read side never reads at a cleared pointer.
+  lpc_sync u_rx_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (rxrst_n),
+    .q     (rx_released)
   );
 
   assign rx_ready = rx_released;
-  assign read_rst_n = rst_n && rx_released;
 
-  lpc_sync #(
-    .WIDTH (4)
-  ) u_write_pointer_sync (
-    .clk   (clk),
-    .rst_n (read_rst_n),
-    .d     (write_gray),
-    .q     (write_gray_seen)
-  );
+  // In scan_mode every reset acts straight from its pin, and an rx reset pulse shorter
+  // than a core cycle must still empty the read side, so there the pin also clears it.
+  assign read_rst_n = rst_n && (rxrst_n || !scan_mode);
+
+  if (1) begin : u_write_pointer_sync
+    logic [3:0] stage1;
+    logic [3:0] stage2;
+
+    always_ff @(posedge clk or negedge read_rst_n) begin
+      if (!read_rst_n) begin
+        stage1          <= '0;
+        stage2          <= '0;
+        write_gray_seen <= '0;
+      end else if (!rx_released) begin
+        stage1          <= '0;
+        stage2          <= '0;
+        write_gray_seen <= '0;
+      end else begin
+        stage1          <= write_gray;
+        stage2          <= stage1;
+        write_gray_seen <= stage2;
+      end
+    end
+  end
 
   // read control
   assign write_pointer_seen = gray_to_binary(write_gray_seen);
@@ -219,6 +237,10 @@ module lpc_rx_fifo (
 
   always_ff @(posedge clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
+      read_pointer <= '0;
+      read_gray    <= '0;
+      flush_toggle <= 1'b0;
+    end else if (!rx_released) begin
       read_pointer <= '0;
       read_gray    <= '0;
       flush_toggle <= 1'b0;
@@ -248,6 +270,12 @@ module lpc_rx_fifo (
       s0_cv    <= '0;
       s0_k     <= '0;
       s0_data  <= '0;
+    end else if (!rx_released) begin
+      s0_valid <= 1'b0;
+      s0_mark  <= 1'b0;
+      s0_cv    <= '0;
+      s0_k     <= '0;
+      s0_data  <= '0;
     end else begin
       s0_valid <= read;
       if (read) begin
@@ -259,9 +287,9 @@ module lpc_rx_fifo (
   end
 
   read_within_depth : assert property (@(posedge clk)
-    !read_rst_n || !core_ready || ((write_pointer_seen - read_pointer) <= 4'(DEPTH)));
+    !rst_n || !rx_released || !core_ready || ((write_pointer_seen - read_pointer) <= 4'(DEPTH)));
 
   mark_with_pair : assert property (@(posedge clk)
-    !read_rst_n || !s0_mark || s0_valid);
+    !rst_n || !s0_mark || s0_valid);
 
 endmodule

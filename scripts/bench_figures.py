@@ -17,7 +17,7 @@ PROBE = "scripts/bench_figures.sv"
 PROBE_TOP = "bench_figures_probe"
 
 LATENCY = 8                 # S0 to the east pins, core cycles, both modes
-CROSSING = 3                # rx write to S0: two synchronizer stages and the read register
+CROSSING = 4                # rx write to S0: three synchronizer stages and the read register
 SWITCHES_EACH_WAY = 50
 SHORTEST_PHASE_NS = 6.4     # half of the clk_hi period
 PAIRS_PER_MODE = 500        # fewer compared pairs would make the latency figure weak

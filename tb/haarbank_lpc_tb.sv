@@ -242,8 +242,8 @@ module haarbank_lpc_tb;
   longint  last_mark_number[2] = '{0, 0};
   int      latency_min = 1000;
   int      latency_max = 0;
-  int      latency_low = 10;
-  int      latency_high = 13;
+  int      latency_low = 11;
+  int      latency_high = 14;
   int      lane_fires[4] = '{0, 0, 0, 0};
 
   function automatic void disrupt(int d);
@@ -474,7 +474,7 @@ module haarbank_lpc_tb;
   longint irq_rose_at = 0;
   realtime irq_rose_time = 0;
   logic   irq_before = 0;
-  bit     rst_low_before = 0;
+  int     rst_low_edges = 0;
 
   // registers whose access ends with pslverr exactly while the core is not ready
   function automatic bit core_register(logic [11:0] address);
@@ -495,20 +495,24 @@ module haarbank_lpc_tb;
       irq_rose_time = $realtime;
     end
     irq_before = apb_irq;
-    // the pin shows rst_n from the pclk edge after it falls
+    // the APB side takes rst_n through a synchronizer, so the pin shows it from the
+    // third or fourth pclk edge after it falls
     if (!rst_n) begin
+      rst_low_edges++;
       trigger_irq.reset_core();
-      if (!rst_low_before)
+      if (rst_low_edges <= 4)
         trigger_irq.ready = READY_UNKNOWN;
-    end else
+    end else begin
+      rst_low_edges = 0;
       trigger_irq.core_released();
-    rst_low_before = !rst_n;
+    end
     if (!presetn) begin
       trigger_irq.reset_apb();
       if (presetn_edges > 1 && apb_irq !== 1'b0)
         fail("apb_irq is high during presetn");
     end else begin
-      if (apb_psel && apb_penable && apb_pready === 1'b1 && core_register({apb_paddr[11:2], 2'b00}))
+      if (apb_psel && apb_penable && apb_pready === 1'b1 && core_register({apb_paddr[11:2], 2'b00})
+          && (rst_n || rst_low_edges > 4))
         trigger_irq.access_ended(apb_pslverr === 1'b1);
       problem = trigger_irq.check_pin(apb_irq);
       if (problem != "")
@@ -2770,7 +2774,7 @@ module haarbank_lpc_tb;
     arm_notify(0);
     fire_notify();
     core_reset_begin();
-    wait_pclk(2);
+    wait_pclk(4);
     expect_irq(0, "rst_n with a trigger fire pending");
     apb_access(1, REG_STATUS, PENDING_BIT, data, error);
     if (!error)
