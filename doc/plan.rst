@@ -243,8 +243,10 @@ Crossings
      - scheme
    * - rx data into the core
      - FIFO storage written on the rx clock, read under a synchronized Gray write pointer
-   * - FIFO pointers, flush request, core ready
+   * - FIFO read pointer, flush request, core ready
      - Gray pointer or level, two-stage synchronizer
+   * - FIFO write pointer into the core
+     - Gray pointer, three-stage synchronizer
    * - drop counts (rx to core), configuration and commands (pclk to core), status, snapshots and popped records (core to pclk)
      - closed-loop, change-triggered bus synchronizer (``lpc_bus_sync``), after the reference "Closed Loop Data-sense Qualifier based Bus Synchronizer"
    * - clock select (core to ``clk_hi`` and ``clk_lo`` sides) and enables back
@@ -271,12 +273,31 @@ Resets
 ~~~~~~
 
 Each reset is asynchronous at its pin and released through ``lpc_reset_sync`` in each
-domain it touches. The APB registers' synchronizer releases on falling ``pclk`` edges,
-so that the first access after ``presetn`` is served with one wait state; the APB
-registers then have half a ``pclk`` period for reset recovery. The interface description, section Resets, gives what each reset
-alone does at the ports. Inside, a reset of one domain is seen by the other domains
-through synchronizers and clears their side of every FIFO and bus synchronizer that
-touches it. The core additionally holds the FIFO write sides off until the connection
+domain that it resets. The APB registers' synchronizer releases on falling ``pclk``
+edges, so that the first access after ``presetn`` is served with one wait state; the APB
+registers then have half a ``pclk`` period for reset recovery. The interface description,
+section Resets, gives what each reset alone does at the ports.
+
+Another domain takes a reset as data, through a two-stage synchronizer that the reset
+itself does not clear (``lpc_sync``), and acts on it at its own clock edges. The APB side
+takes the core's reset and readiness this way, the core takes the APB reset, and each
+FIFO's read side takes its rx reset. An asynchronous clear from a foreign reset would
+reach some bits of a register between two edges while its neighbours sample them, and
+the sampling register would take a mix. For the same reason the bus synchronizers clear
+their held word and request at source edges, and the words that cross with no copy (the
+popped record and the answer sequences) take no asynchronous reset.
+
+The rx FIFO needs one more step. The rx reset clears the write pointer at once, and the
+read side must stop before that cleared pointer reaches its read logic. The write
+pointer's synchronizer therefore has three stages against the reset's two, so the read
+side sees the reset no later than the cleared pointer even when the reset's first stage
+resolves a cycle late. The extra stage adds a core cycle between the FIFO write and S0.
+In ``scan_mode`` every reset acts straight from its pin, and the rx reset also clears the
+read side directly, because a pulse shorter than a core cycle must still empty it.
+
+A synchronizer needs its reset low for longer than one period of the clock that takes
+it, so each reset must stay low for at least 100 ns (about four core cycles in
+``func_lo``). The core additionally holds the FIFO write sides off until the connection
 table is cleared.
 
 Floorplan

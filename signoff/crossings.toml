@@ -3,9 +3,17 @@
 # FIFO pointers and levels
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo_*.write_gray", "u_fifo_*.read_gray"]
-to = ["u_fifo_*.u_write_pointer_sync.stage1", "u_fifo_*.u_read_pointer_sync.stage1"]
-reason = "FIFO pointers are Gray-coded and cross to the other side through two-stage synchronizers (Haarbank-LPC plan, section Crossings)"
+from = ["u_fifo_*.write_gray"]
+to = ["u_fifo_*.u_write_pointer_sync.stage1"]
+stages = 3
+gated_by = ["u_fifo_*.u_rx_reset_seen.stage2"]
+reason = "the Gray write pointer crosses to the read side through three stages, one more than the rx reset's own synchronizer there, which clears them at core edges (Haarbank-LPC plan, section Crossings)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_*.read_gray"]
+to = ["u_fifo_*.u_read_pointer_sync.stage1"]
+reason = "the Gray read pointer crosses to the write side through a two-stage synchronizer (Haarbank-LPC plan, section Crossings)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -16,7 +24,7 @@ reason = "the flush request is a level that the read side flips once for each fl
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tracker.u_context.ready"]
-to = ["u_fifo_*.u_ready_sync.stage1", "u_apb.u_ready_sync.stage1"]
+to = ["u_fifo_*.u_ready_sync.stage1", "u_apb.u_core_state_sync.stage1"]
 reason = "core ready is a level, taken into each FIFO write side and into the APB side by a two-stage synchronizer (Haarbank-LPC plan, section Crossings)"
 
 # bus synchronizers
@@ -69,11 +77,10 @@ to = ["u_fifo_*.u_ready_sync.*"]
 reason = "the core ready synchronizer of each write side is cleared from the pin, so that a pair offered in the first rx cycle after the reset ends sees the core's state (Haarbank-LPC interface, section Resets)"
 
 [[crossing]]
-scheme = "reset"
-modes = ["func_hi", "func_lo"]
+scheme = "synchroniser"
 from = ["u_core_reset.stage2", "u_apb.u_apb_reset_sync.stage2"]
-to = ["u_apb.u_core_reset_apb.stage*", "u_apb.u_apb_reset_core.stage*"]
-reason = "the core and APB resets are each seen in the other domain through a reset synchronizer there, which clears that side of every bus synchronizer (Haarbank-LPC plan, section Resets)"
+to = ["u_apb.u_core_state_sync.stage1", "u_apb.u_apb_reset_seen.stage1"]
+reason = "the core and APB resets are each taken as data in the other domain, through a synchronizer that the other reset does not clear, which clears that side of every bus synchronizer at its own edges (Haarbank-LPC plan, section Resets)"
 
 # scan outputs
 [[crossing]]
