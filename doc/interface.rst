@@ -39,7 +39,7 @@ port                           width clock     function
 ``rx_i_cv``, ``rx_t_cv``       8     rx clock  code violation per byte
 ``rx_i_valid``, ``rx_t_valid`` 1     rx clock  the pair is valid
 ``cap_stream``                 176   core      four 44-bit lanes, lane ``i0`` in bits 43:0, ``i1`` in 87:44, ``t0`` in 131:88, ``t1`` in 175:132
-``cap_trigger``                4     core      bit n is set beside lane n's dword when the trigger fired on it
+``cap_trigger``                4     core      bit n is set beside lane n when the trigger fired on it
 ``cap_flush``                  2     core      bit 0 (direction ``i``) or 1 (``t``) marks the first pair after a FIFO flush
 ``clk_core_o``                 1               the muxed core clock, forwarded to the capture buffer
 ``apb_psel``, ``apb_penable``,   1   pclk      APB3 control
@@ -100,7 +100,7 @@ Lane format
 ======= ===== ===============================================================
 bits    width field
 ======= ===== ===============================================================
-31:0    32    the dword: descrambled inside a frame, as received otherwise
+31:0    32    the dword, descrambled if it is a data dword inside a frame, as received otherwise
 35:32   4     its K flags as received
 41:36   6     its code (table below)
 42      1     the OR of its four code-violation bits
@@ -115,9 +115,10 @@ Codes
 
 The decoder gives every dword exactly one code. A dword is a primitive when its K flags
 are ``0001`` and byte 0 is K28.5 or K28.3. A dword with K flags ``0000`` is data. Any
-other K pattern is ``BAD_K``. A primitive whose value is not in the table for the link
-mode (``CTRL.sata``) is ``PRIM_UNKNOWN``; the SAS table is used with ``CTRL.sata`` at 0 and
-the SATA table with it at 1. ALIGN is in both.
+other K pattern, and K flags ``0001`` with another byte 0, is ``BAD_K``. A primitive
+whose value is not in the table for the link mode (``CTRL.sata``) is ``PRIM_UNKNOWN``;
+the SAS table is used with ``CTRL.sata`` at 0 and the SATA table with it at 1. ALIGN is
+in both.
 
 ==== ================ ========================================================================
 code name             meaning
@@ -126,7 +127,7 @@ code name             meaning
 0x01 DATA_IDLE        data dword outside a frame
 0x02 DATA_FRAME       data dword inside a frame (after SOF or SOAF, up to EOF or EOAF), CRC dword included
 0x04 PRIM_UNKNOWN     primitive not in the table
-0x05 BAD_K            any other K-flag pattern
+0x05 BAD_K            neither data nor a primitive
 0x08 ALIGN            ALIGN(0) to ALIGN(3)
 0x09 NOTIFY           NOTIFY (ENABLE SPINUP)
 0x0A OPEN_ACCEPT
@@ -236,8 +237,8 @@ Descrambler
   31) mask bit ``j`` is ``s[15]``, then ``s = (s << 1) ^ (s[15] ? 0xA011 : 0)`` on 16
   bits. The first mask after a reset of the register is ``0xC2D2768D``. The descrambled
   dword is the received dword XOR its mask. The register steps once per data dword
-  inside a frame (the CRC dword included) and not for primitives, CONT fill or dwords
-  outside frames, which pass unchanged.
+  inside a frame (the CRC dword included) and not for primitives, ``BAD_K`` dwords, CONT
+  fill or dwords outside frames, which pass unchanged.
 
 CRC
   CRC-32 with the polynomial ``0x04C11DB7``, not reflected, dword bit 31 first, over the
@@ -257,7 +258,9 @@ SATA CONT
   descrambler nor enter the CRC. The repetition ends at the next primitive other than
   ALIGN and CONT. CONT and ALIGN keep their own codes. A CONT that follows no primitive
   since the last flush holds nothing, and the junk dwords after it are ``DATA_IDLE``.
-  Frame position is not changed by CONT fill.
+  Frame position is not changed by CONT fill. Fill is counted and recorded by the code it
+  takes, like any lane of that code. The frame type in a fill lane's ``CRC`` record is
+  undefined.
 
 Details that the rules above leave to the decoder:
 
@@ -390,8 +393,9 @@ other end saw the BREAK is legal.
 
 Further rules:
 
-- The first-data-dword interlock rule applies to frames opened by SOF. A frame with no
-  data dword (type 0) counts as interlocked.
+- A frame opened by SOAF gets no ``INTERLOCK`` check at its first data dword, but that
+  dword classifies it like any frame. A frame with no data dword (type 0) counts as
+  interlocked.
 - Connections, rejects and breaks are each counted at most once a cycle.
 
 SATA mode (``CTRL.sata`` = 1). The SAS rules are off. Each direction ``d`` has a
@@ -449,12 +453,13 @@ Outstanding-frame trackers
 
 Each direction keeps a circular queue of 256 frame records of 32 bits: bits 31:24 the
 frame type (bits 7:0 of the first data dword, 0 if the frame had none), 23:16 a frame
-number (the count of that direction's earlier EOFs in the connection, from 0, wrapping),
-15:0 bits 15:0 of the timestamp of the EOF lane. A record is written at EOF and read when an ACK or NAK retires it. A
-NAK pushes a ``NAK`` event with the retired record. Retirements wait in a queue of 256
-one-bit results (ACK or NAK), so any legal burst of ACK and NAK is taken, and a slot is
-not reused before its record has been read. Records are exact while EOFs are spaced
-as in legal traffic (see Limits of the records).
+number (the count of that direction's earlier EOFs in the connection that found fewer than
+256 outstanding, from 0, wrapping), 15:0 bits 15:0 of the timestamp of the EOF lane. A
+record is written at EOF and read when an ACK or NAK retires it. A NAK pushes a ``NAK``
+event with the retired record. Retirements wait in a queue of 256 one-bit results (ACK or
+NAK), so any legal burst of ACK and NAK is taken, and a slot is not reused before its
+record has been read. Records are exact while EOFs are spaced as in legal traffic (see
+Limits of the records).
 
 Limits of the records
 ~~~~~~~~~~~~~~~~~~~~~
@@ -495,16 +500,18 @@ Trigger
 There are ``TRIGGER_STAGES`` stages. Stage ``k`` has a 44-bit value and a 44-bit mask
 and matches a lane when ``((lane ^ value) & mask) == 0``, where the lane is the tagged
 lane as it leaves the tracker (violation flag included, trigger bits not). Every stage is
-compared with every lane. While armed, the sequencer holds the current stage ``s`` and
-takes the lanes of a cycle in order: when stage ``s`` matches the lane, ``s`` advances,
-and when the last active stage (``TRIG_CTRL.last``) matches, the trigger fires on that
-lane. After firing, the trigger either rearms at stage 0 (``TRIG_CTRL.rearm`` = 1) and
-goes on with the later lanes of the same cycle, or disarms. So one cycle can advance
-several stages, and with rearm can fire more than once. ``cap_trigger`` bit ``n`` is set in
-the same cycle as the lane ``n`` dword that fired, and each fire is counted.
+compared with every lane, also with a lane that holds no dword (all zero). While armed,
+the sequencer holds the current stage ``s`` and takes the lanes of a cycle in order: when
+stage ``s`` matches the lane, ``s`` advances, and when the last active stage
+(``TRIG_CTRL.last``) matches, the trigger fires on that lane. After firing, the trigger
+either rearms at stage 0 (``TRIG_CTRL.rearm`` = 1) and goes on with the later lanes of the
+same cycle, or disarms. So one cycle can advance several stages, and with rearm can fire
+more than once. ``cap_trigger`` bit ``n`` is set in the same cycle as lane ``n`` when the
+trigger fired on it, and each fire is counted.
 
-Stage configuration is taken from the APB registers only while the trigger is disarmed.
-Arming starts at stage 0 with the configuration written before the arm command.
+Stage configuration is taken from the APB registers while the trigger is disarmed and at
+each arm, so an arm while armed restarts at stage 0 with the configuration and
+``TRIG_CTRL`` fields written before it.
 
 Event queue
 -----------
@@ -548,10 +555,11 @@ in the order they were written.
 Statistics
 ----------
 
-Eighteen 32-bit counters wrap and are cleared only by ``rst_n`` (counters 10 and 11 by
-their direction's reset). A snapshot copies all of them at once into the ``COUNTER``
-registers. An increment in the cycle the snapshot is taken appears in the next snapshot,
-so none is lost.
+Eighteen 32-bit counters wrap and are cleared only by ``rst_n`` (counters 10 and 11 only
+by their direction's reset, not by ``rst_n``). A snapshot copies all of them at once into
+the ``COUNTER`` registers. An increment in the cycle the snapshot is taken appears in the
+next snapshot, so none is lost. Counter 15 counts a displacement in the cycle in which its
+``DISPLACED`` record enters the staging queue.
 
 == =================================================================
 n  counter
@@ -586,7 +594,8 @@ until the command can be handed to its crossing.
 
 An access to an unmapped address, and any access other than to ``ID`` while the core is
 not ready (in reset, initializing its table, or not yet seen ready by the APB side), ends
-with ``apb_pslverr`` and has no effect; a read then returns 0.
+with ``apb_pslverr`` and has no effect; a read then returns 0. A write to a read-only
+register is ignored and, while the core is ready, ends without ``apb_pslverr``.
 
 ====== ============= ====== =====================================================================
 offset name          access fields
@@ -600,13 +609,16 @@ offset name          access fields
 0x018  EVENT_LO      R      last popped record, bits 31:0
 0x01C  EVENT_HI      R      last popped record, bits 63:32
 0x020  TRIG_CTRL     RW     0 ``arm`` (1 arms, 0 disarms), 1 ``rearm``, 6:4 ``last`` (last active stage, at most ``TRIGGER_STAGES`` - 1)
-0x040  TRIG_k        RW     stage k at 0x040 + 0x10 k: +0 value 31:0, +4 value 43:32 in bits 11:0, +8 mask 31:0, +C mask 43:32 in bits 11:0
+0x040  TRIG_k        RW     stage k at 0x040 + 0x10 k: +0 value 31:0, +4 value 43:32 in bits 11:0, +8 mask 31:0, +C mask 43:32 in bits 11:0; k = 0 to ``TRIGGER_STAGES`` - 1; the addresses of other stages are unmapped
 0x100  COUNTER_n     R      snapshot of counter n at 0x100 + 4 n, n = 0 to 17
 ====== ============= ====== =====================================================================
 
 Fields not listed read 0 and ignore writes. Reset values are 0. Status bits reflect
 the core as last reported across the crossing, so they lag the core by a loop time
 (``STATUS`` bit 2 by up to two after an arm, see Trigger interrupt).
+
+Change ``CTRL.sata`` with both directions idle. After a change while pairs flow, the pairs
+around it may be decoded and tracked in either mode.
 
 A command is every write to MODE, SNAP, POP or TRIG_CTRL. Each command is delivered to
 the core exactly once, even when it repeats the last value, because every command word
@@ -665,11 +677,11 @@ one loop time later than in releases 1.0 to 1.2. A loop takes at most 3 pclk cyc
 3 core cycles (137 ns in ``func_lo``).
 
 The host clears the bit by writing 1 to ``STATUS`` bit 6. Writes to the other ``STATUS``
-bits, and a write of 0 to bit 6, have no effect. The bit is clear from the pclk edge that
-ends the write, so ``apb_irq`` is low in the first cycle after the access unless the
-event queue keeps it high. A fire that is newly seen in the cycle of that edge wins and
-leaves the bit set, so no fire is lost. A fire seen before that cycle is cleared with the
-write, because one bit holds any number of fires. A handler should therefore clear the
+bits, and a write of 0 to bit 6, have no effect. The bit clears at the pclk edge at which
+``apb_pready`` rises for the write, so ``apb_irq`` is low in the first cycle after the
+access unless the event queue keeps it high. A fire that would set the bit at that same
+edge wins and leaves the bit set. A fire that set the bit before that edge is cleared with
+the write, because one bit holds any number of fires. A handler should therefore clear the
 bit before it arms the trigger again, and may return at once.
 
 The trigger term of ``apb_irq`` is off while the APB side does not see the core ready,
@@ -688,6 +700,14 @@ runs waits in the APB register, and only the last value written before the loop 
 idle crosses: intermediate values of one register may be skipped. Status, snapshots and
 popped records cross back the same way. Drop counts cross from each rx domain to the
 core the same way, so counters 10 and 11 lag the write side by a loop time.
+
+Before S0 (the FIFO read register, the first core register) a pair passes two input
+registers and its FIFO write on the rx clock, then the write pointer's two-stage
+synchronizer on the core clock. With the FIFO empty, a pair sampled at an rx edge is on
+the east pins after the 13th or 14th core edge that follows, in both modes.
+
+An rx clock may stop. The pairs sampled at its last two edges then wait in the write
+side's input registers until it runs again.
 
 Mode switching
 --------------
@@ -714,7 +734,7 @@ Resets
    * - ``rst_n``
      - Core, switch sequencer and clock mux reset. The core clock restarts from ``clk_hi``. The lanes read NONE. Both FIFOs flush on both sides, and the write sides drop and count pairs until the table is initialized. APB accesses end with ``apb_pslverr`` until the APB side sees the core ready. Configuration is sent again from the APB registers. The first pair of each direction afterwards is marked. The fire status clears, and a fire still crossing may be lost. ``STATUS.trigger_pending`` and ``CTRL.irq_trigger`` are kept, but the trigger term of ``apb_irq`` is low from the first pclk edge after ``rst_n`` falls until the APB side sees the core ready again, and then returns if the bit is still set.
    * - ``presetn``
-     - APB registers return to their reset values, and those values cross to the core (CTRL.sata 0, trigger disarmed). The mode and the clock are unchanged and no pair is dropped. During the reset ``apb_pready`` is low. The first access after release is served normally. From release 1.3, ``CTRL.irq_trigger`` and ``STATUS.trigger_pending`` clear. The core keeps its fire status, which crosses back after the reset: a fire status that is set when ``presetn`` ends is not newly seen, and only a fire after a later arm can set the pending bit.
+     - APB registers return to their reset values, and those values cross to the core (CTRL.sata 0, trigger disarmed). The mode and the clock are unchanged and no pair is dropped. During the reset ``apb_pready`` is low. The first access after release is served normally. From release 1.3, ``CTRL.irq_trigger`` and ``STATUS.trigger_pending`` clear. The core keeps its fire status, which crosses back after the reset: a fire status that is set when ``presetn`` ends is not newly seen, and only a fire after a later arm can set the pending bit. A command still crossing when ``presetn`` falls may be lost. A pop may then take its record from the queue, and that record is lost with ``EVENT_LO`` and ``EVENT_HI``.
    * - ``rxrst_i_n`` or ``rxrst_t_n``
      - The direction's write side ignores pairs (it is in reset and counts nothing) and its drop counter clears. The read side flushes. The first pair after release is marked. The other direction is untouched.
 
@@ -740,7 +760,7 @@ Where requests meet
    * - two connections on one table entry, or an OPEN to an entry whose write-back is still queued
      - the second sees the first's written-back counts (bypass)
    * - event write and APB pop in one cycle
-     - the write goes first; the pop returns the oldest record present when it is served
+     - the write goes first. The pop is served in the first cycle without a queue write, at most 512 core cycles after it reaches the core, and returns the oldest record present then
    * - more than one event record in a cycle
      - staged in lane order; one per cycle enters the queue; overflow drops and counts
    * - statistics increment and snapshot in one cycle
@@ -751,7 +771,7 @@ Where requests meet
      - waits in the APB register; the last value written crosses next
    * - second command during its loop
      - ``apb_pready`` stays low until the first has crossed
-   * - newly seen fire and the write that clears ``STATUS.trigger_pending``, in one pclk cycle
+   * - newly seen fire and the write that clears ``STATUS.trigger_pending``, at one pclk edge
      - the fire wins and the bit stays set
    * - arm while the fire status is still set from the last fire
      - the old fire status does not set the pending bit again; the next fire sets it
