@@ -417,7 +417,7 @@ SYNC               any                              ``d`` to ``IDLE``           
 
 A receiver sends R_OK or R_ERR repeatedly (often under CONT), so an R_OK or R_ERR whose
 code equals the previous code of its direction (ALIGN and CONT not counted) is a repeat
-and gives no verdict. In SATA ``UNSYNC`` no verdict is given and the handshake states still follow the table;
+and gives no verdict. A marked pair keeps each direction's previous code. In SATA ``UNSYNC`` no verdict is given and the handshake states still follow the table;
 the next X_RDY or SYNC from either direction ends ``UNSYNC``.
 
 Connection table
