@@ -702,9 +702,9 @@ popped records cross back the same way. Drop counts cross from each rx domain to
 core the same way, so counters 10 and 11 lag the write side by a loop time.
 
 Before S0 (the FIFO read register, the first core register) a pair passes two input
-registers and its FIFO write on the rx clock, then the write pointer's two-stage
+registers and its FIFO write on the rx clock, then the write pointer's three-stage
 synchronizer on the core clock. With the FIFO empty, a pair sampled at an rx edge is on
-the east pins after the 13th or 14th core edge that follows, in both modes.
+the east pins after the 14th or 15th core edge that follows, in both modes.
 
 An rx clock may stop. The pairs sampled at its last two edges then wait in the write
 side's input registers until it runs again.
@@ -725,6 +725,10 @@ after the link has changed rate. ``rst_n`` alone returns the block to ``func_hi`
 Resets
 ------
 
+Every reset is asserted asynchronously and must stay low for at least 100 ns. Another
+clock domain sees a reset through a two-stage synchronizer, two or three of its own
+edges after the pin falls, and acts on it at its own edges.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
@@ -732,7 +736,7 @@ Resets
    * - reset alone
      - effect
    * - ``rst_n``
-     - Core, switch sequencer and clock mux reset. The core clock restarts from ``clk_hi``. The lanes read NONE. Both FIFOs flush on both sides, and the write sides drop and count pairs until the table is initialized. APB accesses end with ``apb_pslverr`` until the APB side sees the core ready. Configuration is sent again from the APB registers. The first pair of each direction afterwards is marked. The fire status clears, and a fire still crossing may be lost. ``STATUS.trigger_pending`` and ``CTRL.irq_trigger`` are kept, but the trigger term of ``apb_irq`` is low from the first pclk edge after ``rst_n`` falls until the APB side sees the core ready again, and then returns if the bit is still set.
+     - Core, switch sequencer and clock mux reset. The core clock restarts from ``clk_hi``. The lanes read NONE. Both FIFOs flush on both sides, and the write sides drop and count pairs until the table is initialized. APB accesses that end from the fourth pclk edge after ``rst_n`` falls end with ``apb_pslverr`` until the APB side sees the core ready. An access that ends at one of the first three edges may be served, and a command among them is then lost with the core's state. Configuration is sent again from the APB registers. The first pair of each direction afterwards is marked. The fire status clears, and a fire still crossing may be lost. ``STATUS.trigger_pending`` and ``CTRL.irq_trigger`` are kept, but the trigger term of ``apb_irq`` is low from the fourth pclk edge after ``rst_n`` falls until the APB side sees the core ready again, and then returns if the bit is still set.
    * - ``presetn``
      - APB registers return to their reset values, and those values cross to the core (CTRL.sata 0, trigger disarmed). The mode and the clock are unchanged and no pair is dropped. During the reset ``apb_pready`` is low. The first access after release is served normally. From release 1.3, ``CTRL.irq_trigger`` and ``STATUS.trigger_pending`` clear. The core keeps its fire status, which crosses back after the reset: a fire status that is set when ``presetn`` ends is not newly seen, and only a fire after a later arm can set the pending bit. A command still crossing when ``presetn`` falls may be lost. A pop may then take its record from the queue, and that record is lost with ``EVENT_LO`` and ``EVENT_HI``.
    * - ``rxrst_i_n`` or ``rxrst_t_n``
