@@ -281,7 +281,7 @@ section Resets, gives what each reset alone does at the ports.
 Another domain takes a reset as data, through a two-stage synchronizer that the reset
 itself does not clear (``lpc_sync``), and acts on it at its own clock edges. The APB side
 takes the core's reset and readiness this way, the core takes the APB reset, and each
-FIFO's read side takes its rx reset. An asynchronous clear from a foreign reset would
+FIFO's read side takes its write side's reset. An asynchronous clear from a foreign reset would
 reach some bits of a register between two edges while its neighbours sample them, and
 the sampling register would take a mix. For the same reason the bus synchronizers clear
 their held word and request at source edges, and the words that cross with no copy (the

@@ -190,15 +190,15 @@ module lpc_rx_fifo (
     // verilator lint_on PINCONNECTEMPTY
   );
 
-  // The read side takes rxrst_n as data, so that the pin never clears S0 or the read
-  // pointers between core edges. The write pointer's synchronizer is one stage longer
+  // The read side takes the write side's reset as data, so that the pin never clears S0
+  // or the read pointers between core edges. The write pointer's synchronizer is one stage longer
   // than this one: the pointer that the pin clears then reaches the read logic no
   // earlier than the reset itself, even when the reset's first stage resolves late, and
   // the read side never reads at a cleared pointer.
   lpc_sync u_rx_reset_seen (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (rxrst_n),
+    .d     (write_rst_n),
     .q     (rx_released)
   );
 

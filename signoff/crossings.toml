@@ -66,7 +66,7 @@ reason = "each side of the mux samples 'this side selected and the other side's 
 scheme = "reset"
 modes = ["func_hi", "func_lo"]
 from = ["rst_n", "presetn", "rxrst_i_n", "rxrst_t_n"]
-to = ["u_core_reset.stage*", "u_clock_mux.u_reset_*.stage*", "u_apb.u_apb_reset_sync.stage*", "u_fifo_*.u_write_reset.stage*", "u_fifo_*.u_rx_reset_seen.stage*"]
+to = ["u_core_reset.stage*", "u_clock_mux.u_reset_*.stage*", "u_apb.u_apb_reset_sync.stage*", "u_fifo_*.u_write_reset.stage*"]
 reason = "every reset is asserted asynchronously at its pin and released through a synchronizer in each domain that it resets (Haarbank-LPC plan, section Resets)"
 
 [[crossing]]
@@ -78,9 +78,9 @@ reason = "the core ready synchronizer of each write side is cleared from the pin
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.stage2", "u_apb.u_apb_reset_sync.stage2"]
-to = ["u_apb.u_core_state_sync.stage1", "u_apb.u_apb_reset_seen.stage1"]
-reason = "the core and APB resets are each taken as data in the other domain, through a synchronizer that the other reset does not clear, which clears that side of every bus synchronizer at its own edges (Haarbank-LPC plan, section Resets)"
+from = ["u_core_reset.stage2", "u_apb.u_apb_reset_sync.stage2", "u_fifo_*.u_write_reset.stage2"]
+to = ["u_apb.u_core_state_sync.stage1", "u_apb.u_apb_reset_seen.stage1", "u_fifo_*.u_rx_reset_seen.stage1"]
+reason = "the core, APB and rx resets are each taken as data in the other domain, through a synchronizer that the other reset does not clear, which clears that side of every bus synchronizer at its own edges (Haarbank-LPC plan, section Resets)"
 
 # scan outputs
 [[crossing]]
