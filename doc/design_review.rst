@@ -221,24 +221,24 @@ the release that needs it, and the row stays until a run covers it.
      - A fire that follows its arm while the status loop is busy with another change never raises the interrupt: the pclk side sees no word with the fire status clear in between, and no rule on the pclk side alone can tell.
      - high
      - A core-domain bit marks an arm until the status crossing is idle, and the status word shows the fire status clear meanwhile, so every arm is reported before a later fire (one more spare flop in the core domain and four gates). ``STATUS`` bit 2 therefore reads 0 for at least one status loop after an arm from release 1.3 on, as the interface states.
-     - The ``trigger`` run on the patched RTL (``make eco-irq-bench``): 20 arm races in each mode, a queue change 0 to 9 core cycles before the arm and a fire 1 to 8 after it, every one raising the interrupt within 257 ns; the planted rule without the mark fails it (``make eco-irq-faults``)
+     - ``trigger``: 20 arm races in each mode, a queue change 0 to 9 core cycles before the arm and a fire 1 to 8 after it, every one raising the interrupt; the planted rule without the mark fails it (sign-off ``faults``)
    * - R35
      - With ``rst_n`` alone, a pending trigger interrupt stays high through the core's reset and table initialisation, and every write that would clear it ends with ``pslverr`` while the core is not ready.
      - medium
      - The trigger term is gated with the core-ready status, so the interrupt drops while the core is not ready and returns once the clear can be accepted. The pending bit survives ``rst_n``.
-     - The ``trigger`` run on the patched RTL: ``rst_n`` alone with an interrupt pending (low while 111 reads were refused, back with the first served read, then cleared); the planted ungated rule fails it
+     - ``trigger``: ``rst_n`` alone with an interrupt pending (low while reads are refused, back with the first served read, then cleared); the planted ungated rule fails it (sign-off ``faults``)
    * - R36
      - The change's new wires to a distant group add 1.2 to 1.8 ns at ss to the APB read paths from ``apb_paddr`` to ``apb_prdata[2]`` and ``[6]`` (slack +1.6 ns before), with slews over the limit.
      - high
-     - The ``apb`` group stands beside the read data registers, the change's read gates come from the band groups next to the read multiplexer cells (51 and 128 um), register outputs carry the long distances, and the ECO's plan gives each touched path a budget (1.0 ns on each read path against +2.4 ns at placement). Open until release 1.2's database exists.
-     - Timing of the planned connections on release 1.2's database before the layout change, then the ECO's sign-off slack and electrical checks
+     - The interrupt is part of the RTL and is placed and routed with the rest of the design, so no path takes a spare's long wires.
+     - Sign-off ``slack`` and ``electrical`` of the layout with the interrupt
    * - R37
      - Neither ``make signoff`` nor CI ran any step of the ECO, so a change to a patched line would leave the patch stale with CI green.
      - medium
-     - CI runs the patch check, its failure tests and the bench on the patched RTL. The ECO's layout and sign-off join ``make signoff`` with release 1.3.
-     - ``.ci/run``
+     - The interrupt is part of the RTL, so ``make signoff`` and CI build and test it with the design. The metal-only plan's files stay in eco/, outside make and CI, and run at commit 2b242eb.
+     - ``.ci/run``; ``make signoff``
    * - R38
      - The ECO's configuration has no targets of its own, and the wrong interrupt rules that stood in for mutants were not kept.
      - low
-     - Goals of 0 for cells added and moved, and six wrong rules kept as planted faults of the ECO's configuration.
-     - ``make eco-irq-faults`` (6 of 6 caught by the ``trigger`` run); the goals with the ECO's layout
+     - Six wrong rules are kept as planted faults of the design's configuration. The goals on cells added and moved belonged to the metal-only plan, which the new layout does not need.
+     - Sign-off ``faults`` (each caught by the ``trigger`` run)

@@ -105,3 +105,28 @@ plusargs = ["+test=counters"]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "apb_paddr is a byte address whose bits 1:0 are ignored, since every register is a 32-bit word (Haarbank-LPC interface, section Ports)"
+
+# Wrong trigger interrupt rules, each of which the trigger run must catch
+[[fault]]
+patch = "tests/cases/irq_from_status.patch"
+fails = "bench:run/test=trigger"
+
+[[fault]]
+patch = "tests/cases/irq_pending_level.patch"
+fails = "bench:run/test=trigger"
+
+[[fault]]
+patch = "tests/cases/irq_clear_wins.patch"
+fails = "bench:run/test=trigger"
+
+[[fault]]
+patch = "tests/cases/irq_pending_kept_presetn.patch"
+fails = "bench:run/test=trigger"
+
+[[fault]]
+patch = "tests/cases/irq_arm_unmarked.patch"
+fails = "bench:run/test=trigger"
+
+[[fault]]
+patch = "tests/cases/irq_ungated.patch"
+fails = "bench:run/test=trigger"
