@@ -99,6 +99,11 @@ module haarbank_lpc_tb;
   lpc_model   model;
   trigger_irq_model trigger_irq = new();
   bit         arm_unplaced = 0;
+  bit         arm_floating = 0;
+  logic [43:0] floating_value[MAX_STAGES];
+  logic [43:0] floating_mask[MAX_STAGES];
+  int         floating_last = 0;
+  bit         floating_rearm = 0;
   realtime    fire_time = 0;
   realtime    ack_time = 0;
   realtime    notify_time = 0;
@@ -372,6 +377,7 @@ module haarbank_lpc_tb;
     decoded_t    lanes[4];
     string       lane_names[4];
     bit          fired_before;
+    trigger_model walk_before;
     string       problem;
     lane_names = '{"i0", "i1", "t0", "t1"};
     for (int n = 0; n < 4; n++)
@@ -394,7 +400,25 @@ module haarbank_lpc_tb;
       take_pair(d, got[2 * d], got[2 * d + 1], marked[d], lanes[2 * d], lanes[2 * d + 1]);
     end
     fired_before = model.trigger.fired;
+    if (arm_floating)
+      walk_before = model.trigger.copy();
     model.step(core_cycle, present, marked, lanes, want, hits);
+
+    // An arm written while armed lands in a cycle that the bench cannot see. The model
+    // keeps the old walk until cap_trigger first differs from it, and then takes the
+    // arm before that cycle.
+    if (arm_floating && hits !== cap_trigger) begin
+      arm_floating = 0;
+      model.trigger = walk_before;
+      model.trigger.value = floating_value;
+      model.trigger.mask = floating_mask;
+      model.trigger.last = floating_last;
+      model.trigger.rearm = floating_rearm;
+      model.trigger.arm();
+      fired_before = 0;
+      hits = model.trigger.step(want);
+      model.counter[17] = model.trigger.fires;
+    end
 
     // An arm written without waiting for STATUS takes effect in the model with its
     // first fire, since the bench cannot see the cycle in which the core takes it.
@@ -1056,6 +1080,15 @@ module haarbank_lpc_tb;
     model.trigger.arm();
   endtask
 
+  task automatic arm_in_stream(int last, bit rearm);
+    floating_value = stage_value;
+    floating_mask = stage_mask;
+    floating_last = last < stages ? last : stages - 1;
+    floating_rearm = rearm;
+    arm_floating = 1;
+    reg_write(REG_TRIG_CTRL, {25'h0, 3'(last), 2'b00, rearm, 1'b1});
+  endtask
+
   task automatic disarm();
     reg_write(REG_TRIG_CTRL, 32'h0);
     poll(REG_STATUS, 1, 0);
@@ -1221,6 +1254,17 @@ module haarbank_lpc_tb;
       source[d].to_lane(lane);
     source[d].prim(value, count);
     both_even();
+    settle();
+  endtask
+
+  // one pair with no others around it, while traffic is stopped
+  task automatic lone_pair(int d, logic [31:0] first, logic [31:0] second);
+    source[d].prim(first);
+    source[d].prim(second);
+    force_valid[d] = 1;
+    while (source[d].words.size() > 0)
+      wait_rx_edge(d);
+    force_valid[d] = 0;
     settle();
   endtask
 
@@ -1637,6 +1681,27 @@ module haarbank_lpc_tb;
     source[0].held(PRIM_SYNC, 2);
     both_even();
     settle();
+
+    // A flush of t keeps the previous code of both directions, so an R_OK repeated
+    // across it is no violation: first from i, with t's marked pair ending UNSYNC, then
+    // from t, with i's SYNC ending it. The pair after t's marked one is ALIGN too.
+    stop_traffic();
+    for (int repeater = 0; repeater < 2; repeater++) begin
+      lone_pair(repeater, PRIM_SYNC, PRIM_SYNC);
+      if (repeater == 0)
+        lone_pair(1, PRIM_SYNC, PRIM_SYNC);
+      lone_pair(repeater, PRIM_R_OK, PRIM_R_OK);
+      source[1].prim(PRIM_ALIGN0);
+      source[1].prim(repeater == 0 ? PRIM_SYNC : PRIM_ALIGN0);
+      source[1].prim(PRIM_ALIGN0, 2);
+      reset_rx(1, 100);
+      wait_marks();
+      if (repeater == 1)
+        lone_pair(0, PRIM_SYNC, PRIM_SYNC);
+      lone_pair(repeater, PRIM_R_OK, PRIM_ALIGN0);
+      if (model.tracker.state == LINK_UNSYNC)
+        fail("the R_OK repeated across a flush was taken in UNSYNC");
+    end
 
     // back to SAS; the flush clears the link state
     stop_traffic();
@@ -2502,6 +2567,42 @@ module haarbank_lpc_tb;
     send_prim(1, PRIM_NOTIFY);
     send_prim(1, PRIM_AIP);
     disarm();
+
+    // An arm while armed that lands among ALIGN lanes, which match the old stage 0. The
+    // first walk after it must use the new stage 0 (NOTIFY), and a fire of the old walk
+    // just before it must not show as fired since the arm.
+    for (int new_last = 1; new_last >= 0; new_last--) begin
+      int fires_before;
+      set_stage(0, code_field(CODE_ALIGN), CODE_MASK);
+      set_stage(1, code_field(CODE_ERROR), CODE_MASK);
+      arm(0, 1);
+      source[0].prim(PRIM_ALIGN0, 800);
+      source[1].prim(PRIM_ALIGN0, 800);
+      #1000;
+      set_stage(0, code_field(CODE_NOTIFY), CODE_MASK);
+      arm_in_stream(new_last, 1);
+      settle();
+      if (arm_floating) begin
+        fail("the arm while armed did not land among the ALIGN lanes");
+        arm_floating = 0;
+      end
+      fires_before = model.trigger.fires;
+      send_prim(0, PRIM_ERROR);
+      wait_pclk(30);
+      reg_read(REG_STATUS, data);
+      if (data[2])
+        fail($sformatf("STATUS reads %03h with no fire since an arm while armed (last %0d)", data[9:0], new_last));
+      if (new_last == 1) begin
+        send_prim(0, PRIM_NOTIFY);
+        send_prim(0, PRIM_ERROR);
+        wait_pclk(30);
+        reg_read(REG_STATUS, data);
+        if (model.trigger.fires - fires_before != 1 || !data[2])
+          fail($sformatf("NOTIFY then ERROR after an arm while armed: %0d fires, STATUS %03h",
+                         model.trigger.fires - fires_before, data[9:0]));
+      end
+      disarm();
+    end
 
     // R1: verdicts in each lane, flagged beside their dword
     a = random_address();

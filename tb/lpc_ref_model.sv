@@ -350,6 +350,7 @@ package lpc_ref_model;
       close_eof_cycle = '{-100, -100};
       state = LINK_UNSYNC;
       clear_link();
+      last_sata_code = '{CODE_NONE, CODE_NONE};
       async_events.delete();
       connections = 0;
       rejects = 0;
@@ -366,7 +367,6 @@ package lpc_ref_model;
         interlock[d] = 0;
         frame_interlocked[d] = 0;
         handshake[d] = HANDSHAKE_IDLE;
-        last_sata_code[d] = CODE_NONE;
         frames[d].delete();
         frame_number[d] = 0;
       end
@@ -636,6 +636,8 @@ package lpc_ref_model;
 
     // SATA handshake. An R_OK or R_ERR with the same code as the direction's
     // previous lane (ALIGN and CONT skipped) is a repeat and gets no verdict.
+    // UNSYNC keeps the previous code, because clearing it would turn a repeat
+    // across a flush into a verdict.
     function logic [7:0] sata_lane(int d, decoded_t lane, output logic [19:0] details[8]);
       logic [7:0] verdicts;
       int         other;
@@ -720,6 +722,21 @@ package lpc_ref_model;
       armed = 1;
       fired = 0;
       stage = 0;
+    endfunction
+
+    function trigger_model copy();
+      trigger_model other;
+      other = new();
+      other.value = value;
+      other.mask = mask;
+      other.last = last;
+      other.rearm = rearm;
+      other.armed = armed;
+      other.fired = fired;
+      other.stage = stage;
+      other.fires = fires;
+      other.most_advances = most_advances;
+      return other;
     endfunction
 
     function logic [3:0] step(logic [43:0] lanes[4]);
