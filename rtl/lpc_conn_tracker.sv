@@ -167,23 +167,20 @@ module lpc_conn_tracker
 
   // SATA repeats of R_OK and R_ERR
   logic [3:0] code_counted;
-  logic [5:0] previous_start [2];
   logic [3:0] repeated;
 
   // We compare each lane with the previous code outside the lane chain to keep S4 short.
-  // That is exact because in SATA mode only a marked pair restarts the tracker, and a
-  // mark on i clears the previous code of t as well.
+  // That is exact because only a direction's own lanes change its previous code, and
+  // UNSYNC keeps it.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       code_counted[lane] = lane_code[lane] != CODE_NONE && lane_code[lane] != CODE_ALIGN
                            && lane_code[lane] != CODE_CONT;
     end
-    previous_start[0] = mark[0] ? CODE_NONE : previous_code[0];
-    previous_start[1] = (mark[0] || mark[1]) ? CODE_NONE : previous_code[1];
     for (int side = 0; side < 2; side++) begin
-      repeated[2*side] = lane_code[2*side] == previous_start[side];
+      repeated[2*side] = lane_code[2*side] == previous_code[side];
       repeated[2*side+1] = lane_code[2*side+1]
-                           == (code_counted[2*side] ? lane_code[2*side] : previous_start[side]);
+                           == (code_counted[2*side] ? lane_code[2*side] : previous_code[side]);
     end
   end
 
@@ -305,7 +302,8 @@ module lpc_conn_tracker
     logic [1:0][5:0]   previous;
   } run_t;
 
-  // entering UNSYNC clears counts, flags and handshakes
+  // Entering UNSYNC clears counts, flags and handshakes. The previous codes stay,
+  // because clearing them would turn a repeat across a flush into a verdict.
   function automatic run_t restarted(input run_t run);
     restarted = run;
     restarted.state = LINK_UNSYNC;
@@ -317,14 +315,12 @@ module lpc_conn_tracker
     restarted.frames = '0;
     restarted.frames_cleared = 2'b11;
     restarted.handshake = {HANDSHAKE_IDLE, HANDSHAKE_IDLE};
-    restarted.previous = {CODE_NONE, CODE_NONE};
   endfunction
 
   function automatic run_t connected(input run_t run);
     connected = restarted(run);
     connected.state = LINK_CONNECTED;
     connected.handshake = run.handshake;
-    connected.previous = run.previous;
   endfunction
 
   always_comb begin

@@ -2,6 +2,8 @@
 // and registers the matches at S6. At S7 we take the lanes i0, i1, t0 and t1 in turn
 // against the current stage. One cycle can therefore advance several stages and, with
 // rearm, fire more than once. The stage is held one-hot and reads all zero while disarmed.
+// A command reaches the sequencer one cycle after the stage copies load, so the first
+// walk after an arm sees only matches made with the new copies.
 module lpc_trigger
   import lpc_pkg::*;
 #(
@@ -28,6 +30,7 @@ module lpc_trigger
   logic [STAGES-1:0] last_stage;
   logic [STAGES-1:0] last_decoded;
   logic              rearm;
+  logic              command;
   logic              load;
   logic [3:0]        stage_match [STAGES];
   logic [STAGES-1:0] lane_match  [4];
@@ -43,7 +46,19 @@ module lpc_trigger
   // An arm command reloads the copies even while armed, because every arm must start
   // with the configuration written before it. The APB side holds the arm until every
   // configuration crossing is idle, and the copies never see a changing word.
-  assign load = !armed || (control_update && control_arm);
+  // The copies hold in the cycle between the load and the command, because a stage
+  // written after the arm can already be on cfg_value at the next edge.
+  assign load = (!armed && !command) || (control_update && control_arm);
+
+  // Delaying the command instead of muxing the new configuration into the compare
+  // keeps S6 free of a select.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command <= 1'b0;
+    end else begin
+      command <= control_update && !apb_reset;
+    end
+  end
 
   // stages
   for (genvar k = 0; k < STAGES; k++) begin : g_stage
@@ -110,7 +125,7 @@ module lpc_trigger
         stage      <= '0;
         last_stage <= STAGES'(1);
         rearm      <= 1'b0;
-      end else if (control_update) begin
+      end else if (command) begin
         stage      <= control_arm ? STAGES'(1) : '0;
         last_stage <= last_decoded;
         rearm      <= control_rearm;
@@ -118,7 +133,7 @@ module lpc_trigger
         stage <= walk[4];
       end
 
-      if (control_update && control_arm && !apb_reset) begin
+      if (command && control_arm && !apb_reset) begin
         fired <= 1'b0;
       end else if (|lane_fire) begin
         fired <= 1'b1;
