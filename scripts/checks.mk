@@ -69,3 +69,62 @@ test-bench-figures: bench-figures
 	  --log switch=$(CASES)/bench_few_switches.switch.log,^FAIL  switches )
 	$(call must_fail,bench_latency,python3 scripts/bench_figures.py \
 	  --log switch=$(CASES)/bench_latency.switch.log,^FAIL  latency_s0_func_lo)
+
+# Registers change only at their own clock's edge while their own reset is released, and a
+# crossing's held word only while its loop is idle, with each reset asserted alone in
+# traffic (Verilator). RESET_CROSSING_ROOT names another tree, whose design.json gives the RTL.
+.PHONY: reset-crossing test-reset-crossing
+
+RESET_CROSSING_ROOT ?= .
+RESET_CROSSING_BUILD ?= $(CHECKS_BUILD)/reset_crossing
+RESET_CROSSING_SEED ?= 1
+RESET_CROSSING_ROUNDS ?= 30
+RESET_CROSSING_SECONDS ?= 300
+RESET_CROSSING_JOBS ?= 4
+RESET_CROSSING_FILES = $(shell python3 -c \
+	"import json; print(' '.join(json.load(open('$(RESET_CROSSING_ROOT)/design.json'))['files']))")
+RESET_CROSSING_RTL = $(addprefix $(RESET_CROSSING_ROOT)/,$(RESET_CROSSING_FILES))
+KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+reset-crossing:
+	@mkdir -p $(RESET_CROSSING_BUILD)
+	@test -n "$(RESET_CROSSING_RTL)" || { echo "FAIL  reset_crossing  no RTL in $(RESET_CROSSING_ROOT)/design.json"; exit 1; }
+	@# run-time copies of the kit's SRAM models with their access messages off
+	@for name in $(SRAMS); do \
+	  sed 's/^\( *parameter VERBOSE *= *\)1/\10/' $(SRAM_KIT)/verilog/$$name.v > $(RESET_CROSSING_BUILD)/$$name.v; \
+	  grep -q '^ *parameter VERBOSE *= *0' $(RESET_CROSSING_BUILD)/$$name.v || \
+	    { echo "FAIL  reset_crossing  $$name has no VERBOSE parameter to turn off"; exit 1; }; \
+	done
+	verilator --binary --timing -j $(RESET_CROSSING_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -DFUNCTIONAL -DUNIT_DELAY= --top-module reset_crossing_tb --Mdir $(RESET_CROSSING_BUILD)/obj \
+	  $(RESET_CROSSING_RTL) tb/lpc_tb_pkg.sv tests/reset_crossing_tb.sv $(SRAMS:%=$(RESET_CROSSING_BUILD)/%.v) \
+	  $(KIT_CELLS)/primitives.v $(KIT_CELLS)/sky130_fd_sc_hd.v > $(RESET_CROSSING_BUILD)/build.log 2>&1 || \
+	  { grep '%Error' $(RESET_CROSSING_BUILD)/build.log | head -n 20; \
+	    echo "FAIL  reset_crossing  the testbench did not build ($(RESET_CROSSING_BUILD)/build.log)"; exit 1; }
+	@status=0; \
+	timeout $(RESET_CROSSING_SECONDS) $(RESET_CROSSING_BUILD)/obj/Vreset_crossing_tb +seed=$(RESET_CROSSING_SEED) \
+	  +rounds=$(RESET_CROSSING_ROUNDS) > $(RESET_CROSSING_BUILD)/run.log 2>&1 || status=$$?; \
+	cat $(RESET_CROSSING_BUILD)/run.log; \
+	if [ $$status -eq 124 ]; then echo "FAIL  reset_crossing  no verdict within $(RESET_CROSSING_SECONDS) s"; exit 1; fi; \
+	if [ $$status -eq 0 ] && grep -q '^PASS  reset_crossing ' $(RESET_CROSSING_BUILD)/run.log; then exit 0; fi; \
+	grep -q '^FAIL  reset_crossing ' $(RESET_CROSSING_BUILD)/run.log || \
+	  echo "FAIL  reset_crossing  the run ended with status $$status and no verdict"; \
+	exit 1
+
+# The check must fail on a copy of the RTL in which S0 is cleared by the rx reset pin again
+# and the rx write side by the core reset, and name both.
+RESET_CROSSING_CASE := $(CASES)/reset_crossing_planted
+test-reset-crossing:
+	@mkdir -p $(CASES)
+	rm -rf $(RESET_CROSSING_CASE)/rtl
+	mkdir -p $(RESET_CROSSING_CASE)
+	cp $(RESET_CROSSING_ROOT)/design.json $(RESET_CROSSING_CASE)/
+	tar -c -C $(RESET_CROSSING_ROOT) $(RESET_CROSSING_FILES) | tar -x -C $(RESET_CROSSING_CASE)
+	sed -f tests/cases/reset_crossing_planted.sed $(RESET_CROSSING_ROOT)/rtl/lpc_rx_fifo.sv > $(RESET_CROSSING_CASE)/rtl/lpc_rx_fifo.sv
+	@changed=$$(diff $(RESET_CROSSING_ROOT)/rtl/lpc_rx_fifo.sv $(RESET_CROSSING_CASE)/rtl/lpc_rx_fifo.sv | grep -c '^>' || true); \
+	if [ "$$changed" -ne 4 ]; then \
+	  echo "tests/cases/reset_crossing_planted.sed changed $$changed lines of rtl/lpc_rx_fifo.sv, not 4" >&2; exit 1; fi
+	$(call must_fail,reset_crossing_planted,$(MAKE) --no-print-directory reset-crossing \
+	  RESET_CROSSING_ROOT=$(RESET_CROSSING_CASE) RESET_CROSSING_BUILD=$(RESET_CROSSING_CASE)/build,^FAIL  dut.u_fifo_i.s0_data .*at the fall of rxrst_i_n)
+	grep -q '^FAIL  dut.u_fifo_[it].write_pointer .*at the fall of rst_n' $(CASES)/reset_crossing_planted.log || \
+	  { echo "reset_crossing_planted: the rx write side cleared by rst_n was not named" >&2; exit 1; }

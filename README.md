@@ -135,6 +135,12 @@ database.
   for 300 cycles, traffic that no legal frame produces (runs/tests.rst).
 - The `table` run starts from random SRAM contents only in sign-off's gate simulation,
   not on the RTL (runs/tests.rst).
+- `make reset-crossing` fails on the present RTL. The fall of `rxrst_i_n` or `rxrst_t_n`
+  clears its FIFO's S0 register, read pointers, flush toggle and write pointer
+  synchronizer between core edges, the fall of `presetn` moves `apb_reset` between core
+  edges, and the fall of `rst_n` moves `core_in_reset` and `core_seen_ready` between pclk
+  edges. The held words of the drop-count, configuration, command and answer crossings
+  also change while their loops are in flight.
 
 ## Layout of the repository
 
@@ -195,8 +201,12 @@ parasitics, as `make signoff` runs it on the final database; it also fails on a 
 trunk without its rule, with default-width met3 and met4 wires or with a pin off its wire;
 `make test-clock-rule` and `make test-trunk-opens` are its failure tests), `make scan-shift` (a pattern through every chain of a gate-level
 netlist), `make reset-check` (a four-state Icarus simulation in which no control
-output is unknown after reset), `make bench-figures` (latency and clock switching
-from the testbench's own runs) and `make eco-irq-spares` (the spares that the trigger
+output is unknown after reset), `make reset-crossing` (a Verilator testbench that
+asserts each reset alone 30 times at random points of the other clocks' cycles, in
+traffic, and fails when a register changes away from its own clock's edge while its own
+reset is released, or when a bus synchronizer's held word changes while its loop is in
+flight and the destination is neither in reset nor clearing), `make bench-figures`
+(latency and clock switching from the testbench's own runs) and `make eco-irq-spares` (the spares that the trigger
 interrupt's layout uses, exactly as listed and wired, and every other spare still tied). Each has a `test-` target that runs it on a bad input
 and passes only if it fails there. `make power-sources` writes sign-off's supply feed
 points (`signoff/power.toml`) from the floorplan. `make counts` gives the cell counts at
