@@ -44,7 +44,7 @@ finding. Results are in the README's table and in runs/.
    * - R6
      - Two APB writes 60 ns apart to one group in ``func_lo`` let the core take a half-changed word.
      - high
-     - The source side loads its own holding register only while its loop is idle; trigger stages take configuration only while disarmed.
+     - The source side loads its own holding register only while its loop is idle; trigger stages take configuration only while disarmed and at each arm.
      - ``apb``: back-to-back writes to one group in both modes at random phase
    * - R7
      - ``presetn`` alone reset the select, an APB register, and halved the core clock without a flush.

@@ -511,7 +511,10 @@ trigger fired on it, and each fire is counted.
 
 Stage configuration is taken from the APB registers while the trigger is disarmed and at
 each arm, so an arm while armed restarts at stage 0 with the configuration and
-``TRIG_CTRL`` fields written before it.
+``TRIG_CTRL`` fields written before it. Lanes that reach the sequencer before the arm
+takes effect are still taken by the running sequence. A fire there is set on
+``cap_trigger`` and counted, but it comes before the arm, so it does not show in
+``STATUS`` bit 2 and does not set ``STATUS.trigger_pending``.
 
 Event queue
 -----------
