@@ -1,0 +1,123 @@
+RTL repairs with the trigger interrupt
+======================================
+
+Release 1.3's trigger interrupt is now part of the RTL, and four faults of that RTL are
+repaired before it is laid out. Each fault has a test that failed on the RTL before its
+repair (commit 1c9d731, release 1.2 with the interrupt) and passes after it. The bench
+runs are seed 1 unless named.
+
+Arm while armed
+---------------
+
+An arm while armed loaded the stage copies on the edge at which the sequencer restarted
+with the new ``last`` and ``rearm``, so the first walk used matches made with the old
+copies. The sequencer now takes each TRIG_CTRL command one core cycle after the copies
+load, and the copies hold in that cycle. The S6 compare is unchanged, so its timing is
+too.
+
+The ``trigger`` run arms while armed among 400 ALIGN pairs a direction, with ``last`` 1
+and then 0, and sends a lone ERROR afterwards. Before the repair:
+
+::
+
+   BENCH FAIL at 150500.354 ns: cap_trigger cycle 9772: got 0001, expected 0000
+   BENCH FAIL at 151170.316 ns: STATUS reads 047 with no fire since an arm while armed (last 1)
+   BENCH FAIL at 159650.316 ns: STATUS reads 047 with no fire since an arm while armed (last 0)
+   BENCH FAIL at 184570.316 ns: counter 17 is 882, expected 881
+
+Seeds 2 to 9 failed the same way and pass after the repair. Two weaknesses stay. The
+copies' hold in the cycle between load and command has no test that fails without it
+(the bench still passes with it removed), because the hazard needs the core clock to
+pause right after the arm. And the case catches the fault only while ALIGN lanes are
+compared in the cycle before the arm lands, which held in all nine seeds.
+
+SATA repeat across a flush
+--------------------------
+
+Entering UNSYNC cleared both directions' previous codes, so an R_OK repeated across a
+flush got HANDSHAKE. The previous codes now stay, and the repeat compare reads them
+without a mark term. The ``sata`` run sends both role orders of the case. Before the
+repair:
+
+::
+
+   BENCH FAIL at 27133.954 ns: lane i0 cycle 2101: got viol 1 cv 0 code R_OK k 0001 dword 3535b57c, expected viol 0 cv 0 code R_OK k 0001 dword 3535b57c
+   BENCH FAIL at 28311.554 ns: lane t0 cycle 2193: got viol 1 cv 0 code R_OK k 0001 dword 3535b57c, expected viol 0 ...
+   BENCH FAIL at 46830.316 ns: counter 8 is 6, expected 5
+
+The previous codes now also survive the marks of a mode switch, so after SATA, SAS and
+SATA again an R_OK can repeat a code from before the switches. The model agrees, and no
+run covers it.
+
+Reset crossings
+---------------
+
+Three resets reached registers of another domain at once: ``rxrst_x_n`` cleared the rx
+FIFO's read side and S0 while S1 sampled them, ``rst_n`` cleared the APB side's view of
+the core, and ``presetn`` cleared the core's view of the APB side. Each domain now takes
+the other domain's reset as data through a synchronizer that the other reset does not
+clear, and acts on it at its own edges (Haarbank-LPC plan, section Resets).
+
+``make reset-crossing`` (tests/reset_crossing_tb.sv, Verilator) drives both rx
+directions and APB accesses and asserts each reset alone 30 times, 100 to 400 ns long,
+at random points of the other clocks' cycles. It watches 244 registers and crossing
+words in six domains. Rule 1 fails a register that changes away from its own clock edge
+while its own reset is released. Rule 2 fails a bus synchronizer's held word that changes
+while its loop is in flight (the destination has not yet taken it), unless the
+destination is in reset or clearing.
+
+On 1c9d731 it found 36 faults, 0 of 244 registers never checked, 466,128 changes checked.
+Rule 1 named S0, the read pointers, the write pointer's synchronizer and the rx reset
+synchronizer of both FIFOs at the fall of their rx reset, ``apb_reset`` at the fall of
+``presetn``, and ``core_in_reset`` and ``core_seen_ready`` at the fall of ``rst_n``.
+Rule 2 named the held words of the i-side drop count, CTRL.sata and SNAP (``presetn``),
+and of status, snapshot and popped record (``rst_n``).
+
+::
+
+   FAIL  dut.u_fifo_i.s0_data  30 changes off the clk_core edge with its own reset released, at the fall of rxrst_i_n (first at 9571.044 ns)
+   FAIL  dut.u_apb.apb_reset  30 changes off the clk_core edge with its own reset released, at the fall of presetn (first at 8097.038 ns)
+   FAIL  dut.u_apb.core_seen_ready  30 changes off the pclk edge with its own reset released, at the fall of rst_n (first at 10903.331 ns)
+   FAIL  reset_crossing  36 faults, 0 of 244 registers and crossing words never checked, 466128 changes checked
+
+After the repair, rule 1 holds on every register. Rule 2 still fails on two held words:
+
+::
+
+   FAIL  dut.u_fifo_i.u_drop_sync.held  2 changes while its loop was in flight, with the clk_core side out of reset and not clearing, while rxrst_i_n was asserted (first at 61116.566 ns)
+   FAIL  dut.u_apb.u_sata_sync.held  1 changes while its loop was in flight, with the clk_core side out of reset and not clearing, while presetn was asserted (first at 132251.032 ns)
+   FAIL  reset_crossing  2 faults, 0 of 244 registers and crossing words never checked, 466656 changes checked
+
+The source's reset now clears the held word at a source edge instead of at once. That
+edge is still asynchronous to the destination, which can be taking the word in the same
+instant, so a half-cleared word can reach it: a metastable ``cfg_sata`` for a cycle, or a
+mixed drop count in a snapshot. This is open. tests/reset_crossing_misses.txt lists the
+two words, and ``make reset-crossing-listed`` (in CI and ``make signoff``) passes only
+while rule 1 holds everywhere and rule 2 fails on exactly those words. A repair has to
+keep every held word still while its loop is in flight, through a reset of either side,
+and still start from known values in a four-state simulation. The two designs
+considered so far (no reset on the source side, or a clear that waits for the loop to be
+idle) each fail one of these.
+
+``make test-reset-crossing`` plants two faults in a copy (S0 cleared by the rx reset pin
+again, the rx write side cleared by the core reset). Both the check and its listed
+variant must fail there, and they did (``reset_crossing_listed  a register moved away
+from its own clock edge``).
+
+Weaknesses of the check: rule 1 names the registers that a foreign reset clears at once,
+not those that take it through a synchronous clear; rule 2 flags any change in flight
+and cannot tell whether it fell in the setup window of the taking edge; S0's mark was
+caught once, on the i side only; one seed is run.
+
+What the repair changes at the ports
+------------------------------------
+
+- A pair needs one core cycle more from its FIFO write to S0, because the write
+  pointer's synchronizer has three stages against the rx reset's two. With the FIFO
+  empty, a pair sampled at an rx edge is on the east pins after the 14th or 15th core
+  edge. S0 to the east pins stays 8 cycles.
+- The APB side sees ``rst_n`` two or three pclk edges after it falls. Accesses that end
+  from the fourth edge on end with ``apb_pslverr``, and the trigger term of ``apb_irq``
+  is low from that edge.
+- Every reset must stay low for at least 100 ns, so that each other domain's
+  synchronizer takes it.

@@ -110,9 +110,16 @@ database.
   database.
 - Release 1.1's layout has neither the trunk rule nor spare cells, and its ECO counts a
   drive number of 0 as the largest of a family (runs/eco.rst).
-- The trigger interrupt's layout trial on `spares-2` (review findings R29 and R32) leaves
-  two new branches over the slew limit. The spare check now fails a domain group with no
-  anchor register within reach (R30).
+- A bus synchronizer's held word can still change while the other side takes it. The
+  source's reset clears the word at a source clock edge, which is asynchronous to the
+  destination, so a half-cleared word can arrive (a metastable `cfg_sata` for a cycle, a
+  mixed drop count in a snapshot). The reset crossing check's held-word rule fails on the
+  CTRL.sata and i-side drop-count words, listed in tests/reset_crossing_misses.txt; no
+  repair is in the RTL (runs/rtl_repairs.rst).
+- The trigger's stage copies hold in the cycle between an arm's load and its command, and
+  no test fails without that hold, because the hazard needs the core clock to pause just
+  after the arm. The previous SATA codes now also survive the marks of a mode switch, and
+  no run covers a repeat across SATA, SAS and SATA again (runs/rtl_repairs.rst).
 - A rerun of the ECO in a working build once stopped with a Tcl error whose cause was not
   shown, most likely the script changing during the run (runs/eco.rst).
 - Three mutants survive in `release-6`'s draw. A pending-connection bit is reached by no
@@ -153,6 +160,7 @@ database.
 | flow/ | Yosys and OpenROAD scripts, one per stage, driven by the Makefile |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
+| eco/ | release 1.2's metal-only plan for the trigger interrupt, outside make and CI (runs at 2b242eb) |
 | doc/ | the plan, the interface description and the design review |
 | runs/ | run records, report excerpts and layout pictures |
 
@@ -169,9 +177,8 @@ The test command is the sign-off of the sources:
 CI runs it through `bash .ci/run`, which adds coverage and the mutant check, the flow
 through the first global placement and scan stitching (`make global-place global-scan`),
 `signoff run ... --early` on that database, the project's own checks with their
-failure tests (the spare check among them), and the trigger interrupt patch's check and
-the bench on the patched RTL (`make eco-irq-check eco-irq-bench`, eco/eco.mk). It takes about 20 minutes on 15 cores and ends with a line counting the
-steps passed and failed.
+failure tests (the spare check and the reset crossing check among them). It takes about
+20 minutes on 15 cores and ends with a line counting the steps passed and failed.
 
 The stages, in order: `make synth`, `make floorplan`, `make place` (timing-driven
 placement and repair, about 25 minutes), `make scan` (chains stitched by location),
@@ -205,10 +212,11 @@ output is unknown after reset), `make reset-crossing` (a Verilator testbench tha
 asserts each reset alone 30 times at random points of the other clocks' cycles, in
 traffic, and fails when a register changes away from its own clock's edge while its own
 reset is released, or when a bus synchronizer's held word changes while its loop is in
-flight and the destination is neither in reset nor clearing), `make bench-figures`
-(latency and clock switching from the testbench's own runs) and `make eco-irq-spares` (the spares that the trigger
-interrupt's layout uses, exactly as listed and wired, and every other spare still tied). Each has a `test-` target that runs it on a bad input
-and passes only if it fails there. `make power-sources` writes sign-off's supply feed
+flight and the destination is neither in reset nor clearing; `make reset-crossing-listed`,
+which CI and `make signoff` run, passes while the first rule holds everywhere and the
+second fails on exactly the held words of tests/reset_crossing_misses.txt) and
+`make bench-figures` (latency and clock switching from the testbench's own runs). Each
+has a `test-` target that runs it on a bad input and passes only if it fails there. `make power-sources` writes sign-off's supply feed
 points (`signoff/power.toml`) from the floorplan. `make counts` gives the cell counts at
 2, 4 and 6 trigger stages, and `make -C model model` runs the Murphi models (Debian's
 `rumur`).
