@@ -821,10 +821,12 @@ step_done {detailed_route}
 
 # Rerouted long nets can break antenna rules again. Their diodes keep the tie cells'
 # padding, which the detailed placer inside repair_antennas takes from this session.
+# One repair iteration a round: on a detailed route the repair's own further iterations
+# route the diodes' nets globally, and that route can stop at GRT-0232 on congestion.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
     route_or_restart {*}$route_args
     incr rounds
     step_done "antenna round $rounds"
