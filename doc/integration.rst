@@ -760,8 +760,8 @@ that domain's scan chain through ``SCD`` and ``SCE``, so the chain file and the 
 patterns change with the fix. A new input wire that breaks the antenna rule takes one of
 the group's diodes, because a metal-only change cannot add a cell. The base layers, the
 grid on met5 and the ports stay as they are, so the abstract's outline and pin shapes do
-not change. The trigger interrupt of release 1.3 is planned as such a fix
-(Haarbank-LPC trigger interrupt ECO).
+not change. Release 1.3's trigger interrupt was first planned as such a fix; it is now
+part of release 1.3's RTL and is laid out with it.
 
 The plan gives every logic cell a group centre within 150 um (Manhattan), and
 ``make spares`` checks that on the placed database: there the farthest of 53,387 logic

@@ -10,11 +10,16 @@ sky130hd at 78.125 MHz, with six SRAM macros.
 
 ![routed layout of release 1.2](runs/spares5.png)
 
-**Status: release 1.2, signed off.** Release 1.2 is commit e201feb. Its run `release-6`,
-one uninterrupted `make signoff` from a clean checkout, gave SIGNOFF PASS for
-`haarbank_lpc` in `func_hi`, `func_lo` and `scan_shift`, and every own check passed on its
-final database, which holds 1,063 spare cells and the clock trees' trunk rule
-(runs/release_1_2.rst).
+**Status: release 1.2 is signed off; the RTL on main is not yet laid out and signed
+off.** Release 1.2 is commit e201feb. Its run `release-6`, one uninterrupted
+`make signoff` from a clean checkout, gave SIGNOFF PASS for `haarbank_lpc` in `func_hi`,
+`func_lo` and `scan_shift`, and every own check passed on its final database
+(runs/release_1_2.rst). Main has release 1.3's RTL since then: the trigger interrupt,
+now part of the RTL instead of a metal-only change, and repairs of four faults (an arm
+while armed, the reset crossings of the rx FIFOs and of the APB side, and SATA repeats
+across a flush; runs/rtl_repairs.rst). Its bench, coverage, mutants and own checks pass.
+Its layout run `rel7` had reached the first ECO round when this session ended, and no
+sign-off of it exists (runs/rel7.rst). The figures below are release 1.2's.
 
 | release | commit | run | state |
 |---|---|---|---|
@@ -83,15 +88,31 @@ setup in `func_hi` gained 54 ps and the core clock's insertion grew by 0.22 ns, 
 it a sixth tree level that the tree builder made on the spares' placement
 (runs/trunk_rule.rst). Release 1.1 stays buildable from 35d23cc.
 
-Release 1.3's trigger interrupt is specified (doc/interface.rst, doc/eco_trigger_irq.rst)
-as a patch in eco/ for a metal-only ECO of release 1.2's layout. Its layout script
-(`make eco-irq-layout`) was tried on `spares-2`'s routed database (`irq-layout-1`): 27
-spares wired with no cell added or moved, 0 routing violations, antennas fixed with 3
-spare diodes, every path within its timing budget, and the scan chains shifting with the
-5 new flops. Two new branches exceed the slew limit (1.00 and 0.91 ns against 0.75 ns),
-which needs a change of the plan's spare cell table, and the placement check fails there
-on `spares-2`'s own diode against a tie cell. It has not been run on release 1.2's
-database.
+## Release 1.3 (in progress)
+
+Release 1.3 adds the trigger interrupt (doc/interface.rst, section Trigger interrupt) and
+repairs four faults of the RTL, each with a test that failed before its repair
+(runs/rtl_repairs.rst):
+
+- an arm while armed now starts with the configuration written before it, because the
+  sequencer takes the command one core cycle after the stage copies load (`trigger` run);
+- a marked pair keeps each direction's previous SATA code, so a repeat across a flush is
+  no verdict (`sata` run);
+- the rx FIFO's read side takes its rx reset through a synchronizer on the core clock, so
+  S0 and S1 change on the same edge; the write pointer's synchronizer has three stages,
+  which adds a core cycle between the FIFO write and S0;
+- the APB side takes the core's reset and readiness, and the core takes the APB reset,
+  through synchronizers that the other reset does not clear; the bus synchronizers clear
+  their held words at source edges.
+
+The last two are checked by `make reset-crossing` (runs/rtl_repairs.rst). The interface
+gives the new figures: every reset must stay low for at least 100 ns, the APB side
+answers `apb_pslverr` from the fourth pclk edge after `rst_n` falls, and a pair sampled at
+an rx edge reaches the east pins after the 14th or 15th core edge.
+
+The interrupt was first planned as a metal-only change of release 1.2's layout from its
+spare cells. The new layout does not need that plan, whose patch, scripts and
+configuration stay in eco/, outside make and CI, and run at commit 2b242eb (eco/README.rst).
 
 ## Open items and known weaknesses
 
@@ -131,6 +152,8 @@ database.
   `spares-5`'s draw of the same sources, and why the draws differ was not found.
   `release-3` counted the `counters` extra bench, which catches the counter carry, and
   `signoff-6` on the same sources did not; the cause was not found (runs/release_1_1.rst).
+  On release 1.3's RTL the draw catches 28 of 30 and 20 of 20; the two survivors are the
+  same pending-connection bit and `frame_type` reset, numbered 5 and 23 there.
 - The hand-off views are optimistic at the ports against sign-off: the plain SDCs by up to
   0.149 ns on inputs, the timing models (no OCV derate) by up to 0.609 ns on the APB
   inputs in `func_lo` (release 1.2; doc/integration.rst, port budgets).
