@@ -242,3 +242,39 @@ the release that needs it, and the row stays until a run covers it.
      - low
      - Six wrong rules are kept as planted faults of the design's configuration. The goals on cells added and moved belonged to the metal-only plan, which the new layout does not need.
      - Sign-off ``faults`` (each caught by the ``trigger`` run)
+
+Release 1.3 RTL
+---------------
+
+The RTL with the trigger interrupt had the four faults below, each found with a concrete
+case before its layout. R41 stays open in part: see its fix column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R39
+     - An arm while armed, written while stage 0 fires on passing ALIGN lanes, changes stage 0 to NOTIFY with last 1. A later lone ERROR fires, because the first walk after the arm used matches made with the old stage copies.
+     - high
+     - The sequencer takes each TRIG_CTRL command one core cycle after the stage copies load, and the copies hold in that cycle. The S6 compare is unchanged.
+     - ``trigger``: arm while armed among 400 ALIGN pairs, with last 1 and last 0, then a lone ERROR (no fire) and NOTIFY then ERROR (one fire)
+   * - R40
+     - ``rxrst_i_n`` alone, falling at an arbitrary point of the core cycle while S0 holds a pair, cleared S0 at once while S1 took it, so S1 could take part of a pair.
+     - high
+     - The read side takes its write side's reset through a synchronizer on the core clock and clears S0, the read pointers and the write pointer's synchronizer at core edges. That synchronizer has three stages, one more than the reset's.
+     - ``make reset-crossing``: 36 faults on the RTL before the repairs, none of this kind after; ``make test-reset-crossing`` plants the old clear again
+   * - R41
+     - ``rst_n`` falling in the setup window of a pclk edge reached ``apb_pslverr``, ``apb_prdata`` and the CTRL write enable through the APB side's readiness, so a write could end OKAY with no effect. ``presetn`` reached the trigger's ``last_stage`` bits one by one, so a NOTIFY alone could fire a two-stage sequence.
+     - high
+     - Each side takes the other side's reset through a synchronizer that the other reset does not clear. The bus synchronizers clear their held word at source edges. Open: a held word cleared at a source edge can still change while the destination takes it.
+     - ``make reset-crossing``: rule 1 holds on all 244 watched registers; the held-word rule fails on the CTRL.sata and i-side drop-count words (listed misses, ``make reset-crossing-listed``)
+   * - R42
+     - In SATA, an R_OK repeated across a flush of the other direction got HANDSHAKE, because entering UNSYNC cleared both directions' previous codes.
+     - medium
+     - A marked pair keeps each direction's previous code.
+     - ``sata``: both role orders of the case
