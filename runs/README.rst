@@ -447,6 +447,24 @@ the stage was not reached, so the figure does not exist yet.
      - n/r
      - 0
      - no cell added or moved; 28 spares and 5 spare diodes used
+   * - ``reset-crossing-1``
+     - 1c9d731 and e9bfc74 (tests/reset_crossing_tb.sv)
+     - reset crossing check on the RTL before and after the repairs
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 36 faults before; after: rule 1 clean on 244 registers, 2 held words still changing in flight (runs/rtl_repairs.rst)
+   * - ``rel7``
+     - e9bfc74, continued at 0cb21d8, ``make signoff`` from a clean checkout, 8 threads
+     - ECO round 3 (session ended); no sign-off
+     - -0.696 (round 1's result on sign-off's extraction)
+     - -23.9
+     - n/r
+     - 0
+     - 0 router violations after each route step
+     - release 1.3's RTL, 45,507 cells; runs/rel7.rst
 
 How the closed layout came to its release: ``eco-4`` is ``release-1``'s clean-checkout
 build of 11c3948 continued at 99f4708 and b4dc210, which reused the stages up to the
@@ -460,7 +478,7 @@ passed, but its own checks had not finished when the session ended, and a contin
 does not count as a release record. ``release-3`` then rebuilt the same database in one
 run and is the record of release 1.1.
 
-Records: ``release_1_1.rst`` (the release 1.1 run), ``release_1_2.rst`` (the release 1.2 run), ``trunk_rule.rst`` (the trunk rule,
+Records: ``release_1_1.rst`` (the release 1.1 run), ``release_1_2.rst`` (the release 1.2 run), ``rtl_repairs.rst`` (release 1.3's RTL repairs and the reset crossing check), ``rel7.rst`` (the first layout of release 1.3's RTL), ``trunk_rule.rst`` (the trunk rule,
 the timed mux enables and the ECO's sizing on the way to release 1.2), ``synth_count.rst`` (cell counts and the stage count), ``place.rst`` (the
 placed design against the 5% criterion), ``cts_trial.rst`` (the first clock trees and
 their insertion delay), ``grt_trial.rst`` (the first global route and why antenna repair
@@ -469,7 +487,7 @@ own clock trees, routing and the first full sign-off run), ``closure.rst`` (the
 closure pass, ``synth-2`` to ``signoff-2``), ``cts_redesign.rst`` (the clock trees),
 ``eco_trial.rst`` (the first timing ECO trial), ``eco.rst`` (the ECO stage on route-2 and
 the release run), ``tests.rst`` and ``switching.rst``. The picture of ``place-2`` is
-``place.png``, that of release 1.1's final layout (``release-3``'s GDS, the same as ``eco-4``'s) ``route.png``, and that of release 1.2's (``spares-5`` and ``release-6``) ``spares5.png``.
+``place.png``, that of release 1.1's final layout (``release-3``'s GDS, the same as ``eco-4``'s) ``route.png``, that of release 1.2's (``spares-5`` and ``release-6``) ``spares5.png``, and the placement of ``rel7``'s detailed route ``rel7_route_place.png``.
 The trigger interrupt's layout trials ``irq-layout-1`` and ``irq-layout-2`` are recorded
 in the document "Haarbank-LPC trigger interrupt ECO", section Trial on spares-2, and
 ``irq-layout-3`` in its section Slew fix on spares-2. No ``irq-layout-4`` was run, because
