@@ -458,9 +458,9 @@ the stage was not reached, so the figure does not exist yet.
      - 36 faults before; after: rule 1 clean on 244 registers, 2 held words still changing in flight (runs/rtl_repairs.rst)
    * - ``rel7``
      - e9bfc74, continued at 0cb21d8, ``make signoff`` from a clean checkout, 8 threads
-     - ECO round 3 (session ended); no sign-off
-     - -0.696 (round 1's result on sign-off's extraction)
-     - -23.9
+     - ECO round 3, stopped (rounds diverging); no sign-off
+     - -1.430 (round 2's result on sign-off's extraction; -0.696 after round 1)
+     - -45.5
      - n/r
      - 0
      - 0 router violations after each route step

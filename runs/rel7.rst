@@ -78,12 +78,18 @@ ECO rounds 2 and 3
      - starts 1 and 2 stopped at DRT-1231, start 3 routed with 0 violations, one antenna
        round left none; written at 11:35
    * - round 3
-     - ROUND3
+     - on sign-off's extraction of round 2's database, ``func_hi`` setup -1.430 ns (TNS
+       -45.5 ns) and 45 pins over a slew or load limit. The run was stopped at 11:51 in the
+       round's sessions, because the rounds were moving away from closure
 
-Round 1's sessions expected +0.072 ns on their own estimate of the new wires, and
-sign-off's extraction of the routed result gave -0.696 ns, the same pattern as release
-1.2's rounds (runs/release_1_2.rst), where the third round closed. Whether it closes here
-was not known when the session ended.
+Each round closes setup on its own estimate of the new wires (+0.072 and +0.063 ns), and
+sign-off's extraction of its routed result is worse each time: -0.696 ns after round 1
+and -1.430 ns after round 2. In release 1.2 the third round closed from -0.268 ns
+(runs/release_1_2.rst). The cause was not found. One candidate is the route step's
+workaround for trunk opens, which lays every clock trunk again and rips up about 1,900
+other nets a round (runs/trunk_rule.rst), so that each round moves far more wires than
+it sized for. The next step is to compare the worst paths of rounds 2 and 3 with their
+routes before and after, not to run more rounds.
 
 Not reached: fill and the final database, the GDS, the views, sign-off and the own
 checks on the final database, and the layout picture of the final GDS. The next layout of

@@ -18,8 +18,9 @@ off.** Release 1.2 is commit e201feb. Its run `release-6`, one uninterrupted
 now part of the RTL instead of a metal-only change, and repairs of four faults (an arm
 while armed, the reset crossings of the rx FIFOs and of the APB side, and SATA repeats
 across a flush; runs/rtl_repairs.rst). Its bench, coverage, mutants and own checks pass.
-Its layout run `rel7` had reached the third ECO round when this session ended, and no
-sign-off of it exists (runs/rel7.rst). The figures below are release 1.2's.
+Its layout run `rel7` was stopped in the third ECO round because the rounds moved away
+from closure, and no sign-off of it exists (runs/rel7.rst). The figures below are
+release 1.2's.
 
 | release | commit | run | state |
 |---|---|---|---|
@@ -116,10 +117,11 @@ configuration stay in eco/, outside make and CI, and run at commit 2b242eb (eco/
 
 ## Open items and known weaknesses
 
-- Release 1.3's RTL has no signed-off layout. Run `rel7` reached the third ECO round;
-  on sign-off's extraction its first round's result had `func_hi` setup -0.696 ns and 70
-  pins over a slew or load limit, and its second round ended at +0.063 ns on the ECO's
-  own estimate (runs/rel7.rst). A release run from a clean checkout is still to be made.
+- Release 1.3's RTL has no signed-off layout. In run `rel7` each ECO round closed setup
+  on its own estimate, and sign-off's extraction of its routed result was worse each
+  time: `func_hi` -0.696 ns with 70 slew or load pins after round 1, -1.430 ns with 45
+  after round 2. The run was stopped, and the cause was not found (runs/rel7.rst). A
+  release run from a clean checkout is still to be made.
 
 - The detailed router can leave a ruled trunk open without a violation where it reroutes
   part of it. The ECO's route step works round this by laying every trunk again, which
