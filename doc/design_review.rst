@@ -211,7 +211,7 @@ the release that needs it, and the row stays until a run covers it.
      - One tie cell a group: taking one spare flop meant rewiring the tie nets of all 30 other spares of the group, which the metal-only recipe reroutes.
      - low
      - Every spare flop has a tie cell of its own, and an ECO sets dont_touch again on what stays tied.
-     - ``make spares`` (every input on a tie of its own group); ``irq-layout-2`` took 27 spares off their ties and ``make eco-irq-spares`` found every other spare still tied, failing on a used spare left on its tie in ``make test-eco-irq-spares``
+     - ``make spares`` (every input on a tie of its own group); ``irq-layout-2`` took 27 spares off their ties and ``make eco-irq-spares`` found every other spare still tied, failing on a used spare left on its tie in ``make test-eco-irq-spares`` (both in eco/eco.mk, run at 2b242eb)
    * - R33
      - The ECO's route step routes the rerouted trunks on guides made without the rule, and no ECO round had run with the rule kept.
      - low
