@@ -370,7 +370,7 @@ test-check-floorplan: $(PLACED_ODB)
 # Every result from a clean checkout, then the full sign-off and the project's own
 # checks on the final netlist. Every check runs, and the target fails if any failed.
 OWN_CHECKS := check-floorplan test-check-floorplan spares test-spares test-clock-report test-clock-rule test-trunk-opens \
-	reset-check test-reset-check reset-crossing-listed test-reset-crossing test-scan-shift bench-figures test-bench-figures
+	reset-check test-reset-check reset-crossing test-reset-crossing test-scan-shift bench-figures test-bench-figures
 SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
 signoff: $(BUILD)/6_final.gds views
 	status=0; \

@@ -247,7 +247,7 @@ Release 1.3 RTL
 ---------------
 
 The RTL with the trigger interrupt had the four faults below, each found with a concrete
-case before its layout. R41 stays open in part: see its fix column.
+case before its layout.
 
 .. list-table::
    :header-rows: 1
@@ -271,8 +271,8 @@ case before its layout. R41 stays open in part: see its fix column.
    * - R41
      - ``rst_n`` falling in the setup window of a pclk edge reached ``apb_pslverr``, ``apb_prdata`` and the CTRL write enable through the APB side's readiness, so a write could end OKAY with no effect. ``presetn`` reached the trigger's ``last_stage`` bits one by one, so a NOTIFY alone could fire a two-stage sequence.
      - high
-     - Each side takes the other side's reset through a synchronizer that the other reset does not clear. The bus synchronizers clear their held word at source edges. Open: a held word cleared at a source edge can still change while the destination takes it.
-     - ``make reset-crossing``: rule 1 holds on all 244 watched registers; the held-word rule fails on the CTRL.sata and i-side drop-count words (listed misses, ``make reset-crossing-listed``)
+     - Each side takes the other side's reset through a synchronizer that no reset clears. No reset changes a bus synchronizer's held word while its loop is in flight: the source's own reset leaves the loop alone, and the source clears its held word only while the destination is in reset. The answer sequences that cross with no copy clear only while their loop is idle.
+     - ``make reset-crossing``: both rules hold on all 236 watched registers and 12 held words (the held-word rule failed on the CTRL.sata and i-side drop-count words before); ``make test-reset-crossing`` plants a presetn clear of the APB side's held words again
    * - R42
      - In SATA, an R_OK repeated across a flush of the other direction got HANDSHAKE, because entering UNSYNC cleared both directions' previous codes.
      - medium

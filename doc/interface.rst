@@ -743,7 +743,7 @@ edges after the pin falls, and acts on it at its own edges.
    * - ``presetn``
      - APB registers return to their reset values, and those values cross to the core (CTRL.sata 0, trigger disarmed). The mode and the clock are unchanged and no pair is dropped. During the reset ``apb_pready`` is low. The first access after release is served normally. From release 1.3, ``CTRL.irq_trigger`` and ``STATUS.trigger_pending`` clear. The core keeps its fire status, which crosses back after the reset: a fire status that is set when ``presetn`` ends is not newly seen, and only a fire after a later arm can set the pending bit. A command still crossing when ``presetn`` falls may be lost. A pop may then take its record from the queue, and that record is lost with ``EVENT_LO`` and ``EVENT_HI``.
    * - ``rxrst_i_n`` or ``rxrst_t_n``
-     - The direction's write side ignores pairs (it is in reset and counts nothing) and its drop counter clears. The read side flushes. The first pair after release is marked. The other direction is untouched.
+     - The direction's write side ignores pairs (it is in reset and counts nothing) and its drop count clears. Counter 10 or 11 shows the cleared count one crossing loop later, once the direction's rx clock runs. The read side flushes. The first pair after release is marked. The other direction is untouched.
 
 An access in the first cycle after a reset ends: after ``presetn`` it is served, and
 reads ``CTRL.irq_trigger`` and ``STATUS.trigger_pending`` as 0; after

@@ -283,9 +283,16 @@ itself does not clear (``lpc_sync``), and acts on it at its own clock edges. The
 takes the core's reset and readiness this way, the core takes the APB reset, and each
 FIFO's read side takes its write side's reset. An asynchronous clear from a foreign reset would
 reach some bits of a register between two edges while its neighbours sample them, and
-the sampling register would take a mix. For the same reason the bus synchronizers clear
-their held word and request at source edges, and the words that cross with no copy (the
-popped record and the answer sequences) take no asynchronous reset.
+the sampling register would take a mix. For the same reason no reset changes a bus
+synchronizer's held word while its loop is in flight. The source's own reset leaves the
+loop alone: a loop in flight ends on its held word, and the source's reset value then
+crosses in a loop of its own. The source clears its held word and request only while the
+destination is in reset, as it sees that reset through a synchronizer that no reset
+clears, and this also starts every loop from known values at power up. The return
+synchronizer takes no reset, and the destination's reset clears only the destination.
+The words that cross with no copy (the snapshot, the popped record and their answer
+sequences) take no reset; after ``rst_n`` each answer sequence returns to 0 at a core
+edge at which its loop is idle.
 
 The rx FIFO needs one more step. The rx reset clears the write pointer at once, and the
 read side must stop before that cleared pointer reaches its read logic. The write

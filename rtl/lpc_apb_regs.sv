@@ -86,10 +86,11 @@ module lpc_apb_regs
     .rst_out_n (apb_rst_n)
   );
 
-  // Each side takes the other side's reset as data, through a synchronizer that the
-  // other reset does not clear, so that it acts at this side's clock edges only. The
-  // core's state on pclk takes no reset at all, because presetn alone leaves the core
-  // ready and the first access after it must be served.
+  // Each side takes the other side's reset as data, through a synchronizer that takes
+  // no reset at all, so that it acts at this side's clock edges only and shows the other
+  // side's state through this side's own reset too. The core's state on pclk must be
+  // right at once after presetn alone, because the first access after it is served, and
+  // the bus synchronizers' sources take the other side's reset from these outputs.
   lpc_sync #(
     .WIDTH (2)
   ) u_core_state_sync (
@@ -101,7 +102,7 @@ module lpc_apb_regs
 
   lpc_sync u_apb_reset_seen (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
+    .rst_n (1'b1),
     .d     (apb_rst_n),
     .q     (apb_released)
   );
@@ -387,13 +388,11 @@ module lpc_apb_regs
       .WIDTH (STAGE_BITS)
     ) u_stage_sync (
       .src_clk    (pclk),
-      .src_rst_n  (apb_rst_n),
       .src_clear  (core_in_reset),
       .src_data   ({trig_mask[k], trig_value[k]}),
       .src_busy   (stage_busy[k]),
       .dst_clk    (clk_core),
       .dst_rst_n  (rst_core_n),
-      .dst_clear  (apb_reset),
       .dst_data   (stage_core),
       .dst_update (stage_update_unused)
     );
@@ -409,13 +408,11 @@ module lpc_apb_regs
     .WIDTH (1)
   ) u_sata_sync (
     .src_clk    (pclk),
-    .src_rst_n  (apb_rst_n),
     .src_clear  (core_in_reset),
     .src_data   (ctrl_sata),
     .src_busy   (sata_busy),
     .dst_clk    (clk_core),
     .dst_rst_n  (rst_core_n),
-    .dst_clear  (apb_reset),
     .dst_data   (cfg_sata),
     .dst_update (sata_update_unused)
   );
@@ -438,13 +435,11 @@ module lpc_apb_regs
     .WIDTH (2)
   ) u_mode_sync (
     .src_clk    (pclk),
-    .src_rst_n  (apb_rst_n),
     .src_clear  (core_in_reset),
     .src_data   ({mode_written, mode_sequence}),
     .src_busy   (mode_busy),
     .dst_clk    (clk_core),
     .dst_rst_n  (rst_core_n),
-    .dst_clear  (apb_reset),
     .dst_data   (mode_word),
     .dst_update (mode_word_update)
   );
@@ -463,13 +458,11 @@ module lpc_apb_regs
     .WIDTH (1)
   ) u_snap_sync (
     .src_clk    (pclk),
-    .src_rst_n  (apb_rst_n),
     .src_clear  (core_in_reset),
     .src_data   (snap_sequence),
     .src_busy   (snap_busy),
     .dst_clk    (clk_core),
     .dst_rst_n  (rst_core_n),
-    .dst_clear  (apb_reset),
     .dst_data   (snap_word),
     .dst_update (snap_word_update)
   );
@@ -488,13 +481,11 @@ module lpc_apb_regs
     .WIDTH (1)
   ) u_pop_sync (
     .src_clk    (pclk),
-    .src_rst_n  (apb_rst_n),
     .src_clear  (core_in_reset),
     .src_data   (pop_sequence),
     .src_busy   (pop_busy),
     .dst_clk    (clk_core),
     .dst_rst_n  (rst_core_n),
-    .dst_clear  (apb_reset),
     .dst_data   (pop_word),
     .dst_update (pop_word_update)
   );
@@ -513,13 +504,11 @@ module lpc_apb_regs
     .WIDTH (6)
   ) u_trig_sync (
     .src_clk    (pclk),
-    .src_rst_n  (apb_rst_n),
     .src_clear  (core_in_reset),
     .src_data   ({trig_last, trig_rearm, trig_arm, trig_sequence}),
     .src_busy   (trig_busy),
     .dst_clk    (clk_core),
     .dst_rst_n  (rst_core_n),
-    .dst_clear  (apb_reset),
     .dst_data   (trig_word),
     .dst_update (trig_word_update)
   );
@@ -581,16 +570,32 @@ module lpc_apb_regs
     end
   end
 
-  // The answer sequences cross to pclk with no copy of their own, so rst_n clears them
-  // at a core edge and not at once.
-  always_ff @(posedge clk_core) begin
-    if (!rst_core_n || apb_reset) begin
-      answer_sequence <= '0;
+  // After rst_n the answer sequences restart from 0, as the APB side's command sequences
+  // do. The snapshot's and the popped record's sequences cross with no copy of their own,
+  // so each clears at a core edge at which its loop is idle, and never while the APB side
+  // may be taking it. The status loop holds its own copy. presetn clears all three while
+  // the APB side is in reset and takes nothing.
+  logic [2:0] answer_idle;
+  logic [2:0] sequence_restart;
+  logic       snapshot_idle;
+  logic       popped_idle;
+
+  assign answer_idle = {popped_idle, snapshot_idle, 1'b1};
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sequence_restart <= '1;
     end else begin
-      for (int c = 0; c < 3; c++) begin
-        if (answer_done[c] && outstanding[c]) begin
-          answer_sequence[c] <= !answer_sequence[c];
-        end
+      sequence_restart <= sequence_restart & ~answer_idle;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int c = 0; c < 3; c++) begin
+      if (apb_reset || (sequence_restart[c] && answer_idle[c])) begin
+        answer_sequence[c] <= 1'b0;
+      end else if (answer_done[c] && outstanding[c]) begin
+        answer_sequence[c] <= !answer_sequence[c];
       end
     end
   end
@@ -623,14 +628,12 @@ module lpc_apb_regs
     .WIDTH (5)
   ) u_status_sync (
     .src_clk    (clk_core),
-    .src_rst_n  (rst_core_n),
     .src_clear  (apb_reset),
     .src_data   ({mode_lo, trigger_fired && !arm_unreported, trigger_armed, nonempty, answer_sequence[0]}),
     .src_busy   (status_busy_unused),
     .src_idle   (status_idle),
     .dst_clk    (pclk),
     .dst_rst_n  (apb_rst_n),
-    .dst_clear  (core_in_reset),
     .dst_data   (status_seen),
     .dst_update (status_update)
   );
@@ -672,13 +675,12 @@ module lpc_apb_regs
     .HOLD_REGISTER (1'b0)
   ) u_snapshot_sync (
     .src_clk    (clk_core),
-    .src_rst_n  (rst_core_n),
     .src_clear  (apb_reset),
     .src_data   ({snapshot, answer_sequence[1]}),
     .src_busy   (snapshot_busy_unused),
+    .src_idle   (snapshot_idle),
     .dst_clk    (pclk),
     .dst_rst_n  (apb_rst_n),
-    .dst_clear  (core_in_reset),
     .dst_data   (snapshot_seen),
     .dst_update (snapshot_update_unused)
   );
@@ -688,13 +690,12 @@ module lpc_apb_regs
     .HOLD_REGISTER (1'b0)
   ) u_popped_sync (
     .src_clk    (clk_core),
-    .src_rst_n  (rst_core_n),
     .src_clear  (apb_reset),
     .src_data   ({pop_record, pop_valid, answer_sequence[2]}),
     .src_busy   (popped_busy_unused),
+    .src_idle   (popped_idle),
     .dst_clk    (pclk),
     .dst_rst_n  (apb_rst_n),
-    .dst_clear  (core_in_reset),
     .dst_data   (popped_seen),
     .dst_update (popped_update_unused)
   );

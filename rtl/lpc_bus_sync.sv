@@ -4,19 +4,23 @@
 // The destination never samples a changing word, because the held word only loads
 // while the loop is idle.
 //
-// The source's reset clears the held word and the request at source clock edges rather
-// than at once, because an asynchronous clear could change the held word while the
-// destination takes it. The source clock must run while its reset is low for the clear
-// to happen; until it does, a loop in flight finishes on the old word.
+// Neither side's reset touches the other side's loop state while that side may be taking
+// a word. The source's own reset leaves the loop alone: a loop in flight finishes on its
+// held word, and the source's reset value then crosses in a loop of its own. src_clear is
+// the destination's reset seen on the source clock, through a synchronizer that the
+// source's reset does not clear. It clears the held word and the request while the
+// destination is in reset and takes nothing, which also starts the loop from known
+// values at power up. The return synchronizer takes no reset, so that no reset makes a
+// loop in flight look idle. The destination's reset clears only the destination.
 //
 // HOLD_REGISTER = 0 is for wide words that the source already keeps stable while busy
 // (a snapshot): there is no second copy, and only bit 0, the sequence bit, is sensed.
+// Such a word must not change while the loop is busy, through the source's reset too.
 module lpc_bus_sync #(
   parameter int WIDTH = 32,
   parameter bit HOLD_REGISTER = 1'b1
 ) (
   input  logic             src_clk,
-  input  logic             src_rst_n,
   input  logic             src_clear,
   input  logic [WIDTH-1:0] src_data,
   output logic             src_busy,
@@ -24,7 +28,6 @@ module lpc_bus_sync #(
 
   input  logic             dst_clk,
   input  logic             dst_rst_n,
-  input  logic             dst_clear,
   output logic [WIDTH-1:0] dst_data,
   output logic             dst_update
 );
@@ -48,7 +51,7 @@ module lpc_bus_sync #(
       assign held = hold;
 
       always_ff @(posedge src_clk) begin
-        if (!src_rst_n || src_clear) begin
+        if (src_clear) begin
           hold <= '0;
         end else if (idle && changed) begin
           hold <= src_data;
@@ -61,7 +64,7 @@ module lpc_bus_sync #(
       assign held = src_data;
 
       always_ff @(posedge src_clk) begin
-        if (!src_rst_n || src_clear) begin
+        if (src_clear) begin
           sent_sequence <= 1'b0;
         end else if (idle && changed) begin
           sent_sequence <= src_data[0];
@@ -71,7 +74,7 @@ module lpc_bus_sync #(
   endgenerate
 
   always_ff @(posedge src_clk) begin
-    if (!src_rst_n || src_clear) begin
+    if (src_clear) begin
       request <= 1'b0;
     end else if (idle && changed) begin
       request <= ~request;
@@ -83,7 +86,7 @@ module lpc_bus_sync #(
 
   lpc_sync u_return_sync (
     .clk   (src_clk),
-    .rst_n (src_rst_n),
+    .rst_n (1'b1),
     .d     (acknowledge),
     .q     (returned)
   );
@@ -98,10 +101,6 @@ module lpc_bus_sync #(
 
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
-      acknowledge <= 1'b0;
-      dst_data    <= '0;
-      dst_update  <= 1'b0;
-    end else if (dst_clear) begin
       acknowledge <= 1'b0;
       dst_data    <= '0;
       dst_update  <= 1'b0;

@@ -45,6 +45,7 @@ module lpc_rx_fifo (
   logic                  write_valid;
   logic [PAIR_BITS-1:0]  write_pair;
   logic                  ready_seen;
+  logic                  loop_ready;
   logic                  ready_last;
   logic                  flush_seen;
   logic                  flush_last;
@@ -90,12 +91,23 @@ module lpc_rx_fifo (
   end
 
   // The core_ready synchronizer is reset from the pin and not from write_rst_n, so that
-  // the write logic sees the core's state on its first edge out of reset.
+  // the write logic sees the core's state on its first edge out of reset, and so that no
+  // pair is stored while the pin is low.
   lpc_sync u_ready_sync (
     .clk   (rxclk),
     .rst_n (rxrst_n),
     .d     (core_ready),
     .q     (ready_seen)
+  );
+
+  // The drop count's loop takes the core's state through a synchronizer of its own that
+  // no reset clears, so that it is cleared only while the core is not ready and never by
+  // this side's reset.
+  lpc_sync u_loop_ready_sync (
+    .clk   (rxclk),
+    .rst_n (1'b1),
+    .d     (core_ready),
+    .q     (loop_ready)
   );
 
   lpc_sync u_flush_sync (
@@ -170,20 +182,19 @@ module lpc_rx_fifo (
     assign entries[ENTRY_BITS*entry +: ENTRY_BITS] = stored;
   end
 
-  // drop count to the core, cleared on each side while the other side is in reset
+  // drop count to the core: its loop is cleared while the core is not ready, and the
+  // count that this side's reset clears crosses in a loop of its own
   lpc_bus_sync #(
     .WIDTH (32)
   ) u_drop_sync (
     .src_clk    (rxclk),
-    .src_rst_n  (write_rst_n),
-    .src_clear  (!ready_seen),
+    .src_clear  (!loop_ready),
     .src_data   (drops),
     // verilator lint_off PINCONNECTEMPTY
     .src_busy   (),
     // verilator lint_on PINCONNECTEMPTY
     .dst_clk    (clk),
     .dst_rst_n  (rst_n),
-    .dst_clear  (!rx_ready),
     .dst_data   (drop_count),
     // verilator lint_off PINCONNECTEMPTY
     .dst_update ()

@@ -88,21 +88,63 @@ After the repair, rule 1 holds on every register. Rule 2 still fails on two held
    FAIL  dut.u_apb.u_sata_sync.held  1 changes while its loop was in flight, with the clk_core side out of reset and not clearing, while presetn was asserted (first at 132251.032 ns)
    FAIL  reset_crossing  2 faults, 0 of 244 registers and crossing words never checked, 466656 changes checked
 
-The source's reset now clears the held word at a source edge instead of at once. That
+The source's reset then cleared the held word at a source edge instead of at once. That
 edge is still asynchronous to the destination, which can be taking the word in the same
-instant, so a half-cleared word can reach it: a metastable ``cfg_sata`` for a cycle, or a
-mixed drop count in a snapshot. This is open. tests/reset_crossing_misses.txt lists the
-two words, and ``make reset-crossing-listed`` (in CI and ``make signoff``) passes only
-while rule 1 holds everywhere and rule 2 fails on exactly those words. A repair has to
-keep every held word still while its loop is in flight, through a reset of either side,
-and still start from known values in a four-state simulation. The two designs
-considered so far (no reset on the source side, or a clear that waits for the loop to be
-idle) each fail one of these.
+instant, so a half-cleared word could reach it: a metastable ``cfg_sata`` for a cycle, or
+a mixed drop count in a snapshot. The two words were listed as misses until the held-word
+repair below.
 
-``make test-reset-crossing`` plants two faults in a copy (S0 cleared by the rx reset pin
-again, the rx write side cleared by the core reset). Both the check and its listed
-variant must fail there, and they did (``reset_crossing_listed  a register moved away
-from its own clock edge``).
+``make test-reset-crossing`` planted two faults in a copy (S0 cleared by the rx reset pin
+again, the rx write side cleared by the core reset). While the two words were listed,
+both the check and its listed variant failed there, as they had to
+(``reset_crossing_listed  a register moved away from its own clock edge``).
+
+Held words
+~~~~~~~~~~
+
+No reset now changes a bus synchronizer's held word while its loop is in flight
+(``lpc_bus_sync``):
+
+- The source's own reset leaves the loop alone. A loop in flight ends on its held word,
+  and the source's reset value then crosses in a loop of its own.
+- The source clears its held word and request only while the destination is in reset,
+  as it sees that reset through a synchronizer that no reset clears: the core's state on
+  pclk, the APB reset on the core clock (``u_apb_reset_seen`` lost its reset), and the
+  core's readiness on each rx clock (``u_loop_ready_sync``, new beside the write side's
+  own ``u_ready_sync``). This clear also starts every loop from known values at power up.
+- The return synchronizer takes no reset, so that no reset makes a loop in flight look
+  idle, and the destination no longer has a clear of its own: its reset clears only the
+  destination.
+- The snapshot's and the popped record's answer sequences, which cross with no copy,
+  return to 0 after ``rst_n`` only at a core edge at which their loop is idle.
+
+Two first tries failed the bench and were dropped. Acknowledging without taking the word
+while the destination cleared lost a word sent in the cycles between the source's release
+and the end of that clear. A ``u_ready_sync`` without reset let the write side store pairs
+while the rx reset pin was low, because its output also gates the FIFO's entry writes:
+the ``resets``, ``sata`` and ``tracker`` runs failed (``direction 0 marked pair 1050, but
+the first pair after rxrst was 1052``). The drop count's loop therefore has its own
+synchronizer.
+
+The interface now says that the drop count of an rx reset reaches counter 10 or 11 one
+loop later, once that rx clock runs.
+
+On the repaired RTL, ``make reset-crossing`` (seed 1) passes:
+
+::
+
+   PASS  reset_crossing  236 registers and 12 crossing words, 467801 changes checked, 2534 made while their own reset was asserted
+
+``make test-reset-crossing`` now plants a second fault: the APB side's held words also
+cleared at pclk edges while ``presetn`` is low, as before this repair. The check failed
+on it with one change, the same one that the listed miss had shown:
+
+::
+
+   FAIL  dut.u_apb.u_sata_sync.held  1 changes while its loop was in flight, with the clk_core side out of reset, while presetn was asserted (first at 132251.032 ns)
+
+That one change is all that seed 1 finds, so the held-word rule is a thin net: a loop is
+rarely in flight at the instant a reset falls.
 
 Weaknesses of the check: rule 1 names the registers that a foreign reset clears at once,
 not those that take it through a synchronous clear; rule 2 flags any change in flight

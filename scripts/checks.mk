@@ -73,7 +73,7 @@ test-bench-figures: bench-figures
 # Registers change only at their own clock's edge while their own reset is released, and a
 # crossing's held word only while its loop is idle, with each reset asserted alone in
 # traffic (Verilator). RESET_CROSSING_ROOT names another tree, whose design.json gives the RTL.
-.PHONY: reset-crossing reset-crossing-listed test-reset-crossing
+.PHONY: reset-crossing test-reset-crossing
 
 RESET_CROSSING_ROOT ?= .
 RESET_CROSSING_BUILD ?= $(CHECKS_BUILD)/reset_crossing
@@ -112,28 +112,10 @@ reset-crossing:
 	exit 1
 
 # The check must fail on a copy of the RTL in which S0 is cleared by the rx reset pin again
-# and the rx write side by the core reset, and name both.
+# and the rx write side by the core reset, and name both; and on a copy in which presetn
+# clears the APB side's held words, naming one of them.
 RESET_CROSSING_CASE := $(CASES)/reset_crossing_planted
-# The held-word rule still fails on the words in tests/reset_crossing_misses.txt (README,
-# open items). This passes only while every register keeps to its own edge and the
-# held-word rule fails on exactly those words, so a new fault and a mended one both stop it.
-RESET_CROSSING_MISSES := tests/reset_crossing_misses.txt
-reset-crossing-listed:
-	@mkdir -p $(RESET_CROSSING_BUILD)
-	@status=0; $(MAKE) --no-print-directory reset-crossing > $(RESET_CROSSING_BUILD)/listed.log 2>&1 || status=$$?; \
-	grep '^FAIL  \|^PASS  ' $(RESET_CROSSING_BUILD)/listed.log; \
-	grep '^FAIL  dut\.' $(RESET_CROSSING_BUILD)/listed.log | awk '{print $$2}' | sort -u > $(RESET_CROSSING_BUILD)/failed.txt; \
-	grep -v '^#' $(RESET_CROSSING_MISSES) | sort -u > $(RESET_CROSSING_BUILD)/listed.txt; \
-	if [ $$status -eq 0 ]; then \
-	  echo "FAIL  reset_crossing_listed  the check passed: take the mended words off $(RESET_CROSSING_MISSES)"; exit 1; fi; \
-	if ! grep -q '^FAIL  reset_crossing  [0-9]* faults, 0 of [0-9]* registers' $(RESET_CROSSING_BUILD)/listed.log; then \
-	  echo "FAIL  reset_crossing_listed  the check gave no fault count, or left registers unchecked"; exit 1; fi; \
-	if grep '^FAIL  dut\.' $(RESET_CROSSING_BUILD)/listed.log | grep -v 'while its loop was in flight'; then \
-	  echo "FAIL  reset_crossing_listed  a register moved away from its own clock edge"; exit 1; fi; \
-	if ! diff $(RESET_CROSSING_BUILD)/listed.txt $(RESET_CROSSING_BUILD)/failed.txt; then \
-	  echo "FAIL  reset_crossing_listed  the held words that fail differ from $(RESET_CROSSING_MISSES)"; exit 1; fi; \
-	echo "PASS  reset_crossing_listed  every register at its own edge; the held-word rule fails on exactly the $$(wc -l < $(RESET_CROSSING_BUILD)/listed.txt) listed words"
-
+RESET_CROSSING_HELD := $(CASES)/reset_crossing_held
 test-reset-crossing:
 	@mkdir -p $(CASES)
 	rm -rf $(RESET_CROSSING_CASE)/rtl
@@ -148,5 +130,13 @@ test-reset-crossing:
 	  RESET_CROSSING_ROOT=$(RESET_CROSSING_CASE) RESET_CROSSING_BUILD=$(RESET_CROSSING_CASE)/build,^FAIL  dut.u_fifo_i.s0_data .*at the fall of rxrst_i_n)
 	grep -q '^FAIL  dut.u_fifo_[it].write_pointer .*at the fall of rst_n' $(CASES)/reset_crossing_planted.log || \
 	  { echo "reset_crossing_planted: the rx write side cleared by rst_n was not named" >&2; exit 1; }
-	$(call must_fail,reset_crossing_listed_planted,$(MAKE) --no-print-directory reset-crossing-listed \
-	  RESET_CROSSING_ROOT=$(RESET_CROSSING_CASE) RESET_CROSSING_BUILD=$(RESET_CROSSING_CASE)/build,^FAIL  reset_crossing_listed  a register moved away)
+	rm -rf $(RESET_CROSSING_HELD)/rtl
+	mkdir -p $(RESET_CROSSING_HELD)
+	cp $(RESET_CROSSING_ROOT)/design.json $(RESET_CROSSING_HELD)/
+	tar -c -C $(RESET_CROSSING_ROOT) $(RESET_CROSSING_FILES) | tar -x -C $(RESET_CROSSING_HELD)
+	sed -f tests/cases/reset_crossing_held.sed $(RESET_CROSSING_ROOT)/rtl/lpc_apb_regs.sv > $(RESET_CROSSING_HELD)/rtl/lpc_apb_regs.sv
+	@changed=$$(diff $(RESET_CROSSING_ROOT)/rtl/lpc_apb_regs.sv $(RESET_CROSSING_HELD)/rtl/lpc_apb_regs.sv | grep -c '^>' || true); \
+	if [ "$$changed" -ne 6 ]; then \
+	  echo "tests/cases/reset_crossing_held.sed changed $$changed lines of rtl/lpc_apb_regs.sv, not 6" >&2; exit 1; fi
+	$(call must_fail,reset_crossing_held,$(MAKE) --no-print-directory reset-crossing \
+	  RESET_CROSSING_ROOT=$(RESET_CROSSING_HELD) RESET_CROSSING_BUILD=$(RESET_CROSSING_HELD)/build,^FAIL  dut.u_apb.u_.*sync.held .*while presetn was asserted)

@@ -24,8 +24,8 @@ reason = "the flush request is a level that the read side flips once for each fl
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tracker.u_context.ready"]
-to = ["u_fifo_*.u_ready_sync.stage1", "u_apb.u_core_state_sync.stage1"]
-reason = "core ready is a level, taken into each FIFO write side and into the APB side by a two-stage synchronizer (Haarbank-LPC plan, section Crossings)"
+to = ["u_fifo_*.u_ready_sync.stage1", "u_fifo_*.u_loop_ready_sync.stage1", "u_apb.u_core_state_sync.stage1"]
+reason = "core ready is a level, taken into each FIFO write side (for its writes, and for its drop count's loop) and into the APB side by two-stage synchronizers (Haarbank-LPC plan, section Crossings)"
 
 # bus synchronizers
 [[crossing]]

@@ -133,7 +133,7 @@ module reset_crossing_watch
 endmodule
 
 // The word that a bus synchronizer's destination takes: it changes only while the loop is
-// idle, or while the destination is in its own reset or already held in its clear.
+// idle, or while the destination is in its own reset.
 module reset_crossing_word
   import reset_crossing_pkg::*;
 #(
@@ -141,8 +141,7 @@ module reset_crossing_word
   parameter int    OWN_DOMAIN = 0
 ) (
   input logic [WIDEST-1:0] held,
-  input logic              in_flight,
-  input logic              clear
+  input logic              in_flight
 );
 
   longint  loads = 0;
@@ -150,15 +149,12 @@ module reset_crossing_word
   realtime first[CAUSES];
   realtime flight_start = -1.0;
   realtime flight_end = -1.0;
-  realtime clear_rose = -1.0;
-  realtime clear_fell = -1.0;
 
   initial
     foreach (changed[cause])
       changed[cause] = 0;
 
   logic              flight_last = 0;
-  logic              clear_last = 0;
   logic [WIDEST-1:0] last_held = '0;
 
   always @(in_flight)
@@ -170,28 +166,17 @@ module reset_crossing_word
         flight_end = $realtime;
     end
 
-  always @(clear)
-    if (clear != clear_last) begin
-      clear_last = clear;
-      if (clear)
-        clear_rose = $realtime;
-      else
-        clear_fell = $realtime;
-    end
-
   task automatic judge(realtime when);
     int cause;
     bit busy;
-    bit cleared;
     cause = cause_at(when);
     #0.001;
     busy = flight_start < when && (flight_end < flight_start || flight_end >= when);
-    cleared = clear_rose < when && (clear_last || clear_fell >= when);
     if (!busy) begin
       loads++;
       return;
     end
-    if (cleared || own_reset_low_at(OWN_DOMAIN, when)) begin
+    if (own_reset_low_at(OWN_DOMAIN, when)) begin
       excused++;
       return;
     end
@@ -214,7 +199,7 @@ module reset_crossing_word
     for (int cause = 0; cause < CAUSES; cause++)
       if (changed[cause] > 0) begin
         faults++;
-        $display("FAIL  %s  %0d changes while its loop was in flight, with the %s side out of reset and not clearing, %s (first at %0.3f ns)",
+        $display("FAIL  %s  %0d changes while its loop was in flight, with the %s side out of reset, %s (first at %0.3f ns)",
                  NAME, changed[cause], CLOCK_NAMES[OWN_DOMAIN], cause_text(cause), first[cause]);
       end
     if (loads == 0) begin
@@ -341,7 +326,7 @@ module reset_crossing_tb;
 
   `define CROSSING(LABEL, DESTINATION_DOMAIN, PATH) \
     reset_crossing_word #(.NAME(`"PATH.held`"), .OWN_DOMAIN(DESTINATION_DOMAIN)) \
-      word_``LABEL (.held(PATH.held), .in_flight(PATH.request != PATH.acknowledge), .clear(PATH.dst_clear));
+      word_``LABEL (.held(PATH.held), .in_flight(PATH.request != PATH.acknowledge));
 
   `define FIFO(LABEL, WRITE_DOMAIN, PATH) \
     `WATCH(LABEL``_s0_valid, CORE, PATH.s0_valid) \
@@ -370,6 +355,7 @@ module reset_crossing_tb;
     `WATCH(LABEL``_drops, WRITE_DOMAIN, PATH.drops) \
     `WATCH(LABEL``_entries, WRITE_DOMAIN, PATH.entries) \
     `SYNC(LABEL``_ready_sync, WRITE_DOMAIN, PATH.u_ready_sync) \
+    `SYNC(LABEL``_loop_ready_sync, WRITE_DOMAIN, PATH.u_loop_ready_sync) \
     `SYNC(LABEL``_flush_sync, WRITE_DOMAIN, PATH.u_flush_sync) \
     `SYNC(LABEL``_read_pointer_sync, WRITE_DOMAIN, PATH.u_read_pointer_sync) \
     `SOURCE(LABEL``_drop, WRITE_DOMAIN, PATH.u_drop_sync) \
@@ -686,7 +672,8 @@ module reset_crossing_tb;
                faults, unexercised, registers + words, checked);
     if (reason == "" && faults == 0 && unexercised == 0 && checked > 0)
       $finish;
-    $fatal(1, "reset crossing check failed");
+    else
+      $fatal(1, "reset crossing check failed");
   endtask
 
   initial begin

@@ -103,13 +103,15 @@ repairs four faults of the RTL, each with a test that failed before its repair
   S0 and S1 change on the same edge; the write pointer's synchronizer has three stages,
   which adds a core cycle between the FIFO write and S0;
 - the APB side takes the core's reset and readiness, and the core takes the APB reset,
-  through synchronizers that the other reset does not clear; the bus synchronizers clear
-  their held words at source edges.
+  through synchronizers that no reset clears, and no reset changes a bus synchronizer's
+  held word while its loop is in flight: the source's own reset leaves the loop alone,
+  and the source clears its held word only while the destination is in reset.
 
 The last two are checked by `make reset-crossing` (runs/rtl_repairs.rst). The interface
 gives the new figures: every reset must stay low for at least 100 ns, the APB side
-answers `apb_pslverr` from the fourth pclk edge after `rst_n` falls, and a pair sampled at
-an rx edge reaches the east pins after the 14th or 15th core edge.
+answers `apb_pslverr` from the fourth pclk edge after `rst_n` falls, a pair sampled at
+an rx edge reaches the east pins after the 14th or 15th core edge, and the drop count
+that an rx reset clears reaches counter 10 or 11 one crossing loop later.
 
 The interrupt was first planned as a metal-only change of release 1.2's layout from its
 spare cells. The new layout does not need that plan, whose patch, scripts and
@@ -138,12 +140,9 @@ configuration stay in eco/, outside make and CI, and run at commit 2b242eb (eco/
   database.
 - Release 1.1's layout has neither the trunk rule nor spare cells, and its ECO counts a
   drive number of 0 as the largest of a family (runs/eco.rst).
-- A bus synchronizer's held word can still change while the other side takes it. The
-  source's reset clears the word at a source clock edge, which is asynchronous to the
-  destination, so a half-cleared word can arrive (a metastable `cfg_sata` for a cycle, a
-  mixed drop count in a snapshot). The reset crossing check's held-word rule fails on the
-  CTRL.sata and i-side drop-count words, listed in tests/reset_crossing_misses.txt; no
-  repair is in the RTL (runs/rtl_repairs.rst).
+- The reset crossing check's held-word rule is a thin net: on its planted case (the APB
+  side's held words cleared while `presetn` is low) seed 1 finds a single change, because
+  a loop is rarely in flight at the instant a reset falls (runs/rtl_repairs.rst).
 - The trigger's stage copies hold in the cycle between an arm's load and its command, and
   no test fails without that hold, because the hazard needs the core clock to pause just
   after the arm. The previous SATA codes now also survive the marks of a mode switch, and
@@ -172,12 +171,6 @@ configuration stay in eco/, outside make and CI, and run at commit 2b242eb (eco/
   for 300 cycles, traffic that no legal frame produces (runs/tests.rst).
 - The `table` run starts from random SRAM contents only in sign-off's gate simulation,
   not on the RTL (runs/tests.rst).
-- `make reset-crossing` fails on the present RTL. The fall of `rxrst_i_n` or `rxrst_t_n`
-  clears its FIFO's S0 register, read pointers, flush toggle and write pointer
-  synchronizer between core edges, the fall of `presetn` moves `apb_reset` between core
-  edges, and the fall of `rst_n` moves `core_in_reset` and `core_seen_ready` between pclk
-  edges. The held words of the drop-count, configuration, command and answer crossings
-  also change while their loops are in flight.
 
 ## Layout of the repository
 
@@ -242,9 +235,7 @@ output is unknown after reset), `make reset-crossing` (a Verilator testbench tha
 asserts each reset alone 30 times at random points of the other clocks' cycles, in
 traffic, and fails when a register changes away from its own clock's edge while its own
 reset is released, or when a bus synchronizer's held word changes while its loop is in
-flight and the destination is neither in reset nor clearing; `make reset-crossing-listed`,
-which CI and `make signoff` run, passes while the first rule holds everywhere and the
-second fails on exactly the held words of tests/reset_crossing_misses.txt) and
+flight and the destination is not in reset) and
 `make bench-figures` (latency and clock switching from the testbench's own runs). Each
 has a `test-` target that runs it on a bad input and passes only if it fails there. `make power-sources` writes sign-off's supply feed
 points (`signoff/power.toml`) from the floorplan. `make counts` gives the cell counts at
