@@ -45,9 +45,35 @@ repair:
    BENCH FAIL at 28311.554 ns: lane t0 cycle 2193: got viol 1 cv 0 code R_OK k 0001 dword 3535b57c, expected viol 0 ...
    BENCH FAIL at 46830.316 ns: counter 8 is 6, expected 5
 
-The previous codes now also survive the marks of a mode switch, so after SATA, SAS and
-SATA again an R_OK can repeat a code from before the switches. The model agrees, and no
-run covers it.
+A change of ``CTRL.sata`` makes no mark, and SAS lanes leave the previous codes alone, so
+after SATA, SAS and SATA again an R_OK can still repeat a code from before the switches
+and then gets no verdict, as in the model. The ``sata`` run covers this too. In SATA,
+``i`` sends SYNC and then R_OK twice. In SAS, its one pair (NOTIFY) is marked after an rx
+reset. Back in SATA, a SYNC of ``t`` ends ``UNSYNC``, and ``i`` sends one R_OK, a repeat
+with no verdict, and then an R_ERR, which gets ``HANDSHAKE``. The bench also checks that
+the model expects these verdicts.
+
+We ran the case on two scratch copies of the tracker, one that clears both previous
+codes when ``CTRL.sata`` changes and one in which SAS lanes replace them:
+
+=================================================== ============================ =============
+tracker copy                                        ``sata`` run before the case with the case
+=================================================== ============================ =============
+previous codes cleared at a ``CTRL.sata`` change    BENCH PASS                   4 errors
+previous codes replaced by SAS lanes                BENCH PASS                   4 errors
+=================================================== ============================ =============
+
+Both fail first on the repeated R_OK, then on its record and counter 8:
+
+::
+
+   BENCH FAIL at 35530.754 ns: lane i0 cycle 2757: got viol 1 cv 0 code R_OK k 0001 dword 3535b57c, expected viol 0 cv 0 code R_OK k 0001 dword 3535b57c
+   BENCH FAIL at 55170.316 ns: counter 8 is 8, expected 7
+
+The case makes the ``sata`` run 8 us of simulated time longer (47 us to 55 us), about
+0.15 s of run time. It changes ``CTRL.sata`` only with the traffic stopped, repeats in
+``i`` alone, and its mark comes from an rx reset, not from a switch of the core clock,
+which marks the same way at the tracker.
 
 Reset crossings
 ---------------

@@ -1571,12 +1571,18 @@ module haarbank_lpc_tb;
     settle();
   endtask
 
-  task automatic test_sata();
-    reg_write(REG_CTRL, 32'h3);
+  // CTRL.sata, irq_en kept set
+  task automatic sata_mode(bit on);
+    reg_write(REG_CTRL, {30'h0, 1'b1, on});
     wait_core(200);
-    model.sata = 1;
-    source[0].sata = 1;
-    source[1].sata = 1;
+    model.sata = on;
+    source[0].sata = on;
+    source[1].sata = on;
+  endtask
+
+  task automatic test_sata();
+    int handshakes;
+    sata_mode(1);
 
     // UNSYNC: no verdict until X_RDY or SYNC
     send_prim(0, PRIM_R_OK, 1, 0);
@@ -1707,13 +1713,28 @@ module haarbank_lpc_tb;
         fail("the R_OK repeated across a flush was taken in UNSYNC");
     end
 
+    // An R_OK of i after SATA, SAS and SATA again repeats i's last R_OK from before the
+    // switches. In SAS, i's NOTIFY pair is marked, so it would replace the previous code
+    // if SAS lanes or marks did. t's SYNC ends UNSYNC, and an R_ERR then is no repeat.
+    lone_pair(0, PRIM_SYNC, PRIM_SYNC);
+    lone_pair(0, PRIM_R_OK, PRIM_R_OK);
+    sata_mode(0);
+    source[0].prim(PRIM_NOTIFY, 2);
+    reset_rx(0, 100);
+    wait_marks();
+    sata_mode(1);
+    lone_pair(1, PRIM_SYNC, PRIM_SYNC);
+    handshakes = model.verdict_count[EVENT_HANDSHAKE];
+    lone_pair(0, PRIM_R_OK, PRIM_ALIGN0);
+    if (model.tracker.state == LINK_UNSYNC || model.verdict_count[EVENT_HANDSHAKE] != handshakes)
+      fail("the model takes the R_OK repeated across SATA, SAS and SATA in UNSYNC or with a verdict");
+    lone_pair(0, PRIM_R_ERR, PRIM_ALIGN0);
+    if (model.verdict_count[EVENT_HANDSHAKE] != handshakes + 1)
+      fail("the model gives no verdict to an R_ERR after SATA, SAS and SATA");
+
     // back to SAS; the flush clears the link state
     stop_traffic();
-    reg_write(REG_CTRL, 32'h2);
-    wait_core(200);
-    model.sata = 0;
-    source[0].sata = 0;
-    source[1].sata = 0;
+    sata_mode(0);
     start_traffic();
     reset_rx(0, 60);
     reset_rx(1, 60);

@@ -97,8 +97,9 @@ repairs four faults of the RTL, each with a test that failed before its repair
 
 - an arm while armed now starts with the configuration written before it, because the
   sequencer takes the command one core cycle after the stage copies load (`trigger` run);
-- a marked pair keeps each direction's previous SATA code, so a repeat across a flush is
-  no verdict (`sata` run);
+- a marked pair keeps each direction's previous SATA code, and so does a change of
+  `CTRL.sata`, so an R_OK repeated across a flush, or across SATA, SAS and SATA
+  again, gets no verdict (`sata` run);
 - the rx FIFO's read side takes its rx reset through a synchronizer on the core clock, so
   S0 and S1 change on the same edge; the write pointer's synchronizer has three stages,
   which adds a core cycle between the FIFO write and S0;
@@ -145,8 +146,7 @@ configuration stay in eco/, outside make and CI, and run at commit 2b242eb (eco/
   a loop is rarely in flight at the instant a reset falls (runs/rtl_repairs.rst).
 - The trigger's stage copies hold in the cycle between an arm's load and its command, and
   no test fails without that hold, because the hazard needs the core clock to pause just
-  after the arm. The previous SATA codes now also survive the marks of a mode switch, and
-  no run covers a repeat across SATA, SAS and SATA again (runs/rtl_repairs.rst).
+  after the arm (runs/rtl_repairs.rst).
 - A rerun of the ECO in a working build once stopped with a Tcl error whose cause was not
   shown, most likely the script changing during the run (runs/eco.rst).
 - Three mutants survive in `release-6`'s draw. A pending-connection bit is reached by no
