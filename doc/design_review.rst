@@ -277,4 +277,4 @@ case before its layout.
      - In SATA, an R_OK repeated across a flush of the other direction got HANDSHAKE, because entering UNSYNC cleared both directions' previous codes.
      - medium
      - A marked pair keeps each direction's previous code.
-     - ``sata``: both role orders of the case
+     - ``sata``: both role orders of the case, and an R_OK repeated across SATA, SAS and SATA again
