@@ -609,12 +609,7 @@ if {$step eq "repair"} {
         dict set nets_before [$net getName] [net_state $net]
     }
 
-    # the global router's capacities as the global route stage set them
-    set_global_routing_layer_adjustment met1 0.45
-    set_global_routing_layer_adjustment met2 0.35
-    set_global_routing_layer_adjustment met3-met4 0.1
     remove_trunk_rule
-    global_route -start_incremental
     # leaves levelled on sign-off's parasitics, in the first session only, ahead of the
     # repairs that follow the new arrivals
     if {[info exists ::env(ECO_BALANCE)] && $::env(ECO_BALANCE)} {
@@ -667,7 +662,11 @@ if {$step eq "repair"} {
     puts "ECO cells: [llength $changed] added or changed, $removed removed, [llength $locked] held in place"
     step_done {legalization}
 
-    # wires of the touched nets go, and the global router routes those nets again
+    # Wires of the touched nets go, and the global router routes the nets without wires
+    # round the routed ones, which it takes as obstructions. The global route stage's
+    # capacity adjustments would count the room that those wires take a second time and
+    # send the touched nets round the tracker's dense patches: 59,126 um of global route
+    # for the 282 nets of rel7's second round against 40,344 um without them.
     set changed_cells [dict create]
     foreach name $changed { dict set changed_cells $name 1 }
     set touched 0
@@ -689,10 +688,13 @@ if {$step eq "repair"} {
         }
     }
     puts "nets touched: $touched, wires removed: $destroyed"
-    global_route -end_incremental -allow_congestion
+    foreach layer {met1 met2 met3 met4} { set_global_routing_layer_adjustment $layer 0.0 }
+    global_route -allow_congestion
     step_done {global route}
 
-    # the mode's slack with the touched nets estimated from their new places
+    # the mode's slack with the touched nets estimated from their new places; the global
+    # route drops the parasitics read so far, so sign-off's go in again first
+    read_parasitics
     set unrouted [unrouted_nets]
     estimate_nets $unrouted
     puts "nets without wires: [llength $unrouted]"
