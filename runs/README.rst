@@ -465,6 +465,24 @@ the stage was not reached, so the figure does not exist yet.
      - 0
      - 0 router violations after each route step
      - release 1.3's RTL, 45,507 cells; runs/rel7.rst
+   * - ``reset-crossing-2``
+     - f962331 (tests/reset_crossing_tb.sv)
+     - reset crossing check on the RTL with the held-word repair, and on its planted held-word fault
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - passes on 236 registers and 12 held words; the planted presetn clear of the APB side's held words fails it with one change (runs/rtl_repairs.rst)
+   * - ``exp3``
+     - 8303ca7's ECO script (its plain global route without the incremental one) on ``rel7``'s round 1 database and sign-off's parasitics of it, 4 threads
+     - ECO round 2 and sign-off's extraction of its result
+     - -0.510 (``rel7``'s round 2: -1.430)
+     - n/r
+     - n/r
+     - 0
+     - 0 router violations
+     - global route of the touched nets without capacity adjustments; runs/rel7.rst
 
 How the closed layout came to its release: ``eco-4`` is ``release-1``'s clean-checkout
 build of 11c3948 continued at 99f4708 and b4dc210, which reused the stages up to the

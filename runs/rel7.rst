@@ -85,11 +85,63 @@ ECO rounds 2 and 3
 Each round closes setup on its own estimate of the new wires (+0.072 and +0.063 ns), and
 sign-off's extraction of its routed result is worse each time: -0.696 ns after round 1
 and -1.430 ns after round 2. In release 1.2 the third round closed from -0.268 ns
-(runs/release_1_2.rst). The cause was not found. One candidate is the route step's
-workaround for trunk opens, which lays every clock trunk again and rips up about 1,900
-other nets a round (runs/trunk_rule.rst), so that each round moves far more wires than
-it sized for. The next step is to compare the worst paths of rounds 2 and 3 with their
-routes before and after, not to run more rounds.
+(runs/release_1_2.rst).
+
+Cause of the divergence
+-----------------------
+
+The worst path of both extractions runs from ``u_link_i.s3_mark`` through about 50 cells
+of the tracker's lane chain. Between sign-off's extraction of round 1's database and
+that of round 2's, 13 nets grew by more than half and by more than 5 fF, most of them on
+that path, and only 127 changed by more than 2 fF. So the trunk workaround's rip-up was
+not the cause: the new wires were long where the round had routed them globally.
+
+::
+
+   net       round 1   round 2   global route guides   wire
+   _06113_    3.5 fF   47.9 fF   6 -> 36 boxes          19 -> 239 um  (pins 24 um apart)
+   _05396_   12.3 fF   55.2 fF   21 -> 38 boxes         52 -> 270 um  (pins unchanged)
+   net14304   6.5 fF   53.5 fF   6 -> 12 boxes          28 -> 251 um
+
+Each repair session routed the nets that it touched with ``global_route
+-end_incremental`` at the global route stage's capacity adjustments (0.45, 0.35 and 0.1
+on met1, met2 and met3 to met4), and its log warned of congestion (GRT-0115). On a routed
+database the router takes the routed wires as obstructions, so the adjustments count
+their room a second time. On the database of round 2's first session, a global route of
+its 282 nets without wires gave 59,126 um with the adjustments (1 overflow, 59 nets with
+many more guide boxes than their pins' box calls for) and 40,344 um without them (no
+overflow, 16 such nets). The session's slack, taken with those nets estimated from their
+pins (+0.010 ns), did not see the detours.
+
+Run ``exp3`` repeated round 2 on the same input with the fix as 8303ca7 first landed it:
+a plain global route of the nets without wires, with no adjustment, in place of the
+incremental one, and sign-off's parasitics read again before the session's closing slack
+(the route clears them). In that form the first session of ``rel8`` stopped with EST-0104
+in ``repair_design``, so 40000f3 keeps the incremental route round the repairs and runs the
+plain route after its end. Sign-off's extraction of ``exp3``'s routed result:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - round 2 on round 1's database
+     - ``rel7``
+     - ``exp3``
+   * - ``func_hi`` ss setup, sign-off's extraction
+     - -1.430 ns
+     - -0.510 ns
+   * - nets grown by more than half and 5 fF
+     - 13
+     - 3
+   * - route starts (DRT-1231 restarts)
+     - 3 (2)
+     - 3 (2)
+
+The round still lost 0.5 ns against its estimate. Most of it is one net whose cells ended
+the round unchanged but whose wire a session had taken off (``_08793_``, 45 um between
+its pins): it was routed again through the same patch, 42.6 to 109 um and 8.6 to 25.9 fF,
+and its driver's slew rose to 0.43 ns. Nothing in the session times the global routes of
+the nets it touches, so such a net is seen only by the next round.
 
 Not reached: fill and the final database, the GDS, the views, sign-off and the own
 checks on the final database, and the layout picture of the final GDS. The next layout of
