@@ -609,14 +609,7 @@ if {$step eq "repair"} {
         dict set nets_before [$net getName] [net_state $net]
     }
 
-    # The repairs run inside an incremental global route, as the global route stage's own
-    # did: without it, repair_design stopped with EST-0104 after the sizing swaps below
-    # (rel8, first round).
-    set_global_routing_layer_adjustment met1 0.45
-    set_global_routing_layer_adjustment met2 0.35
-    set_global_routing_layer_adjustment met3-met4 0.1
     remove_trunk_rule
-    global_route -start_incremental
     # leaves levelled on sign-off's parasitics, in the first session only, ahead of the
     # repairs that follow the new arrivals
     if {[info exists ::env(ECO_BALANCE)] && $::env(ECO_BALANCE)} {
@@ -630,6 +623,11 @@ if {$step eq "repair"} {
     size_from_signoff_load
     restore_sram_receivers
     apply_signoff_swaps
+    # The swaps leave their nets' parasitics invalid, and repair_design refuses to start
+    # on that (EST-0104) unless an estimate has cleared them, as the new buffers' do.
+    estimate_parasitics -placement
+    read_parasitics
+    estimate_nets [unrouted_nets]
     estimate_new_buffers
     repair_on_estimates_cmd repair_design -slew_margin 20 -cap_margin 20
     step_done {repair_design}
@@ -669,12 +667,12 @@ if {$step eq "repair"} {
     puts "ECO cells: [llength $changed] added or changed, $removed removed, [llength $locked] held in place"
     step_done {legalization}
 
-    # Wires of the touched nets go. After the incremental route, a plain global route
-    # routes every net without wires again, round the routed ones, which it takes as
-    # obstructions. The incremental route keeps the stage's capacity adjustments, which
-    # on a routed database count the room that those wires take a second time and send
-    # the touched nets round the tracker's dense patches: 59,126 um of global route for
-    # the 282 nets of rel7's second round against 40,344 um with no adjustment.
+    # Wires of the touched nets go, and the global router routes the nets without wires
+    # round the routed ones, which it takes as obstructions. The global route stage's
+    # capacity adjustments would count the room that those wires take a second time and
+    # send the touched nets round the tracker's dense patches: 59,126 um of global route
+    # for the 282 nets of rel7's second round against 40,344 um with no adjustment. An
+    # incremental route ahead of this one made it stop on an empty vector.
     set changed_cells [dict create]
     foreach name $changed { dict set changed_cells $name 1 }
     set touched 0
@@ -696,7 +694,6 @@ if {$step eq "repair"} {
         }
     }
     puts "nets touched: $touched, wires removed: $destroyed"
-    global_route -end_incremental -allow_congestion
     foreach layer {met1 met2 met3 met4} { set_global_routing_layer_adjustment $layer 0.0 }
     global_route -allow_congestion
     step_done {global route}
