@@ -483,6 +483,24 @@ the stage was not reached, so the figure does not exist yet.
      - 0
      - 0 router violations
      - global route of the touched nets without capacity adjustments; runs/rel7.rst
+   * - ``rel8``
+     - f962331 to the detailed route, ECO at fcff325, ``make signoff`` from a clean checkout, 8 threads
+     - ECO round 1's route step, stopped (DRT-0206 after 125 open trunks); no sign-off
+     - +0.124 (detailed route on sign-off's extraction; -0.100 at global route)
+     - 0
+     - +0.040 (global route, ff)
+     - 0
+     - 0 router violations after the detailed route
+     - release 1.3's RTL with the held-word repair, 44,794 cells; runs/rel8.rst
+   * - ``routefix-1``, ``routefix-2``
+     - fcff325's ECO route step changed outside the repository, on ``rel8``'s start 3 database
+     - route step starts 4 and 5
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 0 router violations; the same trunk open (1), then 123 open
+     - every trunk laid again at each start; the open trunk's neighbours cleared; runs/rel8.rst
 
 How the closed layout came to its release: ``eco-4`` is ``release-1``'s clean-checkout
 build of 11c3948 continued at 99f4708 and b4dc210, which reused the stages up to the
@@ -496,7 +514,7 @@ passed, but its own checks had not finished when the session ended, and a contin
 does not count as a release record. ``release-3`` then rebuilt the same database in one
 run and is the record of release 1.1.
 
-Records: ``release_1_1.rst`` (the release 1.1 run), ``release_1_2.rst`` (the release 1.2 run), ``rtl_repairs.rst`` (release 1.3's RTL repairs and the reset crossing check), ``rel7.rst`` (the first layout of release 1.3's RTL), ``trunk_rule.rst`` (the trunk rule,
+Records: ``release_1_1.rst`` (the release 1.1 run), ``release_1_2.rst`` (the release 1.2 run), ``rtl_repairs.rst`` (release 1.3's RTL repairs and the reset crossing check), ``rel7.rst`` (the first layout of release 1.3's RTL and the cause of its diverging ECO rounds), ``rel8.rst`` (the layout of release 1.3's RTL with the held-word repair), ``trunk_rule.rst`` (the trunk rule,
 the timed mux enables and the ECO's sizing on the way to release 1.2), ``synth_count.rst`` (cell counts and the stage count), ``place.rst`` (the
 placed design against the 5% criterion), ``cts_trial.rst`` (the first clock trees and
 their insertion delay), ``grt_trial.rst`` (the first global route and why antenna repair
@@ -505,7 +523,7 @@ own clock trees, routing and the first full sign-off run), ``closure.rst`` (the
 closure pass, ``synth-2`` to ``signoff-2``), ``cts_redesign.rst`` (the clock trees),
 ``eco_trial.rst`` (the first timing ECO trial), ``eco.rst`` (the ECO stage on route-2 and
 the release run), ``tests.rst`` and ``switching.rst``. The picture of ``place-2`` is
-``place.png``, that of release 1.1's final layout (``release-3``'s GDS, the same as ``eco-4``'s) ``route.png``, that of release 1.2's (``spares-5`` and ``release-6``) ``spares5.png``, and the placement of ``rel7``'s detailed route ``rel7_route_place.png``.
+``place.png``, that of release 1.1's final layout (``release-3``'s GDS, the same as ``eco-4``'s) ``route.png``, that of release 1.2's (``spares-5`` and ``release-6``) ``spares5.png``, and the placements of ``rel7``'s and ``rel8``'s detailed routes ``rel7_route_place.png`` and ``rel8_route_place.png``.
 The trigger interrupt's layout trials ``irq-layout-1`` and ``irq-layout-2`` are recorded
 in the document "Haarbank-LPC trigger interrupt ECO", section Trial on spares-2, and
 ``irq-layout-3`` in its section Slew fix on spares-2. No ``irq-layout-4`` was run, because

@@ -16,11 +16,12 @@ off.** Release 1.2 is commit e201feb. Its run `release-6`, one uninterrupted
 `func_lo` and `scan_shift`, and every own check passed on its final database
 (runs/release_1_2.rst). Main has release 1.3's RTL since then: the trigger interrupt,
 now part of the RTL instead of a metal-only change, and repairs of four faults (an arm
-while armed, the reset crossings of the rx FIFOs and of the APB side, and SATA repeats
-across a flush; runs/rtl_repairs.rst). Its bench, coverage, mutants and own checks pass.
-Its layout run `rel7` was stopped in the third ECO round because the rounds moved away
-from closure, and no sign-off of it exists (runs/rel7.rst). The figures below are
-release 1.2's.
+while armed, the reset crossings of the rx FIFOs and of the APB side with the bus
+synchronizers' held words, and SATA repeats across a flush; runs/rtl_repairs.rst). Its
+bench, coverage, mutants and own checks pass. Its layout run `rel8` met setup on
+sign-off's extraction of the detailed route (`func_hi` +0.124 ns), and then stopped in
+the first ECO round's route step on a router error after trunks were left open
+(runs/rel8.rst). No sign-off of it exists. The figures below are release 1.2's.
 
 | release | commit | run | state |
 |---|---|---|---|
@@ -114,17 +115,28 @@ answers `apb_pslverr` from the fourth pclk edge after `rst_n` falls, a pair samp
 an rx edge reaches the east pins after the 14th or 15th core edge, and the drop count
 that an rx reset clears reaches counter 10 or 11 one crossing loop later.
 
+The ECO's repair sessions now route the nets that they touch with a plain global route at
+no capacity adjustment, round the routed wires. In `rel7` the stage's adjustments, which
+count the room of the routed wires a second time, sent those nets round the tracker's
+dense patches, and each round's result measured worse on sign-off's extraction than the
+round had estimated (runs/rel7.rst). The sessions also estimate their parasitics again
+after the sizing swaps, without which `repair_design` stops with EST-0104.
+
 The interrupt was first planned as a metal-only change of release 1.2's layout from its
 spare cells. The new layout does not need that plan, whose patch, scripts and
 configuration stay in eco/, outside make and CI, and run at commit 2b242eb (eco/README.rst).
 
 ## Open items and known weaknesses
 
-- Release 1.3's RTL has no signed-off layout. In run `rel7` each ECO round closed setup
-  on its own estimate, and sign-off's extraction of its routed result was worse each
-  time: `func_hi` -0.696 ns with 70 slew or load pins after round 1, -1.430 ns with 45
-  after round 2. The run was stopped, and the cause was not found (runs/rel7.rst). A
-  release run from a clean checkout is still to be made.
+- Release 1.3's RTL has no signed-off layout. Run `rel8` stopped in its first ECO
+  round: a route start after a completed one left 125 clock trunks open, and the next
+  start ended with the router's DRT-0206 (runs/rel8.rst). The rounds of the earlier run
+  `rel7` diverged for another cause: the sessions routed their nets globally at the
+  stage's capacity adjustments. Without them, run `exp3` repeated `rel7`'s second round
+  and measured -0.510 ns on sign-off's extraction instead of -1.430 ns, still short of
+  the round's own estimate because a rerouted net can still take a detour that no
+  session times (runs/rel7.rst). A release run from a clean checkout is still to be
+  made.
 
 - The detailed router can leave a ruled trunk open without a violation where it reroutes
   part of it. The ECO's route step works round this by laying every trunk again, which
@@ -214,7 +226,8 @@ SDC for each mode and timing corner; doc/integration.rst names them). Between th
 and the final database, `make eco` runs the timing ECO on the routed database with
 sign-off's own parasitics of it: it levels the clock trees' leaves, sizes or buffers each
 driver that sign-off's extraction shows over a slew or load limit, repairs slew, load,
-setup and hold in every mode and routes the changed nets again. `make eco-round2` runs
+setup and hold in every mode and routes the changed nets again (globally at no capacity
+adjustment, round the routed wires, then in detail). `make eco-round2` runs
 the same rules, without the leaf levelling, on the first round's database with sign-off's
 extraction of it, and `make eco-round3` on the second round's (a round whose sessions
 change no cell keeps its input and routes nothing). Each round's route step lays the clock
