@@ -492,15 +492,15 @@ the stage was not reached, so the figure does not exist yet.
      - 0
      - 0 router violations after the detailed route
      - release 1.3's RTL with the held-word repair, 44,794 cells; runs/rel8.rst
-   * - ``routefix-1``, ``routefix-2``
+   * - ``routefix-1`` to ``routefix-3``
      - fcff325's ECO route step changed outside the repository, on ``rel8``'s start 3 database
      - route step starts 4 and 5
      - n/r
      - n/r
      - n/r
      - n/r
-     - 0 router violations; the same trunk open (1), then 123 open
-     - every trunk laid again at each start; the open trunk's neighbours cleared; runs/rel8.rst
+     - 0 router violations; the same trunk open (1), 123 open, the same trunk open (1)
+     - every trunk laid again at each start; the open trunk's neighbours cleared; both; runs/rel8.rst
 
 How the closed layout came to its release: ``eco-4`` is ``release-1``'s clean-checkout
 build of 11c3948 continued at 99f4708 and b4dc210, which reused the stages up to the

@@ -104,7 +104,7 @@ completed one.
 Two trials of the route step
 ----------------------------
 
-Both ran the route step alone on the database that start 3 wrote (its one open trunk
+Each ran the route step alone on the database that start 3 wrote (its one open trunk
 without wires), from a copy of the script outside the repository, at 8 threads.
 
 .. list-table::
@@ -123,9 +123,13 @@ without wires), from a copy of the script outside the repository, at 8 threads.
      - start 4 stopped at DRT-1231 (``u_link_t.s3_index[1]`` RESET_B, as in ``rel8``);
        start 5 routed with 0 violations and left 123 trunks open, as ``rel8``'s start 5.
        Stopped there.
+   * - ``routefix-3``: both, every trunk laid again and the 53 neighbours cleared
+     - start 4 routed with 0 violations and left the same trunk open at the same pin.
+       Stopped there.
 
 The open pin is an input of one of six ``clkinv_16`` of the ``t`` FIFO's entry clock
-gates, stacked in three rows; the ECO moved nothing near them. On the detailed route's
+gates, stacked in three rows; the ECO moved nothing near them, and clearing the signal
+wires round it did not free it. On the detailed route's
 database the route step's wire walk finds none of the 224 trunks open. So the route step,
 as it stands, closes only where its one start after the trunks' rip-up completes with no
 trunk open, and any later start on a finished layout leaves about 120 trunks partly
