@@ -141,7 +141,10 @@ configuration stay in eco/, outside make and CI, and run at commit 2b242eb (eco/
 - The detailed router can leave a ruled trunk open without a violation where it reroutes
   part of it. The ECO's route step works round this by laying every trunk again, which
   makes the router rip up about 1,900 other nets a round, and by its own wire walk; the
-  cause inside the router was not found (runs/trunk_rule.rst).
+  cause inside the router was not found (runs/trunk_rule.rst). The workaround is not
+  enough for `rel8`: laid whole, one trunk stays open at the input of a `clkinv_16` of
+  the `t` FIFO's entry clock gates, and a later start on the finished layout leaves
+  about 120 trunks open (runs/rel8.rst).
 - The tree builder groups sinks against fixed load limits, so a small change of placement
   can add a level: on the spares' placement `clk_core` got a sixth level and 0.18 ns more
   insertion (3.269 ns against the limit of 3.5 ns). A builder that keeps the lower level
