@@ -169,8 +169,26 @@ on it with one change, the same one that the listed miss had shown:
 
    FAIL  dut.u_apb.u_sata_sync.held  1 changes while its loop was in flight, with the clk_core side out of reset, while presetn was asserted (first at 132251.032 ns)
 
-That one change is all that seed 1 finds, so the held-word rule is a thin net: a loop is
-rarely in flight at the instant a reset falls.
+That one change was all that seed 1 found, because a loop is rarely in flight at the
+instant a reset falls. Every other pulse of the check now waits, for up to 20 us, until a
+loop of the reset's own side is in flight, and falls 0 to 40 ns after it is seen. On the
+repaired RTL the check still passes, with 14 of 30 ``presetn`` pulses and 10 to 15 of the
+other resets' placed so:
+
+::
+
+   PASS  reset_crossing  236 registers and 12 crossing words, 1016545 changes checked, 2718 made while their own reset was asserted
+
+and the planted fault now fails it on five held words with nine changes:
+
+::
+
+   FAIL  dut.u_apb.u_sata_sync.held  3 changes while its loop was in flight, with the clk_core side out of reset, while presetn was asserted (first at 110091.032 ns)
+   FAIL  dut.u_apb.g_stage[0].u_stage_sync.held  2 changes while its loop was in flight, with the clk_core side out of reset, while presetn was asserted (first at 462531.032 ns)
+   FAIL  dut.u_apb.g_stage[1].u_stage_sync.held  1 changes while its loop was in flight, with the clk_core side out of reset, while presetn was asserted (first at 287831.032 ns)
+   FAIL  dut.u_apb.u_pop_sync.held  2 changes while its loop was in flight, with the clk_core side out of reset, while presetn was asserted (first at 131471.032 ns)
+   FAIL  dut.u_apb.u_trig_sync.held  1 changes while its loop was in flight, with the clk_core side out of reset, while presetn was asserted (first at 346531.032 ns)
+   FAIL  reset_crossing  5 faults, 0 of 248 registers and crossing words never checked, 1016298 changes checked
 
 Weaknesses of the check: rule 1 names the registers that a foreign reset clears at once,
 not those that take it through a synchronous clear; rule 2 flags any change in flight

@@ -464,6 +464,7 @@ module reset_crossing_tb;
   int      seed = 1;
   realtime limit_ns = 3000000;
   int      asserted_count[RESETS] = '{0, 0, 0, 0};
+  int      in_flight_starts[RESETS] = '{0, 0, 0, 0};
   int      phase_hits[RESETS][DOMAINS][4];
   longint  apb_accesses = 0;
   longint  apb_errors = 0;
@@ -620,8 +621,36 @@ module reset_crossing_tb;
     end
   endfunction
 
+  // a loop whose source side the reset clears is in flight
+  function automatic bit loop_in_flight(int r);
+    case (r)
+      0: return dut.u_apb.u_status_sync.request != dut.u_apb.u_status_sync.acknowledge
+             || dut.u_apb.u_snapshot_sync.request != dut.u_apb.u_snapshot_sync.acknowledge
+             || dut.u_apb.u_popped_sync.request != dut.u_apb.u_popped_sync.acknowledge;
+      1: return dut.u_apb.u_sata_sync.request != dut.u_apb.u_sata_sync.acknowledge
+             || dut.u_apb.g_stage[0].u_stage_sync.request != dut.u_apb.g_stage[0].u_stage_sync.acknowledge
+             || dut.u_apb.g_stage[1].u_stage_sync.request != dut.u_apb.g_stage[1].u_stage_sync.acknowledge
+             || dut.u_apb.u_mode_sync.request != dut.u_apb.u_mode_sync.acknowledge
+             || dut.u_apb.u_snap_sync.request != dut.u_apb.u_snap_sync.acknowledge
+             || dut.u_apb.u_pop_sync.request != dut.u_apb.u_pop_sync.acknowledge
+             || dut.u_apb.u_trig_sync.request != dut.u_apb.u_trig_sync.acknowledge;
+      2: return dut.u_fifo_i.u_drop_sync.request != dut.u_fifo_i.u_drop_sync.acknowledge;
+      default: return dut.u_fifo_t.u_drop_sync.request != dut.u_fifo_t.u_drop_sync.acknowledge;
+    endcase
+  endfunction
+
+  // Every other pulse waits, for up to 20 us, until a loop of the reset's own side is in
+  // flight, so that the held-word rule sees resets land inside loops and not only by chance.
   task automatic pulse(int r);
     #(random_ns(300000, 2000000));
+    if ($urandom_range(1)) begin
+      for (int step = 0; step < 2000 && !loop_in_flight(r); step++)
+        #10.0;
+      if (loop_in_flight(r)) begin
+        in_flight_starts[r]++;
+        #(random_ns(0, 40000));
+      end
+    end
     asserted = r;
     pin_fell[r] = $realtime;
     note_phases(r);
@@ -657,8 +686,8 @@ module reset_crossing_tb;
         end
         line = {line, $sformatf(" %s %0d/4", CLOCK_NAMES[d], quarters)};
       end
-      $display("note: %s asserted alone %0d times; quarters of the other cycles hit:%s", RESET_NAMES[r],
-               asserted_count[r], line);
+      $display("note: %s asserted alone %0d times, %0d of them at most 40 ns after a loop of its side was seen in flight; quarters of the other cycles hit:%s",
+               RESET_NAMES[r], asserted_count[r], in_flight_starts[r], line);
     end
     $display("note: %0d APB accesses (%0d with pslverr, %0d left without apb_pready), %0d MODE writes, %0d and %0d pairs offered",
              apb_accesses, apb_errors, apb_stuck, switches, pairs_offered[0], pairs_offered[1]);

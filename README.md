@@ -156,9 +156,11 @@ configuration stay in eco/, outside make and CI, and run at commit 2b242eb (eco/
   database.
 - Release 1.1's layout has neither the trunk rule nor spare cells, and its ECO counts a
   drive number of 0 as the largest of a family (runs/eco.rst).
-- The reset crossing check's held-word rule is a thin net: on its planted case (the APB
-  side's held words cleared while `presetn` is low) seed 1 finds a single change, because
-  a loop is rarely in flight at the instant a reset falls (runs/rtl_repairs.rst).
+- The reset crossing check's held-word rule sees a change only where a reset falls
+  while a loop is in flight. Half of its pulses now wait for such a loop, and its planted
+  case (the APB side's held words cleared while `presetn` is low) fails with nine changes
+  on five words, but one seed is run and the rx sides' drop-count loops are rarely busy
+  (10 and 11 of 30 pulses placed in one; runs/rtl_repairs.rst).
 - The trigger's stage copies hold in the cycle between an arm's load and its command, and
   no test fails without that hold, because the hazard needs the core clock to pause just
   after the arm (runs/rtl_repairs.rst).
@@ -249,7 +251,7 @@ trunk without its rule, with default-width met3 and met4 wires or with a pin off
 netlist), `make reset-check` (a four-state Icarus simulation in which no control
 output is unknown after reset), `make reset-crossing` (a Verilator testbench that
 asserts each reset alone 30 times at random points of the other clocks' cycles, in
-traffic, and fails when a register changes away from its own clock's edge while its own
+traffic (half of the pulses wait, up to 20 us, for a crossing loop of the reset's own side to be in flight), and fails when a register changes away from its own clock's edge while its own
 reset is released, or when a bus synchronizer's held word changes while its loop is in
 flight and the destination is not in reset) and
 `make bench-figures` (latency and clock switching from the testbench's own runs). Each
