@@ -144,13 +144,16 @@ No reset now changes a bus synchronizer's held word while its loop is in flight
 - The snapshot's and the popped record's answer sequences, which cross with no copy,
   return to 0 after ``rst_n`` only at a core edge at which their loop is idle.
 
-Two first tries failed the bench and were dropped. Acknowledging without taking the word
-while the destination cleared lost a word sent in the cycles between the source's release
-and the end of that clear. A ``u_ready_sync`` without reset let the write side store pairs
-while the rx reset pin was low, because its output also gates the FIFO's entry writes:
-the ``resets``, ``sata`` and ``tracker`` runs failed (``direction 0 marked pair 1050, but
-the first pair after rxrst was 1052``). The drop count's loop therefore has its own
-synchronizer.
+Two first tries failed the bench and were dropped. A ``u_ready_sync`` without reset let
+the write side store pairs while the rx reset pin was low, because its output also gates
+the FIFO's entry writes: the ``resets``, ``sata`` and ``tracker`` runs failed
+(``direction 0 marked pair 1050, but the first pair after rxrst was 1052``). With
+``u_ready_sync`` cleared from the pin again and taken for the loop's clear as well, the
+rx reset cleared the held drop count without a loop, so the core kept the old count
+(``counter 11 is 502, expected between -10 and 0``). The drop count's loop therefore has
+a synchronizer of its own. A destination that acknowledges without taking the word while
+its clear is high was considered and not built, because it would lose a word sent
+between the source's release and the end of that clear.
 
 The interface now says that the drop count of an rx reset reaches counter 10 or 11 one
 loop later, once that rx clock runs.
