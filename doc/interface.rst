@@ -767,7 +767,7 @@ Where requests meet
    * - two connections on one table entry, or an OPEN to an entry whose write-back is still queued
      - the second sees the first's written-back counts (bypass)
    * - event write and APB pop in one cycle
-     - the write goes first. The pop is served in the first cycle without a queue write, at most 512 core cycles after it reaches the core, and returns the oldest record present then
+     - the write goes first. The pop is served in the first cycle without a queue write, at most 513 core cycles after it reaches the core, and returns the oldest record present then
    * - more than one event record in a cycle
      - staged in lane order; one per cycle enters the queue; overflow drops and counts
    * - statistics increment and snapshot in one cycle

@@ -224,8 +224,8 @@ FIFO depth
 
 The FIFO must carry full throughput when the rx clock runs as fast as the core clock,
 with a round trip of the write pointer to the read side and the read pointer back:
-1 write, 2 synchronizer stages and 1 read register on the core side, then 2 synchronizer
-stages and 1 compare on the write side, about 7 cycles. Eight entries cover it. A
+1 write, 3 synchronizer stages and 1 read register on the core side, then 2 synchronizer
+stages and 1 compare on the write side, about 8 cycles. Eight entries cover it. A
 mode switch pauses the core clock for up to 102 ns, while pairs keep arriving every
 13.33 ns (about 8 pairs), so a FIFO can overflow during the pause. That is allowed: the
 write side drops and counts pairs, and after the flush the new core clock is faster than
