@@ -269,7 +269,7 @@ $(BUILD)/5_3_eco.inputs: FORCE $(ECO_INPUT) $(ECO_SPEFS) $(SRAM_LIBS)
 	@$(call stamp,$@,flow/common.tcl flow/clock_trunk.tcl flow/trunk_opens.tcl flow/eco.tcl $(SDC_DIR)/*.sdc $(ECO_INPUT) $(ECO_SPEFS) $(SRAM_LIBS),$(THREADS) $(ECO_SETTINGS))
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs
 	@mkdir -p $(LOGS) $(BUILD)/eco $(BUILD)/reports
-	rm -f $(BUILD)/eco/*.odb $(BUILD)/reports/5_3_eco.tsv
+	rm -f $(BUILD)/eco/*.odb $(BUILD)/eco/unruled_trunks.txt $(BUILD)/reports/5_3_eco.tsv
 	export BUILD=$(BUILD) ECO_REPORT=$(BUILD)/reports/5_3_eco.tsv ECO_SETUP_MODES="$(ECO_SETUP_MODES)" \
 	  ECO_SPEF_SLOW=$(word 1,$(ECO_SPEFS)) ECO_SPEF_FAST=$(word 2,$(ECO_SPEFS)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_PASSES=$(ECO_MAX_PASSES); \
@@ -295,7 +295,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs
 	for start in $$(seq 16); do \
 	  status=0; \
 	  ECO_STEP=route ECO_PASS_CHANGED=$$changed ECO_INPUT=$$input ECO_OUTPUT=$@ \
-	    ECO_RESTART=$(BUILD)/eco/route_$$start.odb ECO_START=$$start \
+	    ECO_RESTART=$(BUILD)/eco/route_$$start.odb \
 	    $(OPENROAD) -log $(LOGS)/5_3_eco_route_$$start.log flow/eco.tcl || status=$$?; \
 	  if [ $$status -ne 3 ]; then break; fi; \
 	  input=$(BUILD)/eco/route_$$start.odb; \

@@ -795,30 +795,42 @@ proc drc_count {report} {
 
 # The repair sessions took the trunk rule off for their incremental global routes. It goes
 # back on every net between tree drivers, the leaf levelling's new ones too, and the
-# detailed router routes those still without wires at the rule's width.
+# detailed router routes those still without wires at the rule's width. A net that a start
+# left open at the rule goes without it: routefix-1 and -3 on rel8 laid such a trunk again
+# at the rule from scratch, alone or with its neighbours cleared, and it stayed open at the
+# same pin. The nets are listed, and the clock report fails on them.
 assign_trunk_rule
+set unruled_file $build/eco/unruled_trunks.txt
+set unruled {}
+if {[file exists $unruled_file]} {
+    set fh [open $unruled_file]
+    set unruled [split [string trim [read $fh]] "\n"]
+    close $fh
+}
+foreach name $unruled {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "unruled trunk $name is not in the database" }
+    $net setNonDefaultRule NULL
+}
+puts "nets between tree drivers without the trunk rule after an open at it: [llength $unruled]"
 
-# Every net between tree drivers is routed again from its guides. Where the detailed router
-# ripped up part of such a net's old wire under the rule and routed it again, it left the
-# new part short of the old one without a violation: 121 opens in spares-3's first round,
-# none of them on the two trunks that the repairs had rerouted from scratch. A first start
-# takes the wires off every such net; a start after DRT-1231 (ECO_START above 1) finds them
-# routed from scratch already or still without wires.
+# Every net between tree drivers is routed again from its guides, at every start. Where the
+# detailed router ripped up part of such a net's old wire under the rule and routed it
+# again, it left the new part short of the old one without a violation: 121 opens in
+# spares-3's first round, and 125 in rel8's fifth start, which had kept the trunks of the
+# starts before it.
 set trunk_nets [clock_trunk_nets]
 set unguided [lmap net $trunk_nets { if {[llength [$net getGuides]]} continue; $net getName }]
 if {[llength $unguided]} {
     error "[llength $unguided] nets between tree drivers have no global-route guides: [join [lrange $unguided 0 9] { }]"
 }
-set start_number [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : 1}]
-if {$start_number == 1} {
-    set destroyed 0
-    foreach net $trunk_nets {
-        if {[$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-    puts "nets between tree drivers routed again from their guides: $destroyed of [llength $trunk_nets]"
+set destroyed 0
+foreach net $trunk_nets {
+    if {[$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
 }
+puts "nets between tree drivers routed again from their guides: $destroyed of [llength $trunk_nets]"
 step_done {trunk wires}
 
 set drc_report $build/reports/5_3_eco_drc.rpt
@@ -851,11 +863,17 @@ set open [trunk_open_nets [clock_trunk_nets]]
 puts "nets between tree drivers with a pin off their wire: [llength $open]"
 if {[llength $open]} {
     puts "open: [join [lrange $open 0 9] {; }]"
+    set fh [open $unruled_file a]
     foreach item $open {
-        set net [$block findNet [lindex $item 0]]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        set name [lindex $item 0]
+        if {$name in $unruled} {
+            close $fh
+            error "net $name between tree drivers is open without the trunk rule too"
+        }
+        puts $fh $name
     }
-    puts "wires of [llength $open] open nets between tree drivers removed; starting again from $::env(ECO_RESTART)"
+    close $fh
+    puts "open nets between tree drivers go without the trunk rule; starting again from $::env(ECO_RESTART)"
     write_db $::env(ECO_RESTART)
     exit 3
 }
