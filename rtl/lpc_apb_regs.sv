@@ -76,9 +76,11 @@ module lpc_apb_regs
   // The APB side releases on falling pclk edges, half a cycle ahead of a rising-edge
   // chain, so an access whose setup phase starts with the release of presetn is
   // answered after one wait state. Recovery at the APB registers is timed over half a
-  // pclk period.
+  // pclk period. The reset also falls on a falling edge, so that the registers which
+  // the crossings' held words sample never clear between two rising edges.
   lpc_reset_sync #(
-    .FALLING_EDGE (1'b1)
+    .FALLING_EDGE (1'b1),
+    .SYNCHRONOUS  (1'b1)
   ) u_apb_reset_sync (
     .clk       (pclk),
     .rst_in_n  (presetn),
@@ -135,6 +137,11 @@ module lpc_apb_regs
   logic                 mode_busy;
   logic                 snap_busy;
   logic                 pop_busy;
+  logic                 sata_clearing_unused;
+  logic                 trig_clearing_unused;
+  logic                 mode_clearing_unused;
+  logic                 snap_clearing_unused;
+  logic                 pop_clearing_unused;
   logic [4:0]           status_seen;
   logic [COUNTERS*32:0] snapshot_seen;
   logic [65:0]          popped_seen;
@@ -383,18 +390,21 @@ module lpc_apb_regs
     // stage configuration crossing
     logic [STAGE_BITS-1:0] stage_core;
     logic                  stage_update_unused;
+    logic                  stage_clearing_unused;
 
     lpc_bus_sync #(
       .WIDTH (STAGE_BITS)
     ) u_stage_sync (
-      .src_clk    (pclk),
-      .src_clear  (core_in_reset),
-      .src_data   ({trig_mask[k], trig_value[k]}),
-      .src_busy   (stage_busy[k]),
-      .dst_clk    (clk_core),
-      .dst_rst_n  (rst_core_n),
-      .dst_data   (stage_core),
-      .dst_update (stage_update_unused)
+      .src_clk      (pclk),
+      .src_rst_n    (apb_rst_n),
+      .src_clear    (core_in_reset),
+      .src_data     ({trig_mask[k], trig_value[k]}),
+      .src_busy     (stage_busy[k]),
+      .src_clearing (stage_clearing_unused),
+      .dst_clk      (clk_core),
+      .dst_rst_n    (rst_core_n),
+      .dst_data     (stage_core),
+      .dst_update   (stage_update_unused)
     );
 
     assign cfg_value[k*LANE_BITS +: LANE_BITS] = stage_core[LANE_BITS-1:0];
@@ -407,14 +417,16 @@ module lpc_apb_regs
   lpc_bus_sync #(
     .WIDTH (1)
   ) u_sata_sync (
-    .src_clk    (pclk),
-    .src_clear  (core_in_reset),
-    .src_data   (ctrl_sata),
-    .src_busy   (sata_busy),
-    .dst_clk    (clk_core),
-    .dst_rst_n  (rst_core_n),
-    .dst_data   (cfg_sata),
-    .dst_update (sata_update_unused)
+    .src_clk      (pclk),
+    .src_rst_n    (apb_rst_n),
+    .src_clear    (core_in_reset),
+    .src_data     (ctrl_sata),
+    .src_busy     (sata_busy),
+    .src_clearing (sata_clearing_unused),
+    .dst_clk      (clk_core),
+    .dst_rst_n    (rst_core_n),
+    .dst_data     (cfg_sata),
+    .dst_update   (sata_update_unused)
   );
 
   // command crossings
@@ -434,14 +446,16 @@ module lpc_apb_regs
   lpc_bus_sync #(
     .WIDTH (2)
   ) u_mode_sync (
-    .src_clk    (pclk),
-    .src_clear  (core_in_reset),
-    .src_data   ({mode_written, mode_sequence}),
-    .src_busy   (mode_busy),
-    .dst_clk    (clk_core),
-    .dst_rst_n  (rst_core_n),
-    .dst_data   (mode_word),
-    .dst_update (mode_word_update)
+    .src_clk      (pclk),
+    .src_rst_n    (apb_rst_n),
+    .src_clear    (core_in_reset),
+    .src_data     ({mode_written, mode_sequence}),
+    .src_busy     (mode_busy),
+    .src_clearing (mode_clearing_unused),
+    .dst_clk      (clk_core),
+    .dst_rst_n    (rst_core_n),
+    .dst_data     (mode_word),
+    .dst_update   (mode_word_update)
   );
 
   lpc_command_pulse u_mode_pulse (
@@ -457,14 +471,16 @@ module lpc_apb_regs
   lpc_bus_sync #(
     .WIDTH (1)
   ) u_snap_sync (
-    .src_clk    (pclk),
-    .src_clear  (core_in_reset),
-    .src_data   (snap_sequence),
-    .src_busy   (snap_busy),
-    .dst_clk    (clk_core),
-    .dst_rst_n  (rst_core_n),
-    .dst_data   (snap_word),
-    .dst_update (snap_word_update)
+    .src_clk      (pclk),
+    .src_rst_n    (apb_rst_n),
+    .src_clear    (core_in_reset),
+    .src_data     (snap_sequence),
+    .src_busy     (snap_busy),
+    .src_clearing (snap_clearing_unused),
+    .dst_clk      (clk_core),
+    .dst_rst_n    (rst_core_n),
+    .dst_data     (snap_word),
+    .dst_update   (snap_word_update)
   );
 
   lpc_command_pulse u_snap_pulse (
@@ -480,14 +496,16 @@ module lpc_apb_regs
   lpc_bus_sync #(
     .WIDTH (1)
   ) u_pop_sync (
-    .src_clk    (pclk),
-    .src_clear  (core_in_reset),
-    .src_data   (pop_sequence),
-    .src_busy   (pop_busy),
-    .dst_clk    (clk_core),
-    .dst_rst_n  (rst_core_n),
-    .dst_data   (pop_word),
-    .dst_update (pop_word_update)
+    .src_clk      (pclk),
+    .src_rst_n    (apb_rst_n),
+    .src_clear    (core_in_reset),
+    .src_data     (pop_sequence),
+    .src_busy     (pop_busy),
+    .src_clearing (pop_clearing_unused),
+    .dst_clk      (clk_core),
+    .dst_rst_n    (rst_core_n),
+    .dst_data     (pop_word),
+    .dst_update   (pop_word_update)
   );
 
   lpc_command_pulse u_pop_pulse (
@@ -503,14 +521,16 @@ module lpc_apb_regs
   lpc_bus_sync #(
     .WIDTH (6)
   ) u_trig_sync (
-    .src_clk    (pclk),
-    .src_clear  (core_in_reset),
-    .src_data   ({trig_last, trig_rearm, trig_arm, trig_sequence}),
-    .src_busy   (trig_busy),
-    .dst_clk    (clk_core),
-    .dst_rst_n  (rst_core_n),
-    .dst_data   (trig_word),
-    .dst_update (trig_word_update)
+    .src_clk      (pclk),
+    .src_rst_n    (apb_rst_n),
+    .src_clear    (core_in_reset),
+    .src_data     ({trig_last, trig_rearm, trig_arm, trig_sequence}),
+    .src_busy     (trig_busy),
+    .src_clearing (trig_clearing_unused),
+    .dst_clk      (clk_core),
+    .dst_rst_n    (rst_core_n),
+    .dst_data     (trig_word),
+    .dst_update   (trig_word_update)
   );
 
   lpc_command_pulse u_trig_pulse (
@@ -574,8 +594,10 @@ module lpc_apb_regs
   // do. The snapshot's and the popped record's sequences cross with no copy of their own,
   // so each clears at a core edge at which its loop is idle, and never while the APB side
   // may be taking it. The status loop holds its own copy. presetn clears all three while
-  // the APB side is in reset and takes nothing.
+  // the APB side takes nothing, so each clears with its crossing's source, also when the
+  // core clock first runs after the APB side's reset.
   logic [2:0] answer_idle;
+  logic [2:0] answer_clearing;
   logic [2:0] sequence_restart;
   logic       snapshot_idle;
   logic       popped_idle;
@@ -592,7 +614,7 @@ module lpc_apb_regs
 
   always_ff @(posedge clk_core) begin
     for (int c = 0; c < 3; c++) begin
-      if (apb_reset || (sequence_restart[c] && answer_idle[c])) begin
+      if (apb_reset || answer_clearing[c] || (sequence_restart[c] && answer_idle[c])) begin
         answer_sequence[c] <= 1'b0;
       end else if (answer_done[c] && outstanding[c]) begin
         answer_sequence[c] <= !answer_sequence[c];
@@ -627,15 +649,17 @@ module lpc_apb_regs
   lpc_bus_sync #(
     .WIDTH (5)
   ) u_status_sync (
-    .src_clk    (clk_core),
-    .src_clear  (apb_reset),
-    .src_data   ({mode_lo, trigger_fired && !arm_unreported, trigger_armed, nonempty, answer_sequence[0]}),
-    .src_busy   (status_busy_unused),
-    .src_idle   (status_idle),
-    .dst_clk    (pclk),
-    .dst_rst_n  (apb_rst_n),
-    .dst_data   (status_seen),
-    .dst_update (status_update)
+    .src_clk      (clk_core),
+    .src_rst_n    (rst_core_n),
+    .src_clear    (apb_reset),
+    .src_data     ({mode_lo, trigger_fired && !arm_unreported, trigger_armed, nonempty, answer_sequence[0]}),
+    .src_busy     (status_busy_unused),
+    .src_idle     (status_idle),
+    .src_clearing (answer_clearing[0]),
+    .dst_clk      (pclk),
+    .dst_rst_n    (apb_rst_n),
+    .dst_data     (status_seen),
+    .dst_update   (status_update)
   );
 
   // trigger interrupt
@@ -674,37 +698,42 @@ module lpc_apb_regs
     .WIDTH         (COUNTERS * 32 + 1),
     .HOLD_REGISTER (1'b0)
   ) u_snapshot_sync (
-    .src_clk    (clk_core),
-    .src_clear  (apb_reset),
-    .src_data   ({snapshot, answer_sequence[1]}),
-    .src_busy   (snapshot_busy_unused),
-    .src_idle   (snapshot_idle),
-    .dst_clk    (pclk),
-    .dst_rst_n  (apb_rst_n),
-    .dst_data   (snapshot_seen),
-    .dst_update (snapshot_update_unused)
+    .src_clk      (clk_core),
+    .src_rst_n    (rst_core_n),
+    .src_clear    (apb_reset),
+    .src_data     ({snapshot, answer_sequence[1]}),
+    .src_busy     (snapshot_busy_unused),
+    .src_idle     (snapshot_idle),
+    .src_clearing (answer_clearing[1]),
+    .dst_clk      (pclk),
+    .dst_rst_n    (apb_rst_n),
+    .dst_data     (snapshot_seen),
+    .dst_update   (snapshot_update_unused)
   );
 
   lpc_bus_sync #(
     .WIDTH         (66),
     .HOLD_REGISTER (1'b0)
   ) u_popped_sync (
-    .src_clk    (clk_core),
-    .src_clear  (apb_reset),
-    .src_data   ({pop_record, pop_valid, answer_sequence[2]}),
-    .src_busy   (popped_busy_unused),
-    .src_idle   (popped_idle),
-    .dst_clk    (pclk),
-    .dst_rst_n  (apb_rst_n),
-    .dst_data   (popped_seen),
-    .dst_update (popped_update_unused)
+    .src_clk      (clk_core),
+    .src_rst_n    (rst_core_n),
+    .src_clear    (apb_reset),
+    .src_data     ({pop_record, pop_valid, answer_sequence[2]}),
+    .src_busy     (popped_busy_unused),
+    .src_idle     (popped_idle),
+    .src_clearing (answer_clearing[2]),
+    .dst_clk      (pclk),
+    .dst_rst_n    (apb_rst_n),
+    .dst_data     (popped_seen),
+    .dst_update   (popped_update_unused)
   );
 
   // checks
   arm_after_configuration : assert property (@(posedge pclk)
     !trig_issue || !(|stage_busy));
 
+  // a host reset with presetn can end its access in the cycle in which apb_pready is high
   ready_ends_access : assert property (@(posedge pclk)
-    !apb_rst_n || !apb_pready || (apb_psel && apb_penable));
+    !apb_rst_n || !apb_pready || $past(apb_psel && apb_penable && !apb_pready));
 
 endmodule

@@ -1,6 +1,8 @@
-// Reset synchronizer: asynchronous assert, release after two clock edges
+// Reset synchronizer: release after two clock edges, assertion at once or, with
+// SYNCHRONOUS, also after two edges
 module lpc_reset_sync #(
-  parameter bit FALLING_EDGE = 1'b0
+  parameter bit FALLING_EDGE = 1'b0,
+  parameter bit SYNCHRONOUS  = 1'b0
 ) (
   input  logic clk,
   input  logic rst_in_n,
@@ -11,8 +13,20 @@ module lpc_reset_sync #(
   logic stage1;
   logic stage2;
 
+  // SYNCHRONOUS takes the pin as data, so that the reset also falls at a clock edge and
+  // nothing that it clears changes between two edges
   generate
-    if (FALLING_EDGE) begin : g_falling
+    if (SYNCHRONOUS && FALLING_EDGE) begin : g_falling_synchronous
+      always_ff @(negedge clk) begin
+        stage1 <= rst_in_n;
+        stage2 <= stage1;
+      end
+    end else if (SYNCHRONOUS) begin : g_rising_synchronous
+      always_ff @(posedge clk) begin
+        stage1 <= rst_in_n;
+        stage2 <= stage1;
+      end
+    end else if (FALLING_EDGE) begin : g_falling
       always_ff @(negedge clk or negedge rst_in_n) begin
         if (!rst_in_n) begin
           stage1 <= 1'b0;

@@ -140,7 +140,6 @@ module lpc_rx_fifo (
       mark_pending  <= 1'b1;
       ready_last    <= 1'b0;
       flush_last    <= 1'b0;
-      drops         <= '0;
     end else begin
       ready_last   <= ready_seen;
       flush_last   <= flush_seen;
@@ -153,11 +152,28 @@ module lpc_rx_fifo (
         write_pointer <= write_pointer_next;
         write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
       end
-
-      if (drop) begin
-        drops <= drops + 32'd1;
-      end
     end
+  end
+
+  // drop count
+  //
+  // The drop loop's held word samples the count, so the count changes only at rx edges:
+  // a drop is counted one edge later, from a single-bit register, and the count clears
+  // from a synchronizer of the pin that no reset clears. It releases with write_rst_n or
+  // an edge later, when the count is still 0.
+  logic dropped;
+  logic count_released;
+
+  lpc_sync u_count_sync (
+    .clk   (rxclk),
+    .rst_n (1'b1),
+    .d     (rxrst_n),
+    .q     (count_released)
+  );
+
+  always_ff @(posedge rxclk) begin
+    dropped <= drop && write_rst_n;
+    drops   <= (count_released ? drops : 32'd0) + 32'(dropped);
   end
 
   // storage, one gated clock per entry
@@ -187,17 +203,19 @@ module lpc_rx_fifo (
   lpc_bus_sync #(
     .WIDTH (32)
   ) u_drop_sync (
-    .src_clk    (rxclk),
-    .src_clear  (!loop_ready),
-    .src_data   (drops),
+    .src_clk      (rxclk),
+    .src_rst_n    (write_rst_n),
+    .src_clear    (!loop_ready),
+    .src_data     (drops),
     // verilator lint_off PINCONNECTEMPTY
-    .src_busy   (),
+    .src_busy     (),
+    .src_clearing (),
     // verilator lint_on PINCONNECTEMPTY
-    .dst_clk    (clk),
-    .dst_rst_n  (rst_n),
-    .dst_data   (drop_count),
+    .dst_clk      (clk),
+    .dst_rst_n    (rst_n),
+    .dst_data     (drop_count),
     // verilator lint_off PINCONNECTEMPTY
-    .dst_update ()
+    .dst_update   ()
     // verilator lint_on PINCONNECTEMPTY
   );
 

@@ -141,8 +141,9 @@ def monitored_bits(ports):
     return bits
 
 
-# The core and APB output registers reset asynchronously, so they must be known one clock
-# period into their reset. The mux's gate latches settle only in the next low phase of
+# The core output registers reset asynchronously, so they must be known one clock period
+# into their reset. The APB side takes presetn at falling pclk edges and resets at the
+# second one, so its outputs must be known two pclk periods into presetn. The mux's gate latches settle only in the next low phase of
 # their own clocks, which gives clk_core_o two clk_lo periods. scan_out is judged from the
 # end of the table initialization.
 GROUPS = {
@@ -150,7 +151,7 @@ GROUPS = {
     "core": ("12.8 ns after rst_n falls", "cap_trigger, cap_flush, lane code, cv and violation bits"),
     "data": ("12.8 ns after rst_n falls", "lane dword and K bits, which read zero without a dword"),
     "clock": ("51.2 ns after rst_n falls", "clk_core_o"),
-    "apb": ("20 ns after presetn falls", "apb_pready, apb_pslverr, apb_irq"),
+    "apb": ("40 ns after presetn falls", "apb_pready, apb_pslverr, apb_irq"),
     "scan": ("the cycle STATUS shows the core ready", "scan_out"),
 }
 
@@ -247,7 +248,7 @@ module reset_check_tb;
       #12.8 core_on = 1;
       #12.8 data_on = 1;
       #51.2 clock_on = 1;
-      #20.0 apb_on = 1;
+      #40.0 apb_on = 1;
     join
 
     // every reset held for at least ten cycles of the slowest clock

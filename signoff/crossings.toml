@@ -35,6 +35,12 @@ to = ["u_apb.*_sync.u_request_sync.stage1", "u_apb.*_sync.u_return_sync.stage1",
 reason = "the request and acknowledge toggles of the closed-loop, change-triggered bus synchronizers, each through a two-stage synchronizer (Haarbank-LPC plan, section Crossings)"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.*_sync.armed", "u_apb.*_sync.cleared", "u_fifo_*.u_drop_sync.armed", "u_fifo_*.u_drop_sync.cleared"]
+to = ["u_apb.*_sync.u_armed_sync.stage1", "u_apb.*_sync.u_cleared_sync.stage1", "u_fifo_*.u_drop_sync.u_armed_sync.stage1", "u_fifo_*.u_drop_sync.u_cleared_sync.stage1"]
+reason = "each bus synchronizer's destination arms only after its source has cleared since the destination's reset. The armed and cleared levels cross through two-stage synchronizers (Haarbank-LPC plan, section Resets)"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.*_sync.g_hold.hold", "u_fifo_*.u_drop_sync.g_hold.hold"]
 to = ["u_apb.*_sync.dst_data", "u_fifo_*.u_drop_sync.dst_data"]
@@ -65,9 +71,16 @@ reason = "each side of the mux samples 'this side selected and the other side's 
 [[crossing]]
 scheme = "reset"
 modes = ["func_hi", "func_lo"]
-from = ["rst_n", "presetn", "rxrst_i_n", "rxrst_t_n"]
-to = ["u_core_reset.stage*", "u_clock_mux.u_reset_*.stage*", "u_apb.u_apb_reset_sync.stage*", "u_fifo_*.u_write_reset.stage*"]
-reason = "every reset is asserted asynchronously at its pin and released through a synchronizer in each domain that it resets (Haarbank-LPC plan, section Resets)"
+from = ["rst_n", "rxrst_i_n", "rxrst_t_n"]
+to = ["u_core_reset.stage*", "u_clock_mux.u_reset_*.stage*", "u_fifo_*.u_write_reset.stage*"]
+reason = "the core and rx resets are asserted asynchronously at their pins and released through a synchronizer in each domain that they reset (Haarbank-LPC plan, section Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func_hi", "func_lo"]
+from = ["presetn", "rxrst_i_n", "rxrst_t_n"]
+to = ["u_apb.u_apb_reset_sync.stage1", "u_fifo_*.u_count_sync.stage1"]
+reason = "presetn is taken as data on falling pclk edges, so the APB side enters and leaves reset at its own edges, and each rx reset pin clears its drop count through a two-stage synchronizer on the rx clock (Haarbank-LPC plan, section Resets)"
 
 [[crossing]]
 scheme = "reset"

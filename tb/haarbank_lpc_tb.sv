@@ -483,10 +483,11 @@ module haarbank_lpc_tb;
   bit           apb_answer_error[int];
   int           presetn_edges = 0;
 
-  // reset pin
+  // reset pin, taken at falling pclk edges: the APB side is in reset from the second
+  // falling edge after presetn falls
   always @(posedge pclk) begin
     presetn_edges = presetn ? 0 : presetn_edges + 1;
-    if (presetn_edges > 1 && apb_pready !== 1'b0)
+    if (presetn_edges > 2 && apb_pready !== 1'b0)
       fail("apb_pready is high during presetn");
   end
 
@@ -532,7 +533,7 @@ module haarbank_lpc_tb;
     end
     if (!presetn) begin
       trigger_irq.reset_apb();
-      if (presetn_edges > 1 && apb_irq !== 1'b0)
+      if (presetn_edges > 2 && apb_irq !== 1'b0)
         fail("apb_irq is high during presetn");
     end else begin
       if (apb_psel && apb_penable && apb_pready === 1'b1 && core_register({apb_paddr[11:2], 2'b00})
