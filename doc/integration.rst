@@ -320,8 +320,11 @@ way for release 1.1 (``release-3``).
 Resets
 ------
 
-All four resets are active low, asserted asynchronously and released through a
-synchronizer in each domain they reset, so release needs that domain's clock running.
+All four resets are active low and released through a synchronizer in each domain they
+reset, so release needs that domain's clock running. ``rst_n``, ``rxrst_i_n`` and
+``rxrst_t_n`` are asserted asynchronously. ``presetn`` is taken at falling ``pclk`` edges,
+so ``pclk`` must also run while it is low, and the APB side enters reset two ``pclk``
+cycles after the pin falls.
 At power-up we assert all four with every clock running, release them in any order, and
 then read ``STATUS`` (offset 0x00C) until the access ends without ``apb_pslverr`` and
 bit 0 (core ready) is set. After ``rst_n`` the core clears its connection table for

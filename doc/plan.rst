@@ -252,7 +252,7 @@ Crossings
    * - clock select (core to ``clk_hi`` and ``clk_lo`` sides) and enables back
      - two-stage synchronizers on the falling edge of each side, and back into the core
    * - resets
-     - asynchronous assert, synchronized release per domain
+     - asynchronous assert (``presetn``: at falling ``pclk`` edges), synchronized release per domain
 
 The bus synchronizer's source side holds the word in a register of its own, loaded only
 while its loop is idle, so a second write to a group waits in the APB register for the
@@ -272,27 +272,41 @@ so we give the tester 10 ns each way on every port at the 50 ns shift period.
 Resets
 ~~~~~~
 
-Each reset is asynchronous at its pin and released through ``lpc_reset_sync`` in each
-domain that it resets. The APB registers' synchronizer releases on falling ``pclk``
-edges, so that the first access after ``presetn`` is served with one wait state; the APB
-registers then have half a ``pclk`` period for reset recovery. The interface description,
-section Resets, gives what each reset alone does at the ports.
+Each reset is released through ``lpc_reset_sync`` in each domain that it resets. The core
+and rx resets are asynchronous at their pins. ``presetn`` is taken as data on falling
+``pclk`` edges, so the APB side enters and leaves reset at the second falling edge after
+the pin moves. The release on a falling edge lets the first access after ``presetn`` be
+served with one wait state, and the APB registers then have half a ``pclk`` period for
+reset recovery. The interface description, section Resets, gives what each reset alone
+does at the ports.
 
 Another domain takes a reset as data, through a two-stage synchronizer that the reset
 itself does not clear (``lpc_sync``), and acts on it at its own clock edges. The APB side
 takes the core's reset and readiness this way, the core takes the APB reset, and each
-FIFO's read side takes its write side's reset. An asynchronous clear from a foreign reset would
-reach some bits of a register between two edges while its neighbours sample them, and
-the sampling register would take a mix. For the same reason no reset changes a bus
-synchronizer's held word while its loop is in flight. The source's own reset leaves the
-loop alone: a loop in flight ends on its held word, and the source's reset value then
-crosses in a loop of its own. The source clears its held word and request only while the
-destination is in reset, as it sees that reset through a synchronizer that no reset
-clears, and this also starts every loop from known values at power up. The return
-synchronizer takes no reset, and the destination's reset clears only the destination.
-The words that cross with no copy (the snapshot, the popped record and their answer
-sequences) take no reset; after ``rst_n`` each answer sequence returns to 0 at a core
-edge at which its loop is idle.
+FIFO's read side takes its write side's reset. An asynchronous clear would reach some
+bits of a register between two edges while a register that the reset does not clear
+samples them, and the sampling register would take a mix. So a register that another
+register samples across a reset changes only at clock edges. The APB registers clear at a
+falling ``pclk`` edge, half a period before the rising edges at which the crossings' held
+words take them. The rx drop count leaves the write side's asynchronous clear: a drop is
+counted one rx edge later from a single-bit register, and the count clears from a
+synchronizer of the pin. In the core, ``rst_n`` stops ``clk_core`` in the clock mux as it
+clears the registers, so no core edge samples them during that clear.
+
+For the same reason no reset changes a bus synchronizer's held word while the destination
+may take it. The source's own reset leaves the loop alone: a loop in flight ends on its
+held word, and the source's reset value then crosses in a loop of its own. The
+destination's reset leaves it unarmed, and an unarmed destination takes no word. The
+source sees the destination unarmed through a synchronizer that no reset clears, clears
+its held word and request, and reports that on a cleared flag, which only the source's
+own reset drops at once. The destination arms when it sees that flag with the request
+low. Its request synchronizer resets to 1, so the low request was sampled after the
+reset. A request from before a destination reset is then never taken, even when the
+source clock was stopped for the whole reset, as ``clk_core`` is during ``rst_n``, or had
+not yet run at power up. The return synchronizer takes no reset. The words that cross
+with no copy (the snapshot, the popped record and their answer sequences) take no reset.
+Each answer sequence returns to 0 with its crossing's source and, after ``rst_n``, at a
+core edge at which its loop is idle, so a loop after either reset carries no old word.
 
 The rx FIFO needs one more step. The rx reset clears the write pointer at once, and the
 read side must stop before that cleared pointer reaches its read logic. The write
