@@ -65,10 +65,17 @@ set_input_delay {*}$outside -min 0.0 [get_ports {apb_psel apb_penable apb_pwrite
 set_output_delay {*}$outside -max 9.0 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
 set_output_delay {*}$outside -min 0.0 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
 
-# resets: asserted asynchronously, released through synchronizers; bounded to the
-# fastest clock that they reach
+# resets: released through synchronizers, and bounded to the fastest clock that they
+# reach; presetn is taken as data at falling pclk edges, and each rx reset pin is also
+# data into its drop count's synchronizer
 set_max_delay 12.8 -from [get_ports {rst_n presetn rxrst_i_n rxrst_t_n}]
 set_false_path -hold -from [get_ports {rst_n presetn rxrst_i_n rxrst_t_n}]
+
+# a clock on each of these pins makes the synchronizers' first stages timed endpoints,
+# and the bound above decides their paths
+set_input_delay 0.0 -clock pclk [get_ports presetn]
+set_input_delay 0.0 -clock rxclk_i [get_ports rxrst_i_n]
+set_input_delay 0.0 -clock rxclk_t [get_ports rxrst_t_n]
 
 # rx FIFOs: data and Gray write pointers into the core, read pointers back
 set_max_delay 25.6 -ignore_clock_latency -from [get_clocks {rxclk_i rxclk_t}] -to [get_clocks clk_core]
