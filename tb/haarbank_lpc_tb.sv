@@ -1187,16 +1187,42 @@ module haarbank_lpc_tb;
     scoring = 1;
   endtask
 
+  // presetn ahead of rst_n, and each rx reset at a time of its own
+  task automatic release_apb_first();
+    fork
+      begin
+        #($urandom_range(100, 800));
+        release_rx_reset(0);
+      end
+      begin
+        #($urandom_range(100, 800));
+        release_rx_reset(1);
+      end
+      begin
+        #($urandom_range(100, 400));
+        presetn = 1;
+        #($urandom_range(0, 400));
+        core_reset_end();
+      end
+    join
+  endtask
+
+  // The resets run powers up with the APB side released first, while the core clock
+  // is still stopped.
   task automatic start_run();
     core_reset_begin();
-    #(200 + $urandom_range(0, 40));
-    core_reset_end();
-    #($urandom_range(1, 30));
-    release_rx_reset(0);
-    #($urandom_range(1, 30));
-    release_rx_reset(1);
-    #($urandom_range(1, 30));
-    presetn = 1;
+    if (test_name == "resets")
+      release_apb_first();
+    else begin
+      #(200 + $urandom_range(0, 40));
+      core_reset_end();
+      #($urandom_range(1, 30));
+      release_rx_reset(0);
+      #($urandom_range(1, 30));
+      release_rx_reset(1);
+      #($urandom_range(1, 30));
+      presetn = 1;
+    end
     wait_pclk(1);
     wait_ready();
     wait_marks();
@@ -1458,10 +1484,103 @@ module haarbank_lpc_tb;
     end
   endtask
 
+  // COUNTER_n, EVENT_LO, EVENT_HI and POP read 0 from the resets up to the next SNAP and POP
+  task automatic check_answers_clear(string after);
+    logic [31:0] data;
+    int          nonzero;
+    nonzero = 0;
+    for (int n = 0; n < COUNTERS; n++) begin
+      reg_read(REG_COUNTER + 12'(4 * n), data);
+      if (data !== 0) begin
+        nonzero++;
+        if (nonzero == 1)
+          fail($sformatf("COUNTER_%0d reads %08h after %s, expected 0", n, data, after));
+      end
+    end
+    if (nonzero > 1)
+      fail($sformatf("%0d of %0d counters read nonzero after %s", nonzero, COUNTERS, after));
+    reg_read(REG_EVENT_LO, data);
+    if (data !== 0)
+      fail($sformatf("EVENT_LO reads %08h after %s, expected 0", data, after));
+    reg_read(REG_EVENT_HI, data);
+    if (data !== 0)
+      fail($sformatf("EVENT_HI reads %08h after %s, expected 0", data, after));
+    reg_read(REG_POP, data);
+    if (data !== 0)
+      fail($sformatf("POP reads %08h after %s, expected 0", data, after));
+  endtask
+
+  // CRC records, then one POP that returns a record and one SNAP with the traffic stopped
+  task automatic pop_and_snap(string after);
+    bit          got;
+    logic [31:0] data;
+    for (int n = 0; n < 4; n++) begin
+      source[n % 2].ssp_frame(8'($urandom()), $urandom_range(1, 5), 1);
+      source[n % 2].idle($urandom_range(0, 3));
+    end
+    both_even();
+    settle();
+    pop_event(got);
+    reg_read(REG_POP, data);
+    if (!got || data !== 32'h2)
+      fail($sformatf("POP reads %08h after the first pop since %s, expected 2", data, after));
+    stop_traffic();
+    check_counters_quiet();
+    reg_read(REG_COUNTER, data);
+    if (data == 0)
+      fail($sformatf("COUNTER_0 reads 0 after the first SNAP since %s", after));
+  endtask
+
+  // The core's snapshot and popped record take no reset, and neither do the sources of
+  // their crossings. After one SNAP and one POP since the last reset each request is
+  // high, so a destination that takes it again after the resets shows the old word.
+  task automatic answers_after_resets();
+    // power-up, presetn released first
+    check_answers_clear("power-up");
+    pop_and_snap("power-up");
+
+    // presetn inside rst_n
+    start_traffic();
+    #($urandom_range(100, 400));
+    core_reset_begin();
+    #($urandom_range(100, 300));
+    presetn = 0;
+    #($urandom_range(100, 400));
+    presetn = 1;
+    #($urandom_range(0, 400));
+    core_reset_end();
+    wait_pclk(1);
+    wait_ready();
+    check_answers_clear("presetn inside rst_n");
+    wait_marks();
+    check_answers_clear("presetn inside rst_n and the flush marks");
+    pop_and_snap("presetn inside rst_n");
+
+    // All four resets with the clocks running, presetn released first. The traffic stays
+    // stopped until the resets fall: pairs lost from the FIFOs and the core pipeline at
+    // once would be counted against the drop counts that rxrst clears, beyond the ten
+    // that a flush is allowed.
+    #($urandom_range(100, 400));
+    core_reset_begin();
+    presetn = 0;
+    rxrst_i_n = 0;
+    rxrst_t_n = 0;
+    start_traffic();
+    release_apb_first();
+    wait_pclk(1);
+    wait_ready();
+    check_answers_clear("all four resets");
+    wait_marks();
+    check_answers_clear("all four resets and the flush marks");
+    pop_and_snap("all four resets");
+    start_traffic();
+  endtask
+
   // each reset alone in mid-traffic
   task automatic test_resets();
     logic [31:0] data;
     bit          error;
+    answers_after_resets();
     set_stage(0, code_field(CODE_BREAK), CODE_MASK);
     arm(0, 1);
     reg_write(REG_CTRL, 32'h2);
