@@ -70,9 +70,11 @@ test-bench-figures: bench-figures
 	$(call must_fail,bench_latency,python3 scripts/bench_figures.py \
 	  --log switch=$(CASES)/bench_latency.switch.log,^FAIL  latency_s0_func_lo)
 
-# Registers change only at their own clock's edge while their own reset is released, and a
-# crossing's held word only while its loop is idle, with each reset asserted alone in
-# traffic (Verilator). RESET_CROSSING_ROOT names another tree, whose design.json gives the RTL.
+# Registers change only at their own clock's edge while their own reset is released, a
+# crossing's held word only while its loop is idle, and no register loads a word that a
+# reset changed off its edge within the setup window before it, with each reset asserted
+# alone in traffic (Verilator). RESET_CROSSING_ROOT names another tree, whose design.json
+# gives the RTL.
 .PHONY: reset-crossing test-reset-crossing
 
 RESET_CROSSING_ROOT ?= .
@@ -95,8 +97,10 @@ reset-crossing:
 	  grep -q '^ *parameter VERBOSE *= *0' $(RESET_CROSSING_BUILD)/$$name.v || \
 	    { echo "FAIL  reset_crossing  $$name has no VERBOSE parameter to turn off"; exit 1; }; \
 	done
+	@# the watchers' evaluation is split into small functions, so that the C++ compiles in parallel
 	verilator --binary --timing -j $(RESET_CROSSING_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  -DFUNCTIONAL -DUNIT_DELAY= --top-module reset_crossing_tb --Mdir $(RESET_CROSSING_BUILD)/obj \
+	  --output-split-cfuncs 500 \
 	  $(RESET_CROSSING_RTL) tb/lpc_tb_pkg.sv tests/reset_crossing_tb.sv $(SRAMS:%=$(RESET_CROSSING_BUILD)/%.v) \
 	  $(KIT_CELLS)/primitives.v $(KIT_CELLS)/sky130_fd_sc_hd.v > $(RESET_CROSSING_BUILD)/build.log 2>&1 || \
 	  { grep '%Error' $(RESET_CROSSING_BUILD)/build.log | head -n 20; \
@@ -111,32 +115,39 @@ reset-crossing:
 	  echo "FAIL  reset_crossing  the run ended with status $$status and no verdict"; \
 	exit 1
 
-# The check must fail on a copy of the RTL in which S0 is cleared by the rx reset pin again
-# and the rx write side by the core reset, and name both; and on a copy in which presetn
-# clears the APB side's held words, naming one of them.
-RESET_CROSSING_CASE := $(CASES)/reset_crossing_planted
-RESET_CROSSING_HELD := $(CASES)/reset_crossing_held
+# $(call reset_crossing_case,CASE,FILE,LINES): a copy of the RTL in which tests/cases/CASE.sed
+# has changed exactly LINES lines of rtl/FILE
+reset_crossing_case = rm -rf $(CASES)/$(1)/rtl; mkdir -p $(CASES)/$(1); \
+	cp $(RESET_CROSSING_ROOT)/design.json $(CASES)/$(1)/; \
+	tar -c -C $(RESET_CROSSING_ROOT) $(RESET_CROSSING_FILES) | tar -x -C $(CASES)/$(1); \
+	sed -f tests/cases/$(1).sed $(RESET_CROSSING_ROOT)/rtl/$(2) > $(CASES)/$(1)/rtl/$(2); \
+	changed=$$(diff $(RESET_CROSSING_ROOT)/rtl/$(2) $(CASES)/$(1)/rtl/$(2) | grep -c '^>' || true); \
+	if [ "$$changed" -ne $(3) ]; then \
+	  echo "tests/cases/$(1).sed changed $$changed lines of rtl/$(2), not $(3)" >&2; exit 1; fi
+
+# reset-crossing on such a copy
+reset_crossing_on = $(MAKE) --no-print-directory reset-crossing \
+	RESET_CROSSING_ROOT=$(CASES)/$(1) RESET_CROSSING_BUILD=$(CASES)/$(1)/build
+
+# The check must fail on copies of the RTL in which:
+# - S0 is cleared by the rx reset pin again and the rx write side by the core reset, naming
+#   S0 (by both rules) and the write pointer;
+# - presetn clears the APB side's held words, naming one of them;
+# - the rx reset clears the drop count at once, naming the drop count's word by the setup rule;
+# - presetn asserts the APB side's reset at once, naming a configuration or command word by
+#   the setup rule.
 test-reset-crossing:
 	@mkdir -p $(CASES)
-	rm -rf $(RESET_CROSSING_CASE)/rtl
-	mkdir -p $(RESET_CROSSING_CASE)
-	cp $(RESET_CROSSING_ROOT)/design.json $(RESET_CROSSING_CASE)/
-	tar -c -C $(RESET_CROSSING_ROOT) $(RESET_CROSSING_FILES) | tar -x -C $(RESET_CROSSING_CASE)
-	sed -f tests/cases/reset_crossing_planted.sed $(RESET_CROSSING_ROOT)/rtl/lpc_rx_fifo.sv > $(RESET_CROSSING_CASE)/rtl/lpc_rx_fifo.sv
-	@changed=$$(diff $(RESET_CROSSING_ROOT)/rtl/lpc_rx_fifo.sv $(RESET_CROSSING_CASE)/rtl/lpc_rx_fifo.sv | grep -c '^>' || true); \
-	if [ "$$changed" -ne 4 ]; then \
-	  echo "tests/cases/reset_crossing_planted.sed changed $$changed lines of rtl/lpc_rx_fifo.sv, not 4" >&2; exit 1; fi
-	$(call must_fail,reset_crossing_planted,$(MAKE) --no-print-directory reset-crossing \
-	  RESET_CROSSING_ROOT=$(RESET_CROSSING_CASE) RESET_CROSSING_BUILD=$(RESET_CROSSING_CASE)/build,^FAIL  dut.u_fifo_i.s0_data .*at the fall of rxrst_i_n)
+	$(call reset_crossing_case,reset_crossing_planted,lpc_rx_fifo.sv,4)
+	$(call must_fail,reset_crossing_planted,$(call reset_crossing_on,reset_crossing_planted),^FAIL  dut.u_fifo_i.s0_data .*at the fall of rxrst_i_n)
 	grep -q '^FAIL  dut.u_fifo_[it].write_pointer .*at the fall of rst_n' $(CASES)/reset_crossing_planted.log || \
 	  { echo "reset_crossing_planted: the rx write side cleared by rst_n was not named" >&2; exit 1; }
-	rm -rf $(RESET_CROSSING_HELD)/rtl
-	mkdir -p $(RESET_CROSSING_HELD)
-	cp $(RESET_CROSSING_ROOT)/design.json $(RESET_CROSSING_HELD)/
-	tar -c -C $(RESET_CROSSING_ROOT) $(RESET_CROSSING_FILES) | tar -x -C $(RESET_CROSSING_HELD)
-	sed -f tests/cases/reset_crossing_held.sed $(RESET_CROSSING_ROOT)/rtl/lpc_apb_regs.sv > $(RESET_CROSSING_HELD)/rtl/lpc_apb_regs.sv
-	@changed=$$(diff $(RESET_CROSSING_ROOT)/rtl/lpc_apb_regs.sv $(RESET_CROSSING_HELD)/rtl/lpc_apb_regs.sv | grep -c '^>' || true); \
-	if [ "$$changed" -ne 6 ]; then \
-	  echo "tests/cases/reset_crossing_held.sed changed $$changed lines of rtl/lpc_apb_regs.sv, not 6" >&2; exit 1; fi
-	$(call must_fail,reset_crossing_held,$(MAKE) --no-print-directory reset-crossing \
-	  RESET_CROSSING_ROOT=$(RESET_CROSSING_HELD) RESET_CROSSING_BUILD=$(RESET_CROSSING_HELD)/build,^FAIL  dut.u_apb.u_.*sync.held .*while presetn was asserted)
+	grep -q '^FAIL  dut.u_fifo_\([it]\).S0  .* loads of dut.u_link_\1.u_decode.S1 .*at the fall of rxrst_\1_n' \
+	  $(CASES)/reset_crossing_planted.log || \
+	  { echo "reset_crossing_planted: S1 taking an S0 that the rx reset pin cleared was not named" >&2; exit 1; }
+	$(call reset_crossing_case,reset_crossing_held,lpc_apb_regs.sv,6)
+	$(call must_fail,reset_crossing_held,$(call reset_crossing_on,reset_crossing_held),^FAIL  dut.u_apb.u_.*sync.held .*while presetn was asserted)
+	$(call reset_crossing_case,reset_crossing_drops,lpc_rx_fifo.sv,8)
+	$(call must_fail,reset_crossing_drops,$(call reset_crossing_on,reset_crossing_drops),^FAIL  dut.u_fifo_\([it]\).u_drop_sync.src_data  .* loads of dut.u_fifo_\1.u_drop_sync.held .*at the fall of rxrst_\1_n)
+	$(call reset_crossing_case,reset_crossing_apb_reset,lpc_apb_regs.sv,1)
+	$(call must_fail,reset_crossing_apb_reset,$(call reset_crossing_on,reset_crossing_apb_reset),^FAIL  dut.u_apb.*_sync.src_data  .* loads of dut.u_apb.*_sync.held at a pclk edge .*at the fall of presetn)

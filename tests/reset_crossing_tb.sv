@@ -3,16 +3,23 @@
 
 package reset_crossing_pkg;
 
-  // domains: clock edge and own reset of the registers in them
-  localparam int DOMAINS = 6;
+  // domains: clock edge and own reset of the registers in them, and for registers that
+  // take no reset the clock edge alone
+  localparam int DOMAINS = 11;
   localparam int CORE = 0;
   localparam int APB = 1;
   localparam int RX_I = 2;
   localparam int RX_T = 3;
   localparam int MUX_HI = 4;
   localparam int MUX_LO = 5;
+  localparam int APB_FALL = 6;
+  localparam int CORE_FREE = 7;
+  localparam int APB_FREE = 8;
+  localparam int RX_I_FREE = 9;
+  localparam int RX_T_FREE = 10;
   localparam string CLOCK_NAMES[DOMAINS] = '{"clk_core", "pclk", "rxclk_i", "rxclk_t", "falling clk_hi",
-                                             "falling clk_lo"};
+                                             "falling clk_lo", "falling pclk", "clk_core", "pclk", "rxclk_i",
+                                             "rxclk_t"};
 
   // reset pins, each asserted alone
   localparam int RESETS = 4;
@@ -25,11 +32,17 @@ package reset_crossing_pkg;
   // causes of a change: at the fall of a pin, while a pin is asserted, or with every pin high
   localparam int CAUSES = 2 * RESETS + 1;
 
+  // A sampled word that changes off its sampling clock's edge less than this before an edge
+  // at which it is loaded fails: a flop's setup time plus the spread of a reset net over
+  // the word's flops, and well under half the fastest period (6.4 ns), so a clear at the
+  // falling edge before the load is not counted.
+  localparam realtime SETUP_WINDOW = 1.0;
+
   bit      watching = 0;
   event    report;
   realtime last_edge[DOMAINS];
   realtime edge_before[DOMAINS];
-  bit      reset_low[DOMAINS] = '{default: 1};
+  bit      reset_low[DOMAINS] = '{1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0};
   realtime reset_fell[DOMAINS];
   realtime reset_rose[DOMAINS];
   int      asserted = NO_RESET;
@@ -41,6 +54,10 @@ package reset_crossing_pkg;
   longint excused = 0;
   int     faults = 0;
   int     unexercised = 0;
+  int     sampled_words = 0;
+  longint sampled_loads = 0;
+  longint near_falls = 0;
+  longint off_edge_changes = 0;
 
   function automatic bit own_reset_low_at(int domain, realtime when);
     return reset_fell[domain] <= when && (reset_low[domain] || reset_rose[domain] >= when);
@@ -51,6 +68,10 @@ package reset_crossing_pkg;
       if (pin_fell[r] == when)
         return r;
     return asserted == NO_RESET ? 2 * RESETS : RESETS + asserted;
+  endfunction
+
+  function automatic string released_text(int domain);
+    return domain >= APB_FALL ? "(it takes no reset)" : "with its own reset released";
   endfunction
 
   function automatic string cause_text(int cause);
@@ -121,8 +142,9 @@ module reset_crossing_watch
     for (int cause = 0; cause < CAUSES; cause++)
       if (off_edge[cause] > 0) begin
         faults++;
-        $display("FAIL  %s  %0d changes off the %s edge with its own reset released, %s (first at %0.3f ns)",
-                 NAME, off_edge[cause], CLOCK_NAMES[OWN_DOMAIN], cause_text(cause), first[cause]);
+        $display("FAIL  %s  %0d changes off the %s edge %s, %s (first at %0.3f ns)",
+                 NAME, off_edge[cause], CLOCK_NAMES[OWN_DOMAIN], released_text(OWN_DOMAIN), cause_text(cause),
+                 first[cause]);
       end
     if (at_edge == 0) begin
       unexercised++;
@@ -206,6 +228,126 @@ module reset_crossing_word
       unexercised++;
       $display("FAIL  %s  never loaded while its loop was idle, so it was not checked", NAME);
     end
+  end
+
+endmodule
+
+// A word that a register of another domain's logic samples at its own clock edge: no load
+// may follow a change of the word made off that edge by less than the setup window.
+// PLACED words must also have seen a fall of PIN within the window before an edge at which
+// the register would have loaded the word that the reset clears.
+module reset_crossing_sample
+  import reset_crossing_pkg::*;
+#(
+  parameter string NAME = "",
+  parameter string SAMPLER = "",
+  parameter int    OWN_DOMAIN = 0,
+  parameter int    PIN = NO_RESET,
+  parameter bit    PLACED = 1'b0
+) (
+  input logic              clock,
+  input logic [WIDEST-1:0] word,
+  input logic [WIDEST-1:0] sampler,
+  input logic              taking,
+  input logic              pin
+);
+
+  longint  loads = 0;
+  longint  off_edge = 0;
+  int      near_edge[CAUSES];
+  realtime first[CAUSES];
+  int      falls = 0;
+  realtime change_time = -1.0;
+  int      change_cause = 0;
+  realtime fall_time = -1.0;
+
+  // a reset clearing the word now would change what the register loads at its next edge
+  wire exposed = taking && word != '0;
+
+  initial
+    foreach (near_edge[cause])
+      near_edge[cause] = 0;
+
+  // changes of the word off the edge, judged 1 ps later like the registers
+  task automatic judge_change(realtime when);
+    int cause;
+    cause = cause_at(when);
+    #0.001;
+    if (when == last_edge[OWN_DOMAIN])
+      return;
+    off_edge++;
+    change_time = when;
+    change_cause = cause;
+  endtask
+
+  // loads, judged after any change of the word in the same time step
+  task automatic judge_load(realtime when);
+    #0.002;
+    if (when != last_edge[OWN_DOMAIN])
+      return;
+    loads++;
+    if (change_time > when - SETUP_WINDOW && change_time <= when) begin
+      if (near_edge[change_cause] == 0)
+        first[change_cause] = when;
+      near_edge[change_cause]++;
+    end
+  endtask
+
+  logic [WIDEST-1:0] last_word = '0;
+  logic [WIDEST-1:0] last_sampler = '0;
+
+  always @(word) begin
+    if (watching && word != last_word)
+      fork
+        judge_change($realtime);
+      join_none
+    last_word = word;
+  end
+
+  always @(sampler) begin
+    if (watching && sampler != last_sampler)
+      fork
+        judge_load($realtime);
+      join_none
+    last_sampler = sampler;
+  end
+
+  // falls of the pin within the window before an edge, while the register would have taken
+  // the cleared word
+  always @(negedge pin)
+    fall_time = watching && exposed ? $realtime : -1.0;
+
+  always @(posedge clock)
+    if (fall_time >= 0.0 && $realtime > fall_time) begin
+      if ($realtime - fall_time < SETUP_WINDOW)
+        falls++;
+      fall_time = -1.0;
+    end
+
+  always @(report) begin
+    sampled_words++;
+    sampled_loads += loads;
+    near_falls += falls;
+    off_edge_changes += off_edge;
+    for (int cause = 0; cause < CAUSES; cause++)
+      if (near_edge[cause] > 0) begin
+        faults++;
+        $display("FAIL  %s  %0d loads of %s at a %s edge less than %0.1f ns after the word changed off that edge, %s (first at %0.3f ns)",
+                 NAME, near_edge[cause], SAMPLER, CLOCK_NAMES[OWN_DOMAIN], SETUP_WINDOW, cause_text(cause),
+                 first[cause]);
+      end
+    if (loads == 0) begin
+      unexercised++;
+      $display("FAIL  %s  never loaded by %s at a %s edge, so the setup rule was not checked", NAME, SAMPLER,
+               CLOCK_NAMES[OWN_DOMAIN]);
+    end
+    if (PLACED && falls == 0) begin
+      unexercised++;
+      $display("FAIL  %s  %s never fell less than %0.1f ns before a %s edge at which %s would have taken the cleared word, so the setup rule was not exercised",
+               NAME, RESET_NAMES[PIN], SETUP_WINDOW, CLOCK_NAMES[OWN_DOMAIN], SAMPLER);
+    end
+    $display("note: %s  %0d loads by %s at %s edges, %0d changes off those edges; %s fell %0d times less than %0.1f ns before such a load",
+             NAME, loads, SAMPLER, CLOCK_NAMES[OWN_DOMAIN], off_edge, RESET_NAMES[PIN], falls, SETUP_WINDOW);
   end
 
 endmodule
@@ -306,6 +448,18 @@ module reset_crossing_tb;
   `DOMAIN(MUX_HI, negedge clk_hi,         dut.u_clock_mux.rst_hi_n)
   `DOMAIN(MUX_LO, negedge clk_lo,         dut.u_clock_mux.rst_lo_n)
 
+  `define FREE(INDEX, EDGE) \
+    always @(EDGE) begin \
+      edge_before[INDEX] = last_edge[INDEX]; \
+      last_edge[INDEX] = $realtime; \
+    end
+
+  `FREE(APB_FALL,  negedge pclk)
+  `FREE(CORE_FREE, posedge dut.clk_core)
+  `FREE(APB_FREE,  posedge pclk)
+  `FREE(RX_I_FREE, posedge rxclk_i)
+  `FREE(RX_T_FREE, posedge rxclk_t)
+
   // monitored registers
   `define WATCH(LABEL, DOMAIN, PATH) \
     reset_crossing_watch #(.NAME(`"PATH`"), .OWN_DOMAIN(DOMAIN)) watch_``LABEL (.value(PATH));
@@ -314,21 +468,41 @@ module reset_crossing_tb;
     `WATCH(LABEL``_stage1, DOMAIN, PATH.stage1) \
     `WATCH(LABEL``_stage2, DOMAIN, PATH.stage2)
 
-  `define SOURCE(LABEL, DOMAIN, PATH) \
-    `WATCH(LABEL``_request, DOMAIN, PATH.request) \
-    `SYNC(LABEL``_return, DOMAIN, PATH.u_return_sync)
+  `define SOURCE(LABEL, DOMAIN, FREE_DOMAIN, PATH) \
+    `WATCH(LABEL``_request, FREE_DOMAIN, PATH.request) \
+    `WATCH(LABEL``_cleared, DOMAIN, PATH.cleared) \
+    `SYNC(LABEL``_return, FREE_DOMAIN, PATH.u_return_sync) \
+    `SYNC(LABEL``_armed, FREE_DOMAIN, PATH.u_armed_sync)
 
   `define DESTINATION(LABEL, DOMAIN, PATH) \
+    `WATCH(LABEL``_armed, DOMAIN, PATH.armed) \
     `WATCH(LABEL``_acknowledge, DOMAIN, PATH.acknowledge) \
     `WATCH(LABEL``_data, DOMAIN, PATH.dst_data) \
     `WATCH(LABEL``_update, DOMAIN, PATH.dst_update) \
-    `SYNC(LABEL``_request, DOMAIN, PATH.u_request_sync)
+    `SYNC(LABEL``_request, DOMAIN, PATH.u_request_sync) \
+    `SYNC(LABEL``_cleared, DOMAIN, PATH.u_cleared_sync)
 
+  // The destination takes the held word at an edge at which it is armed and the request
+  // that it sees differs from its acknowledge. A loop is in flight while the destination is
+  // armed or arms at its next edge, and a request at either synchronizer stage or at the
+  // source differs from the acknowledge: a source clear can take the request back while
+  // the synchronizer still carries it.
   `define CROSSING(LABEL, DESTINATION_DOMAIN, PATH) \
     reset_crossing_word #(.NAME(`"PATH.held`"), .OWN_DOMAIN(DESTINATION_DOMAIN)) \
-      word_``LABEL (.held(PATH.held), .in_flight(PATH.request != PATH.acknowledge));
+      word_``LABEL (.held(PATH.held), \
+                    .in_flight((PATH.armed || (PATH.cleared_seen && !PATH.request_seen)) \
+                               && (PATH.request != PATH.acknowledge \
+                                   || PATH.u_request_sync.stage1 != PATH.acknowledge \
+                                   || PATH.request_seen != PATH.acknowledge)));
 
-  `define FIFO(LABEL, WRITE_DOMAIN, PATH) \
+  // a held word's source register, sampled by the held word at the source's edges
+  `define HELD_SAMPLE(LABEL, SOURCE_DOMAIN, CLOCK, PATH, RESET_INDEX, RESET_PIN, PLACE) \
+    reset_crossing_sample #(.NAME(`"PATH.src_data`"), .SAMPLER(`"PATH.held`"), .OWN_DOMAIN(SOURCE_DOMAIN), \
+                            .PIN(RESET_INDEX), .PLACED(PLACE)) \
+      sample_``LABEL (.clock(CLOCK), .word(PATH.src_data), .sampler(PATH.held), \
+                      .taking(PATH.idle && !PATH.clear), .pin(RESET_PIN));
+
+  `define FIFO(LABEL, WRITE_DOMAIN, WRITE_FREE, PATH) \
     `WATCH(LABEL``_s0_valid, CORE, PATH.s0_valid) \
     `WATCH(LABEL``_s0_mark, CORE, PATH.s0_mark) \
     `WATCH(LABEL``_s0_cv, CORE, PATH.s0_cv) \
@@ -343,23 +517,35 @@ module reset_crossing_tb;
     `WATCH(LABEL``_rx_ready, CORE, PATH.rx_ready) \
     `DESTINATION(LABEL``_drop, CORE, PATH.u_drop_sync) \
     `CROSSING(LABEL``_drop, CORE, PATH.u_drop_sync) \
-    `WATCH(LABEL``_port_valid, WRITE_DOMAIN, PATH.port_valid) \
-    `WATCH(LABEL``_port_pair, WRITE_DOMAIN, PATH.port_pair) \
-    `WATCH(LABEL``_write_valid, WRITE_DOMAIN, PATH.write_valid) \
-    `WATCH(LABEL``_write_pair, WRITE_DOMAIN, PATH.write_pair) \
+    `WATCH(LABEL``_port_valid, WRITE_FREE, PATH.port_valid) \
+    `WATCH(LABEL``_port_pair, WRITE_FREE, PATH.port_pair) \
+    `WATCH(LABEL``_write_valid, WRITE_FREE, PATH.write_valid) \
+    `WATCH(LABEL``_write_pair, WRITE_FREE, PATH.write_pair) \
     `WATCH(LABEL``_write_pointer, WRITE_DOMAIN, PATH.write_pointer) \
     `WATCH(LABEL``_write_gray, WRITE_DOMAIN, PATH.write_gray) \
     `WATCH(LABEL``_mark_pending, WRITE_DOMAIN, PATH.mark_pending) \
     `WATCH(LABEL``_ready_last, WRITE_DOMAIN, PATH.ready_last) \
     `WATCH(LABEL``_flush_last, WRITE_DOMAIN, PATH.flush_last) \
-    `WATCH(LABEL``_drops, WRITE_DOMAIN, PATH.drops) \
-    `WATCH(LABEL``_entries, WRITE_DOMAIN, PATH.entries) \
+    `WATCH(LABEL``_drops, WRITE_FREE, PATH.drops) \
+    `WATCH(LABEL``_entries, WRITE_FREE, PATH.entries) \
     `SYNC(LABEL``_ready_sync, WRITE_DOMAIN, PATH.u_ready_sync) \
-    `SYNC(LABEL``_loop_ready_sync, WRITE_DOMAIN, PATH.u_loop_ready_sync) \
+    `SYNC(LABEL``_loop_ready_sync, WRITE_FREE, PATH.u_loop_ready_sync) \
     `SYNC(LABEL``_flush_sync, WRITE_DOMAIN, PATH.u_flush_sync) \
     `SYNC(LABEL``_read_pointer_sync, WRITE_DOMAIN, PATH.u_read_pointer_sync) \
-    `SOURCE(LABEL``_drop, WRITE_DOMAIN, PATH.u_drop_sync) \
-    `WATCH(LABEL``_drop_hold, WRITE_DOMAIN, PATH.u_drop_sync.held)
+    `WATCH(LABEL``_dropped, WRITE_FREE, PATH.dropped) \
+    `SYNC(LABEL``_count_sync, WRITE_FREE, PATH.u_count_sync) \
+    `SOURCE(LABEL``_drop, WRITE_DOMAIN, WRITE_FREE, PATH.u_drop_sync) \
+    `WATCH(LABEL``_drop_hold, WRITE_FREE, PATH.u_drop_sync.held)
+
+  // S1 of each direction takes S0 at every core edge
+  `define S0_SAMPLE(LABEL, READ_SIDE, DECODE, RESET_INDEX, RESET_PIN) \
+    reset_crossing_sample #(.NAME(`"READ_SIDE.S0`"), .SAMPLER(`"DECODE.S1`"), .OWN_DOMAIN(CORE), \
+                            .PIN(RESET_INDEX), .PLACED(1'b1)) \
+      sample_``LABEL (.clock(dut.clk_core), \
+                      .word({READ_SIDE.s0_valid, READ_SIDE.s0_mark, READ_SIDE.s0_cv, READ_SIDE.s0_k, \
+                             READ_SIDE.s0_data}), \
+                      .sampler({DECODE.s1_valid, DECODE.s1_mark, DECODE.s1_cv, DECODE.s1_k, DECODE.s1_data}), \
+                      .taking(dut.rst_core_n), .pin(RESET_PIN));
 
   `define COMMAND(LABEL, PATH) \
     `WATCH(LABEL``_seen, CORE, PATH.seen) \
@@ -367,24 +553,34 @@ module reset_crossing_tb;
     `WATCH(LABEL``_update, CORE, PATH.update)
 
   `define TO_CORE(LABEL, PATH) \
-    `SOURCE(LABEL, APB, PATH) \
-    `WATCH(LABEL``_hold, APB, PATH.held) \
+    `SOURCE(LABEL, APB, APB_FREE, PATH) \
+    `WATCH(LABEL``_hold, APB_FREE, PATH.held) \
     `DESTINATION(LABEL, CORE, PATH) \
-    `CROSSING(LABEL, CORE, PATH)
+    `CROSSING(LABEL, CORE, PATH) \
+    `HELD_SAMPLE(LABEL, APB, pclk, PATH, 1, presetn, 1'b1)
 
   `define TO_APB(LABEL, PATH) \
-    `SOURCE(LABEL, CORE, PATH) \
+    `SOURCE(LABEL, CORE, CORE_FREE, PATH) \
     `DESTINATION(LABEL, APB, PATH) \
     `CROSSING(LABEL, APB, PATH)
 
   // FIFOs, both sides
-  `FIFO(fifo_i, RX_I, dut.u_fifo_i)
-  `FIFO(fifo_t, RX_T, dut.u_fifo_t)
+  `FIFO(fifo_i, RX_I, RX_I_FREE, dut.u_fifo_i)
+  `FIFO(fifo_t, RX_T, RX_T_FREE, dut.u_fifo_t)
+
+  // words that a reset clears and a register of another unit samples
+  `HELD_SAMPLE(drop_i, RX_I, rxclk_i, dut.u_fifo_i.u_drop_sync, 2, rxrst_i_n, 1'b1)
+  `HELD_SAMPLE(drop_t, RX_T, rxclk_t, dut.u_fifo_t.u_drop_sync, 3, rxrst_t_n, 1'b1)
+  `S0_SAMPLE(s0_i, dut.u_fifo_i, dut.u_link_i.u_decode, 2, rxrst_i_n)
+  `S0_SAMPLE(s0_t, dut.u_fifo_t, dut.u_link_t.u_decode, 3, rxrst_t_n)
 
   // the other side's reset and readiness, as each side's logic takes them
-  `WATCH(apb_reset,       CORE, dut.u_apb.apb_reset)
-  `WATCH(core_in_reset,   APB,  dut.u_apb.core_in_reset)
-  `WATCH(core_seen_ready, APB,  dut.u_apb.core_seen_ready)
+  `WATCH(apb_reset,       CORE_FREE, dut.u_apb.apb_reset)
+  `WATCH(core_in_reset,   APB_FREE,  dut.u_apb.core_in_reset)
+  `WATCH(core_seen_ready, APB_FREE,  dut.u_apb.core_seen_ready)
+  `WATCH(apb_reset_stage1, APB_FALL, dut.u_apb.u_apb_reset_sync.stage1)
+  `WATCH(apb_reset_stage2, APB_FALL, dut.u_apb.u_apb_reset_sync.stage2)
+  `WATCH(apb_rst_n,        APB_FALL, dut.u_apb.apb_rst_n)
 
   // configuration and commands, pclk to the core
   `TO_CORE(sata,   dut.u_apb.u_sata_sync)
@@ -404,15 +600,16 @@ module reset_crossing_tb;
   `WATCH(control_last,    CORE, dut.u_apb.control_last)
   `WATCH(arm_unreported,  CORE, dut.u_apb.arm_unreported)
   `WATCH(outstanding,     CORE, dut.u_apb.outstanding)
-  `WATCH(answer_sequence, CORE, dut.u_apb.answer_sequence)
+  `WATCH(answer_sequence, CORE_FREE, dut.u_apb.answer_sequence)
 
   // answers, the core to pclk
   `TO_APB(status,   dut.u_apb.u_status_sync)
   `TO_APB(snapshot, dut.u_apb.u_snapshot_sync)
   `TO_APB(popped,   dut.u_apb.u_popped_sync)
-  `WATCH(status_hold,       CORE, dut.u_apb.u_status_sync.held)
-  `WATCH(snapshot_sequence, CORE, dut.u_apb.u_snapshot_sync.g_sense.sent_sequence)
-  `WATCH(popped_sequence,   CORE, dut.u_apb.u_popped_sync.g_sense.sent_sequence)
+  `WATCH(status_hold,       CORE_FREE, dut.u_apb.u_status_sync.held)
+  `HELD_SAMPLE(status, CORE, dut.clk_core, dut.u_apb.u_status_sync, 0, rst_n, 1'b0)
+  `WATCH(snapshot_sequence, CORE_FREE, dut.u_apb.u_snapshot_sync.g_sense.sent_sequence)
+  `WATCH(popped_sequence,   CORE_FREE, dut.u_apb.u_popped_sync.g_sense.sent_sequence)
 
   // trigger sequencer and switch sequencer
   `WATCH(trigger_stage,      CORE, dut.u_trigger.stage)
@@ -465,6 +662,8 @@ module reset_crossing_tb;
   realtime limit_ns = 3000000;
   int      asserted_count[RESETS] = '{0, 0, 0, 0};
   int      in_flight_starts[RESETS] = '{0, 0, 0, 0};
+  int      near_edge_starts[RESETS] = '{0, 0, 0, 0};
+  int      near_core_starts[RESETS] = '{0, 0, 0, 0};
   int      phase_hits[RESETS][DOMAINS][4];
   longint  apb_accesses = 0;
   longint  apb_errors = 0;
@@ -639,11 +838,103 @@ module reset_crossing_tb;
     endcase
   endfunction
 
-  // Every other pulse waits, for up to 20 us, until a loop of the reset's own side is in
+  // words that a reset pin clears and another register samples: the APB side's configuration
+  // and command words for presetn, and for an rx reset its drop count at rx edges (0) and its
+  // S0 at core edges (1)
+  localparam int APB_WORDS = 7;
+
+  function automatic int sampled_count(int r);
+    return r == 1 ? APB_WORDS : 2;
+  endfunction
+
+  function automatic int sampling_domain(int r, int target);
+    if (r == 1)
+      return APB;
+    if (target == 1)
+      return CORE;
+    return r == 2 ? RX_I : RX_T;
+  endfunction
+
+  function automatic bit exposed(int r, int target);
+    if (r == 1)
+      case (target)
+        0: return sample_sata.exposed;
+        1: return sample_stage0.exposed;
+        2: return sample_stage1.exposed;
+        3: return sample_mode.exposed;
+        4: return sample_snap.exposed;
+        5: return sample_pop.exposed;
+        default: return sample_trig.exposed;
+      endcase
+    if (r == 2)
+      return target == 0 ? sample_drop_i.exposed : sample_s0_i.exposed;
+    return target == 0 ? sample_drop_t.exposed : sample_s0_t.exposed;
+  endfunction
+
+  function automatic int falls_so_far(int r, int target);
+    if (r == 1)
+      case (target)
+        0: return sample_sata.falls;
+        1: return sample_stage0.falls;
+        2: return sample_stage1.falls;
+        3: return sample_mode.falls;
+        4: return sample_snap.falls;
+        5: return sample_pop.falls;
+        default: return sample_trig.falls;
+      endcase
+    if (r == 2)
+      return target == 0 ? sample_drop_i.falls : sample_s0_i.falls;
+    return target == 0 ? sample_drop_t.falls : sample_s0_t.falls;
+  endfunction
+
+  function automatic realtime period_of(int domain);
+    if (domain == APB)
+      return 20.0;
+    if (domain != CORE)
+      return 13.33;
+    return last_edge[CORE] > edge_before[CORE] ? last_edge[CORE] - edge_before[CORE] : 12.8;
+  endfunction
+
+  // The pin falls 1 to 500 ps before an edge at which the sampling register would take the
+  // word that the reset clears, so that the setup rule sees such falls and not only by
+  // chance. The word with the fewest such falls is waited for first, for up to 3000 of its
+  // edges, and then any word of this reset in turn.
+  task automatic place_near_edge(int r);
+    int      target;
+    int      domain;
+    realtime period;
+    realtime next;
+    target = 0;
+    for (int t = 1; t < sampled_count(r); t++)
+      if (falls_so_far(r, t) < falls_so_far(r, target))
+        target = t;
+    for (int step = 0; step < 6000; step++) begin
+      if (step >= 3000)
+        target = (target + 1) % sampled_count(r);
+      domain = sampling_domain(r, target);
+      period = period_of(domain);
+      next = last_edge[domain] + period;
+      while (next - $realtime < 1.0)
+        next += period;
+      #(next - $realtime - random_ns(1, 500));
+      if (exposed(r, target)) begin
+        if (domain == CORE)
+          near_core_starts[r]++;
+        else
+          near_edge_starts[r]++;
+        return;
+      end
+    end
+  endtask
+
+  // Every third pulse of presetn and of each rx reset is placed before a sampling edge. Of
+  // the others, about half wait, for up to 20 us, until a loop of the reset's own side is in
   // flight, so that the held-word rule sees resets land inside loops and not only by chance.
   task automatic pulse(int r);
     #(random_ns(300000, 2000000));
-    if ($urandom_range(1)) begin
+    if (r != 0 && asserted_count[r] % 3 == 1)
+      place_near_edge(r);
+    else if ($urandom_range(1)) begin
       for (int step = 0; step < 2000 && !loop_in_flight(r); step++)
         #10.0;
       if (loop_in_flight(r)) begin
@@ -688,17 +979,24 @@ module reset_crossing_tb;
       end
       $display("note: %s asserted alone %0d times, %0d of them at most 40 ns after a loop of its side was seen in flight; quarters of the other cycles hit:%s",
                RESET_NAMES[r], asserted_count[r], in_flight_starts[r], line);
+      if (r == 1)
+        $display("note: presetn fell 1 to 500 ps before a pclk edge at which a held word would take a word it clears %0d times",
+                 near_edge_starts[r]);
+      else if (r > 1)
+        $display("note: %s fell 1 to 500 ps before a %s edge at which the drop count's held word would take it %0d times, and before a clk_core edge with S0 nonzero %0d times",
+                 RESET_NAMES[r], CLOCK_NAMES[own_domain(r)], near_edge_starts[r], near_core_starts[r]);
     end
     $display("note: %0d APB accesses (%0d with pslverr, %0d left without apb_pready), %0d MODE writes, %0d and %0d pairs offered",
              apb_accesses, apb_errors, apb_stuck, switches, pairs_offered[0], pairs_offered[1]);
     if (reason != "")
       $display("FAIL  reset_crossing  %s", reason);
     else if (faults == 0 && unexercised == 0 && checked > 0)
-      $display("PASS  reset_crossing  %0d registers and %0d crossing words, %0d changes checked, %0d made while their own reset was asserted",
-               registers, words, checked, excused);
+      $display("PASS  reset_crossing  %0d registers and %0d crossing words, %0d changes checked, %0d made while their own reset was asserted; %0d sampled words, %0d loads checked against a %0.1f ns setup window, %0d reset falls inside it, %0d changes off the sampling edge",
+               registers, words, checked, excused, sampled_words, sampled_loads, SETUP_WINDOW, near_falls,
+               off_edge_changes);
     else
-      $display("FAIL  reset_crossing  %0d faults, %0d of %0d registers and crossing words never checked, %0d changes checked",
-               faults, unexercised, registers + words, checked);
+      $display("FAIL  reset_crossing  %0d faults, %0d of %0d registers, crossing words and sampled words never checked, %0d changes and %0d loads checked",
+               faults, unexercised, registers + words + sampled_words, checked, sampled_loads);
     if (reason == "" && faults == 0 && unexercised == 0 && checked > 0)
       $finish;
     else
