@@ -272,9 +272,19 @@ case before its layout.
      - ``rst_n`` falling in the setup window of a pclk edge reached ``apb_pslverr``, ``apb_prdata`` and the CTRL write enable through the APB side's readiness, so a write could end OKAY with no effect. ``presetn`` reached the trigger's ``last_stage`` bits one by one, so a NOTIFY alone could fire a two-stage sequence.
      - high
      - Each side takes the other side's reset through a synchronizer that no reset clears. No reset changes a bus synchronizer's held word while its loop is in flight: the source's own reset leaves the loop alone, and the source clears its held word only while the destination is in reset. The answer sequences that cross with no copy clear only while their loop is idle.
-     - ``make reset-crossing``: both rules hold on all 236 watched registers and 12 held words (the held-word rule failed on the CTRL.sata and i-side drop-count words before); ``make test-reset-crossing`` plants a presetn clear of the APB side's held words again
+     - ``make reset-crossing``: the held-word rule holds on all 12 held words (it failed on the CTRL.sata and i-side drop-count words before); ``make test-reset-crossing`` plants a presetn clear of the APB side's held words again
    * - R42
      - In SATA, an R_OK repeated across a flush of the other direction got HANDSHAKE, because entering UNSYNC cleared both directions' previous codes.
      - medium
      - A marked pair keeps each direction's previous code.
      - ``sata``: both role orders of the case, and an R_OK repeated across SATA, SAS and SATA again
+   * - R43
+     - ``presetn`` falling and rising while ``rst_n`` is low, with ``clk_core`` stopped, left the core-side sources of the status, snapshot and popped-record crossings uncleared. At release the APB side took the old request and words again, so COUNTER_n, EVENT_LO, EVENT_HI and POP read the values from before the resets, and at power-up with ``presetn`` released first they read the core's uninitialized registers.
+     - high
+     - A bus synchronizer's destination takes no word after its reset until it sees its source cleared since then, with the request low. The source clears while it does not see the destination armed and reports it on a flag that only its own reset drops at once. The answer sequences clear with their source.
+     - ``resets``: ``presetn`` inside ``rst_n`` after a POP and a SNAP, and all four resets with ``presetn`` released first from a state with both crossings' requests set, each reading the answer registers as 0 and then serving a POP and a SNAP
+   * - R44
+     - ``rxrst_i_n`` falling just before an ``rxclk_i`` edge cleared the drop count at once while the drop loop's held word took it at that edge, so the word could cross with some bits of the old count and some zeros. ``presetn`` did the same to the APB registers that the configuration and command loops' held words take.
+     - high
+     - The drop count changes only at rx edges: it counts a registered drop bit and clears from a synchronizer of the pin. ``presetn`` is taken at falling ``pclk`` edges, so the APB registers clear half a period before the held words sample them.
+     - ``make reset-crossing``: a register that samples a word which a reset changed less than 1.0 ns before the sampling edge fails, with ``presetn`` and the rx resets placed just before such edges; ``make test-reset-crossing`` plants the old drop-count clear and an asynchronous APB reset

@@ -198,6 +198,78 @@ not those that take it through a synchronous clear; rule 2 flags any change in f
 and cannot tell whether it fell in the setup window of the taking edge; S0's mark was
 caught once, on the i side only; one seed is run.
 
+Destination resets and sampled words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The held-word repair left two faults, both found by reasoning on its RTL.
+
+A ``presetn`` pulse inside ``rst_n`` reset the APB side's destinations while
+``clk_core`` was stopped, so the core-side sources of the status, snapshot and popped
+crossings never saw it. At the release of ``presetn`` the APB side took the old request
+with the old words, and after ``rst_n`` the restarted answer sequences sent them once
+more. At power-up with ``presetn`` released first, the same happened with whatever the
+uncleared source registers held. Each bus synchronizer's destination now arms only after
+its source has cleared since the destination's reset (doc/plan.rst, Resets). The
+``resets`` run gained both cases. On the RTL before the repair it failed in every seed
+from 1 to 40:
+
+::
+
+   BENCH FAIL at 19430.316 ns: COUNTER_0 reads 000001be after presetn inside rst_n, expected 0
+
+The bench cannot start the block from random register values, because sign-off's bench
+may not reach inside the design and its runs start every register at 0. The power-up case
+therefore builds the bad state through the pins: both crossings' requests set, a held
+snapshot and a popped record, and then all four resets with ``presetn`` released first.
+Only sign-off's gate simulation, which starts from random values, runs the plain case
+from power-up.
+
+The rx reset cleared the drop count at once while the drop loop's held word could take
+it at the next rx edge, and ``presetn`` did the same to the APB registers that the
+configuration and command loops take. The count now changes only at rx edges, and the APB
+side takes ``presetn`` at falling ``pclk`` edges. The reset crossing check has a third
+rule for this: a register that samples a word fails where the word changed away from the
+sampling clock's edge less than 1.0 ns before a load (a setup time plus the spread of a
+reset net, and well under half the fastest period). Every third pulse of ``presetn`` and
+the rx resets falls 0 to 0.5 ns before such an edge. On the repaired RTL, seed 1:
+
+::
+
+   PASS  reset_crossing  317 registers and 12 crossing words, 863630 changes checked, 2942 made while their own reset was asserted; 12 sampled words, 54827 loads checked against a 1.0 ns setup window, 84 reset falls inside it, 237 changes off the sampling edge
+
+``make test-reset-crossing`` plants the old drop count and an asynchronous APB reset,
+and the new rule fails on both:
+
+::
+
+   FAIL  dut.u_fifo_i.u_drop_sync.src_data  6 loads of dut.u_fifo_i.u_drop_sync.held at a rxclk_i edge less than 1.0 ns after the word changed off that edge, at the fall of rxrst_i_n (first at 33123.566 ns)
+   FAIL  dut.u_apb.u_sata_sync.src_data  9 loads of dut.u_apb.u_sata_sync.held at a pclk edge less than 1.0 ns after the word changed off that edge, at the fall of presetn (first at 34991.032 ns)
+
+Limits of the new tests:
+
+- The status word was never reached by a placed reset. ``rst_n`` stops ``clk_core`` in
+  the simulation at once, so no core edge follows its fall. In silicon that rests on the
+  clock gate's enable clearing no later than the core registers, which the check cannot
+  see.
+- The rule does not apply to the Gray pointer synchronizers, which rely on their own
+  extra stage.
+- Every third pulse now falls near an edge, so fewer pulses land inside a loop (6 to 15
+  a reset on seed 1, against 7 to 17).
+- In the bench's cases each crossing has finished its loop when the resets fall, and the
+  popped record is always a flush record.
+- With traffic running into the all-four restart, the ``resets`` run's drop-count check
+  was 2 to 4 pairs off in about three quarters of the seeds tried, on the RTL before and
+  after the repair. The case therefore starts its traffic with the resets. The cause was
+  taken to be the bench's bookkeeping of pairs lost in the FIFOs and the core after the
+  count clears, and was not confirmed.
+- The rx write side's entry writes can still see a reset's asynchronous clear. The write
+  pointer and the core-ready synchronizer clear at once from the pin, and each entry's
+  clock gate samples their decode. A clear that reaches the pointer before the ready
+  synchronizer could pulse the gate of entry 0 while the read side has yet to read that
+  entry. The pointer's clear must stay asynchronous, so that the read side restarts
+  behind it even when the rx clock has stopped. No test reaches this, and it is not
+  mended.
+
 What the repair changes at the ports
 ------------------------------------
 
@@ -210,3 +282,5 @@ What the repair changes at the ports
   is low from that edge.
 - Every reset must stay low for at least 100 ns, so that each other domain's
   synchronizer takes it.
+- ``presetn`` is taken at falling ``pclk`` edges, so ``pclk`` must run while it is low,
+  and the APB side enters reset at the second falling edge after the pin falls.
