@@ -106,14 +106,19 @@ repairs four faults of the RTL, each with a test that failed before its repair
   which adds a core cycle between the FIFO write and S0;
 - the APB side takes the core's reset and readiness, and the core takes the APB reset,
   through synchronizers that no reset clears, and no reset changes a bus synchronizer's
-  held word while its loop is in flight: the source's own reset leaves the loop alone,
-  and the source clears its held word only while the destination is in reset.
+  held word while its destination may take it: the source's own reset leaves the loop
+  alone, and a destination arms after its reset only once it sees its source cleared
+  since then, so a `presetn` pulse inside `rst_n` no longer brings back the old snapshot
+  and popped record (`resets` run);
+- `presetn` is taken at falling pclk edges and the rx drop count changes only at rx
+  edges, so no held word samples a register that a reset is clearing.
 
-The last two are checked by `make reset-crossing` (runs/rtl_repairs.rst). The interface
-gives the new figures: every reset must stay low for at least 100 ns, the APB side
-answers `apb_pslverr` from the fourth pclk edge after `rst_n` falls, a pair sampled at
-an rx edge reaches the east pins after the 14th or 15th core edge, and the drop count
-that an rx reset clears reaches counter 10 or 11 one crossing loop later.
+The reset crossings are checked by `make reset-crossing` (runs/rtl_repairs.rst). The
+interface gives the new figures: every reset must stay low for at least 100 ns, the APB
+side answers `apb_pslverr` from the fourth pclk edge after `rst_n` falls, enters reset at
+the second falling pclk edge after `presetn` falls, a pair sampled at an rx edge reaches
+the east pins after the 14th or 15th core edge, and the drop count that an rx reset
+clears reaches counter 10 or 11 one crossing loop later.
 
 The ECO's repair sessions now route the nets that they touch with a plain global route at
 no capacity adjustment, round the routed wires. In `rel7` the stage's adjustments, which
@@ -157,10 +162,21 @@ configuration stay in eco/, outside make and CI, and run at commit 2b242eb (eco/
 - Release 1.1's layout has neither the trunk rule nor spare cells, and its ECO counts a
   drive number of 0 as the largest of a family (runs/eco.rst).
 - The reset crossing check's held-word rule sees a change only where a reset falls
-  while a loop is in flight. Half of its pulses now wait for such a loop, and its planted
-  case (the APB side's held words cleared while `presetn` is low) fails with nine changes
-  on five words, but one seed is run and the rx sides' drop-count loops are rarely busy
-  (10 and 11 of 30 pulses placed in one; runs/rtl_repairs.rst).
+  while a loop is in flight, and its setup rule only where a reset falls just before a
+  sampling edge. One seed is run, 6 to 15 of each reset's 30 pulses land in a loop, and
+  no placed reset reached the status word, since `rst_n` stops `clk_core` at once in
+  simulation; in silicon that rests on the clock gate's enable clearing no later than
+  the core registers (runs/rtl_repairs.rst).
+- The rx write side's entry clock gates sample the write pointer and the core-ready
+  synchronizer, which the rx reset clears at once. A clear that reaches the pointer first
+  could pulse the gate of an entry still to be read. The pointer's clear stays
+  asynchronous so that the read side restarts behind it with the rx clock stopped; this
+  is not mended and no test reaches it (runs/rtl_repairs.rst).
+- The `resets` run's power-up case builds its bad state through the pins, because the
+  bench starts every register at 0; only sign-off's gate simulation starts from random
+  values. With traffic running into that restart the run's drop-count check was 2 to 4
+  pairs off in most seeds, on the RTL before and after the repair, so the case starts its
+  traffic with the resets (runs/rtl_repairs.rst).
 - The trigger's stage copies hold in the cycle between an arm's load and its command, and
   no test fails without that hold, because the hazard needs the core clock to pause just
   after the arm (runs/rtl_repairs.rst).
@@ -175,8 +191,8 @@ configuration stay in eco/, outside make and CI, and run at commit 2b242eb (eco/
   `spares-5`'s draw of the same sources, and why the draws differ was not found.
   `release-3` counted the `counters` extra bench, which catches the counter carry, and
   `signoff-6` on the same sources did not; the cause was not found (runs/release_1_1.rst).
-  On release 1.3's RTL the draw catches 28 of 30 and 20 of 20; the two survivors are the
-  same pending-connection bit and `frame_type` reset, numbered 5 and 23 there.
+  On release 1.3's RTL (commit 73e58ef) the draw catches 93.3% and 95.0%; the survivors
+  are the same pending-connection bit (5) and ring push match (111).
 - The hand-off views are optimistic at the ports against sign-off: the plain SDCs by up to
   0.149 ns on inputs, the timing models (no OCV derate) by up to 0.609 ns on the APB
   inputs in `func_lo` (release 1.2; doc/integration.rst, port budgets).
@@ -251,9 +267,12 @@ trunk without its rule, with default-width met3 and met4 wires or with a pin off
 netlist), `make reset-check` (a four-state Icarus simulation in which no control
 output is unknown after reset), `make reset-crossing` (a Verilator testbench that
 asserts each reset alone 30 times at random points of the other clocks' cycles, in
-traffic (half of the pulses wait, up to 20 us, for a crossing loop of the reset's own side to be in flight), and fails when a register changes away from its own clock's edge while its own
-reset is released, or when a bus synchronizer's held word changes while its loop is in
-flight and the destination is not in reset) and
+traffic (half of the pulses wait, up to 20 us, for a crossing loop of the reset's own
+side to be in flight, and every third pulse of `presetn` and the rx resets falls just
+before an edge at which a held word or S1 samples), and fails when a register changes
+away from its own clock's edge while its own reset is released, when a bus
+synchronizer's held word changes while its destination may take it, or when a register
+samples a word that changed away from that clock's edge less than 1.0 ns before) and
 `make bench-figures` (latency and clock switching from the testbench's own runs). Each
 has a `test-` target that runs it on a bad input and passes only if it fails there. `make power-sources` writes sign-off's supply feed
 points (`signoff/power.toml`) from the floorplan. `make counts` gives the cell counts at
