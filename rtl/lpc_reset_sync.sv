@@ -17,10 +17,22 @@ module lpc_reset_sync #(
   // nothing that it clears changes between two edges
   generate
     if (SYNCHRONOUS && FALLING_EDGE) begin : g_falling_synchronous
-      always_ff @(negedge clk) begin
-        stage1 <= rst_in_n;
-        stage2 <= stage1;
-      end
+      // The kit has no falling-edge flop without a reset, and synthesis would otherwise
+      // clock a rising-edge one through an inverter that the scan and tree stages don't
+      // follow. The reset pins are tied off.
+      sky130_fd_sc_hd__dfrtn_1 u_stage1 (
+        .CLK_N   (clk),
+        .D       (rst_in_n),
+        .RESET_B (1'b1),
+        .Q       (stage1)
+      );
+
+      sky130_fd_sc_hd__dfrtn_1 u_stage2 (
+        .CLK_N   (clk),
+        .D       (stage1),
+        .RESET_B (1'b1),
+        .Q       (stage2)
+      );
     end else if (SYNCHRONOUS) begin : g_rising_synchronous
       always_ff @(posedge clk) begin
         stage1 <= rst_in_n;

@@ -79,7 +79,7 @@ reason = "the core and rx resets are asserted asynchronously at their pins and r
 scheme = "synchroniser"
 modes = ["func_hi", "func_lo"]
 from = ["presetn", "rxrst_i_n", "rxrst_t_n"]
-to = ["u_apb.u_apb_reset_sync.stage1", "u_fifo_*.u_count_sync.stage1"]
+to = ["u_apb.u_apb_reset_sync.*stage1", "u_fifo_*.u_count_sync.stage1"]
 reason = "presetn is taken as data on falling pclk edges, so the APB side enters and leaves reset at its own edges, and each rx reset pin clears its drop count through a two-stage synchronizer on the rx clock (Haarbank-LPC plan, section Resets)"
 
 [[crossing]]
@@ -91,7 +91,7 @@ reason = "the core ready synchronizer of each write side is cleared from the pin
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.stage2", "u_apb.u_apb_reset_sync.stage2", "u_fifo_*.u_write_reset.stage2"]
+from = ["u_core_reset.stage2", "u_apb.u_apb_reset_sync.*stage2", "u_fifo_*.u_write_reset.stage2"]
 to = ["u_apb.u_core_state_sync.stage1", "u_apb.u_apb_reset_seen.stage1", "u_fifo_*.u_rx_reset_seen.stage1"]
 reason = "the core, APB and rx resets are each taken as data in the other domain, through a synchronizer that the other reset does not clear, which clears that side of every bus synchronizer at its own edges (Haarbank-LPC plan, section Resets)"
 
