@@ -1,5 +1,5 @@
 // Reset synchronizer: release after two clock edges, assertion at once or, with
-// SYNCHRONOUS, also after two edges
+// SYNCHRONOUS (falling edge only), also after two edges
 module lpc_reset_sync #(
   parameter bit FALLING_EDGE = 1'b0,
   parameter bit SYNCHRONOUS  = 1'b0
@@ -33,11 +33,6 @@ module lpc_reset_sync #(
         .RESET_B (1'b1),
         .Q       (stage2)
       );
-    end else if (SYNCHRONOUS) begin : g_rising_synchronous
-      always_ff @(posedge clk) begin
-        stage1 <= rst_in_n;
-        stage2 <= stage1;
-      end
     end else if (FALLING_EDGE) begin : g_falling
       always_ff @(negedge clk or negedge rst_in_n) begin
         if (!rst_in_n) begin
