@@ -501,6 +501,15 @@ the stage was not reached, so the figure does not exist yet.
      - n/r
      - 0 router violations; the same trunk open (1), 123 open, the same trunk open (1)
      - every trunk laid again at each start; the open trunk's neighbours cleared; both; runs/rel8.rst
+   * - ``rel8r``
+     - 238958d, the route step of a61cc40 pulled in before the ECO, ``make eco`` from a clone, 8 threads
+     - ECO round 1, complete
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - 0 router violations, 0 open trunks (1 of 224 without the rule)
+     - ``rel8`` rebuilt to check the mended route step; runs/rel8.rst
 
 How the closed layout came to its release: ``eco-4`` is ``release-1``'s clean-checkout
 build of 11c3948 continued at 99f4708 and b4dc210, which reused the stages up to the

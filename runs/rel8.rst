@@ -138,3 +138,30 @@ rerouted and open. That is the next thing to mend, ahead of a release run.
 Not reached: ECO rounds 2 and 3, fill and the final database, the GDS, the views,
 sign-off, the own checks on the final database, and a layout picture. The make stopped at
 15:33 with status 2.
+
+The route step as mended (``rel8r``)
+------------------------------------
+
+a61cc40 changed the route step in two ways. Every start takes the wires off every trunk
+and lays them again from their guides, as ``routefix-1`` did, so no start keeps trunks
+that an earlier start drew. A trunk that a start leaves open at the rule is listed and
+goes without the rule at the next start.
+
+``rel8r`` rebuilt ``rel8`` on a new machine with ``make eco THREADS=8`` from a clone of
+238958d, which has ``rel8``'s RTL and flow, and the route step of a61cc40 pulled in before
+the ECO began. Its first ECO round matched ``rel8``'s: the sessions changed 373 cells,
+starts 1 and 2 stopped at DRT-1231 on RESET_B pins of the tracker, and start 3 routed
+with 0 violations after two antenna rounds and left the same trunk open at the same pin.
+Start 4 then closed the round:
+
+::
+
+   nets between tree drivers without the trunk rule after an open at it: 1
+   nets between tree drivers routed again from their guides: 224 of 224
+   nets between tree drivers with a pin off their wire: 0
+   routing violations: 0
+
+Start 4 took 5 minutes, and the route step 45, most of it start 3's antenna rounds. The
+one trunk without the rule makes the own clock report fail its trunk rule and trunk wires
+items on such a database, and is listed wherever it occurs. ``rel8r`` was stopped after
+this round, since release 1.3's RTL has changed since ``rel8``.
