@@ -39,6 +39,9 @@ proc diode_nets {} {
     return $nets
 }
 
+# One repair iteration a round, as in the ECO: on a detailed route the repair's own
+# further iterations route the diodes' nets globally, and in rel9 that route stopped at
+# GRT-0232 on congestion after the 38-minute detailed route.
 # The diodes are legalized by the detailed placer inside repair_antennas, which keeps the
 # tie cells' padding only when it is set in this session: without it a diode landed
 # against a tie cell, and the next ECO session's placement check failed (spares-2).
@@ -47,7 +50,7 @@ set rounds 0
 while {[check_antennas] && $rounds < 3} {
     set before [diode_nets]
     global_route -start_incremental
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
     set touched 0
     dict for {name diodes} [diode_nets] {
         if {[dict exists $before $name] && [llength [dict get $before $name]] == [llength $diodes]} continue
