@@ -25,7 +25,7 @@ changed kept its database.
        stage found no clock root for them. 01cdfe0 uses the kit's falling-edge flop with
        its reset tied off (5aae46a drops an unused form).
    * - 5aae46a
-     - The route stage's antenna repair, after the 42-minute detailed route: the repair's
+     - The route stage's antenna repair, after the 38-minute detailed route: the repair's
        second iteration routes the diodes' nets globally on the detailed route and
        stopped at GRT-0232. b121685 runs one iteration a round, as the ECO's route step
        does.
