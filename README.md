@@ -15,13 +15,13 @@ off.** Release 1.2 is commit e201feb. Its run `release-6`, one uninterrupted
 `make signoff` from a clean checkout, gave SIGNOFF PASS for `haarbank_lpc` in `func_hi`,
 `func_lo` and `scan_shift`, and every own check passed on its final database
 (runs/release_1_2.rst). Main has release 1.3's RTL since then: the trigger interrupt,
-now part of the RTL instead of a metal-only change, and repairs of four faults (an arm
-while armed, the reset crossings of the rx FIFOs and of the APB side with the bus
-synchronizers' held words, and SATA repeats across a flush; runs/rtl_repairs.rst). Its
-bench, coverage, mutants and own checks pass. Its layout run `rel8` met setup on
-sign-off's extraction of the detailed route (`func_hi` +0.124 ns), and then stopped in
-the first ECO round's route step on a router error after trunks were left open
-(runs/rel8.rst). No sign-off of it exists. The figures below are release 1.2's.
+now part of the RTL instead of a metal-only change, and repairs of five faults (an arm
+while armed, the reset crossings of the rx FIFOs and of the APB side, the bus
+synchronizers' held words, their destination resets and the registers they sample
+across a reset, and SATA repeats across a flush; runs/rtl_repairs.rst). Its bench, coverage, mutants and own checks pass. Its
+layout run `rel9` routed with 0 violations and met setup on sign-off's extraction of the
+detailed route (`func_hi` +0.019 ns), and the session ended during its first ECO round
+(runs/rel9.rst). No sign-off of it exists. The figures below are release 1.2's.
 
 | release | commit | run | state |
 |---|---|---|---|
@@ -125,7 +125,10 @@ no capacity adjustment, round the routed wires. In `rel7` the stage's adjustment
 count the room of the routed wires a second time, sent those nets round the tracker's
 dense patches, and each round's result measured worse on sign-off's extraction than the
 round had estimated (runs/rel7.rst). The sessions also estimate their parasitics again
-after the sizing swaps, without which `repair_design` stops with EST-0104.
+after the sizing swaps, without which `repair_design` stops with EST-0104. The route step
+lays every trunk again at each of its starts, and one that a start leaves open at the
+rule goes without it at the next (runs/rel8.rst). The route stage and the route step
+repair antennas one iteration a round.
 
 The interrupt was first planned as a metal-only change of release 1.2's layout from its
 spare cells. The new layout does not need that plan, whose patch, scripts and
@@ -133,23 +136,24 @@ configuration stay in eco/, outside make and CI, and run at commit 2b242eb (eco/
 
 ## Open items and known weaknesses
 
-- Release 1.3's RTL has no signed-off layout. Run `rel8` stopped in its first ECO
-  round: a route start after a completed one left 125 clock trunks open, and the next
-  start ended with the router's DRT-0206 (runs/rel8.rst). The rounds of the earlier run
-  `rel7` diverged for another cause: the sessions routed their nets globally at the
-  stage's capacity adjustments. Without them, run `exp3` repeated `rel7`'s second round
-  and measured -0.510 ns on sign-off's extraction instead of -1.430 ns, still short of
-  the round's own estimate because a rerouted net can still take a detour that no
-  session times (runs/rel7.rst). A release run from a clean checkout is still to be
-  made.
+- Release 1.3's RTL has no signed-off layout. Run `rel9` of the RTL on main met setup on
+  sign-off's extraction of its detailed route, and the session ended in its first ECO
+  round (runs/rel9.rst). A release run from a clean checkout takes about five hours to
+  the end of its own checks, and is still to be made. The ECO's estimate can still miss a
+  rerouted net's detour that no session times: run `exp3` repeated `rel7`'s second round
+  and measured -0.510 ns on sign-off's extraction against the round's own positive
+  estimate (runs/rel7.rst).
 
 - The detailed router can leave a ruled trunk open without a violation where it reroutes
-  part of it. The ECO's route step works round this by laying every trunk again, which
-  makes the router rip up about 1,900 other nets a round, and by its own wire walk; the
-  cause inside the router was not found (runs/trunk_rule.rst). The workaround is not
-  enough for `rel8`: laid whole, one trunk stays open at the input of a `clkinv_16` of
-  the `t` FIFO's entry clock gates, and a later start on the finished layout leaves
-  about 120 trunks open (runs/rel8.rst).
+  part of it, and cannot lay some trunks at the rule at all. The ECO's route step lays
+  every trunk again at each start, which makes the router rip up about 1,900 other nets
+  a round, and walks their wires for open pins; a trunk left open at the rule goes
+  without it at the next start, and the own clock report then fails its trunk rule and
+  trunk wires items. In `rel8`'s first round, rebuilt as `rel8r`, one trunk at a
+  `clkinv_16` input of the `t` FIFO's entry clock gates took that path, and the round
+  closed with no trunk open (runs/rel8.rst). The cause inside the router was not found.
+  The global router can also take the rule off a trunk in the route stage's antenna
+  repair (GRT-0273 in `rel9`); the ECO's route step puts it back.
 - The tree builder groups sinks against fixed load limits, so a small change of placement
   can add a level: on the spares' placement `clk_core` got a sixth level and 0.18 ns more
   insertion (3.269 ns against the limit of 3.5 ns). A builder that keeps the lower level
