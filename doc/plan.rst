@@ -694,9 +694,11 @@ antenna rounds route incrementally with the rule on, and in run ``trunk-1`` they
 nets), so the error seems tied to the repairs' many small moves rather than to every
 incremental route. Each timing ECO session repairs under incremental routing, so it
 takes the rule off as well, and the ECO's route step puts it back on every trunk, old
-and new, before the detailed router routes the nets that lost their wires. Those nets
-then follow guides made without the rule, which the detailed router widens where it
-can. The clock report fails when a trunk in the final database has the default rule,
+and new, takes every trunk's wires off and lets the detailed router lay them again from
+their guides, at each start of the step. Those guides were made without the rule, which
+the detailed router widens where it can. A trunk that a start leaves open at the rule
+goes without it at the next start, since the router leaves it open however it is laid
+again. The clock report fails when a trunk in the final database has the default rule,
 or when a trunk's met3 or met4 segment was drawn at the default width.
 
 Size
