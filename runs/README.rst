@@ -510,6 +510,15 @@ the stage was not reached, so the figure does not exist yet.
      - 0
      - 0 router violations, 0 open trunks (1 of 224 without the rule)
      - ``rel8`` rebuilt to check the mended route step; runs/rel8.rst
+   * - ``rel9``
+     - 97e2b26, continued at c68943e, 5aae46a and b121685 after three stops; ``make signoff`` from a fresh clone, 8 threads
+     - ECO round 1 (ended with the session)
+     - +0.019 (detailed route on sign-off's extraction; -0.091 at global route)
+     - 0
+     - +0.072 (detailed route on sign-off's extraction, ff)
+     - 0
+     - 0 router violations after the detailed route, 0 antennas
+     - release 1.3's RTL with the destination-reset repair, 44,685 cells; runs/rel9.rst
 
 How the closed layout came to its release: ``eco-4`` is ``release-1``'s clean-checkout
 build of 11c3948 continued at 99f4708 and b4dc210, which reused the stages up to the
@@ -523,7 +532,7 @@ passed, but its own checks had not finished when the session ended, and a contin
 does not count as a release record. ``release-3`` then rebuilt the same database in one
 run and is the record of release 1.1.
 
-Records: ``release_1_1.rst`` (the release 1.1 run), ``release_1_2.rst`` (the release 1.2 run), ``rtl_repairs.rst`` (release 1.3's RTL repairs and the reset crossing check), ``rel7.rst`` (the first layout of release 1.3's RTL and the cause of its diverging ECO rounds), ``rel8.rst`` (the layout of release 1.3's RTL with the held-word repair), ``trunk_rule.rst`` (the trunk rule,
+Records: ``release_1_1.rst`` (the release 1.1 run), ``release_1_2.rst`` (the release 1.2 run), ``rtl_repairs.rst`` (release 1.3's RTL repairs and the reset crossing check), ``rel7.rst`` (the first layout of release 1.3's RTL and the cause of its diverging ECO rounds), ``rel8.rst`` (the layout of release 1.3's RTL with the held-word repair, and the mended route step), ``rel9.rst`` (the layout of release 1.3's RTL with the destination-reset repair), ``trunk_rule.rst`` (the trunk rule,
 the timed mux enables and the ECO's sizing on the way to release 1.2), ``synth_count.rst`` (cell counts and the stage count), ``place.rst`` (the
 placed design against the 5% criterion), ``cts_trial.rst`` (the first clock trees and
 their insertion delay), ``grt_trial.rst`` (the first global route and why antenna repair
