@@ -66,3 +66,27 @@ them all again, so this matters only for a layout that ends at the route stage.
 
 runs/rel9_route_place.png shows the placement of the detailed route: cells in blue by
 density, spare groups in orange, the six macros in grey.
+
+ECO round 1
+-----------
+
+The sessions changed 356 cells, 354 of them in the first, which sized 20 drivers from
+sign-off's loads and resized 315 cells for slew. On its estimates the first session took
+``func_hi`` setup from +0.019 ns to +0.123 ns; ``func_lo`` and ``scan_shift`` were met
+before and after. The route step took two starts:
+
+::
+
+   start 1: detailed route stopped at DRT-1231: wires of 4 nets removed (net18611 net18651 net18662 net21018)
+   start 2: nets between tree drivers routed again from their guides: 0 of 219
+            step detailed_route: 1315 s
+            step antenna round 1: 942 s, round 2: 328 s, round 3: 240 s
+            nets between tree drivers with a pin off their wire: 0
+            routing violations: 0
+
+Start 1 had taken every trunk's wires off before it stopped, so start 2 laid all 219
+trunks from their guides, every one at the rule. The round ended at 23:17.
+
+Not reached: sign-off's extraction of the first round's database (the second round had
+begun it), ECO rounds 2 and 3, fill and the final database, the GDS, the views,
+sign-off, and the own checks on the final database. The session's time ended the run.
