@@ -87,6 +87,17 @@ before and after. The route step took two starts:
 Start 1 had taken every trunk's wires off before it stopped, so start 2 laid all 219
 trunks from their guides, every one at the rule. The round ended at 23:17.
 
-Not reached: sign-off's extraction of the first round's database (the second round had
-begun it), ECO rounds 2 and 3, fill and the final database, the GDS, the views,
-sign-off, and the own checks on the final database. The session's time ended the run.
+The second round's first session read sign-off's extraction of the first round's
+database:
+
+::
+
+   1.1 before slow: setup wns 0.061 tns 0.000, hold wns 0.306 tns 0.000 ns
+   1.1 before fast: setup wns 3.162 tns 0.000, hold wns 0.069 tns 0.000 ns
+   1.2 before slow: setup wns 0.547 tns 0.000, hold wns 0.306 tns 0.000 ns
+
+That is ``func_hi`` +0.061 ns against the first round's estimate of +0.123 ns. The session
+sized or buffered 2 drivers from sign-off's loads and changed 41 cells in all, most of
+them for slew. Not reached: the rest of round 2, round 3, fill and the final database,
+the GDS, the views, sign-off and the own checks on the final database. The session's
+time ended the run at 23:26.

@@ -21,8 +21,8 @@ synchronizers' held words, their destination resets and the registers they sampl
 across a reset, and SATA repeats across a flush; runs/rtl_repairs.rst). Its bench, coverage, mutants and own checks pass. Its
 layout run `rel9` routed with 0 violations and met setup on sign-off's extraction of the
 detailed route (`func_hi` +0.019 ns). Its first ECO round closed with every trunk at the
-rule, no open trunk and no routing violation, and the session ended in the second round
-(runs/rel9.rst). No sign-off of it exists. The figures below are release 1.2's.
+rule, no open trunk and no routing violation, and measured `func_hi` +0.061 ns on
+sign-off's extraction; the session ended in the second round (runs/rel9.rst). No sign-off of it exists. The figures below are release 1.2's.
 
 | release | commit | run | state |
 |---|---|---|---|
