@@ -512,7 +512,7 @@ the stage was not reached, so the figure does not exist yet.
      - ``rel8`` rebuilt to check the mended route step; runs/rel8.rst
    * - ``rel9``
      - 97e2b26, continued at c68943e, 5aae46a and b121685 after three stops; ``make signoff`` from a fresh clone, 8 threads
-     - ECO round 2's extraction (ended with the session); round 1 closed with 0 open trunks
+     - ECO round 2's first session (stopped when the session had to end); round 1 closed with 0 open trunks
      - +0.019 (detailed route on sign-off's extraction; -0.091 at global route)
      - 0
      - +0.072 (detailed route on sign-off's extraction, ff)

@@ -99,5 +99,5 @@ database:
 That is ``func_hi`` +0.061 ns against the first round's estimate of +0.123 ns. The session
 sized or buffered 2 drivers from sign-off's loads and changed 41 cells in all, most of
 them for slew. Not reached: the rest of round 2, round 3, fill and the final database,
-the GDS, the views, sign-off and the own checks on the final database. The session's
-time ended the run at 23:26.
+the GDS, the views, sign-off and the own checks on the final database. The run was
+stopped there at 23:26, when the session had to end.

@@ -22,7 +22,8 @@ across a reset, and SATA repeats across a flush; runs/rtl_repairs.rst). Its benc
 layout run `rel9` routed with 0 violations and met setup on sign-off's extraction of the
 detailed route (`func_hi` +0.019 ns). Its first ECO round closed with every trunk at the
 rule, no open trunk and no routing violation, and measured `func_hi` +0.061 ns on
-sign-off's extraction; the session ended in the second round (runs/rel9.rst). No sign-off of it exists. The figures below are release 1.2's.
+sign-off's extraction; it was stopped in the second round when the session had to end
+(runs/rel9.rst). No sign-off of it exists. The figures below are release 1.2's.
 
 | release | commit | run | state |
 |---|---|---|---|
@@ -138,8 +139,8 @@ configuration stay in eco/, outside make and CI, and run at commit 2b242eb (eco/
 ## Open items and known weaknesses
 
 - Release 1.3's RTL has no signed-off layout. Run `rel9` of the RTL on main met setup on
-  sign-off's extraction of its detailed route and closed its first ECO round, and the
-  session ended in the second (runs/rel9.rst). A release run from a clean checkout takes about five hours to
+  sign-off's extraction of its detailed route and closed its first ECO round, and was
+  stopped in the second when the session had to end (runs/rel9.rst). A release run from a clean checkout takes about five hours to
   the end of its own checks, and is still to be made. The ECO's estimate can still miss a
   rerouted net's detour that no session times: run `exp3` repeated `rel7`'s second round
   and measured -0.510 ns on sign-off's extraction against the round's own positive
