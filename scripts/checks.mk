@@ -1,5 +1,6 @@
-# The project's own checks beside signoff: four-state reset, reset crossings, scan shift
-# and the testbench's latency and switching figures, each with a test on a bad input.
+# The project's own checks beside signoff: four-state reset, reset crossings, scan shift,
+# the testbench's latency and switching figures and the trigger's stage copies, each with a
+# test on a bad input.
 
 BUILD ?= build/flow
 CHECKS_BUILD ?= build/checks
@@ -151,3 +152,46 @@ test-reset-crossing:
 	$(call must_fail,reset_crossing_drops,$(call reset_crossing_on,reset_crossing_drops),^FAIL  dut.u_fifo_\([it]\).u_drop_sync.src_data  .* loads of dut.u_fifo_\1.u_drop_sync.held .*at the fall of rxrst_\1_n)
 	$(call reset_crossing_case,reset_crossing_apb_reset,lpc_apb_regs.sv,1)
 	$(call must_fail,reset_crossing_apb_reset,$(call reset_crossing_on,reset_crossing_apb_reset),^FAIL  dut.u_apb.*_sync.src_data  .* loads of dut.u_apb.*_sync.held at a pclk edge .*at the fall of presetn)
+
+# The trigger's stage copies, proved on lpc_trigger alone with SymbiYosys (abc pdr): from
+# each arm to the next, lane matches and fires follow the configuration that was on
+# cfg_value at the arm's load edge. TRIGGER_HOLD_SBY names another configuration.
+.PHONY: trigger-hold test-trigger-hold
+
+TRIGGER_HOLD_SBY ?= tests/trigger_hold.sby
+TRIGGER_HOLD_BUILD ?= $(CHECKS_BUILD)/trigger_hold
+TRIGGER_HOLD_SECONDS ?= 600
+
+trigger-hold:
+	@mkdir -p $(dir $(TRIGGER_HOLD_BUILD))
+	@status=0; \
+	timeout $(TRIGGER_HOLD_SECONDS) sby -f -d $(TRIGGER_HOLD_BUILD) $(TRIGGER_HOLD_SBY) \
+	  > $(TRIGGER_HOLD_BUILD).log 2>&1 || status=$$?; \
+	grep -E 'Assert failed|summary: engine_[0-9]+ .* returned|DONE \(' $(TRIGGER_HOLD_BUILD).log; \
+	if [ $$status -eq 124 ]; then echo "FAIL  trigger_hold  no verdict within $(TRIGGER_HOLD_SECONDS) s"; exit 1; fi; \
+	if [ $$status -eq 0 ] && grep -q 'DONE (PASS, rc=0)' $(TRIGGER_HOLD_BUILD).log; then \
+	  names=$$(python3 -c "import json; print(' '.join(a[-1].lstrip('\\\\') for a in \
+	    json.load(open('$(TRIGGER_HOLD_BUILD)/model/design_aiger.ywa'))['asserts']))"); \
+	  for lane in 0 1 2 3; do \
+	    case " $$names " in *" lane_$$lane "*) ;; \
+	      *) echo "FAIL  trigger_hold  the proof holds no assertion lane_$$lane (proved: $$names)"; exit 1;; esac; \
+	  done; \
+	  echo "PASS  trigger_hold  proved: $$names"; \
+	  exit 0; fi; \
+	echo "FAIL  trigger_hold  sby ended with status $$status ($(TRIGGER_HOLD_BUILD).log)"; \
+	exit 1
+
+# The check must fail, on a lane's assertion, with the copies' hold removed.
+TRIGGER_HOLD_CASE := $(CASES)/trigger_hold_removed
+test-trigger-hold:
+	@mkdir -p $(TRIGGER_HOLD_CASE)
+	sed -f tests/cases/trigger_hold_removed.sed rtl/lpc_trigger.sv > $(TRIGGER_HOLD_CASE)/lpc_trigger.sv
+	@changed=$$(diff rtl/lpc_trigger.sv $(TRIGGER_HOLD_CASE)/lpc_trigger.sv | grep -c '^>' || true); \
+	if [ "$$changed" -ne 1 ]; then \
+	  echo "tests/cases/trigger_hold_removed.sed changed $$changed lines of rtl/lpc_trigger.sv, not 1" >&2; exit 1; fi
+	sed 's#^rtl/lpc_trigger\.sv$$#lpc_trigger.sv $(TRIGGER_HOLD_CASE)/lpc_trigger.sv#' $(TRIGGER_HOLD_SBY) \
+	  > $(TRIGGER_HOLD_CASE)/trigger_hold.sby
+	@grep -q '^lpc_trigger.sv $(TRIGGER_HOLD_CASE)/' $(TRIGGER_HOLD_CASE)/trigger_hold.sby || \
+	  { echo "$(TRIGGER_HOLD_SBY) names no rtl/lpc_trigger.sv to replace" >&2; exit 1; }
+	$(call must_fail,trigger_hold_removed,$(MAKE) --no-print-directory trigger-hold \
+	  TRIGGER_HOLD_SBY=$(TRIGGER_HOLD_CASE)/trigger_hold.sby TRIGGER_HOLD_BUILD=$(TRIGGER_HOLD_CASE)/proof,Assert failed in trigger_hold: lane_)
