@@ -2713,14 +2713,22 @@ module haarbank_lpc_tb;
     send_prim(1, PRIM_AIP);
     disarm();
 
-    // An arm while armed that lands among ALIGN lanes, which match the old stage 0. The
-    // first walk after it must use the new stage 0 (NOTIFY), and a fire of the old walk
-    // just before it must not show as fired since the arm.
+    // An arm while armed that lands among ALIGN lanes. The old stage 0 has an empty mask,
+    // so the lanes just before the arm match it whatever they hold, an empty lane too. The
+    // first walk after the arm must use the new stage 0 (NOTIFY), and a fire of the old
+    // walk just before it must not show as fired since the arm. The old stage 0 fires on
+    // every lane from its own arm on, so that arm is placed by cap_trigger as well.
     for (int new_last = 1; new_last >= 0; new_last--) begin
       int fires_before;
-      set_stage(0, code_field(CODE_ALIGN), CODE_MASK);
+      set_stage(0, 44'h0, 44'h0);
       set_stage(1, code_field(CODE_ERROR), CODE_MASK);
-      arm(0, 1);
+      arm_in_stream(0, 1);
+      poll(REG_STATUS, 1, 1);
+      wait_core(4);
+      if (arm_floating) begin
+        fail("an arm with an empty mask did not show on cap_trigger");
+        arm_floating = 0;
+      end
       source[0].prim(PRIM_ALIGN0, 800);
       source[1].prim(PRIM_ALIGN0, 800);
       #1000;
@@ -2728,7 +2736,7 @@ module haarbank_lpc_tb;
       arm_in_stream(new_last, 1);
       settle();
       if (arm_floating) begin
-        fail("the arm while armed did not land among the ALIGN lanes");
+        fail("the arm while armed did not show on cap_trigger");
         arm_floating = 0;
       end
       fires_before = model.trigger.fires;
