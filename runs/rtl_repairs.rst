@@ -25,11 +25,88 @@ and then 0, and sends a lone ERROR afterwards. Before the repair:
    BENCH FAIL at 159650.316 ns: STATUS reads 047 with no fire since an arm while armed (last 0)
    BENCH FAIL at 184570.316 ns: counter 17 is 882, expected 881
 
-Seeds 2 to 9 failed the same way and pass after the repair. Two weaknesses stay. The
-copies' hold in the cycle between load and command has no test that fails without it
-(the bench still passes with it removed), because the hazard needs the core clock to
-pause right after the arm. And the case catches the fault only while ALIGN lanes are
-compared in the cycle before the arm lands, which held in all nine seeds.
+Seeds 2 to 9 failed the same way and pass after the repair. At first the old stage 0
+matched ALIGN, and the case caught the fault only while ALIGN lanes were compared in the
+cycle before the arm landed. The old stage 0 now has an empty mask, so it matches every
+lane, an empty one too, and the old walk fires on every lane up to the arm. We ran both
+forms of the case on a scratch copy of the RTL with the trigger from before the repair,
+and on scratch copies of the bench without the ALIGN pairs (the two ``PRIM_ALIGN0``
+sends deleted):
+
+================================ ====================== ================================
+``trigger`` run                  trigger as repaired    trigger before the repair
+================================ ====================== ================================
+ALIGN stage 0, with the pairs    BENCH PASS             BENCH FAIL, 4 errors
+ALIGN stage 0, without them      BENCH FAIL, 5 errors   BENCH FAIL, 5 errors
+empty mask, with the pairs       BENCH PASS, seeds 1-9  BENCH FAIL, 4 errors, seeds 1-9
+empty mask, without them         BENCH PASS, seeds 1-3  BENCH FAIL, 4 errors, seeds 1-3
+================================ ====================== ================================
+
+Without the pairs, the ALIGN form fails on the repaired trigger too, because its arm
+never shows on ``cap_trigger``. The empty mask fails the old trigger the same four ways
+with or without the pairs, seed 1 with the pairs:
+
+::
+
+   BENCH FAIL at 153122.339 ns: cap_trigger cycle 9928: got 0001, expected 0000
+   BENCH FAIL at 153801.800 ns: STATUS reads 047 with no fire since an arm while armed (last 1)
+   BENCH FAIL at 162441.800 ns: STATUS reads 047 with no fire since an arm while armed (last 0)
+   BENCH FAIL at 187341.800 ns: counter 17 is 1134, expected 1133
+
+The run still ends at 190 us of simulated time, about 3 s. At commit f98de5f sign-off's
+bench (19 of 19 items), coverage and mutants checks pass, the mutants at 93.3% and 95.0%
+with the same two survivors as before.
+
+The copies' hold in the cycle between load and command has no bench case, and the
+interface leaves room for none. The ``trigger`` run still passes with the hold removed,
+seeds 1 to 9. The hold matters only when an arm finds the trigger disarmed and a stage
+word lands on the core edge after the copies load. That is the third core edge after the
+one at which the arm's word reaches the core (edge C), so the stage loop must start
+before the first core edge after C. The arm's APB write ends only once the arm's own loop
+has come back through the two-stage synchronizer on pclk. A TRIG_n write right behind it
+loads its register at the sixth pclk edge after C and starts its loop at the seventh, 120
+to 140 ns after C. Core edges are 12.8 or 25.6 ns apart, and the longest gap is a mode
+switch's pause, at most 102 ns (Haarbank-LPC plan, section Clock mux). The only other
+change of a stage word is ``presetn`` clearing the registers, and the core takes the APB
+reset two core edges after the APB side enters it, which cancels the command before the
+cleared word can land. The hold therefore guards a core clock that pauses longer than any
+switch, and we test it with a proof instead.
+
+``make trigger-hold`` proves on ``lpc_trigger`` alone (tests/trigger_hold.sv, SymbiYosys
+with ``abc pdr``, about 7 s) that every fire follows a match made with stage 0 as the
+last arm took it from ``cfg_value``. An arm counts for compares after its load edge. Lane
+``i0`` fires exactly when the trigger is armed and such a match is there, and the other
+lanes fire only on such a match. The lanes and the configuration may change at every
+edge. The trigger has two stages, as in the top, with ``last`` at 0, and the kit's clock
+gate is modelled as a latch and an AND. The proof assumes one reset at the start, no APB
+reset, and ``control_arm`` unchanged in the cycle after the command pulse, as the APB
+side's copy at arrival gives. The trigger's own two assertions are proved with it.
+``make test-trigger-hold`` plants the removed hold (tests/cases/trigger_hold_removed.sed)
+and passes only if the proof then fails on a lane assertion. Both run in CI.
+
+============================ =================================================
+trigger (commit ec0d351)     ``make trigger-hold``
+============================ =================================================
+as repaired                  PASS, 6 assertions proved in 7 s
+hold removed                 FAIL, ``lane_0`` at step 12
+before the repair (scratch)  FAIL, ``lane_0`` at step 10
+============================ =================================================
+
+The first failing lane can differ from run to run (an earlier try failed on ``lane_1``).
+``make test-trigger-hold`` at commit ec0d351:
+
+::
+
+   engine_0: ##   0:00:00  Assert failed in trigger_hold: lane_0
+   summary: engine_0 (abc pdr) returned FAIL
+   summary:   failed assertion trigger_hold.lane_0 at trigger_hold.sv:125.7-125.68 step 12
+   DONE (FAIL, rc=2)
+   FAIL  trigger_hold  sby ended with status 2 (build/checks/cases/trigger_hold_removed/proof.log)
+
+Because an arm counts only for compares after its load edge, the proof also fails on the
+trigger from before the repair, whose first walk after an arm used matches made at that
+edge. It covers the trigger alone and at ``last`` 0, so a fire that depends on stage 1 is
+not judged, and it is not run on the netlist.
 
 SATA repeat across a flush
 --------------------------

@@ -184,8 +184,11 @@ configuration stay in eco/, outside make and CI, and run at commit 2b242eb (eco/
   pairs off in most seeds, on the RTL before and after the repair, so the case starts its
   traffic with the resets (runs/rtl_repairs.rst).
 - The trigger's stage copies hold in the cycle between an arm's load and its command, and
-  no test fails without that hold, because the hazard needs the core clock to pause just
-  after the arm (runs/rtl_repairs.rst).
+  no bench case fails without that hold, because a stage written after the arm starts
+  its crossing at least 120 ns after the arm reaches the core, and no pause of the core
+  clock is that long. `make trigger-hold`
+  proves the hold on `lpc_trigger` alone, with `last` at 0 and no APB reset, and fails
+  without it (runs/rtl_repairs.rst).
 - A rerun of the ECO in a working build once stopped with a Tcl error whose cause was not
   shown, most likely the script changing during the run (runs/eco.rst).
 - Three mutants survive in `release-6`'s draw. A pending-connection bit is reached by no
@@ -229,8 +232,8 @@ configuration stay in eco/, outside make and CI, and run at commit 2b242eb (eco/
 ## Building and testing
 
 The tools are the ones installed on the build machine: Yosys (with read_slang), OpenROAD,
-Verilator, the sky130 PDK under `$PDK_ROOT` and the project's sign-off command
-`signoff`, which judges every result and is not part of this repository.
+Verilator, SymbiYosys (`sby`), the sky130 PDK under `$PDK_ROOT` and the project's sign-off
+command `signoff`, which judges every result and is not part of this repository.
 
 The test command is the sign-off of the sources:
 
@@ -278,7 +281,9 @@ side to be in flight, and every third pulse of `presetn` and the rx resets falls
 before an edge at which a held word or S1 samples), and fails when a register changes
 away from its own clock's edge while its own reset is released, when a bus
 synchronizer's held word changes while its destination may take it, or when a register
-samples a word that changed away from that clock's edge less than 1.0 ns before) and
+samples a word that changed away from that clock's edge less than 1.0 ns before),
+`make trigger-hold` (a SymbiYosys proof on `lpc_trigger` alone that every fire follows a
+match with stage 0 as the last arm took it) and
 `make bench-figures` (latency and clock switching from the testbench's own runs). Each
 has a `test-` target that runs it on a bad input and passes only if it fails there. `make power-sources` writes sign-off's supply feed
 points (`signoff/power.toml`) from the floorplan. `make counts` gives the cell counts at
