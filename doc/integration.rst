@@ -10,59 +10,80 @@ seen at the ports and registers is specified in the interface description (Haarb
 interface), and how the block is built in the plan (Haarbank-LPC plan). This document
 gives what the chip needs to place, power, clock, reset and test the block.
 
-These notes describe release 1.2, the flow of commit e201feb on main. Against release
-1.1 it carries spare cells for metal-only fixes, keeps the trunk rule (double-width
-wires on the clock trees' inner nets) into the final layout, times the clock mux's gate
-enables in both functional modes and runs a third timing ECO round. Its release run
-``release-6`` was one uninterrupted ``make signoff`` from a clean checkout, and sign-off
-gave SIGNOFF PASS for ``haarbank_lpc`` in ``func_hi``, ``func_lo`` and ``scan_shift``,
-with every own check passing (run record Release 1.2). Its final database (md5
-fc32b4d95525) is the same file as that of ``spares-5``, the continued build on which the
-flow closed. Every measured figure below was read from ``release-6``. ``python3
+These notes describe release 1.3, the RTL and flow of commit d2ca5cc on main as laid out
+by run ``rel9``. Against release 1.2 it adds the trigger interrupt on ``apb_irq``,
+repairs four faults of the RTL and tightens the reset rules, and its layout is new.
+``rel9`` was ``make signoff THREADS=8`` in a fresh clone. The make stopped on faults of
+the new RTL and of the flow, and once when its session ended, and went on in the same
+clone after each mend was pulled, keeping every stage whose inputs had not changed. The
+RTL and the flow scripts are the same from b121685, the last mend, to d2ca5cc (run record
+Layout of release 1.3's RTL with the destination-reset repair). The final database of
+``rel9`` (md5 eb63254b6fc7) gave SIGNOFF PASS at its second sign-off (see Sign-off
+state). Every measured figure below was read from ``rel9``. ``python3
 scripts/integration_figures.py BUILD`` prints each measured figure of these notes from a
 build folder, section by section, and exits with an error on any figure that it cannot
 read.
 
-Release 1.1 (commit 35d23cc, run ``release-3``) stays buildable from its commit.
+Release 1.2 (commit e201feb, run ``release-6``) stays buildable from its commit.
 What changes for the chip between the two is listed first.
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
 
-We compared the hand-off files of ``release-6`` with those of ``release-3``
-(``integration_figures.py --against``):
+The build of ``release-6`` was not available, so ``integration_figures.py --against``
+could not be run and the hand-off files of ``rel9`` were not compared file by file with
+those of release 1.2. The table compares what the published figures of release 1.2
+allow, and the behaviour that the interface description gives for release 1.3.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - item
-     - release 1.2 (``release-6``) against release 1.1 (``release-3``)
+     - release 1.3 (``rel9``) against release 1.2 (``release-6``)
+   * - trigger interrupt
+     - New. With ``CTRL.irq_trigger`` (bit 2) set, ``apb_irq`` also rises for a trigger
+       fire and stays high until the host clears ``STATUS.trigger_pending`` (bit 6). The
+       interface description gives the rules in its section Trigger interrupt. Software
+       can tell the releases apart by writing ``CTRL.irq_trigger`` and reading it back.
+   * - resets
+     - Every reset must stay low for at least 100 ns, and ``pclk`` must run while
+       ``presetn`` is low, because ``presetn`` is taken at falling ``pclk`` edges. After
+       ``rst_n`` falls, APB accesses end with ``apb_pslverr`` from the fourth ``pclk``
+       edge on (see Resets).
+   * - latency from the rx pins
+     - One core cycle more between the FIFO write and S0, because the write pointer's
+       synchronizer into the core has three stages. A pair sampled at an rx edge is on
+       the east pins after the 14th or 15th core edge. From S0 to the east pins it is
+       still 8 core cycles.
    * - outline, pins, supply pins
-     - The same. The pin maps are equal, and the abstracts have the same outline, pin
-       shapes and obstructions.
+     - The same die, pin counts, layers and windows on every edge, and the same supply
+       straps. Inside their windows the ``rx_t`` and east pins are placed elsewhere (see
+       Outline and pins). The ``rx_i``, north and south spans are those of release 1.2,
+       but single pin positions could not be compared, so every pin must be taken from
+       the release 1.3 pin map and abstract.
    * - antenna areas in the abstract
-     - Differ on 34 signal pins (23 of them ``rx_t_*`` inputs, the others
-       ``apb_paddr[5:2]``, ``apb_pwdata[0]``, ``[1]``, ``[5]``, ``cap_stream[130]``,
-       ``rx_i_data[23]`` and ``scan_in[3:2]``), since the cells on those port nets differ.
-       The chip's antenna check must read the release 1.2 abstract.
+     - Not compared. The chip's antenna check must read the release 1.3 abstract.
    * - macros
      - The same masters, orientations and places.
    * - scan chains
-     - The same flip-flops in each chain, with the same lengths and clocks, but 13 of
-       them stand at another place in their chain's order (chains 0, 2, 3, 4, 5 and 6).
-       Patterns must be made from the release 1.2 chain file.
-   * - hand-off SDCs
-     - The functional SDCs no longer hold the clock mux's gate enables by case analysis
-       (see Clocks). Apart from that the commands are the same and only the numbers differ.
+     - The same nine chains on the same clocks, but the seven chains of the core, rx and
+       ``pclk`` trees are longer (see Scan test). Patterns must be made from the release
+       1.3 chain file.
+   * - mode constraints
+     - The functional modes give ``presetn`` a zero input delay on ``pclk`` and each rx
+       reset pin one on its rx clock, so that the synchronizer stages that these pins
+       now reach as data are timed under the resets' existing bound. The hand-off SDCs
+       carry these delays. The mode constraints are otherwise those of release 1.2.
    * - core clock
-     - About 0.2 ns later. The mean arrival at the core registers is 1.97 ns at ss
-       against 1.80 ns (see Clocks).
+     - About 0.27 ns earlier at the core registers and 0.44 ns earlier at ``clk_core_o``,
+       at ss (see Clocks).
    * - spare cells
-     - 1,063 spares and 231 tie cells, where release 1.1 has none (see Spare cells).
+     - 36 more spares in 4 more groups, placed afresh on the new layout (see Spare
+       cells).
 
-The netlist, the GDS, the parasitics and the timing models belong to a new layout, placed
-with the spares and routed afresh, so none of release 1.1's views can stand in for them.
+The netlist, the GDS, the parasitics and the timing models belong to a new layout of new
+RTL, so none of release 1.2's views can stand in for them.
 
 Outline and pins
 ----------------
@@ -82,7 +103,7 @@ and the pins are placed inside it.
      - layer
      - pins
      - window (um along the edge)
-     - pins placed (um, ``release-6``)
+     - pins placed (um, ``rel9``)
    * - west
      - ``rx_i_data``, ``rx_i_k``, ``rx_i_cv``, ``rx_i_valid``
      - met3
@@ -94,13 +115,13 @@ and the pins are placed inside it.
      - met3
      - 81
      - y 448.9 to 913.25
-     - y 537.5 to 740.2
+     - y 511.7 to 706.2
    * - east
      - ``cap_stream``, ``cap_trigger``, ``cap_flush``, ``clk_core_o``
      - met3
      - 183
      - y 448.9 to 1,377.6
-     - y 534.8 to 1,205.3
+     - y 475.0 to 1,180.8
    * - north
      - the five clocks, the four resets and every ``apb_`` port
      - met2
@@ -131,7 +152,7 @@ signal pin carries the antenna gate and diffusion areas of the cells on its port
 check sees what a wire into the pin is connected to. The metal of the block's own side of
 the port net is not stated as a partial area. Every port has a buffer or an output
 driver right behind its pin, except ``apb_paddr[1:0]``, which are not read
-(``release-6``, sign-off's port table).
+(``rel9``, sign-off's port table).
 
 Supply
 ------
@@ -139,7 +160,7 @@ Supply
 The rails are ``VPWR`` and ``VGND`` at 1.8 V nominal. The block's grid has met1 rails,
 met4 straps and met5 straps, and the macros' ``vccd1`` and ``vssd1`` join it. The supply
 pins are the ends of the horizontal met5 straps on the west and east edges, 1.6 um wide
-and 4 um deep, every 27.2 um per net (``release-6``, the same as in release 1.1):
+and 4 um deep, every 27.2 um per net (``rel9``, the same as in release 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -176,14 +197,14 @@ macro. The specification's limit is 3% per rail.
      - value
      - run
    * - power, ``workload`` (estimate, typical SRAM views)
-     - 95.3 mW, of which 43.6 mW in the macros
-     - ``release-6``
+     - 94.9 mW, of which 43.6 mW in the macros
+     - ``rel9``
    * - static drop, ``VPWR``
-     - 0.27% (4.87 mV)
-     - ``release-6``
-   * - static drop, ``VGND``
      - 0.27% (4.85 mV)
-     - ``release-6``
+     - ``rel9``
+   * - static drop, ``VGND``
+     - 0.27% (4.88 mV)
+     - ``rel9``
 
 These drops are the block's own, from its pins inward. The chip's grid adds its drop up
 to those pins, so the two must be budgeted together at the chip level.
@@ -238,55 +259,53 @@ arrives slightly after the mean. The figures below are rising edges with the por
 driven by a ``buf_4`` and ``clk_core_o`` loaded with 10 fF, taken from the headers of
 the hand-off SDCs (the first row from ``scan_shift``, where the shift clock takes the
 same path from the ``clk_hi`` pin). The second and the last row are differences of those
-header figures. The last column gives release 1.1 for comparison.
+header figures. The last column gives release 1.2 for comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
+     - ss_100C_1v60 (``rel9``)
+     - ff_n40C_1v95 (``rel9``)
      - ss_100C_1v60 (``release-6``)
-     - ff_n40C_1v95 (``release-6``)
-     - ss_100C_1v60 (``release-3``)
    * - ``clk_hi`` pin to ``clk_core_o`` pin
+     - 2.94 ns
+     - 1.14 ns
      - 3.38 ns
-     - 1.31 ns
-     - 3.16 ns
    * - ``clk_hi`` pin to the mux output
+     - 1.02 ns
+     - 0.37 ns
      - 0.95 ns
-     - 0.34 ns
-     - 0.93 ns
    * - mux output to ``clk_core_o`` pin
+     - 1.91 ns
+     - 0.78 ns
      - 2.43 ns
-     - 0.97 ns
-     - 2.23 ns
    * - mux output to the mean of the core registers
+     - 1.70 ns
+     - 0.68 ns
      - 1.97 ns
-     - 0.79 ns
-     - 1.80 ns
    * - ``clk_core_o`` after that mean
+     - 0.21 ns
+     - 0.09 ns
      - 0.46 ns
-     - 0.18 ns
-     - 0.43 ns
 
 A capture buffer clocked from ``clk_core_o`` therefore sees its clock at least this much
 later than our registers, plus its own tree. That adds to its setup margin and takes from
 its hold margin, and the hold slack at the east pins below says how much is left. In
-``func_lo`` the figures from the mux output on are the same.
+``func_lo`` the figures from the mux output on are the same. The rows are rounded
+separately, so they need not add up to the last digit.
 
-The core clock is later than in release 1.1, mostly because its tree has a sixth level
-on the placement with the spares, and a little because its inner nets keep the trunk
-rule. The project's clock report on the final database with sign-off's ss SPEF gives an
-insertion delay of 3.269 ns to the farthest core register and a skew of 0.506 ns
-(``release-6``), against 3.050 and 0.416 ns in ``release-3``, within the specification's
-3.5 and 0.6 ns. The run record Clock trunk rule, timed mux enables and the ECO's sizing
-traces the difference stage by stage.
+The core clock is earlier than in release 1.2. In ``rel9`` the tree stage built the core
+tree with five levels, where release 1.2's had six on its placement with the spares. The
+difference was not traced further. The project's clock report on the final database with
+sign-off's ss SPEF keeps the core tree within the specification's 3.5 ns of insertion
+delay and 0.6 ns of skew, and Sign-off state gives its figures for both releases.
 
-The clock mux's gate enables are now timed by sign-off in both functional modes, since
-the functional SDCs no longer set case analysis on the gates' GATE pins. The closest is
-the ``clk_hi`` side's gate, with setup +2.488 ns in ``func_lo`` at ss and hold +7.284 ns
-at ff (``release-6``). The run record Clock trunk rule, timed mux enables and the ECO's
-sizing gives the table of both gates in both modes and corners. A chip-level run with the
-hand-off SDCs times these paths as well.
+The clock mux's gate enables are timed by sign-off in both functional modes, since the
+functional SDCs set no case analysis on the gates' GATE pins. The closest is the
+``clk_hi`` side's gate, with setup +2.516 ns in ``func_lo`` at ss and hold +7.277 ns at
+ff (``rel9``). ``integration_figures.py`` prints both gates in both modes and corners. A
+chip-level run with the hand-off SDCs times these paths as well.
 
 Switching the core clock
 ------------------------
@@ -304,32 +323,37 @@ the mode, and ``rst_n`` returns the block to ``func_hi``.
 
 During the switch the capture buffer sees the following. ``clk_core_o`` stops low after
 a whole high phase of the old clock and starts again with a whole high phase of the new
-one, so no phase is shorter than 6.4 ns (sign-off's bench run ``switch``, ``release-6``).
-The pause is at most about 102 ns from ``func_hi`` to ``func_lo`` and 90 ns the other
-way. Pairs that arrive while the FIFOs are full are dropped and counted (counters 10 and
-11). Once the new clock runs, both FIFOs flush, and the first pair of each direction
-written after its flush leaves with its bit of ``cap_flush[1:0]`` set (bit 0 for ``i``,
-bit 1 for ``t``) in the cycle of its lanes. The two bits come in different cycles,
-because the directions are independent. From the marked pair on, nothing of that
-direction is lost, and the direction's frame, descrambler, CRC and CONT state start
-afresh at it, as after reset. A frame that was open across the switch is therefore cut,
-and the capture buffer should treat each ``cap_flush`` bit as the restart of its
-direction's stream. The run record Clock switching gives the figures of 50 switches each
-way for release 1.1 (``release-3``).
+one, so no phase is shorter than 6.4 ns (sign-off's bench run ``switch``, ``rel9``). The
+pause is at most about 102 ns from ``func_hi`` to ``func_lo`` and 90 ns the other way
+(Haarbank-LPC plan, section Clock mux). Pairs that arrive while the FIFOs are full are
+dropped and counted (counters 10 and 11). Once the new clock runs, both FIFOs flush, and
+the first pair of each direction written after its flush leaves with its bit of
+``cap_flush[1:0]`` set (bit 0 for ``i``, bit 1 for ``t``) in the cycle of its lanes. The
+two bits come in different cycles, because the directions are independent. From the
+marked pair on, nothing of that direction is lost, and the direction's frame,
+descrambler, CRC and CONT state start afresh at it, as after reset. A frame that was
+open across the switch is therefore cut, and the capture buffer should treat each
+``cap_flush`` bit as the restart of its direction's stream. In ``rel9`` the project's
+bench figures from the ``switch`` run count 50 switches each way and no dword lost after
+any of the 101 flush marks of each direction.
 
 Resets
 ------
 
-All four resets are active low and released through a synchronizer in each domain they
-reset, so release needs that domain's clock running. ``rst_n``, ``rxrst_i_n`` and
-``rxrst_t_n`` are asserted asynchronously. ``presetn`` is taken at falling ``pclk`` edges,
-so ``pclk`` must also run while it is low, and the APB side enters reset two ``pclk``
-cycles after the pin falls.
+All four resets are active low, and each must stay low for at least 100 ns. Each is
+released through a synchronizer in every domain that it resets, so release needs that
+domain's clock running. ``rst_n``, ``rxrst_i_n`` and ``rxrst_t_n`` are asserted
+asynchronously. ``presetn`` is taken at falling ``pclk`` edges, so ``pclk`` must also run
+while it is low. The APB side is in reset from the second falling ``pclk`` edge after the
+pin falls to the second falling edge after it rises.
+
 At power-up we assert all four with every clock running, release them in any order, and
 then read ``STATUS`` (offset 0x00C) until the access ends without ``apb_pslverr`` and
 bit 0 (core ready) is set. After ``rst_n`` the core clears its connection table for
 about 520 core cycles, and until then the FIFO write sides drop and count pairs and every
-APB access but ``ID`` ends with ``apb_pslverr``.
+APB access but ``ID`` ends with ``apb_pslverr``. In the project's reset check of the
+final netlist of ``rel9``, ``STATUS`` showed the core ready at core cycle 569 after
+``rst_n``.
 
 Each reset can also be used alone. Its full effect at the ports is in the interface
 description, section Resets.
@@ -341,11 +365,11 @@ description, section Resets.
    * - reset alone
      - what the chip sees
    * - ``rst_n``
-     - The core clock returns to ``clk_hi``, the east lanes read NONE, both directions are flushed and marked again, and APB accesses end with ``apb_pslverr`` until the core is ready.
+     - The core clock returns to ``clk_hi``, the east lanes read NONE, and both directions are flushed and marked again. APB accesses that end from the fourth ``pclk`` edge after the pin falls end with ``apb_pslverr`` until the core is ready, and a command among the first three may be lost. ``STATUS.trigger_pending`` is kept, but the trigger term of ``apb_irq`` is off until the APB side sees the core ready again.
    * - ``presetn``
-     - The APB registers return to their reset values and these cross to the core, so the trigger is disarmed and ``CTRL.sata`` is 0 (SAS). The clock mode stays, and no pair is dropped.
+     - The APB registers return to their reset values and these cross to the core, so the trigger is disarmed and ``CTRL.sata`` is 0 (SAS). ``CTRL.irq_trigger`` and ``STATUS.trigger_pending`` clear, and a fire recorded before the reset does not set the pending bit again. The clock mode stays, and no pair is dropped.
    * - ``rxrst_i_n``, ``rxrst_t_n``
-     - That direction ignores its pairs, its read side flushes, and its first pair after release is marked on ``cap_flush``. The other direction is untouched.
+     - That direction ignores its pairs and its drop count clears, its read side flushes, and its first pair after release is marked on ``cap_flush``. The other direction is untouched.
 
 Scan test
 ---------
@@ -368,35 +392,45 @@ and the pins then take their test values. Whatever the core clock does while
 
    * - chain (``scan_in`` to ``scan_out`` bit)
      - clock tree
-     - flip-flops (``release-6``)
+     - flip-flops (``rel9``)
+     - release 1.2 (``release-6``)
    * - 0, 1, 2
      - ``clk_core``
+     - 1,647 each
      - 1,635 each
    * - 3
      - ``clk_core``
+     - 1,647
      - 1,634
    * - 4
      - ``rxclk_i``
+     - 909
      - 901
    * - 5
      - ``rxclk_t``
+     - 909
      - 901
    * - 6
      - ``pclk``
+     - 1,129
      - 1,095
    * - 7
      - ``clk_hi`` (clock mux enables)
      - 4
+     - 4
    * - 8
      - ``clk_lo`` (clock mux enables)
      - 4
+     - 4
 
-A full load takes 1,635 shift cycles, 81.75 us at 20 MHz, for 9,444 flip-flops. Every
+A full load takes 1,647 shift cycles, 82.35 us at 20 MHz, for 9,543 flip-flops. Every
 chain ends on a rising-edge flip-flop, so ``scan_out`` changes after the rising edge of
 the shift clock. The chain order, which the tester's patterns need, is in the view
 ``haarbank_lpc_scan_chains.txt``, one flip-flop a line from ``scan_in`` to
-``scan_out``. The order differs from release 1.1's, as listed above. The 119 spare
-flip-flops are in no chain while their clock pin is tied, and a fix that uses one adds
+``scan_out``. Seven of the chains are longer than release 1.2's, so its patterns cannot
+be reused. The project's scan shift simulation of the final netlist of ``rel9`` shifted
+through all nine chains with every flip-flop holding its bit. The spare flip-flops are
+in no chain while their clock pin is tied, and a fix that uses one adds
 it to its domain's chain (see Spare cells), which changes that chain's length and order.
 Capture cycles with ``scan_mode`` high are not a mode of their own in sign-off, so their
 timing at 20 MHz is not checked.
@@ -450,7 +484,7 @@ part of the period that the outside takes, and the minimum is 0 ns everywhere.
 In ``scan_shift`` every port is timed against the one shift clock. The hand-off SDCs
 carry these budgets as plain numbers, with the mean arrival of each clock at that corner
 folded in. Read alone with the hand-off netlist and SPEF in OpenSTA, they give this
-worst slack at the ports (in ns, ``release-6``).
+worst slack at the ports (in ns, ``rel9``).
 
 .. list-table::
    :header-rows: 1
@@ -461,30 +495,30 @@ worst slack at the ports (in ns, ``release-6``).
      - ``func_lo`` setup, ss
      - ``func_lo`` hold, ff
    * - ``rx_i`` in
-     - +4.727
-     - +0.325
-     - +11.717
-     - +0.325
+     - +4.765
+     - +0.312
+     - +11.755
+     - +0.312
    * - ``rx_t`` in
-     - +4.581
-     - +0.083
-     - +11.571
-     - +0.083
+     - +4.727
+     - +0.339
+     - +11.717
+     - +0.339
    * - ``apb`` in
-     - +1.458
-     - +0.193
-     - +1.108
-     - +0.193
+     - +1.018
+     - +0.236
+     - +0.668
+     - +0.236
    * - ``apb`` out
-     - +8.879
-     - +0.175
-     - +8.529
-     - +0.175
+     - +8.926
+     - +0.189
+     - +8.576
+     - +0.189
    * - ``cap`` out
-     - +4.288
-     - +0.256
-     - +11.638
-     - +0.256
+     - +4.514
+     - +0.193
+     - +11.864
+     - +0.193
 
 Sign-off's own port figures differ from these. We compared them over every port group,
 in ``func_hi``, ``func_lo`` and ``scan_shift`` at ss and ff, for setup and for hold. The
@@ -497,7 +531,7 @@ wrote for that mode and corner, taking the paths that start at an input of the g
 end at an output of it. Sign-off keeps only the worst path to each endpoint, so a port
 path that is not the worst at its register is not in its list. The table gives the
 view's slack less sign-off's, in ns, so a positive figure means that the view is the
-more optimistic (``release-6``).
+more optimistic (``rel9``).
 
 .. list-table::
    :header-rows: 1
@@ -508,38 +542,38 @@ more optimistic (``release-6``).
      - model, ss
      - model, ff
    * - ``rx_i`` in
-     - +0.097 to +0.149
-     - +0.042 to +0.053
-     - +0.292 to +0.301
-     - +0.110 to +0.118
+     - +0.109 to +0.130
+     - +0.042 to +0.050
+     - +0.291 to +0.308
+     - +0.114 to +0.117
    * - ``rx_t`` in
-     - +0.115 to +0.149
-     - +0.044 to +0.053
-     - -0.076 to +0.388
-     - -0.022 to +0.144
+     - +0.108 to +0.130
+     - +0.034 to +0.054
+     - +0.291 to +0.308
+     - +0.103 to +0.129
    * - ``apb`` in
-     - +0.124 to +0.149
-     - +0.049 to +0.053
-     - +0.001 to +0.609
-     - +0.023 to +0.203
+     - +0.125 to +0.130
+     - +0.049 to +0.050
+     - +0.004 to +0.648
+     - +0.011 to +0.221
    * - ``apb`` out
-     - -0.149 to -0.124
-     - -0.053 to -0.049
-     - -0.117 to +0.128
-     - -0.045 to +0.041
+     - -0.130 to -0.125
+     - -0.050 to -0.049
+     - -0.058 to +0.172
+     - -0.021 to +0.056
    * - ``cap`` out
-     - -0.149 to -0.098
-     - -0.053 to -0.040
-     - -0.250 to +0.258 (``func_hi``)
-     - -0.088 to +0.089 (``func_hi``)
+     - -0.130 to -0.085
+     - -0.050 to -0.034
+     - -0.266 to +0.271 (``func_hi``)
+     - -0.096 to +0.094 (``func_hi``)
    * - ``scan_in``, ``scan_en``, ``scan_mode`` in
-     - +0.099 to +0.149
-     - +0.040 to +0.055
-     - +0.151 to +0.298 (``func_hi``)
-     - +0.068 to +0.124 (``func_hi``)
+     - +0.085 to +0.130
+     - +0.034 to +0.061
+     - +0.247 to +0.366 (``func_hi``)
+     - +0.097 to +0.147 (``func_hi``)
    * - ``scan_out`` out (``scan_shift``)
-     - -0.149 to -0.126
-     - -0.053
+     - -0.130
+     - -0.050
      - no model
      - no model
    * - resets, setup side (``func_hi`` and ``func_lo``)
@@ -548,39 +582,42 @@ more optimistic (``release-6``).
      - not compared
      - not compared
 
-The SDCs are optimistic on every input, by at most 0.149 ns at ss and 0.055 ns at ff,
-and pessimistic on every output, by at most 0.149 ns at ss and 0.053 ns at ff. That is
+The SDCs are optimistic on every input, by at most 0.130 ns at ss and 0.061 ns at ff,
+and pessimistic on every output, by at most 0.130 ns at ss and 0.050 ns at ff. That is
 about 5% of each clock's mean arrival, because sign-off's SDC names a reference register
 near the mean instead of a number, and the 5% OCV derate then applies to that register's
-clock path as well. The mean arrivals in the SDC headers are the same as sign-off's own
-clock arrival figures, to the 0.1 ps that the headers give, for every clock at ss and
-ff. Sign-off's port skew check finds the port registers at most 0.156 ns from the mean
-in the functional modes (``pclk`` at ss) and 0.651 ns in ``scan_shift``. The reset
-figures are the same because neither side sets a delay on those ports.
+clock path as well. The mean arrivals in the SDC headers agree with sign-off's own clock
+arrival figures within 0.05 ps, for each of the 26 that ``integration_figures.py``
+compares. Sign-off's port
+skew check finds the port registers at most 0.201 ns from the mean in the functional
+modes (``clk_core`` at ss) and 0.481 ns in ``scan_shift``. The reset rows agree because
+the hand-off SDCs give the reset pins the same zero input delay as the mode constraints.
 
 The models carry no OCV derate and no driving cell, so they depart further, most on long
-input paths. The largest group difference is 0.609 ns on the APB inputs in ``func_lo``
-at ss, where the model's worst is +1.593 ns and sign-off's +0.984 ns, both on
-``apb_paddr[8]`` (sign-off's path ends at the read data register ``apb_prdata[26]``). On
-the ``rx_t`` hold side the models are the more pessimistic, by up to 0.076 ns at ss
-(``rx_t_cv[6]``), and at ff the model leaves ``rx_t_cv[6]`` only +0.017 ns of hold. The
-models refer the core-clock ports (``cap_*`` and the scan inputs of the core chains) to
-``clk_hi`` or ``clk_lo`` rather than ``clk_core``. We compared them in ``func_hi`` only,
-adding the ``clk_hi`` to mux output delay of the ``scan_shift`` SDC headers, because no
-view gives that delay on the ``clk_lo`` side. The chip must apply its own OCV derate to
-the models.
+input paths. The largest group difference is 0.648 ns on the APB inputs in ``func_lo``
+at ss, where the model's worst is +1.190 ns and sign-off's +0.542 ns, both on
+``apb_paddr[9]`` (sign-off's path ends at the enable of the clock gate
+``u_apb.g_stage[0].g_part[2].u_gate.u_cell`` in the APB registers). Every model figure
+of the rx inputs is the more optimistic. On the outputs the models are the more
+pessimistic in places, by up to 0.266 ns at ss on the hold of ``cap_stream[17]`` in
+``func_hi`` (model +0.515 ns, sign-off +0.781 ns) and by 0.096 ns at ff on the same
+port. The models refer the core-clock ports (``cap_*`` and the scan inputs of the core
+chains) to ``clk_hi`` or ``clk_lo`` rather than ``clk_core``. We compared them in
+``func_hi`` only, adding the ``clk_hi`` to mux output delay of the ``scan_shift`` SDC
+headers, because no view gives that delay on the ``clk_lo`` side. The chip must apply its
+own OCV derate to the models.
 
 Sign-off meets setup and hold at every port in all three modes. The closest port hold is
-``rx_t_data[2]`` at +0.039 ns in ``func_hi`` and ``func_lo`` at ff, and in
-``scan_shift`` it is ``apb_prdata[5]`` at +0.144 ns at ff (``release-6``). In release 1.1
-the closest were ``scan_in[3]`` at +0.048 ns (``scan_shift``) and ``rx_t_data[26]`` at
-+0.059 ns (``func_hi``), so the ``rx_t`` inputs leave 20 ps less hold margin now.
+``scan_in[2]`` at +0.152 ns in ``func_hi`` and ``func_lo`` and +0.072 ns in
+``scan_shift``, all at ff (``rel9``). In release 1.2 the closest port holds were
+``rx_t_data[2]`` at +0.039 ns in the functional modes and ``apb_prdata[5]`` at +0.144 ns
+in ``scan_shift``.
 
 Memories
 --------
 
 The six macros are sky130 OpenRAM macros on the core clock. Only port 0 is used, and
-port 1 is held off. They stand where release 1.1 has them (``release-6``).
+port 1 is held off. They stand where release 1.2 has them (``rel9``).
 
 .. list-table::
    :header-rows: 1
@@ -639,9 +676,9 @@ Hand-off views
 
 ``make views`` builds every view into ``build/flow/handoff/`` (``BUILD`` selects another
 build) from ``6_final.odb``, the database that ``make signoff`` signs. No view is
-committed. The views of release 1.2 are those that ``release-6`` built at commit
-e201feb, and every figure in this section is from those. A build of a later checkout whose flow has changed
-is not release 1.2.
+committed. The views of release 1.3 are those that ``rel9`` built with the RTL and flow
+of d2ca5cc, and every figure in this section is from those. A build of a later checkout
+whose RTL or flow has changed is not release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -676,29 +713,29 @@ is not release 1.2.
      - ``write_timing_model`` in a session with that corner alone, on its SPEF, with the clocks and case analysis of the mode's SDC and no driving cell (``flow/handoff_liberty.tcl``)
 
 There is one SDC for each mode and corner, because each port delay includes the mean
-clock arrival at that corner (1.97 ns for the core clock at ss and 0.79 ns at ff). Each
+clock arrival at that corner (for the core clock, the mean given under Clocks). Each
 file states those arrivals in its header and sets its units. It names ports and leaf
 pins of the hand-off netlist, and it needs the kit's Liberty of its corner and the
 SRAMs' Liberty for its library cell names. Latencies are those of OpenSTA, which counts
 the core clock's from the mux output, where the SDC creates it. A tool that adds a
-generated clock's source latency will place the core clock later (0.95 ns at ss) and
-must be told so. OpenSTA itself prints warning 1062 when it times a functional SDC (the
-generated clock ``clk_core`` has no path from its master clock), and starts the core
-clock at the mux output for that reason. Sign-off's timing prints the same warning.
+generated clock's source latency will place the core clock later, by the ``clk_hi`` pin
+to mux output delay given under Clocks, and must be told so. OpenSTA itself prints
+warning 1062 when it times a functional SDC (the generated clock ``clk_core`` has no path
+from its master clock), and starts the core clock at the mux output for that reason. Sign-off's timing prints the same warning.
 
 ``make views`` reads each SDC alone in OpenSTA with the hand-off netlist and fails on any
 message, an unmatched object included, and it reads each timing model alone as well.
 Their reports are ``logs/7_sdc_check_*.txt`` and ``logs/7_lib_check_*.txt``. Each of the
-six SDCs and four models of ``release-6`` was read with no message.
+six SDCs and four models of ``rel9`` was read with no message.
 
 The timing models have no OCV derate, since the chip applies its own, and no arcs
 through the macros' typical views reach a port. They are written without a driving
 cell, so each arc starts from a sharp edge at its pin, and the chip's own drivers add
-the effect of their slew. With a ``buf_4`` on ``clk_hi`` and 10 fF on ``clk_core_o``,
-for example, the path to ``clk_core_o`` takes 3.38 ns at ss (the ``scan_shift`` SDC
-header). The rising-edge arc from ``clk_hi`` to ``clk_core_o`` in the ``func_hi`` model
-at ss gives 3.106 ns at 10 fF, interpolated between the table's 3.09 ns at 6.68 fF and
-3.16 ns at 24.4 fF.
+the effect of their slew. For example, the rising-edge arc from ``clk_hi`` to
+``clk_core_o`` in the ``func_hi`` model at ss gives 2.613 ns at 10 fF, interpolated
+between the table's 2.60 ns at 6.68 fF and 2.66 ns at 24.4 fF. That is about 0.33 ns less
+than the ``clk_hi`` pin to ``clk_core_o`` figure under Clocks, which has a ``buf_4`` on
+``clk_hi``.
 
 ``clk_core_o`` appears in the models as an output launched by ``clk_hi`` (``func_hi``)
 or ``clk_lo`` (``func_lo``), not as a clock, so a chip-level tool does not propagate a
@@ -712,8 +749,8 @@ Spare cells
 The layout carries groups of unused cells so that a logic fix after tape-out costs only
 metal masks (Haarbank-LPC plan, section Spare cells). The flow places them after the
 timing-driven global placement, and detailed placement legalizes them with everything
-else. In ``release-6`` there are 1,063 spare cells in 112 groups and 231 tie cells
-(``conb_1``) that hold their inputs. All 1,294 carry dont_touch on the final database,
+else. In ``rel9`` there are 1,099 spare cells in 116 groups and 239 tie cells
+(``conb_1``) that hold their inputs. All 1,338 carry dont_touch on the final database,
 no spare is used, and every output and diode pin is open.
 
 .. list-table::
@@ -724,32 +761,32 @@ no spare is used, and every output and diode pin is open.
      - number
      - cells in each group (``sky130_fd_sc_hd__``)
      - where (group centre)
-   * - ``band002`` to ``band170``
-     - 101
+   * - ``band002`` to ``band168``
+     - 105
      - one each of ``sdfrtp_1``, ``inv_2``, ``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``buf_4``, ``diode_2``, and 2 ties
      - on a lattice over the logic band, points without logic dropped
    * - ``rxi``, ``rxt``
      - 2
      - 22 cells: 3 ``sdfrtp_1``, 2 ``inv_2``, 2 ``nand2_2``, 2 ``nor2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``, ``buf_4``, 4 ``diode_2`` and 4 ties
-     - among each rx clock's registers with a reset (1,047, 1,227 um and 1,183, 1,151 um)
+     - among each rx clock's registers with a reset (548, 922 um and 576, 706 um)
    * - ``status``, ``pclk``
      - 2
      - 22 cells, as ``rxi``
-     - the pclk side of the status crossing (1,620, 1,280 um) and the densest pclk registers (1,627, 1,083 um)
+     - the pclk side of the status crossing (1,460, 1,332 um) and the densest pclk registers (1,592, 1,057 um)
    * - ``apb``
      - 1
-     - 47 cells: 6 ``sdfrtp_1``, 4 ``inv_2``, 5 ``nand2_2``, 3 ``nor2_2``, 4 ``a21oi_2``, 3 ``o21ai_2``, 2 ``mux2_2``, ``xor2_2``, 4 ``buf_4``, 8 ``diode_2`` and 7 ties, sized for the trigger interrupt's change
-     - beside the registers behind ``apb_prdata`` and ``apb_irq`` (1,482, 1,457 um)
+     - 47 cells: 6 ``sdfrtp_1``, 4 ``inv_2``, 5 ``nand2_2``, 3 ``nor2_2``, 4 ``a21oi_2``, 3 ``o21ai_2``, 2 ``mux2_2``, ``xor2_2``, 4 ``buf_4``, 8 ``diode_2`` and 7 ties, sized for the trigger interrupt as a metal-only change
+     - beside the registers behind ``apb_prdata`` and ``apb_irq`` (1,439, 1,691 um)
    * - ``chan138`` to ``chan143``
      - 6
      - 8 cells: ``inv_2``, ``nand2_2``, ``mux2_2``, 2 ``buf_4``, 2 ``diode_2`` and a tie
      - on rows inside the channels between the SRAMs, beside their pin drivers
 
-In all there are 119 ``sdfrtp_1``, 119 ``inv_2``, 120 ``nand2_2``, 112 ``nor2_2``, 109
-``a21oi_2``, 108 ``o21ai_2``, 113 ``mux2_2``, 5 ``xor2_2``, 121 ``buf_4`` and 137
+In all there are 123 ``sdfrtp_1``, 123 ``inv_2``, 124 ``nand2_2``, 116 ``nor2_2``, 113
+``a21oi_2``, 112 ``o21ai_2``, 117 ``mux2_2``, 5 ``xor2_2``, 125 ``buf_4`` and 141
 ``diode_2``. A spare is named ``spare_<group>_<kind>_<n>`` (for example
 ``spare_band012_nand2_1`` or ``spare_apb_sdfrtp_4``) and its tie ``spare_<group>_tie_<n>``.
-Each group's gates share one tie, and each of the 119 spare flops has a tie of its own,
+Each group's gates share one tie, and each of the 123 spare flops has a tie of its own,
 so a fix that takes a flop changes no other spare's tie net. Every input is tied,
 ``RESET_B`` high and every other input (``CLK``, ``D``, ``SCD`` and ``SCE`` included)
 low.
@@ -767,67 +804,73 @@ not change. Release 1.3's trigger interrupt was first planned as such a fix; it 
 part of release 1.3's RTL and is laid out with it.
 
 The plan gives every logic cell a group centre within 150 um (Manhattan), and
-``make spares`` checks that on the placed database: there the farthest of 53,387 logic
-cells is 140.7 um from a centre (``release-6``). Cells added after placement are not held
-to it. On the final database of ``release-6``, 5 of its 55,071 logic cells lie beyond
-150 um: three hold delay cells that the tree stage added near the west edge
-(``hold23503``, ``hold23508`` and ``hold23515``, ``dlygate4sd3_1`` at about 160, 680 um,
-up to 173.2 um from a centre) and two wire repeaters that the scan stage added
-(``wire23177`` and ``wire23194``, ``buf_16`` near 1,660, 600 um, up to 159.6 um). A fix on
-those nets needs a longer wire to its spare.
+``make spares`` checks that on the placed database: there the farthest of 51,771 logic
+cells is 140.4 um from a centre (``rel9``). Cells added after placement are not held to
+it. On the final database of ``rel9``, 3 of its 53,013 logic cells lie beyond 150 um,
+all of them wire repeaters. The scan stage added ``wire23025`` and ``wire23021`` (``buf_16`` near 1,785, 500 um, up to 152.3 um from
+a centre), and the global route stage added ``wire23468`` (``buf_8`` at 1,939, 570 um,
+155.7 um). A fix on those nets needs a longer wire to its spare.
 
 Sign-off state
 --------------
 
-The sign-off of ``release-6`` gave SIGNOFF PASS for ``haarbank_lpc`` in ``func_hi``,
-``func_lo`` and ``scan_shift``, with 28 checks passed and lock, frozen, rebuilt, levels,
-faults and record not applicable. The project's own checks all passed on the same final
-database (run record Release 1.2). Against release 1.1:
+The first sign-off of ``rel9`` on its final database failed its faults check, because
+the patch of the fault case ``irq_arm_unmarked`` no longer applied to the RTL, whose
+status synchronizer has a realigned port list. Commit bcaeb4b, merged at d2ca5cc,
+regenerated the patch's context, with the fault itself unchanged, and the second
+sign-off on the same final database gave SIGNOFF PASS for haarbank_lpc in func_hi,
+func_lo and scan_shift, with 30 checks passed; frozen, rebuilt, levels and record not
+applicable. The figures below are from the report of the first sign-off, whose other 29
+checks passed. The project's own checks in the make ran after it and all passed: the
+clock report on the final database, the floorplan and spare checks on the placed
+database, the reset check of the synthesized and the final netlist, the scan shift
+simulation of the final netlist, and the reset crossing check and the bench figures on
+the RTL. Each planted bad input failed its check. Against release 1.2:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 39 39
 
    * - item
-     - ``release-3`` (release 1.1)
      - ``release-6`` (release 1.2)
+     - ``rel9`` (release 1.3)
    * - setup, ``func_hi``, ss
-     - +0.057 ns, worst from ``u_link_i.s3_mark`` to ``u_tracker.s4_detail[4]``
      - +0.111 ns, worst from ``u_link_i.s3_mark`` to ``u_tracker.s4_detail[5]``
+     - +0.065 ns, worst from ``u_link_i.s3_mark`` to ``u_tracker.s4_detail[23]``
    * - setup, ``func_lo``, ss
-     - +0.865 ns, from ``apb_paddr[5]``
      - +0.984 ns, from ``apb_paddr[8]``
+     - +0.542 ns, from ``apb_paddr[9]`` to the enable of the clock gate ``u_apb.g_stage[0].g_part[2].u_gate.u_cell``
    * - hold, ff
-     - +0.059 ns in the functional modes, +0.031 ns in ``scan_shift``
      - +0.035 ns in the functional modes, +0.030 ns in ``scan_shift``
+     - +0.069 ns in the functional modes, +0.049 ns in ``scan_shift``
    * - removal, ff (functional modes)
-     - +0.053 ns
      - +0.068 ns
+     - +0.083 ns
    * - slew
      - 0 pins over in every mode and corner, worst ``u_evq.u_ram_hi.u_sram/addr0[8]`` at 0.125 ns (ss) against 0.75 ns
-     - 0 pins over in every mode and corner, worst ``u_evq.u_ram_hi.u_sram/addr0[8]`` at 0.125 ns (ss) against 0.75 ns
+     - 0 pins over in every mode and corner, worst ``u_evq.u_ram_hi.u_sram/addr0[1]`` at 0.142 ns (ss) against 0.75 ns
    * - capacitance
-     - 0 pins over in every mode and corner, worst ``u_tracker.u_table_lo.u_sram/dout0[15]`` at 15.34 fF (ss) against 27.56 fF
      - 0 pins over in every mode and corner, worst ``u_tracker.u_table_lo.u_sram/dout0[10]`` at 18.16 fF (ss) against 27.56 fF
+     - 0 pins over in every mode and corner, worst ``u_tracker.u_table_lo.u_sram/dout0[9]`` at 17.12 fF (ss) against 27.56 fF
    * - ``clk_core``, farthest register / skew (clock report, ss, sign-off's SPEF)
-     - 3.050 / 0.416 ns
      - 3.269 / 0.506 ns
+     - 3.040 / 0.414 ns
    * - ``rxclk_i``, the same
-     - 2.446 / 0.381 ns
      - 2.454 / 0.397 ns
+     - 2.434 / 0.267 ns
    * - ``rxclk_t``, the same
-     - 2.773 / 0.365 ns
      - 2.493 / 0.340 ns
+     - 2.473 / 0.268 ns
    * - ``pclk`` skew, the same
-     - 0.289 ns
      - 0.274 ns
+     - 0.237 ns
    * - clock trunks (clock report)
-     - no trunk rule
      - all 251 nets between tree drivers under the rule, every pin joined by its wire
+     - all 219 nets between tree drivers under the rule, every pin joined by its wire
 
 The ``scan_shift`` constraints hold the four resets inactive, as the tester does, so
 that mode has no removal check from the resets. The macro figures rest on typical
-views, as said above, and DRC and LVS do not look inside the macros. Static timing now
+views, as said above, and DRC and LVS do not look inside the macros. Static timing
 covers the enable paths into the clock mux's gates, but the switch itself is checked
 only by simulation without delays, so a glitch or a short pulse that the gates' and
 the OR's own delays could make where one clock stops and the other starts is not covered
