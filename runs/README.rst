@@ -511,14 +511,23 @@ the stage was not reached, so the figure does not exist yet.
      - 0 router violations, 0 open trunks (1 of 224 without the rule)
      - ``rel8`` rebuilt to check the mended route step; runs/rel8.rst
    * - ``rel9``
-     - 97e2b26, continued at c68943e, 5aae46a and b121685 after three stops; ``make signoff`` from a fresh clone, 8 threads
-     - ECO round 2's first session (stopped when the session had to end); round 1 closed with 0 open trunks
-     - +0.019 (detailed route on sign-off's extraction; -0.091 at global route)
+     - 97e2b26, continued at c68943e, 5aae46a and b121685 after three stops and at e267c4c after the session's end; second sign-off at d2ca5cc; ``make signoff`` from a fresh clone, 8 threads
+     - sign-off and own checks; SIGNOFF PASS (second sign-off run), every own check passing
+     - +0.065 (``func_lo`` +0.542)
      - 0
-     - +0.072 (detailed route on sign-off's extraction, ff)
+     - +0.049 (``scan_shift`` ff; +0.069 functional)
      - 0
-     - 0 router violations after the detailed route, 0 antennas
-     - release 1.3's RTL with the destination-reset repair, 44,685 cells; runs/rel9.rst
+     - 0 router violations, 0 antennas, 0 DRC, LVS clean
+     - release 1.3; ECO rounds 356, 42 and 7 cells; first sign-off failed on a stale fault patch; runs/rel9.rst
+   * - ``rel10``
+     - e267c4c, d2ca5cc pulled in during the ECO's first round; ``make signoff`` from a clean checkout, 8 threads
+     - ECO round 2 (running); every database through round 1 equal to ``rel9``'s
+     - -0.091 at global route, the same as ``rel9``
+     - 0
+     - n/r
+     - 0
+     - 0 router violations after the detailed route and round 1
+     - a clean-checkout rebuild of ``rel9``; every database equal to ``rel9``'s so far; runs/rel9.rst
 
 How the closed layout came to its release: ``eco-4`` is ``release-1``'s clean-checkout
 build of 11c3948 continued at 99f4708 and b4dc210, which reused the stages up to the
@@ -532,7 +541,7 @@ passed, but its own checks had not finished when the session ended, and a contin
 does not count as a release record. ``release-3`` then rebuilt the same database in one
 run and is the record of release 1.1.
 
-Records: ``release_1_1.rst`` (the release 1.1 run), ``release_1_2.rst`` (the release 1.2 run), ``rtl_repairs.rst`` (release 1.3's RTL repairs and the reset crossing check), ``rel7.rst`` (the first layout of release 1.3's RTL and the cause of its diverging ECO rounds), ``rel8.rst`` (the layout of release 1.3's RTL with the held-word repair, and the mended route step), ``rel9.rst`` (the layout of release 1.3's RTL with the destination-reset repair), ``trunk_rule.rst`` (the trunk rule,
+Records: ``release_1_1.rst`` (the release 1.1 run), ``release_1_2.rst`` (the release 1.2 run), ``rtl_repairs.rst`` (release 1.3's RTL repairs and the reset crossing check), ``rel7.rst`` (the first layout of release 1.3's RTL and the cause of its diverging ECO rounds), ``rel8.rst`` (the layout of release 1.3's RTL with the held-word repair, and the mended route step), ``rel9.rst`` (the layout and sign-off of release 1.3, and its rebuild ``rel10``), ``trunk_rule.rst`` (the trunk rule,
 the timed mux enables and the ECO's sizing on the way to release 1.2), ``synth_count.rst`` (cell counts and the stage count), ``place.rst`` (the
 placed design against the 5% criterion), ``cts_trial.rst`` (the first clock trees and
 their insertion delay), ``grt_trial.rst`` (the first global route and why antenna repair
@@ -541,7 +550,7 @@ own clock trees, routing and the first full sign-off run), ``closure.rst`` (the
 closure pass, ``synth-2`` to ``signoff-2``), ``cts_redesign.rst`` (the clock trees),
 ``eco_trial.rst`` (the first timing ECO trial), ``eco.rst`` (the ECO stage on route-2 and
 the release run), ``tests.rst`` and ``switching.rst``. The picture of ``place-2`` is
-``place.png``, that of release 1.1's final layout (``release-3``'s GDS, the same as ``eco-4``'s) ``route.png``, that of release 1.2's (``spares-5`` and ``release-6``) ``spares5.png``, and the placements of ``rel7``'s and ``rel8``'s detailed routes ``rel7_route_place.png`` and ``rel8_route_place.png``.
+``place.png``, that of release 1.1's final layout (``release-3``'s GDS, the same as ``eco-4``'s) ``route.png``, that of release 1.2's (``spares-5`` and ``release-6``) ``spares5.png``, the placements of ``rel7``'s, ``rel8``'s and ``rel9``'s detailed routes ``rel7_route_place.png``, ``rel8_route_place.png`` and ``rel9_route_place.png``, and release 1.3's final layout (``rel9``'s GDS) ``rel9_route.png``.
 The trigger interrupt's layout trials ``irq-layout-1`` and ``irq-layout-2`` are recorded
 in the document "Haarbank-LPC trigger interrupt ECO", section Trial on spares-2, and
 ``irq-layout-3`` in its section Slew fix on spares-2. No ``irq-layout-4`` was run, because

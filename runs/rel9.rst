@@ -96,8 +96,165 @@ database:
    1.1 before fast: setup wns 3.162 tns 0.000, hold wns 0.069 tns 0.000 ns
    1.2 before slow: setup wns 0.547 tns 0.000, hold wns 0.306 tns 0.000 ns
 
-That is ``func_hi`` +0.061 ns against the first round's estimate of +0.123 ns. The session
-sized or buffered 2 drivers from sign-off's loads and changed 41 cells in all, most of
-them for slew. Not reached: the rest of round 2, round 3, fill and the final database,
-the GDS, the views, sign-off and the own checks on the final database. The run was
-stopped there at 23:26, when the session had to end.
+That is ``func_hi`` +0.061 ns against the first round's estimate of +0.123 ns. The run
+was stopped there at 23:26, when that session had to end, and continued in the next at
+23:48 with the same clone, pulled to e267c4c (run records only). Every stage up to the
+first round kept its database, and the second round started again from its first
+session.
+
+ECO rounds 2 and 3
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - 
+     - round 2
+     - round 3
+   * - sign-off's extraction of the round's input
+     - ``func_hi`` +0.061 ns, ``func_lo`` +0.547 ns, ff hold +0.069 ns (``scan_shift``
+       +0.047 ns)
+     - ``func_hi`` +0.058 ns, ``func_lo`` +0.543 ns, ff hold +0.069 ns (``scan_shift``
+       +0.051 ns)
+   * - sessions
+     - 42 cells changed, 41 of them in the first ``func_hi`` session (2 drivers sized
+       from sign-off's loads, the rest for slew) and 1 in the second pass; estimate
+       ``func_hi`` +0.099 ns
+     - 7 cells changed in the first ``func_hi`` session, for slew; estimate unchanged at
+       +0.058 ns
+   * - route step
+     - start 1 laid all 219 trunks from their guides and stopped at DRT-1231 on
+       ``u_tracker.ev_memory_record[16]$_DFF_PN0_/RESET_B`` (wires of ``net18611``
+       removed); start 2: detailed route 890 s, one antenna round 468 s
+     - start 1 as in round 2, the same pin; start 2: detailed route 769 s, no antenna
+       round
+   * - result
+     - 0 routing violations, every trunk at the rule with every pin on its wire; ended
+       00:40
+     - the same; ended 01:16
+
+Fill, the final database and the GDS followed at 01:17, and the hand-off views at 01:23.
+
+Sign-off and own checks
+-----------------------
+
+The first sign-off run, at e267c4c, passed 29 checks and failed ``faults``:
+
+::
+
+   ERROR faults       5 of 6 items passed, 90 s
+           error irq_arm_unmarked: patch exited with 1: 1 out of 1 hunk FAILED
+   SIGNOFF FAIL haarbank_lpc (not signed off): 29 passed; failed: faults; not applicable: frozen, rebuilt, levels, record
+
+The planted interrupt fault ``irq_arm_unmarked`` is a patch of the status synchronizer's
+port list, which the destination-reset repair realigned, so the patch no longer applied.
+Release 1.2's configuration had no ``[[fault]]`` entries, and this is the first release
+run that checks them. bcaeb4b regenerates the patch's context with the fault unchanged,
+and ``signoff --only faults`` on the sources then caught all 6 (339 s). The own checks of
+that make all passed.
+
+The clone was pulled to d2ca5cc, which also brings the ``trigger`` run's new
+arm-while-armed case and the trigger proof (runs/rtl_repairs.rst), and ``make signoff
+THREADS=8`` ran again from 02:10 to 02:53. No flow stage redid: the pulled commits change
+only the testbench, the fault patch, the own checks' make file, CI and documents. The
+second sign-off run gave:
+
+::
+
+   PASS  bench        19 of 19 items passed, 68 s
+   PASS  gatesim      24 of 24 items passed, 316 s
+   PASS  slack        66 of 66 items passed, 322 s
+   PASS  mutants      2 of 2 items passed, 884 s
+   PASS  lvs          11 of 11 items passed, 1050 s
+   PASS  drc          3 of 3 items passed, 1716 s
+   PASS  faults       6 of 6 items passed, 154 s
+   SIGNOFF PASS haarbank_lpc: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+and ``make signoff`` ended with status 0, every own check passing. runs/signoff.csv is
+this run's ``--record``, committed as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - item
+     - result
+   * - final database ``build/flow/6_final.odb``
+     - md5 eb63254b6fc7
+   * - setup, ss, extracted
+     - ``func_hi`` +0.065 ns, ``func_lo`` +0.542 ns, ``scan_shift`` +11.751 ns
+   * - hold, ff
+     - +0.069 ns in the functional modes, +0.049 ns in ``scan_shift``
+   * - clock report, final database with sign-off's ss SPEF
+     - ``clk_core`` 3.040 ns farthest register, 0.414 ns skew, SRAMs up to 2.925 ns;
+       ``rxclk_i`` 2.434 / 0.267 ns; ``rxclk_t`` 2.473 / 0.268 ns; ``pclk`` skew
+       0.237 ns; all 219 trunks at the rule, 6,037 met3 and met4 segments at its width,
+       every pin on its wire
+   * - routing
+     - 2.876 m of wire, 465,853 vias, 0 violations, 0 antennas, 0 DRC, LVS clean (SRAMs
+       as black boxes, density not checked)
+   * - power and drop
+     - 94.9 mW on ``workload``; IR drop 0.27% (4.88 mV on ``VGND``)
+   * - mutants
+     - 29 of 30 (28 by the design's own bench, 93.3%) and 19 of 20; survivors 5 and 111,
+       both known
+   * - coverage
+     - lines 1,527 of 1,527 and branches 496 of 496
+   * - spare cells (placed database)
+     - 1,338 spares and ties in 116 groups, every logic cell within 140.4 um of a centre
+   * - scan shift, final netlist
+     - 9,543 flops in 9 chains, all shift; 123 spare flops with a tied clock left out
+   * - reset check, synthesized and final netlist
+     - all passed on both
+   * - reset crossing check (seed 1)
+     - 317 registers and 12 crossing words, 863,599 changes and 54,826 sampled loads
+       checked, 84 reset falls inside the setup window
+   * - bench figures
+     - latency 8 core cycles in both modes (9,724 and 4,418 pairs), 12 to 13 cycles
+       from the rx pins, 50 switches each way, no phase under 6.4 ns, no dword lost
+       after a flush mark
+
+runs/rel9_route.png is the layout picture from the GDS, made by flow/layout_picture.py as ``make route-picture`` runs it.
+
+Rebuild from a clean checkout: rel10
+------------------------------------
+
+``rel10`` is ``make signoff THREADS=8`` of e267c4c in a clean clone whose build folder was
+empty, started at 23:49 beside ``rel9``'s continuation. d2ca5cc was pulled into it at
+02:11, during the ECO's first round, so that its sign-off reads the regenerated fault
+patch; the pulled commits change no flow stage's input. Its databases are the same
+files as ``rel9``'s:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - database
+     - md5, ``rel9`` and ``rel10``
+     - ``rel10`` done at
+   * - ``1_synth.v``
+     - 49c5915c
+     - 
+   * - ``3_place.odb``
+     - 0e34ca5c
+     - 
+   * - ``3_scan.odb``
+     - 01dfcec7
+     - 
+   * - ``4_cts.odb``
+     - 0ee2bf16
+     - 
+   * - ``5_1_grt.odb``
+     - b82fbb0b
+     - 
+   * - ``5_2_route.odb``
+     - 173ab02d
+     - 
+   * - ``5_3_eco.odb`` (round 1)
+     - c218bdb8
+     - 02:51
+
+Its logs give the same figures on the way: global route -0.091 ns (TNS -0.308 ns), the
+first round's sessions 356 cells, and its route step's start 1 stopped at DRT-1231 on the
+same four nets. The run was still in the ECO's second round when these lines were written.

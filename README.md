@@ -8,64 +8,64 @@ sequencer, queues event records and counts statistics for the host over APB. The
 stream leaves on the east edge 8 core cycles later. The block is one flat level in
 sky130hd at 78.125 MHz, with six SRAM macros.
 
-![routed layout of release 1.2](runs/spares5.png)
+![routed layout of release 1.3](runs/rel9_route.png)
 
-**Status: release 1.2 is signed off; the RTL on main is not yet laid out and signed
-off.** Release 1.2 is commit e201feb. Its run `release-6`, one uninterrupted
-`make signoff` from a clean checkout, gave SIGNOFF PASS for `haarbank_lpc` in `func_hi`,
-`func_lo` and `scan_shift`, and every own check passed on its final database
-(runs/release_1_2.rst). Main has release 1.3's RTL since then: the trigger interrupt,
-now part of the RTL instead of a metal-only change, and repairs of five faults (an arm
-while armed, the reset crossings of the rx FIFOs and of the APB side, the bus
-synchronizers' held words, their destination resets and the registers they sample
-across a reset, and SATA repeats across a flush; runs/rtl_repairs.rst). Its bench, coverage, mutants and own checks pass. Its
-layout run `rel9` routed with 0 violations and met setup on sign-off's extraction of the
-detailed route (`func_hi` +0.019 ns). Its first ECO round closed with every trunk at the
-rule, no open trunk and no routing violation, and measured `func_hi` +0.061 ns on
-sign-off's extraction; it was stopped in the second round when the session had to end
-(runs/rel9.rst). No sign-off of it exists. The figures below are release 1.2's.
+**Status: release 1.3 is signed off.** Release 1.3 is commit d2ca5cc: release 1.2's
+design with the trigger interrupt in the RTL and repairs of five faults (an arm while
+armed, the reset crossings of the rx FIFOs and of the APB side, the bus synchronizers'
+held words, their destination resets and the registers they sample across a reset, and
+SATA repeats across a flush; runs/rtl_repairs.rst). Its layout run `rel9`, `make signoff`
+in a fresh clone continued in that clone after each stop, gave SIGNOFF PASS for
+`haarbank_lpc` in `func_hi`, `func_lo` and `scan_shift`, and every own check passed on
+its final database (runs/rel9.rst). It is not one uninterrupted run from a clean
+checkout: the make stopped three times on faults of the new RTL or flow and once when a
+session ended, and its first sign-off failed on a fault patch that no longer applied.
+Run `rel10`, `make signoff` of a clean checkout, rebuilt every database of `rel9` byte for
+byte through the first ECO round and was still running when this was written
+(runs/rel9.rst).
 
 | release | commit | run | state |
 |---|---|---|---|
 | 1.0 | 11c3948 | `release-1` | setup (`func_hi` ss -0.268 ns) and electrical (56 slew and 2 load pins) open |
 | 1.1 | 35d23cc | `release-3` | SIGNOFF PASS, every own check passing |
 | 1.2 | e201feb | `release-6` | SIGNOFF PASS, every own check passing; spare cells, trunk rule, timed clock mux enables |
+| 1.3 | d2ca5cc | `rel9` | SIGNOFF PASS, every own check passing; trigger interrupt and the repaired reset crossings; a continued build (see status) |
 
 ## Targets and results
 
-Every figure is from the release 1.2 run `release-6` (e201feb): its sign-off run, its own
+Every figure is from the release 1.3 run `rel9`: its second sign-off run, at d2ca5cc, its own
 checks and its final database. runs/README.rst lists the runs.
 
 | target (the specification's) | limit | measured | from |
 |---|---|---|---|
 | throughput, slower direction | at least 156 M dwords/s | 156.25 | bench `throughput` |
-| link rate with SAS traffic | (75 MHz rx clocks) | 150.05 M dwords/s | bench `workload` |
+| link rate with SAS traffic | (75 MHz rx clocks) | 149.99 M dwords/s | bench `workload` |
 | latency, S0 to the east pins | 8 core cycles, both modes | 8 in both modes | `make bench-figures` |
 | core clock phase over 50 switches each way | at least 6.4 ns | 6.4 ns high and low | bench `switch`; runs/switching.rst |
 | dwords lost after the flush mark | none | none | runs/switching.rst |
-| cells | 38,000 planned | 46,278 synthesized at 2 trigger stages | sign-off `size` |
+| cells | 38,000 planned | 44,679 synthesized at 2 trigger stages | sign-off `size` |
 | die | at most 4,961,087 um2 | 2,737 x 1,812.6 um (4,961,086 um2) | sign-off |
-| setup, `func_hi`, ss, extracted | 0 | +0.111 ns | sign-off `slack` |
-| setup, `func_lo`, ss, extracted | 0 | +0.984 ns | sign-off `slack` |
-| hold, every mode and corner | 0 | met, worst `scan_shift` ff +0.030 ns | sign-off `slack` |
-| insertion delay, core clock, routed | at most 3.5 ns | 3.269 ns | own clock report with sign-off's ss SPEF |
-| skew, core clock, routed | 0.6 ns | 0.506 ns | same |
-| rx clocks, routed | 3.0 ns, skew 0.5 ns | 2.454 / 2.493 ns; skew 0.397 / 0.340 ns | same |
-| clock trees' inner nets, routed | twice the width and spacing on met3 and met4 | 251 nets ruled, 5,798 segments at the rule's width, none open | own clock report |
-| clock mux gate enables | timed to their latches in both functional modes | worst setup +2.488 ns (`func_lo` ss), hold +7.284 ns | sign-off `slack`; runs/trunk_rule.rst |
-| spare cells | about 1 to 2% of instances, a group within about 150 um | 1,063 spares and 231 ties in 112 groups; reach 140.7 um on the placed database, 173.2 um on the final one (see open items) | `make spares`; scripts/integration_figures.py |
+| setup, `func_hi`, ss, extracted | 0 | +0.065 ns | sign-off `slack` |
+| setup, `func_lo`, ss, extracted | 0 | +0.542 ns | sign-off `slack` |
+| hold, every mode and corner | 0 | met, worst `scan_shift` ff +0.049 ns | sign-off `slack` |
+| insertion delay, core clock, routed | at most 3.5 ns | 3.040 ns | own clock report with sign-off's ss SPEF |
+| skew, core clock, routed | 0.6 ns | 0.414 ns | same |
+| rx clocks, routed | 3.0 ns, skew 0.5 ns | 2.434 / 2.473 ns; skew 0.267 / 0.268 ns | same |
+| clock trees' inner nets, routed | twice the width and spacing on met3 and met4 | 219 nets ruled, 6,037 segments at the rule's width, none open | own clock report |
+| clock mux gate enables | timed to their latches in both functional modes | worst setup +2.516 ns (`func_lo` ss), hold +7.277 ns | sign-off `slack`; doc/integration.rst, Clocks |
+| spare cells | about 1 to 2% of instances, a group within about 150 um | 1,099 spares and 239 ties in 116 groups; reach 140.4 um on the placed database, 155.7 um on the final one (see open items) | `make spares`; scripts/integration_figures.py |
 | sign-off clock checks (slew, port skew, latency) | pass | pass | sign-off `clocks` |
 | slew and load | Liberty and SDC limits | 0 pins over in every mode and corner | sign-off `electrical` |
-| scan chains | every flop, one clock tree a chain | 9,444 flops in 9 chains, all shift on the final netlist | `make scan-shift` |
+| scan chains | every flop, one clock tree a chain | 9,543 flops in 9 chains, all shift on the final netlist | `make scan-shift` |
 | no control output unknown after reset | none | none on the final netlist | `make reset-check` |
 | line and branch coverage | 90% | 100% and 100% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (28 of 30 by the design's own bench alone) | sign-off `mutants` |
 | detailed route | no violation | 0 router violations, 0 antennas | sign-off `routing`, `antenna` |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off `lvs` |
 | DRC | clean | clean (SRAMs as black boxes, density not checked) | sign-off `drc` |
-| power, `workload` | (estimate, typical SRAM views) | 95.3 mW | sign-off `power` |
+| power, `workload` | (estimate, typical SRAM views) | 94.9 mW | sign-off `power` |
 | static IR drop | 3% per rail | 0.27% (4.9 mV) at the feed points of `signoff/power.toml` | sign-off `ir` |
-| full sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off, `--record` (runs/signoff.csv) |
+| full sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks (the 6 planted interrupt faults among them) | sign-off, `--record` (runs/signoff.csv) |
 
 What is closed: the specification and its review table, the tracker's Murphi models,
 the RTL, the testbench (12 runs, all passing, full line and branch coverage), the flat
@@ -92,7 +92,7 @@ setup in `func_hi` gained 54 ps and the core clock's insertion grew by 0.22 ns, 
 it a sixth tree level that the tree builder made on the spares' placement
 (runs/trunk_rule.rst). Release 1.1 stays buildable from 35d23cc.
 
-## Release 1.3 (in progress)
+## Release 1.3
 
 Release 1.3 adds the trigger interrupt (doc/interface.rst, section Trigger interrupt) and
 repairs four faults of the RTL, each with a test that failed before its repair
@@ -136,15 +136,26 @@ The interrupt was first planned as a metal-only change of release 1.2's layout f
 spare cells. The new layout does not need that plan, whose patch, scripts and
 configuration stay in eco/, outside make and CI, and run at commit 2b242eb (eco/README.rst).
 
+The layout of `rel9` is new. Placement met setup at +0.093 ns, the clock trees have five
+levels on `clk_core` (3.040 ns to the farthest register at ss on sign-off's SPEF), and
+the detailed route had no violation. Its three ECO rounds changed 356, 42 and 7 cells
+and measured `func_hi` +0.061 and +0.058 ns on sign-off's extraction of the first two
+rounds' databases; sign-off gave +0.065 ns on the final one (runs/rel9.rst). The
+integration notes describe release 1.3 and compare it with release 1.2's published
+figures (doc/integration.rst).
+
 ## Open items and known weaknesses
 
-- Release 1.3's RTL has no signed-off layout. Run `rel9` of the RTL on main met setup on
-  sign-off's extraction of its detailed route and closed its first ECO round, and was
-  stopped in the second when the session had to end (runs/rel9.rst). A release run from a clean checkout takes about five hours to
-  the end of its own checks, and is still to be made. The ECO's estimate can still miss a
-  rerouted net's detour that no session times: run `exp3` repeated `rel7`'s second round
-  and measured -0.510 ns on sign-off's extraction against the round's own positive
-  estimate (runs/rel7.rst).
+- Release 1.3's layout comes from a continued build, not from one uninterrupted run of a
+  clean checkout as releases 1.1 and 1.2 do. `rel9` reused, after each stop, every stage
+  whose inputs had not changed, and its final sign-off ran at d2ca5cc after a first one
+  at e267c4c failed on a stale fault patch (runs/rel9.rst). Run `rel10`, `make signoff` of a clean checkout
+  of e267c4c with d2ca5cc pulled in during its first ECO round, rebuilt every database of
+  `rel9` byte for byte through that round, and was still running when this was written.
+  The ECO's estimate can still miss a rerouted net's detour that no session times: run
+  `exp3` repeated `rel7`'s second round and measured -0.510 ns on sign-off's extraction
+  against the round's own positive estimate (runs/rel7.rst). In `rel9` the first round
+  estimated +0.123 ns and sign-off measured +0.061 ns.
 
 - The detailed router can leave a ruled trunk open without a violation where it reroutes
   part of it, and cannot lay some trunks at the rule at all. The ECO's route step lays
@@ -157,13 +168,14 @@ configuration stay in eco/, outside make and CI, and run at commit 2b242eb (eco/
   The global router can also take the rule off a trunk in the route stage's antenna
   repair (GRT-0273 in `rel9`); the ECO's route step puts it back.
 - The tree builder groups sinks against fixed load limits, so a small change of placement
-  can add a level: on the spares' placement `clk_core` got a sixth level and 0.18 ns more
-  insertion (3.269 ns against the limit of 3.5 ns). A builder that keeps the lower level
+  can add a level: on release 1.2's spares' placement `clk_core` got a sixth level and
+  0.18 ns more insertion (3.269 ns against the limit of 3.5 ns); `rel9` has five levels
+  and 3.040 ns. A builder that keeps the lower level
   count near a limit was not tried (runs/trunk_rule.rst).
 - The spare groups are placed against the placed database, where every logic cell is
-  within 140.7 um of one. Cells added later are not: on the final database 5 of 55,071
-  lie beyond 150 um, 3 hold cells of the tree stage and 2 scan repeaters, at most
-  173.2 um away (scripts/integration_figures.py). `make spares` reads only the placed
+  within 140.4 um of one (`rel9`). Cells added later are not: on the final database 3 of
+  53,013 lie beyond 150 um, wire repeaters of the scan and global route stages, at most
+  155.7 um away (scripts/integration_figures.py). `make spares` reads only the placed
   database.
 - Release 1.1's layout has neither the trunk rule nor spare cells, and its ECO counts a
   drive number of 0 as the largest of a family (runs/eco.rst).
@@ -200,11 +212,12 @@ configuration stay in eco/, outside make and CI, and run at commit 2b242eb (eco/
   `spares-5`'s draw of the same sources, and why the draws differ was not found.
   `release-3` counted the `counters` extra bench, which catches the counter carry, and
   `signoff-6` on the same sources did not; the cause was not found (runs/release_1_1.rst).
-  On release 1.3's RTL (commit 73e58ef) the draw catches 93.3% and 95.0%; the survivors
-  are the same pending-connection bit (5) and ring push match (111).
+  In `rel9`'s sign-off of release 1.3 (d2ca5cc) the draw caught 29 of 30, 28 of them by
+  the design's own bench (93.3%), and 19 of 20; the survivors are the same
+  pending-connection bit (5) and ring push match (111).
 - The hand-off views are optimistic at the ports against sign-off: the plain SDCs by up to
-  0.149 ns on inputs, the timing models (no OCV derate) by up to 0.609 ns on the APB
-  inputs in `func_lo` (release 1.2; doc/integration.rst, port budgets).
+  0.130 ns on inputs, the timing models (no OCV derate) by up to 0.648 ns on the APB
+  inputs in `func_lo` (`rel9`; doc/integration.rst, port budgets).
 - The SAS primitive values were typed from the SAS primitive table and not compared with
   the standard's text here (runs/tests.rst).
 - Outstanding-frame records are exact only while EOFs are at least 3 cycles apart, and an
