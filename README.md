@@ -95,7 +95,7 @@ it a sixth tree level that the tree builder made on the spares' placement
 ## Release 1.3
 
 Release 1.3 adds the trigger interrupt (doc/interface.rst, section Trigger interrupt) and
-repairs four faults of the RTL, each with a test that failed before its repair
+repairs five faults of the RTL, each with a test that failed before its repair
 (runs/rtl_repairs.rst):
 
 - an arm while armed now starts with the configuration written before it, because the
