@@ -521,13 +521,13 @@ the stage was not reached, so the figure does not exist yet.
      - release 1.3; ECO rounds 356, 42 and 7 cells; first sign-off failed on a stale fault patch; runs/rel9.rst
    * - ``rel10``
      - e267c4c, d2ca5cc pulled in during the ECO's first round; ``make signoff`` from a clean checkout, 8 threads
-     - ECO round 2 (running); every database through round 1 equal to ``rel9``'s
-     - -0.091 at global route, the same as ``rel9``
+     - sign-off and own checks; SIGNOFF PASS, every own check passing; every database equal to ``rel9``'s, the final one included
+     - +0.065 (``func_lo`` +0.542), the same as ``rel9``
      - 0
-     - n/r
+     - +0.049 (``scan_shift`` ff), the same as ``rel9``
      - 0
-     - 0 router violations after the detailed route and round 1
-     - a clean-checkout rebuild of ``rel9``; every database equal to ``rel9``'s so far; runs/rel9.rst
+     - 0 router violations, 0 antennas, 0 DRC, LVS clean
+     - a clean-checkout rebuild of ``rel9``; runs/signoff.csv the same; runs/rel9.rst
 
 How the closed layout came to its release: ``eco-4`` is ``release-1``'s clean-checkout
 build of 11c3948 continued at 99f4708 and b4dc210, which reused the stages up to the

@@ -254,7 +254,31 @@ files as ``rel9``'s:
    * - ``5_3_eco.odb`` (round 1)
      - c218bdb8
      - 02:51
+   * - ``5_4_eco.odb`` (round 2)
+     - 8da933c3
+     - 03:42
+   * - ``5_5_eco.odb`` (round 3) and ``6_final.odb``
+     - eb63254b
+     - 04:17
+   * - ``6_final.v``
+     - the same file
+     - 04:17
 
 Its logs give the same figures on the way: global route -0.091 ns (TNS -0.308 ns), the
 first round's sessions 356 cells, and its route step's start 1 stopped at DRT-1231 on the
-same four nets. The run was still in the ECO's second round when these lines were written.
+same four nets, and rounds 2 and 3 changed 42 and 7 cells. Its sign-off, at d2ca5cc,
+gave the same verdict and figures as ``rel9``'s second one, and runs/signoff.csv came out
+the same byte for byte; only the simulation time in sign-off's figures differed:
+
+::
+
+   PASS  drc          3 of 3 items passed, 1311 s
+   PASS  faults       6 of 6 items passed, 81 s
+   SIGNOFF PASS haarbank_lpc: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+``make signoff`` ended at 05:06 with status 0, every own check passing on the final
+database (clock report, floorplan, spares, scan shift, reset check on both netlists, reset
+crossing check, bench figures and each failure test). The run took 5 h 17 min on 8
+threads, beside ``rel9``'s continuation for its first 3 hours. With the pull, ``rel10`` is
+not an untouched run of one commit, but every stage of it ran once, in order, from an
+empty build folder.

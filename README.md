@@ -20,16 +20,17 @@ in a fresh clone continued in that clone after each stop, gave SIGNOFF PASS for
 its final database (runs/rel9.rst). It is not one uninterrupted run from a clean
 checkout: the make stopped three times on faults of the new RTL or flow and once when a
 session ended, and its first sign-off failed on a fault patch that no longer applied.
-Run `rel10`, `make signoff` of a clean checkout, rebuilt every database of `rel9` byte for
-byte through the first ECO round and was still running when this was written
-(runs/rel9.rst).
+Run `rel10`, `make signoff` of a clean checkout of e267c4c with d2ca5cc pulled in during
+its first ECO round, before anything that those commits change was read, rebuilt every
+database of `rel9` byte for byte, the final one included, and gave the same SIGNOFF PASS,
+with every own check passing (runs/rel9.rst).
 
 | release | commit | run | state |
 |---|---|---|---|
 | 1.0 | 11c3948 | `release-1` | setup (`func_hi` ss -0.268 ns) and electrical (56 slew and 2 load pins) open |
 | 1.1 | 35d23cc | `release-3` | SIGNOFF PASS, every own check passing |
 | 1.2 | e201feb | `release-6` | SIGNOFF PASS, every own check passing; spare cells, trunk rule, timed clock mux enables |
-| 1.3 | d2ca5cc | `rel9` | SIGNOFF PASS, every own check passing; trigger interrupt and the repaired reset crossings; a continued build (see status) |
+| 1.3 | d2ca5cc | `rel9`, rebuilt by `rel10` | SIGNOFF PASS, every own check passing in both; trigger interrupt and the repaired reset crossings (see status) |
 
 ## Targets and results
 
@@ -146,12 +147,10 @@ figures (doc/integration.rst).
 
 ## Open items and known weaknesses
 
-- Release 1.3's layout comes from a continued build, not from one uninterrupted run of a
-  clean checkout as releases 1.1 and 1.2 do. `rel9` reused, after each stop, every stage
-  whose inputs had not changed, and its final sign-off ran at d2ca5cc after a first one
-  at e267c4c failed on a stale fault patch (runs/rel9.rst). Run `rel10`, `make signoff` of a clean checkout
-  of e267c4c with d2ca5cc pulled in during its first ECO round, rebuilt every database of
-  `rel9` byte for byte through that round, and was still running when this was written.
+- Release 1.3 has no release record from one untouched run of a clean checkout, as
+  releases 1.1 and 1.2 have. `rel9` is a continued build whose first sign-off failed on a
+  stale fault patch, and `rel10`, which rebuilt the same final database from a clean
+  checkout, had d2ca5cc pulled in while it ran (runs/rel9.rst).
   The ECO's estimate can still miss a rerouted net's detour that no session times: run
   `exp3` repeated `rel7`'s second round and measured -0.510 ns on sign-off's extraction
   against the round's own positive estimate (runs/rel7.rst). In `rel9` the first round
