@@ -21,7 +21,7 @@ its final database (runs/rel9.rst). It is not one uninterrupted run from a clean
 checkout: the make stopped three times on faults of the new RTL or flow and once when a
 session ended, and its first sign-off failed on a fault patch that no longer applied.
 Run `rel10`, `make signoff` of a clean checkout of e267c4c with d2ca5cc pulled in during
-its first ECO round, before anything that those commits change was read, rebuilt every
+its first ECO round (those commits change no flow stage's input), rebuilt every
 database of `rel9` byte for byte, the final one included, and gave the same SIGNOFF PASS,
 with every own check passing (runs/rel9.rst).
 
