@@ -246,7 +246,7 @@ the release that needs it, and the row stays until a run covers it.
 Release 1.3 RTL
 ---------------
 
-The RTL with the trigger interrupt had the four faults below, each found with a concrete
+The RTL with the trigger interrupt had the faults below, each found with a concrete
 case before its layout.
 
 .. list-table::

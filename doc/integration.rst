@@ -12,7 +12,7 @@ gives what the chip needs to place, power, clock, reset and test the block.
 
 These notes describe release 1.3, the RTL and flow of commit d2ca5cc on main as laid out
 by run ``rel9``. Against release 1.2 it adds the trigger interrupt on ``apb_irq``,
-repairs four faults of the RTL and tightens the reset rules, and its layout is new.
+repairs five faults of the RTL and tightens the reset rules, and its layout is new.
 ``rel9`` was ``make signoff THREADS=8`` in a fresh clone. The make stopped on faults of
 the new RTL and of the flow, and once when its session ended, and went on in the same
 clone after each mend was pulled, keeping every stage whose inputs had not changed. The

@@ -732,8 +732,8 @@ Every reset must stay low for at least 100 ns. ``rst_n`` and ``rxrst_x_n`` are a
 asynchronously. ``presetn`` is taken at falling ``pclk`` edges, so ``pclk`` must run while
 it is low: the APB side is in reset from the second falling edge after ``presetn`` falls
 to the second falling edge after it rises. Another clock domain sees a reset through a
-two-stage synchronizer, two or three of its own edges after the pin falls, and acts on
-it at its own edges.
+two-stage synchronizer, two or three of its own edges after the pin falls (for
+``presetn``, after the APB side enters reset), and acts on it at its own edges.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 RTL repairs with the trigger interrupt
 ======================================
 
-Release 1.3's trigger interrupt is now part of the RTL, and four faults of that RTL are
+Release 1.3's trigger interrupt is now part of the RTL, and five faults of that RTL are
 repaired before it is laid out. Each fault has a test that failed on the RTL before its
 repair (commit 1c9d731, release 1.2 with the interrupt) and passes after it. The bench
 runs are seed 1 unless named.
