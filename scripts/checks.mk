@@ -153,14 +153,16 @@ test-reset-crossing:
 	$(call reset_crossing_case,reset_crossing_apb_reset,lpc_apb_regs.sv,1)
 	$(call must_fail,reset_crossing_apb_reset,$(call reset_crossing_on,reset_crossing_apb_reset),^FAIL  dut.u_apb.*_sync.src_data  .* loads of dut.u_apb.*_sync.held at a pclk edge .*at the fall of presetn)
 
-# The trigger's stage copies, proved on lpc_trigger alone with SymbiYosys (abc pdr): from
-# each arm to the next, lane matches and fires follow the configuration that was on
-# cfg_value at the arm's load edge. TRIGGER_HOLD_SBY names another configuration.
+# The trigger sequencer, proved on lpc_trigger alone with SymbiYosys (abc pdr) against a
+# reference walk on the stage copies that each arm takes from cfg_value: fires, armed and
+# fired follow it at every edge, with any legal last, rearm and APB reset.
+# TRIGGER_HOLD_SBY names another configuration.
 .PHONY: trigger-hold test-trigger-hold
 
 TRIGGER_HOLD_SBY ?= tests/trigger_hold.sby
 TRIGGER_HOLD_BUILD ?= $(CHECKS_BUILD)/trigger_hold
 TRIGGER_HOLD_SECONDS ?= 600
+TRIGGER_HOLD_ASSERTS := lane_0 lane_1 lane_2 lane_3 armed_walk fired_state stage_one_hot last_one_hot
 
 trigger-hold:
 	@mkdir -p $(dir $(TRIGGER_HOLD_BUILD))
@@ -172,26 +174,43 @@ trigger-hold:
 	if [ $$status -eq 0 ] && grep -q 'DONE (PASS, rc=0)' $(TRIGGER_HOLD_BUILD).log; then \
 	  names=$$(python3 -c "import json; print(' '.join(a[-1].lstrip('\\\\') for a in \
 	    json.load(open('$(TRIGGER_HOLD_BUILD)/model/design_aiger.ywa'))['asserts']))"); \
-	  for lane in 0 1 2 3; do \
-	    case " $$names " in *" lane_$$lane "*) ;; \
-	      *) echo "FAIL  trigger_hold  the proof holds no assertion lane_$$lane (proved: $$names)"; exit 1;; esac; \
+	  for name in $(TRIGGER_HOLD_ASSERTS); do \
+	    case " $$names " in *" $$name "*) ;; \
+	      *) echo "FAIL  trigger_hold  the proof holds no assertion $$name (proved: $$names)"; exit 1;; esac; \
 	  done; \
 	  echo "PASS  trigger_hold  proved: $$names"; \
 	  exit 0; fi; \
 	echo "FAIL  trigger_hold  sby ended with status $$status ($(TRIGGER_HOLD_BUILD).log)"; \
 	exit 1
 
-# The check must fail, on a lane's assertion, with the copies' hold removed.
-TRIGGER_HOLD_CASE := $(CASES)/trigger_hold_removed
-test-trigger-hold:
-	@mkdir -p $(TRIGGER_HOLD_CASE)
-	sed -f tests/cases/trigger_hold_removed.sed rtl/lpc_trigger.sv > $(TRIGGER_HOLD_CASE)/lpc_trigger.sv
-	@changed=$$(diff rtl/lpc_trigger.sv $(TRIGGER_HOLD_CASE)/lpc_trigger.sv | grep -c '^>' || true); \
+# $(call trigger_hold_case,CASE): a copy of rtl/lpc_trigger.sv in which tests/cases/CASE.sed
+# has changed exactly one line, and a copy of the proof's configuration that reads it
+trigger_hold_case = mkdir -p $(CASES)/$(1); \
+	sed -f tests/cases/$(1).sed rtl/lpc_trigger.sv > $(CASES)/$(1)/lpc_trigger.sv; \
+	changed=$$(diff rtl/lpc_trigger.sv $(CASES)/$(1)/lpc_trigger.sv | grep -c '^>' || true); \
 	if [ "$$changed" -ne 1 ]; then \
-	  echo "tests/cases/trigger_hold_removed.sed changed $$changed lines of rtl/lpc_trigger.sv, not 1" >&2; exit 1; fi
-	sed 's#^rtl/lpc_trigger\.sv$$#lpc_trigger.sv $(TRIGGER_HOLD_CASE)/lpc_trigger.sv#' $(TRIGGER_HOLD_SBY) \
-	  > $(TRIGGER_HOLD_CASE)/trigger_hold.sby
-	@grep -q '^lpc_trigger.sv $(TRIGGER_HOLD_CASE)/' $(TRIGGER_HOLD_CASE)/trigger_hold.sby || \
+	  echo "tests/cases/$(1).sed changed $$changed lines of rtl/lpc_trigger.sv, not 1" >&2; exit 1; fi; \
+	sed 's\#^rtl/lpc_trigger\.sv$$\#lpc_trigger.sv $(CASES)/$(1)/lpc_trigger.sv\#' $(TRIGGER_HOLD_SBY) \
+	  > $(CASES)/$(1)/trigger_hold.sby; \
+	grep -q '^lpc_trigger.sv $(CASES)/$(1)/' $(CASES)/$(1)/trigger_hold.sby || \
 	  { echo "$(TRIGGER_HOLD_SBY) names no rtl/lpc_trigger.sv to replace" >&2; exit 1; }
-	$(call must_fail,trigger_hold_removed,$(MAKE) --no-print-directory trigger-hold \
-	  TRIGGER_HOLD_SBY=$(TRIGGER_HOLD_CASE)/trigger_hold.sby TRIGGER_HOLD_BUILD=$(TRIGGER_HOLD_CASE)/proof,Assert failed in trigger_hold: lane_)
+
+# trigger-hold on such a copy
+trigger_hold_on = $(MAKE) --no-print-directory trigger-hold \
+	TRIGGER_HOLD_SBY=$(CASES)/$(1)/trigger_hold.sby TRIGGER_HOLD_BUILD=$(CASES)/$(1)/proof
+
+# The check must fail, on one of the bench's assertions, on copies of the trigger in which:
+# - the copies no longer hold between an arm's load and its command;
+# - a command no longer takes last;
+# - the APB reset no longer disarms the walk.
+# The last two pass the proof with last and the APB reset tied to 0. The assertion named
+# varies from run to run, because the solver's trace can end after the first cycle that
+# differs.
+test-trigger-hold:
+	@mkdir -p $(CASES)
+	$(call trigger_hold_case,trigger_hold_removed)
+	$(call must_fail,trigger_hold_removed,$(call trigger_hold_on,trigger_hold_removed),Assert failed in trigger_hold: )
+	$(call trigger_hold_case,trigger_last_ignored)
+	$(call must_fail,trigger_last_ignored,$(call trigger_hold_on,trigger_last_ignored),Assert failed in trigger_hold: )
+	$(call trigger_hold_case,trigger_reset_kept)
+	$(call must_fail,trigger_reset_kept,$(call trigger_hold_on,trigger_reset_kept),Assert failed in trigger_hold: )

@@ -1,4 +1,4 @@
-// Formal bench of lpc_trigger alone: an arm's stage copies stay in use until the next arm
+// Formal bench of lpc_trigger alone: the sequencer against a reference walk on the arm's copies
 
 // The kit's clock gate as a latch that is open while CLK is low, and an AND
 module sky130_fd_sc_hd__sdlclkp_1 (
@@ -20,10 +20,11 @@ module sky130_fd_sc_hd__sdlclkp_1 (
 
 endmodule
 
-// Two stages as in the top, with last at 0, so that a fire follows stage 0's match alone.
-// We keep our own copy of stage 0 as each arm takes it, at the edge at which
-// control_update and control_arm are both high, and match the lanes with it. Every
-// input may change at every step, between clock edges too.
+// Two stages as in the top, with last, rearm and the APB reset free. The reference keeps
+// its own copy of every stage as each arm takes it, at the edge at which control_update
+// and control_arm are both high, and walks the lanes through those copies by stage
+// number. The command takes effect one edge later, as the trigger's own command register
+// does. Every input may change at every step, between clock edges too.
 module trigger_hold (
   input logic                            clk,
   input logic                            rst_n,
@@ -32,14 +33,17 @@ module trigger_hold (
   input logic [2*lpc_pkg::LANE_BITS-1:0] cfg_mask,
   input logic                            control_update,
   input logic                            control_arm,
-  input logic                            control_rearm
+  input logic                            control_rearm,
+  input logic [2:0]                      control_last,
+  input logic                            apb_reset
 );
 
   localparam int LANE_BITS = lpc_pkg::LANE_BITS;
+  localparam int STAGES    = 2;
 
   logic [3:0] s7_fire;
   logic       armed;
-  logic       fired_unused;
+  logic       fired;
   logic [2:0] fire_count_unused;
 
   lpc_trigger dut (
@@ -52,11 +56,11 @@ module trigger_hold (
     .control_update (control_update),
     .control_arm    (control_arm),
     .control_rearm  (control_rearm),
-    .control_last   (3'd0),
-    .apb_reset      (1'b0),
+    .control_last   (control_last),
+    .apb_reset      (apb_reset),
     .s7_fire        (s7_fire),
     .armed          (armed),
-    .fired          (fired_unused),
+    .fired          (fired),
     .fire_count     (fire_count_unused)
   );
 
@@ -73,23 +77,111 @@ module trigger_hold (
     assume (rst_n == (steps == 2'd3));
   end
 
-  // stage 0 as the last arm took it
-  logic [LANE_BITS-1:0] arm_value;
-  logic [LANE_BITS-1:0] arm_mask;
-  logic [3:0]           arm_match;
+  // stage copies as the last arm took them, and their compares
+  logic [LANE_BITS-1:0] copy_value [STAGES];
+  logic [LANE_BITS-1:0] copy_mask  [STAGES];
+  logic [3:0]           copy_match [STAGES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      arm_value <= '0;
-      arm_mask  <= '0;
-      arm_match <= '0;
-    end else begin
-      if (control_update && control_arm) begin
-        arm_value <= cfg_value[LANE_BITS-1:0];
-        arm_mask  <= cfg_mask[LANE_BITS-1:0];
+      for (int k = 0; k < STAGES; k++) begin
+        copy_value[k] <= '0;
+        copy_mask[k]  <= '0;
+        copy_match[k] <= '0;
       end
-      for (int lane = 0; lane < 4; lane++) begin
-        arm_match[lane] <= ((s5_lanes[lane*LANE_BITS +: LANE_BITS] ^ arm_value) & arm_mask) == '0;
+    end else begin
+      for (int k = 0; k < STAGES; k++) begin
+        if (control_update && control_arm) begin
+          copy_value[k] <= cfg_value[k*LANE_BITS +: LANE_BITS];
+          copy_mask[k]  <= cfg_mask[k*LANE_BITS +: LANE_BITS];
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+          copy_match[k][lane] <= ((s5_lanes[lane*LANE_BITS +: LANE_BITS] ^ copy_value[k]) & copy_mask[k]) == '0;
+        end
+      end
+    end
+  end
+
+  // reference walk
+  logic       pending;
+  logic       pending_arm;
+  logic       pending_rearm;
+  logic [2:0] pending_last;
+  logic       walking;
+  logic [2:0] position;
+  logic [2:0] last;
+  logic       rearm;
+  logic [3:0] reference_fire;
+  logic       reference_fired;
+
+  logic       next_walking;
+  logic [2:0] next_position;
+  logic [3:0] lane_fire;
+  logic [3:0] position_match;
+
+  always_comb begin
+    next_walking  = walking;
+    next_position = position;
+    for (int lane = 0; lane < 4; lane++) begin
+      position_match = '0;
+      for (int k = 0; k < STAGES; k++) begin
+        if (next_position == 3'(k)) begin
+          position_match = copy_match[k];
+        end
+      end
+
+      lane_fire[lane] = 1'b0;
+      if (next_walking && position_match[lane]) begin
+        if (next_position == last) begin
+          lane_fire[lane] = 1'b1;
+          next_position   = '0;
+          next_walking    = rearm;
+        end else begin
+          next_position = next_position + 3'd1;
+        end
+      end
+    end
+  end
+
+  // The APB reset drops a command in its pulse's cycle and in the cycle after it, which
+  // the interface allows for a command still crossing. It keeps the fire status.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending         <= 1'b0;
+      pending_arm     <= 1'b0;
+      pending_rearm   <= 1'b0;
+      pending_last    <= '0;
+      walking         <= 1'b0;
+      position        <= '0;
+      last            <= '0;
+      rearm           <= 1'b0;
+      reference_fire  <= '0;
+      reference_fired <= 1'b0;
+    end else begin
+      pending       <= control_update && !apb_reset;
+      pending_arm   <= control_arm;
+      pending_rearm <= control_rearm;
+      pending_last  <= control_last;
+
+      reference_fire <= lane_fire;
+
+      if (apb_reset) begin
+        walking  <= 1'b0;
+        position <= '0;
+      end else if (pending) begin
+        walking  <= pending_arm;
+        position <= '0;
+        last     <= pending_last;
+        rearm    <= pending_rearm;
+      end else begin
+        walking  <= next_walking;
+        position <= next_position;
+      end
+
+      if (pending && pending_arm && !apb_reset) begin
+        reference_fired <= 1'b0;
+      end else if (|lane_fire) begin
+        reference_fired <= 1'b1;
       end
     end
   end
@@ -97,35 +189,45 @@ module trigger_hold (
   // one cycle back
   logic       last_update;
   logic       last_arm;
-  logic       last_armed;
-  logic [3:0] last_match;
+  logic       last_rearm;
+  logic [2:0] last_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_update <= 1'b0;
       last_arm    <= 1'b0;
-      last_armed  <= 1'b0;
-      last_match  <= '0;
+      last_rearm  <= 1'b0;
+      last_last   <= '0;
     end else begin
       last_update <= control_update;
       last_arm    <= control_arm;
-      last_armed  <= armed;
-      last_match  <= arm_match;
+      last_rearm  <= control_rearm;
+      last_last   <= control_last;
     end
   end
 
-  // The APB side copies the command's fields in the cycle before the pulse, and the next
-  // command needs a whole crossing loop, so control_arm holds in the cycle after it.
   always @(posedge clk) begin
     if (rst_n) begin
+      // The APB side copies the command's fields at arrival, in the cycle before the
+      // pulse, and the next arrival needs a whole crossing loop, so they hold in the
+      // cycle after the pulse.
       if (last_update) begin
         assume (control_arm == last_arm);
+        assume (control_rearm == last_rearm);
+        assume (control_last == last_last);
       end
 
-      lane_0 : assert (s7_fire[0] == (last_armed && last_match[0]));
-      lane_1 : assert (!s7_fire[1] || last_match[1]);
-      lane_2 : assert (!s7_fire[2] || last_match[2]);
-      lane_3 : assert (!s7_fire[3] || last_match[3]);
+      // TRIG_CTRL.last is at most TRIGGER_STAGES - 1
+      if (control_update) begin
+        assume (control_last < 3'(STAGES));
+      end
+
+      lane_0 : assert (s7_fire[0] == reference_fire[0]);
+      lane_1 : assert (s7_fire[1] == reference_fire[1]);
+      lane_2 : assert (s7_fire[2] == reference_fire[2]);
+      lane_3 : assert (s7_fire[3] == reference_fire[3]);
+      armed_walk  : assert (armed == walking);
+      fired_state : assert (fired == reference_fired);
     end
   end
 
