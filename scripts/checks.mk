@@ -154,15 +154,15 @@ test-reset-crossing:
 	$(call must_fail,reset_crossing_apb_reset,$(call reset_crossing_on,reset_crossing_apb_reset),^FAIL  dut.u_apb.*_sync.src_data  .* loads of dut.u_apb.*_sync.held at a pclk edge .*at the fall of presetn)
 
 # The trigger sequencer, proved on lpc_trigger alone with SymbiYosys (abc pdr) against a
-# reference walk on the stage copies that each arm takes from cfg_value: fires, armed and
-# fired follow it at every edge, with any legal last, rearm and APB reset.
+# reference walk on the stage copies that each arm takes from cfg_value: fires, their
+# count, armed and fired follow it at every edge, with any legal last, rearm and APB reset.
 # TRIGGER_HOLD_SBY names another configuration.
 .PHONY: trigger-hold test-trigger-hold
 
 TRIGGER_HOLD_SBY ?= tests/trigger_hold.sby
 TRIGGER_HOLD_BUILD ?= $(CHECKS_BUILD)/trigger_hold
 TRIGGER_HOLD_SECONDS ?= 600
-TRIGGER_HOLD_ASSERTS := lane_0 lane_1 lane_2 lane_3 armed_walk fired_state stage_one_hot last_one_hot
+TRIGGER_HOLD_ASSERTS := lane_0 lane_1 lane_2 lane_3 armed_walk fired_state fire_total stage_one_hot last_one_hot
 
 trigger-hold:
 	@mkdir -p $(dir $(TRIGGER_HOLD_BUILD))

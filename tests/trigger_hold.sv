@@ -44,7 +44,7 @@ module trigger_hold (
   logic [3:0] s7_fire;
   logic       armed;
   logic       fired;
-  logic [2:0] fire_count_unused;
+  logic [2:0] fire_count;
 
   lpc_trigger dut (
     .clk            (clk),
@@ -61,7 +61,7 @@ module trigger_hold (
     .s7_fire        (s7_fire),
     .armed          (armed),
     .fired          (fired),
-    .fire_count     (fire_count_unused)
+    .fire_count     (fire_count)
   );
 
   // clock and reset
@@ -228,6 +228,7 @@ module trigger_hold (
       lane_3 : assert (s7_fire[3] == reference_fire[3]);
       armed_walk  : assert (armed == walking);
       fired_state : assert (fired == reference_fired);
+      fire_total  : assert (fire_count == 3'(reference_fire[0]) + 3'(reference_fire[1]) + 3'(reference_fire[2]) + 3'(reference_fire[3]));
     end
   end
 
