@@ -262,7 +262,7 @@ case before its layout.
      - An arm while armed, written while stage 0 fires on passing ALIGN lanes, changes stage 0 to NOTIFY with last 1. A later lone ERROR fires, because the first walk after the arm used matches made with the old stage copies.
      - high
      - The sequencer takes each TRIG_CTRL command one core cycle after the stage copies load, and the copies hold in that cycle. The S6 compare is unchanged.
-     - ``trigger``: arm while armed among 400 ALIGN pairs, with the old stage 0 on an empty mask so that it matches every lane, with last 1 and last 0, then a lone ERROR (no fire) and NOTIFY then ERROR (one fire); ``make trigger-hold``: a proof on ``lpc_trigger`` alone that every fire follows a match with stage 0 as the last arm took it, which fails with the copies' hold removed (``make test-trigger-hold``)
+     - ``trigger``: arm while armed among 400 ALIGN pairs, with the old stage 0 on an empty mask so that it matches every lane, with last 1 and last 0, then a lone ERROR (no fire) and NOTIFY then ERROR (one fire); ``make trigger-hold``: a proof on ``lpc_trigger`` alone that the fires, ``armed`` and ``fired`` follow a reference walk on the stage copies that each arm takes, with any legal last, rearm and APB reset, which fails with the copies' hold removed, with last ignored and with the walk kept through an APB reset (``make test-trigger-hold``)
    * - R40
      - ``rxrst_i_n`` alone, falling at an arbitrary point of the core cycle while S0 holds a pair, cleared S0 at once while S1 took it, so S1 could take part of a pair.
      - high

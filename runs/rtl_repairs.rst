@@ -73,40 +73,85 @@ cleared word can land. The hold therefore guards a core clock that pauses longer
 switch, and we test it with a proof instead.
 
 ``make trigger-hold`` proves on ``lpc_trigger`` alone (tests/trigger_hold.sv, SymbiYosys
-with ``abc pdr``, about 7 s) that every fire follows a match made with stage 0 as the
-last arm took it from ``cfg_value``. An arm counts for compares after its load edge. Lane
-``i0`` fires exactly when the trigger is armed and such a match is there, and the other
-lanes fire only on such a match. The lanes and the configuration may change at every
-edge. The trigger has two stages, as in the top, with ``last`` at 0, and the kit's clock
-gate is modelled as a latch and an AND. The proof assumes one reset at the start, no APB
-reset, and ``control_arm`` unchanged in the cycle after the command pulse, as the APB
-side's copy at arrival gives. The trigger's own two assertions are proved with it.
-``make test-trigger-hold`` plants the removed hold (tests/cases/trigger_hold_removed.sed)
-and passes only if the proof then fails on a lane assertion. Both run in CI.
+with ``abc pdr``) that the sequencer follows a reference walk at every core edge from
+reset on. The reference keeps its own copy of both stages, taken from ``cfg_value`` at
+the edge at which ``control_update`` and ``control_arm`` are both high, compares the lanes
+with those copies, and walks the lanes in order by stage number, with the ``last`` and
+``rearm`` of the arm. A command takes effect one edge after its pulse. An APB reset
+disarms the walk at the next edge, drops a command when ``apb_reset`` is high in the
+cycle of its pulse or in the next one, and leaves the fire status alone, which is
+cleared only by an arm that takes effect. The proof asserts that ``s7_fire`` (one assertion a lane),
+``fire_count``, ``armed`` and ``fired`` equal the reference's, and proves the trigger's
+own two one-hot assertions with them. A fire therefore follows a match of stage ``last``
+as the last arm took it, after matches of the stages before it in lane order. With
+``last`` at 0 that is what the first form of the proof showed.
 
-============================ =================================================
-trigger (commit ec0d351)     ``make trigger-hold``
-============================ =================================================
-as repaired                  PASS, 6 assertions proved in 7 s
-hold removed                 FAIL, ``lane_0`` at step 12
-before the repair (scratch)  FAIL, ``lane_0`` at step 10
-============================ =================================================
+The lanes and the configuration may change at every step, between clock edges too.
+``control_rearm`` and ``apb_reset`` are free, and ``control_last`` is free over 0 and 1,
+the values that the interface allows with two stages (Haarbank-LPC interface, section
+Registers). The proof assumes one reset at the start, and the command's fields unchanged
+in the cycle after its pulse, since the APB side copies them at arrival and the next
+command needs a whole crossing loop. The trigger has two stages, as in the top, and the
+kit's clock gate is modelled as a latch and an AND. Where the interface says that a
+command still crossing at ``presetn`` may be lost, the reference drops exactly the
+commands that the RTL drops.
 
-The first failing lane can differ from run to run (an earlier try failed on ``lane_1``).
-``make test-trigger-hold`` at commit ec0d351:
+A ``last`` above 1 is outside the interface, but the APB side stores and returns all
+three bits of the field. The RTL takes any such value as the top stage. On a scratch copy
+of the bench without the assumption on ``last``, the proof fails: after an arm with
+``last`` 3 the trigger fires on lane ``t0`` at stage 1 and disarms, while the reference
+walks on to a stage 2 that does not exist. With the reference's ``last`` clamped to 1 the
+copy passes (``DONE (PASS, rc=0)`` in 37 s). ``make trigger-hold`` does not run that copy.
+
+``make test-trigger-hold`` plants three faults, each a one-line sed on a copy of
+``lpc_trigger``, and passes only if the proof fails on every copy with one of the bench's
+assertions. The faults are the copies' hold removed (tests/cases/trigger_hold_removed.sed),
+a command that no longer takes ``last`` (tests/cases/trigger_last_ignored.sed), and an
+APB reset that leaves the walk running (tests/cases/trigger_reset_kept.sed). The first
+form of the proof, with ``last`` and ``apb_reset`` tied to 0, passes the last two. Both
+targets run in CI.
+
+================================ =================================== ===================================
+trigger (commit 8abc649)         ``make trigger-hold``               first form (commit ec0d351)
+================================ =================================== ===================================
+as repaired                      PASS, 9 assertions proved in 51 s   PASS, 6 assertions proved in 7 s
+hold removed                     FAIL at step 12                     FAIL at step 12
+``last`` ignored                 FAIL at step 10                     PASS
+walk kept through the APB reset  FAIL at step 12                     PASS
+before the repair (scratch)      FAIL, ``armed_walk`` at step 6      FAIL, ``lane_0`` at step 10
+================================ =================================== ===================================
+
+The first form's figures on the three planted copies come from its bench (as at
+ec0d351) run at 8abc649 on the copies that ``make test-trigger-hold`` wrote. Before the
+repair the trigger took a command at its pulse's edge, one edge ahead of the reference, so
+``armed`` differs at once. ``make trigger-hold`` and ``make test-trigger-hold`` at commit
+8abc649, 51 s and 6 s at one thread:
 
 ::
 
-   engine_0: ##   0:00:00  Assert failed in trigger_hold: lane_0
-   summary: engine_0 (abc pdr) returned FAIL
-   summary:   failed assertion trigger_hold.lane_0 at trigger_hold.sv:125.7-125.68 step 12
-   DONE (FAIL, rc=2)
-   FAIL  trigger_hold  sby ended with status 2 (build/checks/cases/trigger_hold_removed/proof.log)
+   [build/checks/trigger_hold] summary: engine_0 (abc pdr) returned PASS
+   [build/checks/trigger_hold] DONE (PASS, rc=0)
+   PASS  trigger_hold  proved: last_one_hot armed_walk stage_one_hot fire_total fired_state lane_0 lane_1 lane_2 lane_3
 
-Because an arm counts only for compares after its load edge, the proof also fails on the
-trigger from before the repair, whose first walk after an arm used matches made at that
-edge. It covers the trigger alone and at ``last`` 0, so a fire that depends on stage 1 is
-not judged, and it is not run on the netlist.
+   [build/checks/cases/trigger_hold_removed/proof] summary:   failed assertion trigger_hold.lane_0 at trigger_hold.sv:225.7-225.56 step 12
+   [build/checks/cases/trigger_hold_removed/proof] DONE (FAIL, rc=2)
+   [build/checks/cases/trigger_last_ignored/proof] summary:   failed assertion trigger_hold.lane_0 at trigger_hold.sv:225.7-225.56 step 10
+   [build/checks/cases/trigger_last_ignored/proof] DONE (FAIL, rc=2)
+   [build/checks/cases/trigger_reset_kept/proof] summary:   failed assertion trigger_hold.fired_state at trigger_hold.sv:230.7-230.54 step 12
+   [build/checks/cases/trigger_reset_kept/proof] DONE (FAIL, rc=2)
+
+The same steps also name ``fire_total`` in all three copies, ``fired_state``, ``lane_1``
+and ``lane_3`` with the hold removed, ``lane_2`` with ``last`` ignored and ``lane_0`` with
+the walk kept. The assertions named vary from run to run, and the trace can run past
+the first cycle that differs: for the walk kept through the APB reset, a bounded check
+(``smtbmc yices``, scratch) stops at step 10 on ``armed_walk``, two steps before the end
+of the ``abc pdr`` trace. The test therefore accepts any of the bench's assertions.
+
+What is proven covers ``lpc_trigger`` alone, at two stages, with ``scan_en`` at 0 and one
+``rst_n`` at the start. The timing of the command inputs is assumed from the interface,
+not proven from ``lpc_apb_regs`` and ``lpc_command_pulse``, and the proof does not run
+on the netlist. A ``last`` above 1 is left to the scratch run above, and four or six
+stages are not proven.
 
 SATA repeat across a flush
 --------------------------

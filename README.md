@@ -197,9 +197,14 @@ figures (doc/integration.rst).
 - The trigger's stage copies hold in the cycle between an arm's load and its command, and
   no bench case fails without that hold, because a stage written after the arm starts
   its crossing at least 120 ns after the arm reaches the core, and no pause of the core
-  clock is that long. `make trigger-hold`
-  proves the hold on `lpc_trigger` alone, with `last` at 0 and no APB reset, and fails
-  without it (runs/rtl_repairs.rst).
+  clock is that long. `make trigger-hold` proves on `lpc_trigger` alone, at two stages,
+  that every fire, `armed` and `fired` follow a reference walk on the stage copies that
+  each arm takes, with `last` over 0 and 1 and with rearm and the APB reset free. It
+  fails without the hold, with `last` ignored and with the walk kept through an APB
+  reset. It is not proven on the netlist, at four or six stages, or from the APB side's
+  crossings, whose command timing it takes from the interface. A `last` above the top
+  stage is left undefined by the interface, but the APB side keeps it. The RTL takes it
+  as the top stage, which only a scratch run of the proof checked (runs/rtl_repairs.rst).
 - A rerun of the ECO in a working build once stopped with a Tcl error whose cause was not
   shown, most likely the script changing during the run (runs/eco.rst).
 - Three mutants survive in `release-6`'s draw. A pending-connection bit is reached by no
@@ -294,8 +299,9 @@ before an edge at which a held word or S1 samples), and fails when a register ch
 away from its own clock's edge while its own reset is released, when a bus
 synchronizer's held word changes while its destination may take it, or when a register
 samples a word that changed away from that clock's edge less than 1.0 ns before),
-`make trigger-hold` (a SymbiYosys proof on `lpc_trigger` alone that every fire follows a
-match with stage 0 as the last arm took it) and
+`make trigger-hold` (a SymbiYosys proof on `lpc_trigger` alone that the fires, `armed`
+and `fired` follow a reference walk on the stage copies that each arm takes, with any
+legal `last`, rearm and APB reset) and
 `make bench-figures` (latency and clock switching from the testbench's own runs). Each
 has a `test-` target that runs it on a bad input and passes only if it fails there. `make power-sources` writes sign-off's supply feed
 points (`signoff/power.toml`) from the floorplan. `make counts` gives the cell counts at
