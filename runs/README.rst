@@ -528,6 +528,15 @@ the stage was not reached, so the figure does not exist yet.
      - 0
      - 0 router violations, 0 antennas, 0 DRC, LVS clean
      - a clean-checkout rebuild of ``rel9``; runs/signoff.csv the same; runs/rel9.rst
+   * - ``reset-crossing-3``
+     - 98507b4 (tests/reset_crossing_tb.sv)
+     - reset crossing check on release 1.3's RTL, seeds 2 to 9
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - every seed passes, 838,939 to 1,205,053 changes and 52,927 to 80,818 sampled loads a seed (runs/rtl_repairs.rst)
 
 How the closed layout came to its release: ``eco-4`` is ``release-1``'s clean-checkout
 build of 11c3948 continued at 99f4708 and b4dc210, which reused the stages up to the

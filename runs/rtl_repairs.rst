@@ -359,6 +359,22 @@ the rx resets falls 0 to 0.5 ns before such an edge. On the repaired RTL, seed 1
 
    PASS  reset_crossing  317 registers and 12 crossing words, 863630 changes checked, 2942 made while their own reset was asserted; 12 sampled words, 54827 loads checked against a 1.0 ns setup window, 84 reset falls inside it, 237 changes off the sampling edge
 
+CI runs seed 1 only. Run ``reset-crossing-3`` ran seeds 2 to 9 once on release 1.3's
+RTL (commit 98507b4), and every seed passed:
+
+=====  ===============  =============  ===================
+seed   changes checked  loads checked  reset falls in window
+=====  ===============  =============  ===================
+2      1,006,160        65,130         77
+3      996,001          64,414         80
+4      838,939          52,927         86
+5      1,046,108        68,083         76
+6      907,862          57,380         83
+7      1,205,053        80,818         80
+8      931,050          59,539         83
+9      1,043,907        68,411         75
+=====  ===============  =============  ===================
+
 ``make test-reset-crossing`` plants the old drop count and an asynchronous APB reset,
 and the new rule fails on both:
 

@@ -180,7 +180,7 @@ figures (doc/integration.rst).
   drive number of 0 as the largest of a family (runs/eco.rst).
 - The reset crossing check's held-word rule sees a change only where a reset falls
   while a loop is in flight, and its setup rule only where a reset falls just before a
-  sampling edge. One seed is run, 6 to 15 of each reset's 30 pulses land in a loop, and
+  sampling edge. CI runs one seed (seeds 2 to 9 passed once, in `reset-crossing-3`), 6 to 15 of each reset's 30 pulses land in a loop, and
   no placed reset reached the status word, since `rst_n` stops `clk_core` at once in
   simulation; in silicon that rests on the clock gate's enable clearing no later than
   the core registers (runs/rtl_repairs.rst).
