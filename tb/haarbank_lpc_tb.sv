@@ -243,6 +243,8 @@ module haarbank_lpc_tb;
   longint  lost[2] = '{0, 0};
   longint  lost_since_rx_reset[2] = '{0, 0};
   int      flushes_since_rx_reset[2] = '{1, 1};
+  longint  in_flight_at_rst[2] = '{0, 0};
+  longint  sampled_before_rx_reset[2] = '{0, 0};
   int      marks[2] = '{0, 0};
   longint  last_mark_number[2] = '{0, 0};
   int      latency_min = 1000;
@@ -250,6 +252,14 @@ module haarbank_lpc_tb;
   int      latency_low = 11;
   int      latency_high = 14;
   int      lane_fires[4] = '{0, 0, 0, 0};
+
+  // A pair sampled before its rx reset falls never enters the count that the reset
+  // clears, whether it is delivered or lost in the FIFO and the core.
+  always @(negedge rxrst_i_n)
+    sampled_before_rx_reset[0] = sent_number[0];
+
+  always @(negedge rxrst_t_n)
+    sampled_before_rx_reset[1] = sent_number[1];
 
   function automatic void disrupt(int d);
     if (!loss_allowed[d])
@@ -331,7 +341,8 @@ module haarbank_lpc_tb;
           fail($sformatf("direction %0d lost pair %0d sampled at %0.3f ns, before the disruption at %0.3f ns",
                          d, pair.number, pair.sampled, disruption_start[d]));
         lost[d]++;
-        lost_since_rx_reset[d]++;
+        if (pair.number > sampled_before_rx_reset[d])
+          lost_since_rx_reset[d]++;
       end
     end
     pair = sent[d].pop_front();
@@ -920,10 +931,11 @@ module haarbank_lpc_tb;
     longint high;
     longint low;
     high = lost_since_rx_reset[d] + sent[d].size();
-    low = lost_since_rx_reset[d] - 10 * flushes_since_rx_reset[d];
+    low = lost_since_rx_reset[d] - 10 * flushes_since_rx_reset[d] - in_flight_at_rst[d];
     if (longint'(value) > high || longint'(value) < low)
-      fail($sformatf("counter %0d is %0d, expected between %0d and %0d (lost %0d, flushes %0d)", 10 + d,
-                     value, low, high, lost_since_rx_reset[d], flushes_since_rx_reset[d]));
+      fail($sformatf("counter %0d is %0d, expected between %0d and %0d (lost %0d, flushes %0d, in flight at rst_n %0d)",
+                     10 + d, value, low, high, lost_since_rx_reset[d], flushes_since_rx_reset[d],
+                     in_flight_at_rst[d]));
   endfunction
 
   // with the stream stopped and drained every counter is exact
@@ -1136,7 +1148,8 @@ module haarbank_lpc_tb;
     else
       rxrst_i_n = 1;
     lost_since_rx_reset[d] = 0;
-    flushes_since_rx_reset[d] = 1;
+    flushes_since_rx_reset[d] = 0;
+    in_flight_at_rst[d] = 0;
     watch_first[d] = 1;
     wait_rx_edge(d);
     force_valid[d] = 0;
@@ -1157,7 +1170,8 @@ module haarbank_lpc_tb;
     else
       rxrst_i_n = 1;
     lost_since_rx_reset[d] = 0;
-    flushes_since_rx_reset[d] = 1;
+    flushes_since_rx_reset[d] = 0;
+    in_flight_at_rst[d] = 0;
   endtask
 
   task automatic reset_rx(int d, realtime length);
@@ -1170,9 +1184,13 @@ module haarbank_lpc_tb;
     release_rx_reset(d);
   endtask
 
+  // rst_n flushes the core as well as the FIFOs, so every pair between the pins and the
+  // east pins is lost, counted only if the write side dropped it first
   task automatic core_reset_begin();
     rst_n = 0;
     scoring = 0;
+    for (int d = 0; d < 2; d++)
+      in_flight_at_rst[d] += sent[d].size();
     disrupt(0);
     disrupt(1);
     model.reset_core();
@@ -1557,10 +1575,10 @@ module haarbank_lpc_tb;
     check_answers_clear("presetn inside rst_n and the flush marks");
     pop_and_snap("presetn inside rst_n");
 
-    // All four resets with the clocks running, presetn released first. The traffic stays
-    // stopped until the resets fall: pairs lost from the FIFOs and the core pipeline at
-    // once would be counted against the drop counts that rxrst clears, beyond the ten
-    // that a flush is allowed.
+    // All four resets with the clocks running, presetn released first, once with the
+    // traffic starting as they fall and once with it running into them. The pairs in
+    // flight when the resets fall are lost and never counted, since the rx resets clear
+    // the drop counts.
     #($urandom_range(100, 400));
     core_reset_begin();
     presetn = 0;
@@ -1574,6 +1592,21 @@ module haarbank_lpc_tb;
     wait_marks();
     check_answers_clear("all four resets and the flush marks");
     pop_and_snap("all four resets");
+
+    // in traffic
+    start_traffic();
+    #($urandom_range(100, 600));
+    core_reset_begin();
+    presetn = 0;
+    rxrst_i_n = 0;
+    rxrst_t_n = 0;
+    release_apb_first();
+    wait_pclk(1);
+    wait_ready();
+    check_answers_clear("all four resets in traffic");
+    wait_marks();
+    check_answers_clear("all four resets in traffic and the flush marks");
+    pop_and_snap("all four resets in traffic");
     start_traffic();
   endtask
 
