@@ -335,10 +335,9 @@ Limits of the new tests:
 - In the bench's cases each crossing has finished its loop when the resets fall, and the
   popped record is always a flush record.
 - With traffic running into the all-four restart, the ``resets`` run's drop-count check
-  was 2 to 4 pairs off in about three quarters of the seeds tried, on the RTL before and
-  after the repair. The case therefore starts its traffic with the resets. The cause was
-  taken to be the bench's bookkeeping of pairs lost in the FIFOs and the core after the
-  count clears, and was not confirmed.
+  failed in most seeds, so the case started its traffic with the resets. The bench's
+  bookkeeping was wrong, not the count, and the run now has both cases (see Drop counts
+  across the all-four restart below).
 - The rx write side's entry writes can still see a reset's asynchronous clear. The write
   pointer and the core-ready synchronizer clear at once from the pin, and each entry's
   clock gate samples their decode. A clear that reaches the pointer before the ready
@@ -346,6 +345,98 @@ Limits of the new tests:
   entry. The pointer's clear must stay asynchronous, so that the read side restarts
   behind it even when the rx clock has stopped. No test reaches this, and it is not
   mended.
+
+Drop counts across the all-four restart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch copy of the ``resets`` run started the traffic 100 to 400 ns before all four
+resets fell. On release 1.3's RTL it failed in 13 of seeds 1 to 20, always on both drop
+counts and 1 to 4 pairs under the bench's lower bound (seed 4):
+
+::
+
+   BENCH FAIL at 36953.854 ns: counter 10 is 507, expected between 511 and 521 (lost 521, flushes 1)
+   BENCH FAIL at 36953.854 ns: counter 11 is 515, expected between 518 and 528 (lost 528, flushes 1)
+
+The copy numbered each pair that the bench sampled and, for diagnosis only, logged from
+the write side's ``drop`` and ``accept`` which of them the FIFO dropped and which it
+wrote. In all 20 seeds counters 10 and 11 held exactly the pairs dropped at the write
+side after the rx reset's release, from the first pair sampled after it (seed 4,
+direction ``i``: pairs 1562 to 2068, 507 pairs). The bench had booked 14 more, pairs 1548
+to 1561. These were in flight between the pins and the east pins when the resets fell,
+and ``rst_n`` and the rx reset flushed them from the input registers, the FIFO and the
+core pipeline. The bench books a pair as lost only when a later pair is delivered, here
+the marked pair after the restart, and by then it had restarted its count of lost pairs
+at the rx reset's release. From 7 to 14 pairs were in flight, depending on how long the
+traffic had run, and the check failed in exactly the seeds with more than the 10
+uncounted pairs that it allowed for one flush.
+
+So the RTL does what the interface describes (Haarbank-LPC interface, sections Resets and
+Statistics): the rx reset clears the count, the write side counts nothing while in reset,
+``rst_n`` flushes the FIFOs and the core, and counters 10 and 11 count only pairs dropped
+at the write side. The bench now books a lost pair against the count only if it was
+sampled after its direction's rx reset fell. A release no longer grants a flush's 10
+pairs, since the rx reset's own flush takes only pairs sampled before it, and ``rst_n``
+adds the pairs in flight at its fall to the allowance. That allowance came before from
+the 10 pairs of an earlier flush: the ``presetn`` inside ``rst_n`` case loses 7 to 14
+uncounted pairs (seeds 1 to 20). After an rx reset with no flush since, as in both all-four cases, the
+check is exact. The all-four case keeps its traffic starting with the resets, and a
+second case follows in which the traffic runs 100 to 600 ns before the resets fall. The
+run's simulated time grows from 68 us to 78 us (seed 1).
+
+To see the check fail, we planted two faults in scratch copies of ``lpc_rx_fifo``: a drop
+count that starts one rx edge after the write side's release, and so misses the first
+pair dropped after each rx reset, and a drop count that no rx reset clears. The first
+fails all three checks that follow an rx reset with the core not ready, the new case
+among them (seed 1):
+
+::
+
+   BENCH FAIL at 49761.800 ns: counter 10 is 496, expected between 497 and 497 (lost 497, flushes 0, in flight at rst_n 0)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - bench
+     - RTL
+     - ``resets``, seeds 1 to 20
+   * - before, traffic into the restart (scratch copy)
+     - release 1.3
+     - 13 ``BENCH FAIL: 2 errors``, 7 ``BENCH PASS``
+   * - before
+     - release 1.3
+     - 20 ``BENCH PASS``
+   * - after
+     - release 1.3
+     - 20 ``BENCH PASS``
+   * - before
+     - count misses the first drop after an rx reset
+     - 20 ``BENCH PASS``
+   * - after
+     - count misses the first drop after an rx reset
+     - 20 ``BENCH FAIL: 6 errors``
+   * - before
+     - count not cleared by the rx reset
+     - 20 ``BENCH FAIL: 4 errors``
+   * - after
+     - count not cleared by the rx reset
+     - 20 ``BENCH FAIL: 6 errors``
+
+The old bench also passed the first fault in every one of the twelve runs on seeds 1 to
+3. The new one fails it in the ``workload``, ``throughput``, ``resets``, ``frames``,
+``events`` and ``unsync_open`` runs on all three seeds, and the other six still pass it.
+With the new bench, all twelve runs pass on seeds 1 to 20 (240 runs, Verilator), the
+``counters`` run passes on seed 1, and sign-off's bench check passes:
+
+::
+
+   PASS  bench        19 of 19 items passed, 54 s
+
+The allowance of 10 uncounted pairs for each mode switch and of the pairs in flight at
+each ``rst_n`` stays, so a count that misses fewer pairs than that is caught only after
+an rx reset with no flush since. The RTL from before the repair was not traced again, and
+the planted faults have no make target: they were patched into copies by hand.
 
 What the repair changes at the ports
 ------------------------------------

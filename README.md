@@ -191,9 +191,15 @@ figures (doc/integration.rst).
   is not mended and no test reaches it (runs/rtl_repairs.rst).
 - The `resets` run's power-up case builds its bad state through the pins, because the
   bench starts every register at 0; only sign-off's gate simulation starts from random
-  values. With traffic running into that restart the run's drop-count check was 2 to 4
-  pairs off in most seeds, on the RTL before and after the repair, so the case starts its
-  traffic with the resets (runs/rtl_repairs.rst).
+  values (runs/rtl_repairs.rst).
+- The drop-count check allows 10 uncounted pairs for each mode switch and the pairs in
+  flight at each `rst_n`, so a count that misses fewer pairs than that is caught only
+  after an rx reset with no flush since. Its earlier miss with traffic running into the
+  all-four restart (13 of seeds 1 to 20) was the bench's: it booked the 7 to 14 pairs in
+  flight when the resets fell against the counts that the rx resets clear. The `resets`
+  run now also restarts in traffic and passes seeds 1 to 20, and it fails in all 20 on a
+  copy of the RTL whose count misses the first pair dropped after an rx reset, which the
+  old bench passed (runs/rtl_repairs.rst).
 - The trigger's stage copies hold in the cycle between an arm's load and its command, and
   no bench case fails without that hold, because a stage written after the arm starts
   its crossing at least 120 ns after the arm reaches the core, and no pause of the core
