@@ -282,7 +282,7 @@ case before its layout.
      - ``presetn`` falling and rising while ``rst_n`` is low, with ``clk_core`` stopped, left the core-side sources of the status, snapshot and popped-record crossings uncleared. At release the APB side took the old request and words again, so COUNTER_n, EVENT_LO, EVENT_HI and POP read the values from before the resets, and at power-up with ``presetn`` released first they read the core's uninitialized registers.
      - high
      - A bus synchronizer's destination takes no word after its reset until it sees its source cleared since then, with the request low. The source clears while it does not see the destination armed and reports it on a flag that only its own reset drops at once. The answer sequences clear with their source.
-     - ``resets``: ``presetn`` inside ``rst_n`` after a POP and a SNAP, and all four resets with ``presetn`` released first from a state with both crossings' requests set, each reading the answer registers as 0 and then serving a POP and a SNAP
+     - ``resets``: ``presetn`` inside ``rst_n`` after a POP and a SNAP, and all four resets with ``presetn`` released first from a state with both crossings' requests set, once with the traffic starting as they fall and once with it running into them, each reading the answer registers as 0 and then serving a POP and a SNAP
    * - R44
      - ``rxrst_i_n`` falling just before an ``rxclk_i`` edge cleared the drop count at once while the drop loop's held word took it at that edge, so the word could cross with some bits of the old count and some zeros. ``presetn`` did the same to the APB registers that the configuration and command loops' held words take.
      - high
