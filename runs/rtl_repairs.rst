@@ -440,8 +440,8 @@ sampled after its direction's rx reset fell. A release no longer grants a flush'
 pairs, since the rx reset's own flush takes only pairs sampled before it, and ``rst_n``
 adds the pairs in flight at its fall to the allowance. That allowance came before from
 the 10 pairs of an earlier flush: the ``presetn`` inside ``rst_n`` case loses 7 to 14
-uncounted pairs (seeds 1 to 20). After an rx reset with no flush since, as in both all-four cases, the
-check is exact. The all-four case keeps its traffic starting with the resets, and a
+uncounted pairs (seeds 1 to 20). After an rx reset with no flush since, as in both
+all-four cases, the check is exact. The all-four case keeps its traffic starting with the resets, and a
 second case follows in which the traffic runs 100 to 600 ns before the resets fall. The
 run's simulated time grows from 68 us to 78 us (seed 1).
 
@@ -496,8 +496,17 @@ With the new bench, all twelve runs pass on seeds 1 to 20 (240 runs, Verilator),
 
 The allowance of 10 uncounted pairs for each mode switch and of the pairs in flight at
 each ``rst_n`` stays, so a count that misses fewer pairs than that is caught only after
-an rx reset with no flush since. The RTL from before the repair was not traced again, and
-the planted faults have no make target: they were patched into copies by hand.
+an rx reset with no flush since. The RTL from before the repair was not traced again.
+
+The first fault is now sign-off's seventh planted fault (tests/cases/drop_count_late.patch,
+which the ``resets`` run must fail), and sign-off's faults check at commit 370d6cc caught
+all seven:
+
+::
+
+   PASS  faults       7 of 7 items passed, 264 s
+
+The second fault, which the old bench already caught, has no planted copy.
 
 What the repair changes at the ports
 ------------------------------------

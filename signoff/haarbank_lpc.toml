@@ -130,3 +130,8 @@ fails = "bench:run/test=trigger"
 [[fault]]
 patch = "tests/cases/irq_ungated.patch"
 fails = "bench:run/test=trigger"
+
+# A drop count that misses the first drop after an rx reset, which the resets run must catch
+[[fault]]
+patch = "tests/cases/drop_count_late.patch"
+fails = "bench:run/test=resets"

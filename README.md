@@ -180,10 +180,11 @@ figures (doc/integration.rst).
   drive number of 0 as the largest of a family (runs/eco.rst).
 - The reset crossing check's held-word rule sees a change only where a reset falls
   while a loop is in flight, and its setup rule only where a reset falls just before a
-  sampling edge. CI runs one seed (seeds 2 to 9 passed once, in `reset-crossing-3`), 6 to 15 of each reset's 30 pulses land in a loop, and
-  no placed reset reached the status word, since `rst_n` stops `clk_core` at once in
-  simulation; in silicon that rests on the clock gate's enable clearing no later than
-  the core registers (runs/rtl_repairs.rst).
+  sampling edge. CI runs one seed (seeds 2 to 9 passed once, in `reset-crossing-3`),
+  6 to 15 of each reset's 30 pulses land in a loop, and no placed reset reached the
+  status word, since `rst_n` stops `clk_core` at once in simulation; in silicon that
+  rests on the clock gate's enable clearing no later than the core registers
+  (runs/rtl_repairs.rst).
 - The rx write side's entry clock gates sample the write pointer and the core-ready
   synchronizer, which the rx reset clears at once. A clear that reaches the pointer first
   could pulse the gate of an entry still to be read. The pointer's clear stays
@@ -199,7 +200,8 @@ figures (doc/integration.rst).
   flight when the resets fell against the counts that the rx resets clear. The `resets`
   run now also restarts in traffic and passes seeds 1 to 20, and it fails in all 20 on a
   copy of the RTL whose count misses the first pair dropped after an rx reset, which the
-  old bench passed (runs/rtl_repairs.rst).
+  old bench passed and which is now sign-off's seventh planted fault
+  (runs/rtl_repairs.rst).
 - The trigger's stage copies hold in the cycle between an arm's load and its command, and
   no bench case fails without that hold, because a stage written after the arm starts
   its crossing at least 120 ns after the arm reaches the core, and no pause of the core
