@@ -537,6 +537,24 @@ the stage was not reached, so the figure does not exist yet.
      - n/r
      - n/r
      - every seed passes, 838,939 to 1,205,053 changes and 52,927 to 80,818 sampled loads a seed (runs/rtl_repairs.rst)
+   * - ``head-checks-1``
+     - b4091bd; sign-off's bench, gatesim and faults on copies of ``rel10``'s synthesized netlist and final database, 4 threads
+     - sign-off checks whose inputs changed after release 1.3
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - bench 19 of 19, gatesim 24 of 24, faults 7 of 7 (runs/rel9.rst)
+   * - ``rel11``
+     - 98507b4; ``make signoff`` from a clean checkout, 8 threads, untouched
+     - sign-off and own checks; SIGNOFF PASS, every own check passing; every database equal to ``rel9``'s, the final one included
+     - +0.065 (``func_lo`` +0.542), the same as ``rel9``
+     - 0
+     - +0.049 (``scan_shift`` ff), the same as ``rel9``
+     - 0
+     - 0 router violations, 0 antennas, 0 DRC, LVS clean
+     - release 1.3's release run; runs/signoff.csv the same; runs/rel9.rst
 
 How the closed layout came to its release: ``eco-4`` is ``release-1``'s clean-checkout
 build of 11c3948 continued at 99f4708 and b4dc210, which reused the stages up to the
@@ -550,7 +568,7 @@ passed, but its own checks had not finished when the session ended, and a contin
 does not count as a release record. ``release-3`` then rebuilt the same database in one
 run and is the record of release 1.1.
 
-Records: ``release_1_1.rst`` (the release 1.1 run), ``release_1_2.rst`` (the release 1.2 run), ``rtl_repairs.rst`` (release 1.3's RTL repairs and the reset crossing check), ``rel7.rst`` (the first layout of release 1.3's RTL and the cause of its diverging ECO rounds), ``rel8.rst`` (the layout of release 1.3's RTL with the held-word repair, and the mended route step), ``rel9.rst`` (the layout and sign-off of release 1.3, and its rebuild ``rel10``), ``trunk_rule.rst`` (the trunk rule,
+Records: ``release_1_1.rst`` (the release 1.1 run), ``release_1_2.rst`` (the release 1.2 run), ``rtl_repairs.rst`` (release 1.3's RTL repairs and the reset crossing check), ``rel7.rst`` (the first layout of release 1.3's RTL and the cause of its diverging ECO rounds), ``rel8.rst`` (the layout of release 1.3's RTL with the held-word repair, and the mended route step), ``rel9.rst`` (the layout and sign-off of release 1.3, its rebuild ``rel10`` and its release run ``rel11``), ``trunk_rule.rst`` (the trunk rule,
 the timed mux enables and the ECO's sizing on the way to release 1.2), ``synth_count.rst`` (cell counts and the stage count), ``place.rst`` (the
 placed design against the 5% criterion), ``cts_trial.rst`` (the first clock trees and
 their insertion delay), ``grt_trial.rst`` (the first global route and why antenna repair

@@ -282,3 +282,79 @@ crossing check, bench figures and each failure test). The run took 5 h 17 min on
 threads, beside ``rel9``'s continuation for its first 3 hours. With the pull, ``rel10`` is
 not an untouched run of one commit, but every stage of it ran once, in order, from an
 empty build folder.
+
+Release run: rel11
+------------------
+
+``rel11`` is ``make signoff THREADS=8`` of 98507b4 in a clean clone whose build folder was
+empty, started at 06:18 and left untouched to its end. 98507b4 differs from d2ca5cc only
+in documents and run records, so it builds release 1.3. Every database is the same file
+as ``rel9``'s and ``rel10``'s. The GDS differs only in the date stamps of its 503 library
+and structure headers (compared record by record with those dates left out).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - database
+     - md5, as ``rel9``'s
+     - ``rel11`` done at
+   * - ``1_synth.v``
+     - 49c5915c
+     - 06:20
+   * - ``3_place.odb``
+     - 0e34ca5c
+     - 06:35
+   * - ``3_scan.odb``
+     - 01dfcec7
+     - 06:36
+   * - ``4_cts.odb``
+     - 0ee2bf16
+     - 06:43
+   * - ``5_1_grt.odb``
+     - b82fbb0b
+     - 06:51
+   * - ``5_2_route.odb``
+     - 173ab02d
+     - 08:08
+   * - ``5_3_eco.odb`` (round 1, 356 cells)
+     - c218bdb8
+     - 09:25
+   * - ``5_4_eco.odb`` (round 2)
+     - 8da933c3
+     - 10:15
+   * - ``5_5_eco.odb`` (round 3) and ``6_final.odb``
+     - eb63254b
+     - 10:48
+
+Its sign-off gave the same verdict, and runs/signoff.csv came out the same byte for
+byte:
+
+::
+
+   PASS  lvs          11 of 11 items passed, 710 s
+   PASS  drc          3 of 3 items passed, 1342 s
+   PASS  faults       6 of 6 items passed, 82 s
+   SIGNOFF PASS haarbank_lpc: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+``make signoff`` ended at 11:34 with status 0, after 5 h 16 min, and every own check
+passed on the final database. Among them, the clock report found all 219 trunks at the
+rule, 6,037 segments at its width and every pin on its wire. The reset crossing check
+(seed 1) checked 863,599 changes and 54,826 sampled loads, with 84 reset falls inside
+the setup window, as in ``rel9``. The bench figures gave a latency of 8 core cycles in
+both modes.
+
+Commits after 98507b4 change the testbench, the trigger proof, sign-off's planted faults
+and documents, and nothing that a flow stage reads. Run ``head-checks-1`` ran sign-off's
+bench, gate simulation and faults checks at b4091bd, on copies of ``rel10``'s synthesized
+netlist and final database, which are the same files as ``rel11``'s:
+
+::
+
+   PASS  bench        19 of 19 items passed, 133 s
+   PASS  gatesim      24 of 24 items passed, 173 s
+   PASS  faults       7 of 7 items passed, 206 s
+
+CI at b4091bd ran the other checks whose inputs changed (lock, design, coverage, mutants,
+the trigger proof and its failure test) and gave 19 passed, 0 failed. The sign-off's
+layout checks were not run again at b4091bd.

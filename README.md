@@ -23,19 +23,27 @@ session ended, and its first sign-off failed on a fault patch that no longer app
 Run `rel10`, `make signoff` of a clean checkout of e267c4c with d2ca5cc pulled in during
 its first ECO round (those commits change no flow stage's input), rebuilt every
 database of `rel9` byte for byte, the final one included, and gave the same SIGNOFF PASS,
-with every own check passing (runs/rel9.rst).
+with every own check passing. The release run `rel11`, `make signoff` of a clean
+checkout of 98507b4 (d2ca5cc with only its documents and run records brought up to
+date), ran untouched from an empty build folder to its end. It built the same databases
+byte for byte, gave the same SIGNOFF PASS and the same runs/signoff.csv, and every own
+check passed (runs/rel9.rst). Later commits change the testbench, the trigger proof,
+sign-off's planted faults and documents, and no flow stage's input; sign-off's bench,
+gate simulation and faults checks passed on them against the same netlists
+(`head-checks-1`).
 
 | release | commit | run | state |
 |---|---|---|---|
 | 1.0 | 11c3948 | `release-1` | setup (`func_hi` ss -0.268 ns) and electrical (56 slew and 2 load pins) open |
 | 1.1 | 35d23cc | `release-3` | SIGNOFF PASS, every own check passing |
 | 1.2 | e201feb | `release-6` | SIGNOFF PASS, every own check passing; spare cells, trunk rule, timed clock mux enables |
-| 1.3 | d2ca5cc | `rel9`, rebuilt by `rel10` | SIGNOFF PASS, every own check passing in both; trigger interrupt and the repaired reset crossings (see status) |
+| 1.3 | d2ca5cc | `rel9`, rebuilt by `rel10` and by the release run `rel11` (98507b4) | SIGNOFF PASS, every own check passing in each; trigger interrupt and the repaired reset crossings (see status) |
 
 ## Targets and results
 
 Every figure is from the release 1.3 run `rel9`: its second sign-off run, at d2ca5cc, its own
-checks and its final database. runs/README.rst lists the runs.
+checks and its final database. `rel11` gave the same figures from the same final database.
+runs/README.rst lists the runs.
 
 | target (the specification's) | limit | measured | from |
 |---|---|---|---|
@@ -66,7 +74,7 @@ checks and its final database. runs/README.rst lists the runs.
 | DRC | clean | clean (SRAMs as black boxes, density not checked) | sign-off `drc` |
 | power, `workload` | (estimate, typical SRAM views) | 94.9 mW | sign-off `power` |
 | static IR drop | 3% per rail | 0.27% (4.9 mV) at the feed points of `signoff/power.toml` | sign-off `ir` |
-| full sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks (the 6 planted interrupt faults among them) | sign-off, `--record` (runs/signoff.csv) |
+| full sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks (the 6 planted interrupt faults among them; the seventh planted fault, added later, passed in `head-checks-1`) | sign-off, `--record` (runs/signoff.csv) |
 
 What is closed: the specification and its review table, the tracker's Murphi models,
 the RTL, the testbench (12 runs, all passing, full line and branch coverage), the flat
@@ -147,11 +155,7 @@ figures (doc/integration.rst).
 
 ## Open items and known weaknesses
 
-- Release 1.3 has no release record from one untouched run of a clean checkout, as
-  releases 1.1 and 1.2 have. `rel9` is a continued build whose first sign-off failed on a
-  stale fault patch, and `rel10`, which rebuilt the same final database from a clean
-  checkout, had d2ca5cc pulled in while it ran (runs/rel9.rst).
-  The ECO's estimate can still miss a rerouted net's detour that no session times: run
+- The ECO's estimate can still miss a rerouted net's detour that no session times: run
   `exp3` repeated `rel7`'s second round and measured -0.510 ns on sign-off's extraction
   against the round's own positive estimate (runs/rel7.rst). In `rel9` the first round
   estimated +0.123 ns and sign-off measured +0.061 ns.
