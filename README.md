@@ -26,7 +26,7 @@ database of `rel9` byte for byte, the final one included, and gave the same SIGN
 with every own check passing. The release run `rel11`, `make signoff` of a clean
 checkout of 98507b4 (d2ca5cc with only its documents and run records brought up to
 date), ran untouched from an empty build folder to its end. It built the same databases
-byte for byte, gave the same SIGNOFF PASS and the same runs/signoff.csv, and every own
+byte for byte (the GDS apart from its date stamps), gave the same SIGNOFF PASS and the same runs/signoff.csv, and every own
 check passed (runs/rel9.rst). Later commits change the testbench, the trigger proof,
 sign-off's planted faults and documents, and no flow stage's input; sign-off's bench,
 gate simulation and faults checks passed on them against the same netlists
