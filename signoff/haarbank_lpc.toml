@@ -135,3 +135,19 @@ fails = "bench:run/test=trigger"
 [[fault]]
 patch = "tests/cases/drop_count_late.patch"
 fails = "bench:run/test=resets"
+
+# The event slot's arbitration and the scanner's patch for the queue head's write,
+# which the frames run (both rings reading in the same cycles, queued retirements at
+# slots on both sides of 128) and the table run (a table read while i's ring reads)
+# must catch
+[[fault]]
+patch = "tests/cases/ring_grant_either.patch"
+fails = "bench:run/test=frames"
+
+[[fault]]
+patch = "tests/cases/ring_scan_slot_low7.patch"
+fails = "bench:run/test=frames"
+
+[[fault]]
+patch = "tests/cases/ring_grant_in_table_read.patch"
+fails = "bench:run/test=table"

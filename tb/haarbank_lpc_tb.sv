@@ -2247,6 +2247,29 @@ module haarbank_lpc_tb;
     expect_gap(1 - push_lane, CODE_OPEN_ACCEPT, nak_lane, CODE_NAK, push_pair - 6, "queued retirement in i's ring");
   endtask
 
+  // after a pop that found the queue empty: no NAK record of either ring is left
+  function automatic void check_naks_out(string what);
+    for (int n = SOURCE_NAK_I; n <= SOURCE_NAK_T; n++)
+      if (model.async_events[n].size() > 0)
+        fail($sformatf("%s: %0d NAK records of %s's ring did not come out, the first %s", what,
+                       model.async_events[n].size(), n == SOURCE_NAK_I ? "i" : "t",
+                       expected_text(model.async_events[n][0])));
+  endfunction
+
+  // 16 frames from i, each NAKed by t in a cycle from 3 to 7 cycles after the frame
+  // starts, so the NAK meets the frame's EOF in the cycle before, with or after it
+  task automatic nak_in_eof_cycle();
+    send_prim(1, PRIM_RRDY, 16);
+    for (int round = 0; round < 16; round++) begin
+      source[0].ssp_frame(FRAME_DATA, 3);
+      source[1].idle(3 + round % 5);
+      source[1].prim(PRIM_NAK);
+      both_even();
+      settle();
+      send_prim(1, PRIM_ACK, model.tracker.outstanding[0]);
+    end
+  endtask
+
   // Queued retirements, the record spacing limit, 256 and 257 outstanding frames,
   // saturating credit and ACK bursts. The rx clocks run at the core's frequency, so
   // the two streams can be lined up to the cycle.
@@ -2384,16 +2407,40 @@ module haarbank_lpc_tb;
     end
 
     // A NAK from t in the cycle of i's EOF retires a record that is still
-    // queued for the memory. A NAK that lands a cycle early is UNPAIRED.
-    send_prim(1, PRIM_RRDY, 16);
-    for (int round = 0; round < 16; round++) begin
+    // queued for the memory, while the scanner waits on its slot. A NAK that lands
+    // a cycle early is UNPAIRED. The second set of rounds comes 128 frames after the
+    // first, so the slots of one set have bit 7 set, whatever slot the first starts at.
+    nak_in_eof_cycle();
+    send_prim(1, PRIM_RRDY, 112);
+    for (int n = 0; n < 112; n++)
       source[0].ssp_frame(FRAME_DATA, 3);
-      source[1].idle(3 + round % 5);
-      source[1].prim(PRIM_NAK);
-      both_even();
-      settle();
-      send_prim(1, PRIM_ACK, model.tracker.outstanding[0]);
+    both_even();
+    settle();
+    send_prim(1, PRIM_ACK, model.tracker.outstanding[0]);
+    nak_in_eof_cycle();
+    wait_core(40);
+    pop_all();
+    check_naks_out("NAKs in the cycle of their frame's EOF");
+
+    // Both directions NAK 24 frames two a cycle, lined up, so the two scanners
+    // want the event slot in the same cycles and take turns at it: every NAK record
+    // of both rings comes out, in order, each read within its bound.
+    send_prim(0, PRIM_RRDY, 24);
+    send_prim(1, PRIM_RRDY, 24);
+    for (int n = 0; n < 24; n++) begin
+      source[0].ssp_frame(FRAME_DATA, 3);
+      source[1].ssp_frame(FRAME_DATA, 3);
     end
+    both_even();
+    settle();
+    line_up();
+    source[0].prim(PRIM_NAK, 24);
+    source[1].prim(PRIM_NAK, 24);
+    both_even();
+    settle();
+    wait_core(100);
+    pop_all();
+    check_naks_out("NAKs from both directions at once");
 
     // EOFs two a cycle outrun the record queue. Only ACKs retire them, since
     // a NAK record after such a run need not be exact.
@@ -2623,6 +2670,28 @@ module haarbank_lpc_tb;
       settle();
       send_prim(1, PRIM_OPEN_ACCEPT);
       close_connection();
+    end
+
+    // A table read holds the event slot. t NAKs 200 frames of i two a cycle, the
+    // connection closes, and the next OPEN displaces the shared entry while i's
+    // scanner is still reading NAK records: every NAK record and the DISPLACED record
+    // come out.
+    begin
+      int k;
+      k = pair_tag(a[1], b[1]) != model.tracker.table_tag[index] ? 1 : 2;
+      connect(0, a[k], b[k]);
+      send_prim(1, PRIM_RRDY, 200);
+      for (int n = 0; n < 200; n++)
+        source[0].ssp_frame(FRAME_DATA, 3);
+      both_even();
+      settle();
+      send_prim(1, PRIM_NAK, 200);
+      close_connection();
+      send_open(0, a[3 - k], b[3 - k]);
+      send_prim(1, PRIM_OPEN_REJECT);
+      wait_core(200);
+      pop_all();
+      check_naks_out("an OPEN's table read while i's scanner reads NAK records");
     end
 
     // other pairs land in their own entries and find them again
