@@ -251,6 +251,69 @@ An earlier try of ``tests-3`` took 640 s for the mutant check, and wall times on
 machine move by some tens of seconds with its load. The bench and coverage checks run
 beside the mutant check, which sets the length of the whole run.
 
+The event slot and the scanner's queued-head patch
+---------------------------------------------------
+
+Two one-line faults outside the mutant check's draw passed all twelve runs and the
+``counters`` run at d33043d:
+
+- the tracker's event slot grant of ``i``'s ring written as
+  ``!table_read && ring_wanted[0] || (!ring_wanted[1] || !ring_turn)``, so both rings can
+  read in one cycle and ``i``'s ring can read in a table read's cycle;
+- the frame ring's patch of the scanned slot's result for the queue head's write
+  comparing ``queue[0].slot[6:0]`` with ``scan_pointer[7:0]``.
+
+Run ``tests-4`` took the RTL of d33043d in scratch copies in the build folder, built
+and run as sign-off's bench check builds and runs them. A probe in the ring showed that
+in the ``frames``, ``events``, ``tracker``, ``workload`` and ``table`` runs no ring ever
+wanted the event slot without getting it: the two scanners never read in the same cycle,
+and no table read met a ring's read. Every queued retirement at the scanner's slot (53 in ``i``'s ring and
+17 in ``t``'s, all in ``frames``) lay at a slot below 128, where the 7-bit compare gives
+the right answer. The bench now has three more cases:
+
+- ``frames`` runs its 16 rounds of a NAK in the cycle of the frame's EOF twice, 128
+  frames apart, so the slots of one set have bit 7 set wherever the first set begins;
+- ``frames`` has both directions send 24 frames and NAK the other's 24 two a cycle, lined
+  up, so both scanners want the event slot in the same cycles and take turns at it;
+- ``table`` ends a connection whose 200 frames ``t`` NAKed two a cycle, and the next OPEN
+  displaces the shared entry while ``i``'s scanner is still reading, so the table read
+  holds ``i``'s ring for a cycle.
+
+After each case a pop that finds the queue empty must leave no NAK record of either ring
+unread. The probe, run again with the new bench, counted 47 cycles in which a ring waited
+in ``frames`` and one in ``table``. The mutant check simulates the RTL without its
+assertions, so the scratch copies had them removed too:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - scratch copy
+     - old bench
+     - new bench, seeds 1 to 9
+   * - the grant ORed as above
+     - every run passes
+     - ``frames`` fails (all 24 of ``t``'s NAK records of the lined-up case missing); ``table`` fails too at seed 1, the only seed run
+   * - the 7-bit slot compare
+     - every run passes
+     - ``frames`` fails (12 of ``i``'s NAK records of one set of rounds missing)
+   * - ``i``'s grant without ``!table_read``
+     - not run
+     - ``table`` fails (one NAK record of ``i``'s ring missing)
+   * - the RTL unchanged
+     - every run passes
+     - every run passes at seed 1, ``frames`` and ``table`` at seeds 2 to 9
+
+With the assertions in, the design's own ``one_memory_event`` and
+``scan_nak_tracks_result`` fail first on the two faults. The three copies are sign-off's
+planted faults ``ring_grant_either``, ``ring_scan_slot_low7`` and
+``ring_grant_in_table_read`` (tests/cases). The ``table`` case depends on the OPEN
+reaching the tracker while the scanner still reads, after the close and the bench's
+settling. Records come out in the order they are written, so the case also fails when
+the ``DISPLACED`` record does not come out among the 200 NAK records. On the RTL it came
+out after 157 to 166 of them at seeds 1 to 9, and a scratch bench that waits 400 core
+cycles before the OPEN fails there (after 200 of 200).
+
 Open
 ----
 

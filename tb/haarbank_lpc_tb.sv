@@ -777,6 +777,10 @@ module haarbank_lpc_tb;
   // head's place.
   int nak_most_lag = 0;
   int stale_records = 0;
+  // records popped of each source, and the NAK records of i's ring popped before the
+  // latest DISPLACED record; records come out in the order they were written
+  int popped_of[4] = '{0, 0, 0, 0};
+  int naks_i_before_displaced = 0;
 
   function automatic void check_record(logic [63:0] value, longint asked_cycle);
     int     source_index;
@@ -851,6 +855,9 @@ module haarbank_lpc_tb;
         fail($sformatf("record stamp %08h is %0d cycles behind the count from rst_n", value[31:0],
                        since_reset));
     end
+    if (source_index == SOURCE_DISPLACED)
+      naks_i_before_displaced = popped_of[SOURCE_NAK_I];
+    popped_of[source_index]++;
     popped++;
   endfunction
 
@@ -2675,9 +2682,13 @@ module haarbank_lpc_tb;
     // A table read holds the event slot. t NAKs 200 frames of i two a cycle, the
     // connection closes, and the next OPEN displaces the shared entry while i's
     // scanner is still reading NAK records: every NAK record and the DISPLACED record
-    // come out.
+    // come out, and the DISPLACED record comes out among the NAK records, which shows
+    // that the table read came inside the scanner's reads.
     begin
       int k;
+      int naks_before;
+      pop_all();
+      naks_before = popped_of[SOURCE_NAK_I];
       k = pair_tag(a[1], b[1]) != model.tracker.table_tag[index] ? 1 : 2;
       connect(0, a[k], b[k]);
       send_prim(1, PRIM_RRDY, 200);
@@ -2692,6 +2703,12 @@ module haarbank_lpc_tb;
       wait_core(200);
       pop_all();
       check_naks_out("an OPEN's table read while i's scanner reads NAK records");
+      if (naks_i_before_displaced <= naks_before || naks_i_before_displaced >= naks_before + 200)
+        fail($sformatf("the DISPLACED record came out after %0d of the 200 NAK records, not among them",
+                       naks_i_before_displaced - naks_before));
+      else
+        note($sformatf("the DISPLACED record came out after %0d of the 200 NAK records",
+                       naks_i_before_displaced - naks_before));
     end
 
     // other pairs land in their own entries and find them again
