@@ -126,7 +126,7 @@ settled in the specification before the RTL was written.
      - The frame ring's registered result bit (``scan_nak``) could miss a result write to the slot that the scanner steps onto in the same cycle. The review of the change found no such case, but the bench never reached the patch for the queue head's write to the next slot, and deleting that patch passed every bench run.
      - medium
      - The change stands as built. An induction proof against the previous ring holds on every register and output, and four damaged copies each fail it at ``scan_nak``. The assertion ``scan_nak_tracks_result`` checks the register in every cycle.
-     - ``frames``: a NAK that retires a record still queued while the scanner steps onto its slot, the coverage of that patch in the coverage check's branch list; a NAK that retires the queue head while the scanner waits on its slot, at slots below and above 128
+     - ``frames``: a NAK that retires the queue head while the scanner waits on its slot, at slots below and above 128. Not covered: the patch for the head's write to the next slot is reached (the coverage check's branch list) only in cycles in which the scanner does not step, and a copy without it still passes every run (``tests-4``, runs/tests.rst)
    * - R20
      - The connection table's context added up to four lane events to its 32-bit frame count one after another behind the read's add, the longest path of the placed design (run ``place-6``).
      - low

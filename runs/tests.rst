@@ -275,13 +275,13 @@ the right answer. The bench now has three more cases:
   frames apart, so the slots of one set have bit 7 set wherever the first set begins;
 - ``frames`` has both directions send 24 frames and NAK the other's 24 two a cycle, lined
   up, so both scanners want the event slot in the same cycles and take turns at it;
-- ``table`` ends a connection whose 200 frames ``t`` NAKed two a cycle, and the next OPEN
-  displaces the shared entry while ``i``'s scanner is still reading, so the table read
-  holds ``i``'s ring for a cycle.
+- ``table`` ends a connection in which one side NAKed the other's 200 frames two a cycle,
+  and the next OPEN displaces the shared entry while that ring's scanner is still reading,
+  so the table read holds the ring for a cycle; once for each ring.
 
 After each case a pop that finds the queue empty must leave no NAK record of either ring
 unread. The probe, run again with the new bench, counted 47 cycles in which a ring waited
-in ``frames`` and one in ``table``. The mutant check simulates the RTL without its
+in ``frames`` and one in ``table``, before ``table`` had its case for ``t``'s ring. The mutant check simulates the RTL without its
 assertions, so the scratch copies had them removed too:
 
 .. list-table::
@@ -300,19 +300,43 @@ assertions, so the scratch copies had them removed too:
    * - ``i``'s grant without ``!table_read``
      - not run
      - ``table`` fails (one NAK record of ``i``'s ring missing)
+   * - ``t``'s grant written as in the first fault, mirrored
+     - not run
+     - ``frames`` and ``table`` fail at seed 1 (NAK records of ``t``'s ring missing), the only seed run
+   * - ``t``'s grant without ``!table_read``
+     - not run
+     - ``table`` fails (one NAK record of ``t``'s ring missing)
    * - the RTL unchanged
      - every run passes
      - every run passes at seed 1, ``frames`` and ``table`` at seeds 2 to 9
+   * - the 7-bit compare in the patch for the queue head's write to the slot after the scanner's
+     - not run
+     - ``frames`` passes at seed 1, the only run: survives
+   * - that patch removed
+     - not run
+     - every run and ``counters`` pass at seed 1: survives
 
 With the assertions in, the design's own ``one_memory_event`` and
-``scan_nak_tracks_result`` fail first on the two faults. The three copies are sign-off's
-planted faults ``ring_grant_either``, ``ring_scan_slot_low7`` and
-``ring_grant_in_table_read`` (tests/cases). The ``table`` case depends on the OPEN
+``scan_nak_tracks_result`` fail first on the two faults. The first three copies, each
+with the assertion that would fail first removed, are sign-off's planted faults
+``ring_grant_either``, ``ring_scan_slot_low7`` and ``ring_grant_in_table_read``
+(tests/cases), and ``signoff run --only faults`` saw the ``frames``, ``frames`` and
+``table`` runs fail on them with missing NAK records (10 of 10 faults caught). The ``table`` case depends on the OPEN
 reaching the tracker while the scanner still reads, after the close and the bench's
 settling. Records come out in the order they are written, so the case also fails when
-the ``DISPLACED`` record does not come out among the 200 NAK records. On the RTL it came
-out after 157 to 166 of them at seeds 1 to 9, and a scratch bench that waits 400 core
-cycles before the OPEN fails there (after 200 of 200).
+the ``DISPLACED`` record does not come out among the ring's 200 NAK records. On the RTL
+it came out after 157 to 166 of them for ``i``'s ring and after 158 to 163 for ``t``'s at
+seeds 1 to 9, and a scratch bench that waits 400 core cycles before the OPEN fails there
+(after 200 of 200).
+
+The scanner's other patch for the queue head's write, to the slot after the scanner's
+(``ahead_slot``), matters only when the scanner steps past an ACKed slot onto the next
+one in the cycle in which that slot's retired record leaves the queue, for example after
+two frames in a row were retired while both records waited in the queue, the first
+ACKed. A probe found the patch's
+condition true four times in ``frames`` (``i``'s ring, slots 79 to 82), each time in a
+cycle without a step, so no run reaches it and a copy without the patch passes every
+run. The review's R19 finding asked for that case. It is not in the bench.
 
 Open
 ----

@@ -777,10 +777,10 @@ module haarbank_lpc_tb;
   // head's place.
   int nak_most_lag = 0;
   int stale_records = 0;
-  // records popped of each source, and the NAK records of i's ring popped before the
-  // latest DISPLACED record; records come out in the order they were written
+  // records popped of each source, and of each source before the latest DISPLACED
+  // record; records come out in the order they were written
   int popped_of[4] = '{0, 0, 0, 0};
-  int naks_i_before_displaced = 0;
+  int naks_before_displaced[4] = '{0, 0, 0, 0};
 
   function automatic void check_record(logic [63:0] value, longint asked_cycle);
     int     source_index;
@@ -856,7 +856,7 @@ module haarbank_lpc_tb;
                        since_reset));
     end
     if (source_index == SOURCE_DISPLACED)
-      naks_i_before_displaced = popped_of[SOURCE_NAK_I];
+      naks_before_displaced = popped_of;
     popped_of[source_index]++;
     popped++;
   endfunction
@@ -2679,36 +2679,40 @@ module haarbank_lpc_tb;
       close_connection();
     end
 
-    // A table read holds the event slot. t NAKs 200 frames of i two a cycle, the
-    // connection closes, and the next OPEN displaces the shared entry while i's
-    // scanner is still reading NAK records: every NAK record and the DISPLACED record
-    // come out, and the DISPLACED record comes out among the NAK records, which shows
-    // that the table read came inside the scanner's reads.
-    begin
+    // A table read holds the event slot. One side NAKs 200 frames of the other two a
+    // cycle, the connection closes, and the next OPEN displaces the shared entry while
+    // that ring's scanner is still reading NAK records: every NAK record and the
+    // DISPLACED record come out, and the DISPLACED record comes out among the NAK
+    // records, which shows that the table read came inside the scanner's reads. Once
+    // for i's ring and once for t's.
+    for (int ring = 0; ring < 2; ring++) begin
       int k;
       int naks_before;
+      int source_index;
+      source_index = ring ? SOURCE_NAK_T : SOURCE_NAK_I;
       pop_all();
-      naks_before = popped_of[SOURCE_NAK_I];
+      naks_before = popped_of[source_index];
       k = pair_tag(a[1], b[1]) != model.tracker.table_tag[index] ? 1 : 2;
       connect(0, a[k], b[k]);
-      send_prim(1, PRIM_RRDY, 200);
+      send_prim(1 - ring, PRIM_RRDY, 200);
       for (int n = 0; n < 200; n++)
-        source[0].ssp_frame(FRAME_DATA, 3);
+        source[ring].ssp_frame(FRAME_DATA, 3);
       both_even();
       settle();
-      send_prim(1, PRIM_NAK, 200);
+      send_prim(1 - ring, PRIM_NAK, 200);
       close_connection();
       send_open(0, a[3 - k], b[3 - k]);
       send_prim(1, PRIM_OPEN_REJECT);
       wait_core(200);
       pop_all();
-      check_naks_out("an OPEN's table read while i's scanner reads NAK records");
-      if (naks_i_before_displaced <= naks_before || naks_i_before_displaced >= naks_before + 200)
-        fail($sformatf("the DISPLACED record came out after %0d of the 200 NAK records, not among them",
-                       naks_i_before_displaced - naks_before));
+      check_naks_out($sformatf("an OPEN's table read while %s's scanner reads NAK records", ring ? "t" : "i"));
+      if (naks_before_displaced[source_index] <= naks_before
+          || naks_before_displaced[source_index] >= naks_before + 200)
+        fail($sformatf("the DISPLACED record came out after %0d of the 200 NAK records of %s's ring, not among them",
+                       naks_before_displaced[source_index] - naks_before, ring ? "t" : "i"));
       else
-        note($sformatf("the DISPLACED record came out after %0d of the 200 NAK records",
-                       naks_i_before_displaced - naks_before));
+        note($sformatf("the DISPLACED record came out after %0d of the 200 NAK records of %s's ring",
+                       naks_before_displaced[source_index] - naks_before, ring ? "t" : "i"));
     end
 
     // other pairs land in their own entries and find them again

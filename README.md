@@ -231,6 +231,14 @@ figures (doc/integration.rst).
   In `rel9`'s sign-off of release 1.3 (d2ca5cc) the draw caught 29 of 30, 28 of them by
   the design's own bench (93.3%), and 19 of 20; the survivors are the same
   pending-connection bit (5) and ring push match (111).
+- The frame ring scanner's patch for the queue head's write to the slot after the
+  scanner's is reached only in cycles in which the scanner does not step, so a copy
+  without it passes every run (`tests-4`); the review's R19 finding asked for that case,
+  and it is not in the bench. The event slot's arbitration (both rings reading in the
+  same cycles, a table read while either ring reads) and the patch for the head's write
+  to the scanner's own slot, at slots below and above 128, have cases in `frames` and
+  `table`, and three planted faults there, with the assertions that would fail first
+  removed, must fail those runs (runs/tests.rst).
 - The hand-off views are optimistic at the ports against sign-off: the plain SDCs by up to
   0.130 ns on inputs, the timing models (no OCV derate) by up to 0.648 ns on the APB
   inputs in `func_lo` (`rel9`; doc/integration.rst, port budgets).
