@@ -555,6 +555,24 @@ the stage was not reached, so the figure does not exist yet.
      - 0
      - 0 router violations, 0 antennas, 0 DRC, LVS clean
      - release 1.3's release run; runs/signoff.csv the same; runs/rel9.rst
+   * - ``tests-4``
+     - d33043d's RTL with the bench of 3af24dd to fce2ab9; scratch copies built and run as sign-off's bench check does, assertions removed
+     - the event slot's arbitration and the scanner's patches for the queue head's write
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - the two faults passed the old bench; the new ``frames`` and ``table`` cases fail them and two mirrored copies at the ports; the patch for the head's write to the next slot is still not reached (runs/tests.rst)
+   * - ``head-checks-2``
+     - fce2ab9; sign-off's gatesim on a copy of the synthesized netlist (the same file as ``rel9``'s) and faults, 4 threads
+     - sign-off checks whose inputs changed after release 1.3, the final netlist's gate simulation left out
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - gatesim 12 of 12 runs on the synthesized netlist from every start, final netlist not run; faults 10 of 10 (runs/rel9.rst)
 
 How the closed layout came to its release: ``eco-4`` is ``release-1``'s clean-checkout
 build of 11c3948 continued at 99f4708 and b4dc210, which reused the stages up to the

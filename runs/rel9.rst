@@ -358,3 +358,21 @@ netlist and final database, which are the same files as ``rel11``'s:
 CI at b4091bd ran the other checks whose inputs changed (lock, design, coverage, mutants,
 the trigger proof and its failure test) and gave 19 passed, 0 failed. The sign-off's
 layout checks were not run again at b4091bd.
+
+Run ``head-checks-2`` took fce2ab9, whose bench adds cases for the event slot's
+arbitration and the scanner's patch for the queue head's write (runs/tests.rst), in a
+clean clone with a copy of the synthesized netlist of a rebuild in progress, which is
+the same file as ``rel9``'s (md5 49c5915c). Sign-off's gate simulation passed every run
+on it from three random starts and all ones; its part on the final netlist failed for
+want of a final database and was not run:
+
+::
+
+   ERROR gatesim      12 of 13 items passed, 166 s
+           error final/build: files.odb: there is no file build/flow/6_final.odb
+   PASS  faults       10 of 10 items passed, 527 s
+
+CI at fce2ab9 (``.ci/run`` on a clean clone, empty HOME) gave 19 passed, 0 failed, with
+the bench check at 19 of 19 (29.4 s of RTL simulation over the twelve runs), coverage at
+100% of lines and branches, and the mutant check at 29 of 30 and 19 of 20 with
+survivors 5 and 111, as before. The layout checks were not run again at fce2ab9.

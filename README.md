@@ -28,9 +28,13 @@ checkout of 98507b4 (d2ca5cc with only its documents and run records brought up 
 date), ran untouched from an empty build folder to its end. It built the same databases
 byte for byte (the GDS apart from its date stamps), gave the same SIGNOFF PASS and the same runs/signoff.csv, and every own
 check passed (runs/rel9.rst). Later commits change the testbench, the trigger proof,
-sign-off's planted faults and documents, and no flow stage's input; sign-off's bench,
-gate simulation and faults checks passed on them against the same netlists
-(`head-checks-1`).
+sign-off's planted faults and documents, and no flow stage's input. At b4091bd sign-off's
+bench, gate simulation and faults checks passed on them against the same netlists
+(`head-checks-1`). At fce2ab9, whose bench adds the event slot and queued-head cases,
+CI's bench, coverage and mutant checks passed, the gate simulation passed every run on
+the synthesized netlist (the same file as release 1.3's), and the faults check caught
+all ten planted faults (`head-checks-2`); the final netlist's gate simulation of that
+bench has not run (see open items).
 
 | release | commit | run | state |
 |---|---|---|---|
@@ -74,7 +78,7 @@ runs/README.rst lists the runs.
 | DRC | clean | clean (SRAMs as black boxes, density not checked) | sign-off `drc` |
 | power, `workload` | (estimate, typical SRAM views) | 94.9 mW | sign-off `power` |
 | static IR drop | 3% per rail | 0.27% (4.9 mV) at the feed points of `signoff/power.toml` | sign-off `ir` |
-| full sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks (the 6 planted interrupt faults among them; the seventh planted fault, added later, passed in `head-checks-1`) | sign-off, `--record` (runs/signoff.csv) |
+| full sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks (the 6 planted interrupt faults among them; the seventh planted fault, added later, passed in `head-checks-1`, and the eighth to tenth in `head-checks-2`) | sign-off, `--record` (runs/signoff.csv) |
 
 What is closed: the specification and its review table, the tracker's Murphi models,
 the RTL, the testbench (12 runs, all passing, full line and branch coverage), the flat
@@ -231,6 +235,10 @@ figures (doc/integration.rst).
   In `rel9`'s sign-off of release 1.3 (d2ca5cc) the draw caught 29 of 30, 28 of them by
   the design's own bench (93.3%), and 19 of 20; the survivors are the same
   pending-connection bit (5) and ring push match (111).
+- No gate simulation of the final netlist ran with the bench of fce2ab9: this machine
+  had no final database when `head-checks-2` ran, and no full sign-off has run at a
+  commit after 98507b4. The final netlist is release 1.3's, and the new cases passed on
+  the synthesized netlist from every start.
 - The frame ring scanner's patch for the queue head's write to the slot after the
   scanner's is reached only in cycles in which the scanner does not step, so a copy
   without it passes every run (`tests-4`); the review's R19 finding asked for that case,
