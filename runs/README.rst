@@ -573,6 +573,15 @@ the stage was not reached, so the figure does not exist yet.
      - n/r
      - n/r
      - gatesim 12 of 12 runs on the synthesized netlist from every start, final netlist not run; faults 10 of 10 (runs/rel9.rst)
+   * - ``rel12``
+     - d33043d, fce2ab9 pulled in during the detailed route; ``make signoff`` from a clean checkout, 8 threads
+     - stopped in the second ECO round; every database up to the first round's equal to ``rel9``'s
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - meant as the full sign-off with fce2ab9's bench, not finished (runs/rel9.rst)
 
 How the closed layout came to its release: ``eco-4`` is ``release-1``'s clean-checkout
 build of 11c3948 continued at 99f4708 and b4dc210, which reused the stages up to the

@@ -376,3 +376,39 @@ CI at fce2ab9 (``.ci/run`` on a clean clone, empty HOME) gave 19 passed, 0 faile
 the bench check at 19 of 19 (29.4 s of RTL simulation over the twelve runs), coverage at
 100% of lines and branches, and the mutant check at 29 of 30 and 19 of 20 with
 survivors 5 and 111, as before. The layout checks were not run again at fce2ab9.
+
+Run ``rel12`` is ``make signoff THREADS=8`` of d33043d in a clean clone with an empty
+build folder, started at 04:20, with fce2ab9 pulled in at 05:45 during the detailed
+route (the commits between change the bench, planted faults and documents, and no flow
+stage's input). It was to give a full sign-off with fce2ab9's bench. Every database it
+built is the same file as ``rel9``'s, and it was stopped in the second ECO round, with no
+final database, because its end would have come after this work had to land:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - database
+     - md5, as ``rel9``'s
+     - ``rel12`` done at
+   * - ``1_synth.v``
+     - 49c5915c
+     - 04:22
+   * - ``3_place.odb``
+     - 0e34ca5c
+     - 04:39
+   * - ``3_scan.odb``
+     - 01dfcec7
+     - 04:40
+   * - ``4_cts.odb``
+     - 0ee2bf16
+     - 04:49
+   * - ``5_1_grt.odb``
+     - b82fbb0b
+     - 05:02
+   * - ``5_2_route.odb``
+     - 173ab02d
+     - 06:49
+   * - ``5_3_eco.odb`` (round 1)
+     - c218bdb8
+     - 08:43

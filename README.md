@@ -235,10 +235,11 @@ figures (doc/integration.rst).
   In `rel9`'s sign-off of release 1.3 (d2ca5cc) the draw caught 29 of 30, 28 of them by
   the design's own bench (93.3%), and 19 of 20; the survivors are the same
   pending-connection bit (5) and ring push match (111).
-- No gate simulation of the final netlist ran with the bench of fce2ab9: this machine
-  had no final database when `head-checks-2` ran, and no full sign-off has run at a
-  commit after 98507b4. The final netlist is release 1.3's, and the new cases passed on
-  the synthesized netlist from every start.
+- No gate simulation of the final netlist ran with the bench of fce2ab9, and no full
+  sign-off has run at a commit after 98507b4. This machine had no final database when
+  `head-checks-2` ran, and `rel12`, a rebuild that matched `rel9`'s databases through
+  the first ECO round, was stopped before its end. The final netlist is release 1.3's,
+  and the new cases passed on the synthesized netlist from every start.
 - The frame ring scanner's patch for the queue head's write to the slot after the
   scanner's is reached only in cycles in which the scanner does not step, so a copy
   without it passes every run (`tests-4`); the review's R19 finding asked for that case,
