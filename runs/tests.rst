@@ -281,8 +281,10 @@ the right answer. The bench now has three more cases:
 
 After each case a pop that finds the queue empty must leave no NAK record of either ring
 unread. The probe, run again with the new bench, counted 47 cycles in which a ring waited
-in ``frames`` and one in ``table``, before ``table`` had its case for ``t``'s ring. The mutant check simulates the RTL without its
-assertions, so the scratch copies had them removed too:
+in ``frames`` and one in ``table``, before ``table`` had its case for ``t``'s ring. The
+mutant check simulates the RTL without its assertions, so the copies run with the new
+bench had them removed too. The old bench ran the two faults with the assertions in and
+passed them all the same:
 
 .. list-table::
    :header-rows: 1
